@@ -1,0 +1,537 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import sys
+
+import numpy as np
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import casefiles
+import channel
+import prng
+from receiver import (FRAME_SEGMENTS, OP_RESET_BOTH, OP_RESET_BUS, OP_RESET_CORE, OP_WRITE,
+                      OP_WRITE_ERROR, SEGMENT_SAMPLES, SEPARATOR, Receiver)
+from transmitter import Path, User
+
+LANES = 4
+BUS_SPACING = 5
+RESET_NS = 320
+
+ENABLE = 0x020
+CTRL = 0x004
+INVALID_COUNT = 0x010
+DROP_COUNT = 0x014
+ZERO_NORM_COUNT = 0x018
+
+
+def config_low(user):
+    return user.code | (user.sf_code << 24)
+
+
+def config_high(user, lookback):
+    return user.offset | (lookback << 12) | (user.number << 24)
+
+
+def cfg_address(finger, word):
+    return 0x800 + 16 * finger + 4 * word
+
+
+class Case:
+    def __init__(self, name, summary, length, noise=256):
+        self.name = name
+        self.summary = summary
+        self.length = length
+        self.noise = noise
+        self.rng = prng.Random("case", name)
+        self.epochs = []
+        self.ops = []
+        self.mutes = []
+        self.failed_antennas = []
+        self.notes = []
+        self.describe = None
+
+    # scenario
+
+    def epoch(self, start):
+        self.epochs.append((start, []))
+        return start
+
+    def user(self, number, offset, lookbacks, amplitudes, sf_code=0, beta_c=8, beta_d=15,
+             code=None, spread=0.2):
+        start, users = self.epochs[-1]
+        paths = []
+        for lookback, amplitude in zip(lookbacks, amplitudes):
+            angle = self.rng.uniform(-1.2, 1.2)
+            phase = self.rng.uniform(-np.pi, np.pi)
+            scale = [1.0 + self.rng.uniform(-spread, spread) for _ in range(4)]
+            paths.append(Path(lookback, channel.steering_gains(amplitude, angle, phase, scale)))
+        if code is None:
+            code = self.rng.integer(0, (1 << 24) - 1)
+        user = User(number, code, sf_code, start + SEGMENT_SAMPLES * offset, paths,
+                    beta_c=beta_c, beta_d=beta_d, seed=self.rng.integer(0, 1 << 30))
+        user.offset = offset
+        user.finger_lookbacks = list(lookbacks)
+        users.append(user)
+        return user
+
+    def spread_lookbacks(self, count, latest=(0, 60), span=320):
+        first = self.rng.integer(*latest)
+        chosen = [first]
+        while len(chosen) < count:
+            candidate = first + self.rng.integer(4, span)
+            if all(abs(candidate - c) >= 4 for c in chosen) and candidate <= 383:
+                chosen.append(candidate)
+        return sorted(chosen)
+
+    # bus
+
+    def write(self, index, address, data, expect="OKAY"):
+        self.ops.append({"index": index, "op": OP_WRITE, "address": address, "data": data, "expect": expect})
+        return index + BUS_SPACING
+
+    def reset(self, index, kind):
+        self.ops.append({"index": index, "op": kind, "address": 0, "data": RESET_NS})
+
+    def configure(self, index, finger, user, lookback):
+        index = self.write(index, cfg_address(finger, 0), config_low(user))
+        return self.write(index, cfg_address(finger, 1), config_high(user, lookback))
+
+    def configure_users(self, index, first_finger, users):
+        finger = first_finger
+        for user in users:
+            for lookback in user.finger_lookbacks:
+                index = self.configure(index, finger, user, lookback)
+                finger += 1
+        return index
+
+    def enable_words(self, index, fingers):
+        for word in range(4):
+            bits = 0
+            for n in fingers:
+                if n // 32 == word:
+                    bits |= 1 << (n % 32)
+            if bits:
+                index = self.write(index, ENABLE + 4 * word, bits)
+        return index
+
+    # build and run
+
+    def stimulus(self):
+        samples = np.zeros((self.length, 4, 2), dtype=np.int64)
+        frames = np.zeros(self.length, dtype=np.int64)
+        bounds = [start for start, _ in self.epochs] + [self.length]
+        for (start, users), end in zip(self.epochs, bounds[1:]):
+            total = channel.received(users, start, end - start, self.noise, prng.stream_key(self.name, start))
+            samples[start:end] = channel.quantise(total)
+            frames[start] = 1
+        for first, last in self.mutes:
+            samples[first:last] = 0
+        for first, antenna in self.failed_antennas:
+            samples[first:, antenna] = 0
+        return samples, frames
+
+    def run(self):
+        self.ops.sort(key=lambda op: op["index"])
+        for before, after in zip(self.ops, self.ops[1:]):
+            if after["index"] - before["index"] < BUS_SPACING:
+                raise AssertionError(f"{self.name}: bus ops at {before['index']} and {after['index']} too close")
+        samples, frames = self.stimulus()
+        model = Receiver(LANES)
+        model.run(samples, frames, self.ops)
+        model.check_guards()
+        for op, response in zip(self.ops, model.responses):
+            if response is None:
+                continue
+            if response != op["expect"]:
+                raise AssertionError(f"{self.name}: op at {op['index']} address {op['address']:03x} "
+                                     f"gave {response}, case wants {op['expect']}")
+            op["op"] = OP_WRITE if response == "OKAY" else OP_WRITE_ERROR
+        self.samples = samples
+        self.frames = frames
+        self.model = model
+        if self.describe is not None:
+            self.notes = self.describe(model)
+        return model
+
+    def sign_agreement(self):
+        agree = 0
+        total = 0
+        epoch = 0
+        for symbol in self.model.symbols:
+            if symbol == SEPARATOR:
+                epoch += 1
+                continue
+            users = {u.number: u for u in self.epochs[min(epoch, len(self.epochs) - 1)][1]}
+            user = users[symbol[0]]
+            bit = int(user.data_bits(0)[symbol[1]])
+            total += 1
+            agree += int((symbol[2] > 0) == (bit == 0))
+        return agree, total
+
+    def write_files(self, folder, drop_unknown=False):
+        base = os.path.join(folder, self.name)
+        casefiles.write_stimulus(base + ".stim.hex", self.samples, self.frames)
+        casefiles.write_bus(base + ".bus.hex", self.ops, self.length)
+        casefiles.write_expected(base + ".exp.hex", self.model.symbols)
+        invalid, drop, zero_norm = self.model.counters()
+        if drop_unknown:
+            drop = 0xFFFF
+        casefiles.write_counters(base + ".cnt.hex", (invalid, drop, zero_norm))
+
+        symbols = [s for s in self.model.symbols if s != SEPARATOR]
+        writes = sum(1 for op in self.ops if op["op"] in (OP_WRITE, OP_WRITE_ERROR))
+        errors = sum(1 for op in self.ops if op["op"] == OP_WRITE_ERROR)
+        resets = sum(1 for op in self.ops if op["op"] in (OP_RESET_CORE, OP_RESET_BUS, OP_RESET_BOTH))
+        agree, total = self.sign_agreement()
+        lines = [self.name, ""] + self.summary + [""]
+        lines.append(f"Samples: {self.length} ({self.length / 5120:.2f} slots), frame marks at "
+                     + ", ".join(str(i) for i in np.flatnonzero(self.frames)) + ".")
+        lines.append(f"Bus ops: {writes} writes ({errors} expect ERROR), resets: {resets}.")
+        lines.append(f"Expected symbols: {len(symbols)}; sign of I agrees with the DPDCH bit for {agree} of {total}.")
+        lines.append(f"Counters at the end: INVALID_COUNT {invalid}, DROP_COUNT "
+                     + ("not predicted (FFFF)" if drop_unknown else str(drop)) + f", ZERO_NORM_COUNT {zero_norm}.")
+        lines += [""] + self.notes
+        with open(base + ".txt", "w") as out:
+            out.write("\n".join(lines).rstrip() + "\n")
+        return len(symbols), writes
+
+
+def segment_end(k, start=0):
+    return start + SEGMENT_SAMPLES * k + SEGMENT_SAMPLES - 1
+
+
+def standard_users(case, count, first_offset, step, amplitude, sf_codes=None, first_number=0):
+    users = []
+    for u in range(count):
+        sf_code = 0 if sf_codes is None else sf_codes[u]
+        lookbacks = case.spread_lookbacks(4)
+        amplitudes = [amplitude * a for a in (1.0, 0.7, 0.5, 0.35)]
+        users.append(case.user(first_number + u, first_offset + step * u, lookbacks, amplitudes, sf_code=sf_code))
+    return users
+
+
+# cases
+
+def workload():
+    case = Case("workload", [
+        "Full load at four lanes: 24 users of four fingers each at SF 64, 96 fingers.",
+        "Frame starts are staggered by two segments, so every user converges on its first pilot.",
+        "All weights are valid from segment 71; slot 1 (samples 5120 to 10239) is covered whole.",
+    ], length=SEGMENT_SAMPLES * 172)
+    case.epoch(0)
+    users = standard_users(case, 24, 18, 2, 80)
+    index = case.write(8, CTRL, 0x000A_0004)
+    index = case.configure_users(index, 0, users)
+    case.enable_words(index + 10, range(96))
+    return case
+
+
+def idle():
+    case = Case("idle", [
+        "Samples arrive from 24 transmitting users, but no finger is enabled.",
+        "Two fingers are configured. Nothing may come out, and every counter stays zero.",
+    ], length=SEGMENT_SAMPLES * 90)
+    case.epoch(0)
+    users = standard_users(case, 24, 18, 2, 80)
+    case.configure(8, 0, users[0], users[0].paths[0].lookback)
+    case.configure(40, 1, users[0], users[0].paths[1].lookback)
+    return case
+
+
+def newfinger():
+    case = Case("newfinger", [
+        "Twenty users of four fingers (fingers 0 to 79) run at SF 64.",
+        "User 20 (fingers 80 to 83) is added in mid-traffic; its first pilot symbol completes in a",
+        "segment in which many other fingers complete pilot symbols, and its first combined symbol",
+        "(data symbol 3) carries all four fingers.",
+        "Finger 84 (user 21, one finger) is enabled in the middle of its user's frame, while the user",
+        "has been transmitting since before the stimulus began. It must wait for the user's next frame",
+        "start and skip the DPCCH symbol boundaries on the way.",
+    ], length=SEGMENT_SAMPLES * 126)
+    case.epoch(0)
+    users = standard_users(case, 20, 30, 2, 80)
+    index = case.write(8, CTRL, 0x000A_0004)
+    index = case.configure_users(index, 0, users)
+    case.enable_words(index + 10, range(80))
+
+    # new user's offset where most fingers complete a pilot with it
+    def pilot_fingers(k):
+        count = 0
+        for user in users:
+            u = k - user.offset
+            if u % 8 == 7 and (u % 80) // 8 < 6:
+                count += len(user.paths)
+        return count
+    offset = max(range(76, 98, 2), key=lambda o: (pilot_fingers(o + 7), -o))
+    new_user = case.user(20, offset, case.spread_lookbacks(4), [80, 56, 40, 28])
+    late_user = case.user(21, 100, [37], [80])
+    index = case.configure_users(segment_end(60), 80, [new_user, late_user])
+    index = case.write(segment_end(66) + 20, ENABLE + 8, 0x000F_FFFF)
+    case.write(segment_end(71) + 20, ENABLE + 8, 0x001F_FFFF)
+
+    def describe(model):
+        starts = {n: k for kind, n, k in model.history if kind == "start"}
+        valid = {n: k for kind, n, k in model.history if kind == "valid"}
+        return [
+            f"User 20 starts at segment {starts[80]}; its first pilot symbol completes in segment {offset + 7},",
+            f"together with pilot symbols of {pilot_fingers(offset + 7)} other fingers, and its four fingers are",
+            f"valid from segments {', '.join(str(valid[n]) for n in range(80, 84))}.",
+            f"Finger 84 is enabled at user segment {(72 - late_user.offset) % FRAME_SEGMENTS} of user 21 and starts",
+            f"at segment {starts[84]} (user segment {(starts[84] - late_user.offset) % FRAME_SEGMENTS}).",
+        ]
+    case.describe = describe
+    return case
+
+
+def allfingers():
+    case = Case("allfingers", [
+        "Every finger is configured and then enabled together: 24 users of four fingers, 16 at SF 64,",
+        "4 at SF 128 and 4 at SF 256, with frame starts one segment apart. Only four convergence copies",
+        "exist and a copy stays taken for the hand-over segment and the next, so many fingers wait for",
+        "later pilot symbols. INVALID_COUNT is the number of data symbols of those late fingers.",
+    ], length=SEGMENT_SAMPLES * 170)
+    case.epoch(0)
+    sf_codes = [0] * 16 + [1] * 4 + [2] * 4
+    order = [sf_codes[(5 * u) % 24] for u in range(24)]
+    users = standard_users(case, 24, 18, 1, 80, sf_codes=order)
+    index = case.write(8, CTRL, 0x000A_0007)
+    index = case.configure_users(index, 0, users)
+    case.enable_words(index + 10, range(96))
+    return case
+
+
+def backpressure():
+    case = Case("backpressure", [
+        "A modest workload for decoder back-pressure: 8 users at SF 64 and 2 at SF 128, four fingers each.",
+        "The testbench holds sym_ready low for long stretches. The symbols that arrive must be an in-order",
+        "subsequence of the expected list, and their number plus DROP_COUNT must equal its length.",
+    ], length=SEGMENT_SAMPLES * 120)
+    case.epoch(0)
+    users = standard_users(case, 10, 12, 2, 110, sf_codes=[0] * 8 + [1] * 2)
+    index = case.write(8, CTRL, 0x000B_0000)
+    index = case.configure_users(index, 0, users)
+    case.enable_words(index + 10, range(40))
+    return case
+
+
+def reconfig():
+    case = Case("reconfig", [
+        "Twelve users (fingers 0 to 47, SF 64 and SF 128) run with CTRL set to forget shift 3, out shift 15.",
+        "Finger 47 (user 11) is disabled in mid-traffic, rewritten once it is no longer busy to user 12 at",
+        "another look-back, and enabled again with finger 48 of the same user; both start at user 12's frame",
+        "start. Writes on the way: a configuration write to an enabled finger and one to the draining finger",
+        "(ERROR), out-of-range sf, offset and look-back (ERROR), a finger beyond the last one, read-only",
+        "registers, the generator state word and an unmapped address (ERROR), an ENABLE word without fingers,",
+        "a forget shift change and counter clears at quiet times (OKAY).",
+    ], length=SEGMENT_SAMPLES * 104)
+    case.epoch(0)
+    sf_codes = [0, 0, 1, 0, 0, 1, 0, 0, 1, 0, 0, 0]
+    users = standard_users(case, 12, 12, 2, 100, sf_codes=sf_codes)
+    index = case.write(8, CTRL, 0x000F_0003)
+    index = case.configure_users(index, 0, users)
+    case.enable_words(index + 10, range(48))
+    new_user = case.user(12, 76, [90, 230], [100, 70])
+
+    # traffic events all fall in odd segments; the offsets below keep the ops clear of them
+    case.write(segment_end(41) + 20, cfg_address(5, 1), config_high(users[1], 200), expect="ERROR")
+    case.write(segment_end(43) + 50, ENABLE, 0xFFFF_FFFF)
+    case.write(segment_end(43) + 60, ENABLE + 4, 0x0000_7FFF)
+    case.write(segment_end(44) + 40, cfg_address(47, 0), config_low(new_user), expect="ERROR")
+    index = case.write(segment_end(49), cfg_address(47, 0), config_low(new_user))
+    index = case.write(index, cfg_address(47, 1), config_high(new_user, new_user.paths[0].lookback))
+    index = case.configure(index, 48, new_user, new_user.paths[1].lookback)
+    index = case.write(index, cfg_address(49, 0), (3 << 24) | 5, expect="ERROR")
+    index = case.write(index, cfg_address(49, 1), 1200, expect="ERROR")
+    index = case.write(index, cfg_address(49, 1), 384 << 12, expect="ERROR")
+    index = case.write(index, cfg_address(96, 0), 5, expect="ERROR")
+    index = case.write(index, cfg_address(3, 2), 0, expect="ERROR")
+    for address in (0x000, 0x008, 0x030, 0x040, 0x100, 0x7FC):
+        index = case.write(index, address, 0x1234, expect="ERROR")
+    index = case.write(index, ENABLE + 12, 0xFFFF_FFFF)
+    case.write(segment_end(57) + 60, ENABLE + 4, 0x0001_FFFF)
+    case.write(segment_end(61) + 100, CTRL, 0x000F_0005)
+    case.write(segment_end(63) + 140, INVALID_COUNT, 0)
+    case.write(segment_end(63) + 150, ZERO_NORM_COUNT, 0)
+    case.write(segment_end(63) + 160, DROP_COUNT, 0)
+
+    def describe(model):
+        events = {(kind, n): k for kind, n, k in model.history if n in (47, 48)}
+        return [
+            f"Finger 47 stops at segment {events[('stop', 47)]} and busy falls with the seg_start of segment "
+            f"{events[('idle', 47)]}.",
+            f"Fingers 47 and 48 start at segment {events[('start', 48)]}, user 12's frame start, and are valid "
+            f"from segment {events[('valid', 48)]}.",
+            "INVALID_COUNT is cleared before segment 65, so it counts user 12's first data symbols only.",
+        ]
+    case.describe = describe
+    return case
+
+
+def limits():
+    case = Case("limits", [
+        "User 0 at SF 256 with fingers at look-back 0, 128, 320 and 383 (the whole window). Its path at",
+        "look-back 0 is strong and DPCCH-heavy (beta_c 15, beta_d 1), so the input is at full scale and",
+        "clips, and its DPCCH accumulators come close to the 16-bit bound.",
+        "User 1 at SF 64 has two paths 160 chips apart with the base 63 samples after the later path",
+        "(fingers at look-back 63 and 383), the widest spread that any path alignment allows.",
+        "The clipping removes most of user 0's weak DPDCH, so many of its soft symbols carry no data",
+        "sign. CTRL sets out shift 6, so the soft symbols of user 0 saturate.",
+    ], length=SEGMENT_SAMPLES * 100, noise=128)
+    case.epoch(0)
+    strong = case.user(0, 8, [0, 128, 320, 383], [2048, 90, 90, 90], sf_code=2, beta_c=15, beta_d=1,
+                       spread=0.0)
+    strong.paths[0].gains = [(2304, 0)] * 4
+    spread_user = case.user(1, 10, [63, 383], [160, 160])
+    index = case.write(8, CTRL, 0x0006_0004)
+    index = case.configure_users(index, 0, [strong, spread_user])
+    case.enable_words(index + 10, range(6))
+    case.describe = lambda model: [
+        f"The largest accumulator value reached is {model.peak_accumulator} of 16384 in magnitude."]
+    return case
+
+
+def zeroweak():
+    case = Case("zeroweak", [
+        "Strong users 0 and 1 (fingers 0 to 7) and a weak user 2 (fingers 8 and 9) whose paths give about",
+        "1 LSB at the input, tracked over many pilot symbols while the strong users share the input.",
+        "All four antennas are muted from sample 2176 to 3135. User 3 (fingers 10 and 11) starts inside",
+        "the mute, so its first pilot gives y = 0: each finger counts one zero norm, stays invalid and",
+        "converges on its next pilot after the signal returns.",
+        "Antenna 0 fails (reads zero) from sample 3840 on. User 4 (fingers 12 and 13) starts after that,",
+        "so its pilot y and its weight on antenna 0 are exactly zero.",
+    ], length=SEGMENT_SAMPLES * 112)
+    case.epoch(0)
+    strong = [case.user(0, 12, case.spread_lookbacks(4), [150, 105, 75, 52]),
+              case.user(1, 14, case.spread_lookbacks(4), [150, 105, 75, 52])]
+    weak = case.user(2, 16, [40, 200], [16, 16])
+    zero = case.user(3, 40, [20, 150], [120, 90])
+    failed = case.user(4, 70, [30, 260], [120, 90])
+    index = case.write(8, CTRL, 0x000C_0002)
+    index = case.configure_users(index, 0, strong + [weak, zero, failed])
+    case.enable_words(index + 10, range(12))
+    case.write(segment_end(60) + 20, ENABLE, 0x3FFF)
+    case.mutes.append((SEGMENT_SAMPLES * 34, SEGMENT_SAMPLES * 49))
+    case.failed_antennas.append((SEGMENT_SAMPLES * 60, 0))
+    return case
+
+
+def reset_traffic(case):
+    users = standard_users(case, 8, 12, 2, 120)
+    users[0].paths.append(Path(300, users[0].paths[0].gains))
+    return users
+
+
+def reset_core():
+    reset_at = segment_end(45) + 20
+    frame = reset_at + 24
+    case = Case("reset_core", [
+        "Eight users of four fingers at SF 64 run with out shift 15. rst_core_n is asserted in mid-traffic",
+        f"before sample {reset_at} for {RESET_NS} ns, and ant_frame marks sample {frame} as a new frame.",
+        "The users start again on the new frame timing. After the reset CTRL is back at its reset value, and",
+        "the host re-enables every finger without rewriting the configurations, apart from finger 3, which",
+        "moves to another path of user 0.",
+        "Symbols before the separator were due before the reset (any prefix of them may arrive); all after it",
+        "must arrive. The counters hold the counts after the reset.",
+    ], length=frame + SEGMENT_SAMPLES * 52)
+    case.epoch(0)
+    users = reset_traffic(case)
+    index = case.write(8, CTRL, 0x000F_0004)
+    index = case.configure_users(index, 0, users)
+    case.enable_words(index + 10, range(32))
+    case.reset(reset_at, OP_RESET_CORE)
+
+    case.epoch(frame)
+    again = reset_traffic(case)
+    for old, new in zip(users, again):
+        new.code = old.code
+        new.paths = old.paths
+        new.seed = old.seed
+    index = case.configure(frame + 40, 3, again[0], again[0].paths[4].lookback)
+    case.enable_words(index + 10, range(32))
+    return case
+
+
+def reset_bus():
+    reset_at = segment_end(45) + 20
+    case = Case("reset_bus", [
+        "Eight users of four fingers at SF 64 run. hresetn is asserted in mid-traffic before sample",
+        f"{reset_at} for {RESET_NS} ns. The datapath is undisturbed, so every expected symbol must arrive.",
+        "After the reset the host configures and enables user 8 (fingers 32 to 35), which starts at its",
+        "frame start in segment 62.",
+    ], length=SEGMENT_SAMPLES * 96)
+    case.epoch(0)
+    users = reset_traffic(case)
+    index = case.configure_users(8, 0, users)
+    case.enable_words(index + 10, range(32))
+    case.reset(reset_at, OP_RESET_BUS)
+    late = case.user(8, 62, case.spread_lookbacks(4), [120, 84, 60, 42])
+    index = case.configure_users(reset_at + 30, 32, [late])
+    case.enable_words(index + 10, range(36))
+    return case
+
+
+def reset_both():
+    reset_at = segment_end(45) + 20
+    frame = reset_at + 24
+    case = Case("reset_both", [
+        f"Eight users of four fingers at SF 64 run. Both resets are asserted together before sample {reset_at}",
+        f"for {RESET_NS} ns, and ant_frame marks sample {frame} as a new frame. After the reset the host",
+        "writes CTRL (forget shift 3, out shift 15), moves fingers 3 and 31 to other paths of their users,",
+        "and enables every finger again.",
+        "Symbols before the separator were due before the reset (any prefix of them may arrive); all after it",
+        "must arrive. The counters hold the counts after the reset.",
+    ], length=frame + SEGMENT_SAMPLES * 52)
+    case.epoch(0)
+    users = reset_traffic(case)
+    users[7].paths.append(Path(333, users[7].paths[1].gains))
+    index = case.configure_users(8, 0, users)
+    case.enable_words(index + 10, range(32))
+    case.reset(reset_at, OP_RESET_BOTH)
+
+    case.epoch(frame)
+    again = reset_traffic(case)
+    for old, new in zip(users, again):
+        new.code = old.code
+        new.paths = old.paths
+        new.seed = old.seed
+    index = case.write(frame + 40, CTRL, 0x000F_0003)
+    index = case.configure(index, 3, again[0], again[0].paths[4].lookback)
+    index = case.configure(index, 31, again[7], again[7].paths[4].lookback)
+    case.enable_words(index + 10, range(32))
+    return case
+
+
+CASES = {
+    "workload": workload,
+    "idle": idle,
+    "newfinger": newfinger,
+    "allfingers": allfingers,
+    "backpressure": backpressure,
+    "reconfig": reconfig,
+    "limits": limits,
+    "zeroweak": zeroweak,
+    "reset_core": reset_core,
+    "reset_bus": reset_bus,
+    "reset_both": reset_both,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the testbench cases from the reference model")
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
+    parser.add_argument("names", nargs="*", default=list(CASES))
+    args = parser.parse_args()
+    os.makedirs(args.out, exist_ok=True)
+    for name in args.names:
+        case = CASES[name]()
+        case.run()
+        symbols, writes = case.write_files(args.out, drop_unknown=(name == "backpressure"))
+        invalid, drop, zero_norm = case.model.counters()
+        print(f"{name}: {case.length} samples, {writes} writes, {symbols} symbols, "
+              f"counters {invalid} {drop} {zero_norm}")
+
+
+if __name__ == "__main__":
+    main()
