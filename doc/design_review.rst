@@ -1,0 +1,196 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan. They worked concrete cases through it and
+recomputed its budgets from the kit's Liberty, LEF and datasheet files. The
+first review found nine faults, and the plan was corrected for each. A second
+review of the corrected plan, working through the arithmetic and the finger
+control, found five more cases, whose fixes are part of the specification.
+Runs named ``test=NAME`` are testbench runs on the case of that name.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 30 8 31 24
+
+   * - finding
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+   * - 1
+     - New fingers converged one at a time on two shared multipliers. A
+       four-finger user enabled in a segment where every finger completes a
+       pilot had fingers valid after 576, 1,152, 1,728 and 2,304 cycles
+       against 600, and at five lanes the multipliers had no free cycle, so
+       three fingers missed the user's first symbols.
+     - high
+     - The power iteration issues a step every four cycles with its own
+       multipliers for R w, norm, root, scaling and h. Tracking uses half the
+       issue slots, and four convergence copies run 16 steps each within 576
+       cycles. A tracking step is bounded at 32 cycles.
+     - ``test=newfinger`` (all four new fingers in the first combined symbol),
+       ``test=allfingers`` (late-finger count from the copy rule), and the
+       step-latency assertion in the power iteration during every run
+   * - 2
+     - Five lanes need a fifth chip buffer. A fifth lane sharing a buffer needs
+       1,600 accesses in 960 cycles, and the extra macro moves utilization
+       from 53% to 57% on the four-lane outline.
+     - high
+     - Chip buffers follow ``LANES`` (5 + ``LANES`` macros), and the outline is
+       drawn once ``LANES`` is set.
+     - the cell counts of the first synthesis at each ``LANES`` recorded in
+       runs/, and the floorplan check on macro count and utilization
+   * - 3
+     - A reset during a transfer across the clock crossing corrupted it. With
+       ``hresetn`` asserting while the core still saw the request, the core
+       wrote a half-cleared address and data into another finger. With
+       ``rst_core_n`` clearing acknowledge and read data after hclk had seen
+       the acknowledge, the slave returned OKAY with zero data.
+     - high
+     - Transfer registers are never reset, and each side loads its own only
+       while request and acknowledge are both low.
+     - ``test=reset_core``, ``test=reset_bus``, ``test=reset_both``, each with
+       a transfer in flight as the reset asserts, at the minimum reset length,
+       from a random start state, and ``test=reset_sweep`` over every cycle of
+       a transfer between the clocks
+   * - 4
+     - The slave could not answer ERROR during a core reset, because nothing
+       told the hclk side about it. A read during a 1 us core reset held
+       ``hreadyout`` low for 50 cycles and was performed after the release.
+     - medium
+     - Each domain's reset state crosses to the other through a two-flop
+       synchronizer, ERROR is answered while the core is in reset and the
+       handshake is idle, and the specification gives the window after each
+       release in which either answer is allowed.
+     - ``test=reset_core`` and ``test=reset_both`` (transfers during the core
+       reset and in the first cycle after each release)
+   * - 5
+     - A bus write to a finger in service was lost or mixed. A write landing
+       between the lane's read of a finger and its state write-back was
+       overwritten, and a finger reassigned in mid-symbol added the new user's
+       segments to the old user's partial sums and converged on the mixture.
+     - medium
+     - Configuration only while a finger is disabled and not busy, the state
+       word read-only, enable effective at the user's frame start where state
+       and accumulators start afresh, and ERROR for a write to an enabled
+       finger.
+     - ``test=reconfig``
+   * - 6
+     - A user's fingers must finish each segment together, so their common
+       base lies on the 64-sample grid. A user with paths 170 chips apart had
+       no legal look-backs, so the usable spread of one user is 160 chips, not
+       192.
+     - medium
+     - The 160-chip spread of one user and the look-back rule are stated. The
+       192-chip window still serves different users.
+     - ``test=limits`` (one user over the whole window, look-backs 0 and 383,
+       and a user spread over 160 chips at the worst alignment)
+   * - 7
+     - The 16-bit accumulator words overflowed. A full-scale DPCCH symbol over
+       256 chips reached 65,024 against 32,767.
+     - low
+     - Segment sums are scaled before accumulation, by two bits at SF 256.
+     - ``test=limits`` (clipped full-scale input at SF 256) and the
+       accumulator range check of the reference model
+   * - 8
+     - The SRAM read path failed with split clocks. A 512x64 read is 7.25 ns
+       derated, leaving 0.87 ns, and the derate on a 2 ns unshared clock path
+       costs 0.33 ns, so 0.6 ns of skew between a macro and its capture
+       register gave -0.06 ns. Hold into the macros (1.05 ns on A_DIN at the
+       slow corner) needed several hundred delay cells that the estimate
+       lacked.
+     - medium
+     - Each SRAM and its capture register share one clock branch within
+       0.15 ns, hold delay cells are in the estimate, and unneeded A_BM pins
+       are tied.
+     - placement timing at the slow corner, routed setup of every SRAM read
+       path and hold at the slow and fast corners in the sign-off run, and the
+       skew script's report of each macro against its capture register
+   * - 9
+     - Clock limits were looser than sign-off. A tree built to 0.25 ns at the
+       slow corner reaches about 0.16 ns at the typical one against 150 ps,
+       and ``ant_`` registers at the west edge against ``sym_`` registers
+       0.6 ns later at the east edge were 0.37 ns from their mean against
+       300 ps.
+     - medium
+     - Tree transition target 0.2 ns at the slow corner, and the ``ant_`` and
+       ``sym_`` registers balanced as one group within 0.2 ns of their mean.
+     - the clock-tree stage's transition and skew reports, the sign-off run's
+       clock checks, and the skew script
+
+The first review also confirmed the 36-cycle step against a 16x12 complex
+multiply at the derated period, the memory word counts at four lanes, the
+512-sample window with two samples of margin, the port budgets of the antenna,
+soft-symbol and AHB-Lite interfaces, the outline width, and an idle ratio of 5
+to 10%.
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - case
+     - failing case
+     - severity
+     - fix in the specification
+     - covering test or run
+   * - R2.1
+     - Mid-frame enable and code phase. A finger enabled in the middle of its
+       user's frame started at the next DPCCH symbol boundary and seeded its
+       generator from the code number, so it despread with the code phase of
+       chip 0 against chips of the middle of the frame, and converged on
+       noise.
+     - high
+     - A finger starts only at its user's frame start (user segment 0) and
+       is skipped until then. Every frame start seeds the generator again.
+     - ``test=newfinger`` (finger 84 enabled at user segment 1172 starts at
+       its user's next frame start)
+   * - R2.2
+     - Zero weights. A finger whose first pilot symbol is all zero (muted
+       antennas) gave a start vector and R w of zero, whose normalization had
+       no leading one and no defined root. A failed antenna gave exact zeros
+       in one component.
+     - medium
+     - The start vector is y block-scaled to 12 bits. A zero y, or a zero
+       R w at any step, is a zero norm: nothing is written, the counter
+       counts it, and the finger stays invalid and tries again at its next
+       pilot symbol. A tracking step with a zero norm keeps the old weights.
+     - ``test=zeroweak`` (two zero norms during the mute, then convergence,
+       and a user whose weights on a failed antenna 0 are exactly zero)
+   * - R2.3
+     - Sixteen-bit covariance with one scale. A fixed scale for R either
+       overflowed for a strong finger or rounded the forgetting update of a
+       weak finger (pilot near 1 LSB at the input) to zero.
+     - medium
+     - A 5-bit block exponent per finger, with the sixteen mantissas
+       renormalized to 14 magnitude bits at every update and the update done
+       in 34 bits.
+     - ``test=zeroweak`` (a weak finger among strong users, tracked over many
+       pilot symbols) and ``test=limits`` (a full-scale finger)
+   * - R2.4
+     - Reassigned finger using old data and weights. A finger disabled and
+       configured for another user kept its covariance, weights, valid flag and
+       running convergence, and its first symbols were combined with the old
+       user's weights.
+     - medium
+     - A stopped finger drains until the second segment start after the stop,
+       when its back-end state is cleared and BUSY falls. Configuration writes
+       are refused while busy, and a start clears the state again.
+     - ``test=reconfig`` (disable, a refused write while draining, rewrite to
+       another user and look-back, enable again)
+   * - R2.5
+     - The sign of the finger delay. A "delay" could be read as the path
+       arriving later or earlier than the base, and the two readings address
+       different samples.
+     - low
+     - The configuration field is a look-back d: chip j is despread from
+       sample 64 offset + 2 j - d, so a later path has a smaller d.
+     - ``test=limits`` (look-backs 0 and 383) and every case, whose expected
+       symbols come from the reference model's addressing

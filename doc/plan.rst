@@ -1,0 +1,893 @@
+=========================
+baobab-rake specification
+=========================
+
+baobab-rake is the eigen-beam space-time rake receiver of one sector of a WCDMA
+base-station uplink modem. It takes 2x-oversampled chips from four antennas,
+despreads the DPCCH and DPDCH of every assigned finger, estimates each finger's
+4x4 spatial covariance from its pilot symbols, tracks the principal
+eigenvector of that covariance by power iteration, and combines the fingers of
+each user into 16-bit I/Q soft symbols for the decoder. It is built in IHP
+SG13G2 with the kit's single-port SRAMs and runs at 30 clock cycles a chip.
+
+The parameter ``LANES`` (3 to 5) sets the size. Each lane serves 24 fingers, so
+the block has ``NF`` = 24 ``LANES`` fingers, 96 at the planned four lanes. A
+finger number is seven bits wide everywhere. The ports and registers are
+specified in the baobab-rake interface document. This document gives
+the function, the arithmetic and the physical plan.
+
+
+Block structure
+===============
+
+Antenna samples enter at the west edge. The sample writer registers each one
+and writes it into every lane's chip buffer. Each lane reads its buffer once
+per chip for each of its fingers, descrambles and despreads, and passes segment
+sums to the accumulator, which keeps the partial DPCCH and DPDCH symbols of
+every finger in two SRAMs. When a pilot symbol completes, the covariance unit
+updates the finger's covariance matrix and hands it to the power iteration,
+which writes new weights and a pilot channel estimate into the weight store.
+When a data symbol completes, the combiner applies the finger's weights and
+channel estimate to it and adds the result into the user's sum, which leaves
+through a 16-entry output FIFO at the east edge. An AHB-Lite slave in its own
+clock domain reaches the register block and the finger table through one
+handshake.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - unit
+     - module
+     - function
+   * - sample writer
+     - ``rake_sample_writer``
+     - port registers for the antenna input, sample index, chip-buffer writes,
+       segment start pulse
+   * - lane (one per lane)
+     - ``rake_lane``
+     - reads the chip buffer at each finger's look-back, descrambles, despreads
+       DPCCH and DPDCH over 32-chip segments, starts and stops fingers
+   * - code generator
+     - ``rake_code_gen``
+     - long scrambling code of the finger being served, inside the lane
+   * - finger table
+     - ``rake_finger_table``
+     - arbitrates ``u_ftab`` between the lanes and the register block
+   * - accumulator
+     - ``rake_accumulator``
+     - adds segment sums into ``u_acc_cch`` and ``u_acc_dch``, reports
+       completed pilot and data symbols, lends its read ports
+   * - covariance
+     - ``rake_covariance``
+     - removes the pilot bit, updates R with forgetting and a block exponent
+   * - power iteration
+     - ``rake_power_iter``
+     - tracking steps, convergence of new fingers on four copies, weights and
+       channel estimates in ``u_wgt``
+   * - combiner
+     - ``rake_combiner``
+     - weights data symbols, scales by the channel estimate, sums per user,
+       output FIFO
+   * - registers
+     - ``rake_regs``
+     - control and status registers, finger enables, finger state, counters,
+       clock-gate enables
+   * - bus slave
+     - ``rake_ahb_slave``
+     - AHB-Lite decoding in the hclk domain and the request side of the
+       crossing
+   * - wrappers
+     - ``sram_512x64``, ``sram_256x64``, ``clock_gate``, ``sync_2ff``,
+       ``reset_sync``
+     - the only modules that name kit cells
+
+
+Timing of the data flow
+=======================
+
+Samples and segments
+--------------------
+
+A sample arrives every 15 cycles, two samples a chip. The sample that carries
+``ant_frame`` has index 0, and every later sample increments the index, which
+wraps after 76,800 samples (one radio frame of 38,400 chips). Nothing
+downstream of the sample writer runs before the first ``ant_frame`` after a
+core reset. A later ``ant_frame`` restarts the index at 0. Samples with any
+other spacing than 15 cycles are outside this specification: the block does
+not lock up, but its results are undefined.
+
+The unit of work is the segment: 32 chips, 64 samples, 960 cycles. When the
+sample with index s % 64 = 63 has been written, ``seg_start`` pulses with
+``seg_index`` = s / 64 = k (0 to 1,199). The 960-cycle period that follows
+processes segment k while segment k + 1 is written.
+
+.. list-table:: Time units
+   :header-rows: 1
+
+   * - unit
+     - chips
+     - segments
+     - cycles
+   * - chip
+     - 1
+     -
+     - 30
+   * - segment
+     - 32
+     - 1
+     - 960
+   * - data symbol at SF 64, 128, 256
+     - 64, 128, 256
+     - 2, 4, 8
+     -
+   * - DPCCH symbol (SF 256)
+     - 256
+     - 8
+     -
+   * - slot
+     - 2,560
+     - 80
+     -
+   * - frame
+     - 38,400
+     - 1,200
+     -
+
+Lane schedule
+-------------
+
+Finger n lives in lane n mod ``LANES``, in slot n div ``LANES`` (0 to 23). Lane
+0 starts slot 0 in the cycle after ``seg_start``, and slot s of lane l starts
+floor(40 l / ``LANES``) + 40 s cycles later, so lane results leave in finger
+order, one every 40 / ``LANES`` cycles. In its 40-cycle slot a lane reads 32 samples, one per
+chip, and a sample write to the same buffer delays the read sequence by one
+cycle. At most three writes fall into a slot, so a slot needs at most 35
+cycles. The configuration and generator state of the next finger are read from
+the finger table during the current slot, and the generator state is written
+back at the end of the slot.
+
+Finger life cycle
+-----------------
+
+Each finger has an enable request ``en_req`` (written by the host), an
+``active`` flag (kept by its lane) and a ``busy`` flag (``active`` or
+draining). Its user segment in segment k is u = (k - offset) mod 1,200, where
+offset is the finger's configured frame offset.
+
+* When the lane reaches a finger with ``en_req`` = 1 and ``active`` = 0, the
+  finger starts only if u = 0, the user's frame start. It then becomes active,
+  its generator is seeded, the segment is processed as the first of a frame,
+  and its covariance, weight and convergence state is cleared. In any other
+  segment it is skipped and produces nothing.
+* An active finger is processed in every segment, and its generator is seeded
+  again at every u = 0.
+* When the lane reaches a finger with ``en_req`` = 0 and ``active`` = 1, the
+  finger stops without a result. It stays busy (draining) until the second
+  ``seg_start`` after the stop, when its covariance, weight and convergence
+  state is cleared and ``busy`` falls.
+
+Enabling therefore takes effect at the user's next frame start, up to one frame
+(10 ms) later. A finger started before its user's frame start would begin with
+the wrong code phase.
+
+Latency
+-------
+
+A lane result reaches the accumulator at the end of its slot. A pilot symbol is
+handed to the power iteration a few cycles after the accumulator writes its
+last segment, and a tracking step ends within 32 cycles of the first covariance
+read. The combiner takes each completed data symbol 640 cycles or more after it
+arrives, which covers the 16 convergence steps of a new finger, and before the finger's next first segment can overwrite it. Soft symbols of segment k therefore leave between about 700 and
+1,700 cycles after ``seg_start`` of k.
+
+
+Despreading
+===========
+
+Long scrambling code
+--------------------
+
+The uplink long scrambling sequence follows Spreading and modulation (FDD),
+section 4.3.2.2 and its uplink long scrambling sequence generator figure. The
+code generator holds two 25-bit registers, x and y, in which bit j holds the
+sequence element i + j for chip i of the user's frame. They are seeded with
+x = {1, code[23:0]} (bit 24 set) and y = all ones. Per chip:
+
+* c1 = x[0] xor y[0],
+* c2 = x[4] xor x[7] xor x[18] xor y[4] xor y[6] xor y[17],
+* new x[24] = x[3] xor x[0], new y[24] = y[3] xor y[2] xor y[1] xor y[0], and
+  both registers shift right by one.
+
+The taps of c2 are the 16,777,232-chip shift of the sequences that the standard
+defines. Bits map 0 to +1 and 1 to -1, and the complex code is
+C(i) = c1(i) (1 + j (-1)^i c2(2 floor(i/2))), so odd chips reuse the c2 of the
+preceding even chip.
+
+Channelisation and pilots
+-------------------------
+
+The DPCCH is spread by C(256,0) on the Q branch and the DPDCH by C(SF, SF/4) on
+the I branch, as in Spreading and modulation (FDD), section 4.3.1. Within a
+32-chip segment the DPDCH code sign of chip c is -1 where bit 1 of c is set and
++1 elsewhere, for every spreading factor. The DPCCH uses slot format 0 of
+Physical channels and mapping of transport channels onto physical channels
+(FDD), section 5.2.1: six pilot bits, two TFCI bits and two TPC bits per slot,
+one bit per DPCCH symbol. DPCCH symbols 0 to 5 of each slot are pilots with the
+following bits, from that document's uplink DPCCH pilot bit patterns table for
+Npilot = 6. Bit 0 is taken as +1 and bit 1 as -1.
+
+.. list-table:: Pilot bits, Npilot = 6
+   :header-rows: 1
+
+   * - slot
+     - symbol 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+   * - 0
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 0
+   * - 1
+     - 1
+     - 0
+     - 0
+     - 1
+     - 1
+     - 0
+   * - 2
+     - 1
+     - 0
+     - 1
+     - 1
+     - 0
+     - 1
+   * - 3
+     - 1
+     - 0
+     - 0
+     - 1
+     - 0
+     - 0
+   * - 4
+     - 1
+     - 1
+     - 0
+     - 1
+     - 0
+     - 1
+   * - 5
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 0
+   * - 6
+     - 1
+     - 1
+     - 1
+     - 1
+     - 0
+     - 0
+   * - 7
+     - 1
+     - 1
+     - 0
+     - 1
+     - 0
+     - 0
+   * - 8
+     - 1
+     - 0
+     - 1
+     - 1
+     - 1
+     - 0
+   * - 9
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+   * - 10
+     - 1
+     - 0
+     - 1
+     - 1
+     - 0
+     - 1
+   * - 11
+     - 1
+     - 1
+     - 0
+     - 1
+     - 1
+     - 1
+   * - 12
+     - 1
+     - 1
+     - 0
+     - 1
+     - 0
+     - 0
+   * - 13
+     - 1
+     - 0
+     - 0
+     - 1
+     - 1
+     - 1
+   * - 14
+     - 1
+     - 0
+     - 0
+     - 1
+     - 1
+     - 1
+
+Sample addressing
+-----------------
+
+A finger with look-back d (0 to 383 samples) and frame offset o despreads chip
+j of its user's frame from sample 64 o + 2 j - d, modulo 76,800. In segment k
+it reads chip c (0 to 31) from chip-buffer address (64 k + 2 c - d) mod 512. A
+path that arrives later therefore has a smaller look-back, and an odd look-back
+selects the second sample of a chip. A user's base 64 o must lie on the
+64-sample grid at or after the user's latest path.
+
+Segment sums
+------------
+
+For chip i = 32 u + c and each antenna a, with sample r = rI + j rQ (8-bit
+signed), c1 and s = (-1)^i c2(2 floor(i/2)) as +/-1, the descrambled chip is
+r conj(C(i)):
+
+* dI = c1 (rI + s rQ), dQ = c1 (rQ - s rI), 9-bit signed and exact.
+
+The DPCCH value is rotated by -j because the DPCCH is on the Q branch. With cd
+the DPDCH code sign of the chip, the segment sums over 32 chips are
+DCH = sum (cd dI, cd dQ) and CCH = sum (dQ, -dI), 14-bit signed and exact. They
+are scaled before accumulation with round half up,
+scale(v, sh) = (v + 2^(sh-1)) >> sh for sh > 0, with sh = 2 for the DPCCH and
+sh = 0, 1, 2 for the DPDCH at SF 64, 128, 256.
+
+Derived flags
+-------------
+
+From the user segment u the lane derives: slot = u / 80, DPCCH symbol
+m = (u mod 80) / 8, DPCCH first segment (u mod 8 = 0) and last segment
+(u mod 8 = 7), pilot (m < 6) with the pilot bit of (slot, m), segments per data
+symbol g = 2, 4, 8 at SF 64, 128, 256, DPDCH first (u mod g = 0) and last
+(u mod g = g - 1) segment, and data symbol index u / g.
+
+
+Accumulation
+============
+
+For every lane result the accumulator writes the scaled sums into the finger's
+two words of ``u_acc_cch`` and ``u_acc_dch`` on a first segment, and otherwise
+reads, adds and writes them back. After the last segment of a pilot symbol it
+reports the finger, pilot bit and segment to the covariance unit. After the
+last segment of a data symbol it reports finger, user, data symbol index and
+segment to the combiner. A completed symbol stays readable until the finger's
+next first segment. One lane result needs one read and one write per word on
+each of the two SRAMs.
+
+The 16-bit words cannot overflow. A chip contributes at most 256 in magnitude,
+so a segment sum is at most 8,192 before scaling. After scaling, a full symbol
+at any spreading factor is at most 16,384 (2,048 times 8 DPCCH segments, or
+8,192 times 2, 4,096 times 4, 2,048 times 8 DPDCH segments).
+
+
+Covariance
+==========
+
+Each finger's covariance R is kept as sixteen 16-bit mantissas M_k with one
+5-bit exponent e (0 to 17). A flag ``r_init`` says that R holds data. Both are
+cleared when the finger starts and when its draining ends.
+
+For a completed pilot symbol the unit reads y from ``u_acc_cch`` and removes
+the pilot bit: y_a = p acc_a with p = +1 for bit 0 and -1 for bit 1. The pilot
+power P = y y^H is exact (31-bit):
+
+* P_aa = yI_a^2 + yQ_a^2,
+* for a < b, Re P_ab = yI_a yI_b + yQ_a yQ_b and
+  Im P_ab = yQ_a yI_b - yI_a yQ_b.
+
+The sixteen values are R00, R11, R22, R33 (k = 0 to 3), then the real and
+imaginary parts of R01, R02, R03, R12, R13, R23 (k = 4 to 15), and
+R_ba = conj(R_ab). With the forgetting shift m from CTRL (1 to 7, 0 is taken as
+1, lambda = 1 - 2^-m), in 34-bit signed arithmetic with floor shifts:
+
+* if ``r_init`` is set, Rt_k = M_k << e and
+  A_k = Rt_k - (Rt_k >> m) + (P_k >> m),
+* otherwise A_k = P_k, so the first pilot after a start gives R = y y^H.
+
+The new exponent comes from the OR over the sixteen values of A_k (A_k >= 0)
+or not A_k (A_k < 0). With L its bit length (0 if it is zero),
+e' = max(0, L - 14) and M'_k = (A_k + 2^(e'-1)) >> e' (M'_k = A_k when e' = 0),
+so every mantissa is at most 16,384 in magnitude. The unit writes M', e' and
+sets ``r_init``, then hands M' and y to the power iteration. It takes four
+reads and four writes of ``u_cov`` per finger and hands over at most one finger
+every eight cycles.
+
+The shared exponent keeps 14 bits of the largest value for strong and weak
+fingers alike. A pilot of about one LSB at the input gives y of a few hundred
+after despreading, whose y y^H keeps its own scale instead of rounding to zero
+in a fixed format.
+
+
+Power iteration
+===============
+
+Step
+----
+
+One step turns a weight vector w (four complex 12-bit values, unit norm 1,024)
+into the next:
+
+1. v_i = sum over j of R_ij w_j, complex, from the mantissas (R_ii real,
+   R_ji = conj(R_ij)). The products are exact and v fits 29 bits.
+2. From the OR of the eight components of v (as for A_k above), L is the bit
+   length. If it is zero, the step ends with a zero norm. Otherwise
+   vn_k = v_k << (15 - L) for L <= 15 and v_k >> (L - 15) above, so the largest
+   component has 15 magnitude bits.
+3. n2 = sum of vn_k^2 over the eight components (2^28 <= n2 < 2^34). With z the
+   bit length of n2, s2 = z - 16 for even z and z - 15 for odd z, and
+   x = n2 >> s2 (2^14 <= x < 2^16).
+4. Seed y0 = SEED[x >> 10] from a 48-entry table for indices 16 to 63,
+   SEED[idx] = round(16384 / sqrt((idx + 0.5) / 64)).
+5. One Newton step: a = (y0 y0) >> 14, b = (x a) >> 16, c = 49152 - b,
+   y1 = (y0 c) >> 15.
+6. With sh = 12 + s2 / 2, w_k = sat12((vn_k y1 + 2^(sh-1)) >> sh).
+7. The channel estimate is h = w^H y with the new w:
+   hI = sum (wI_a yI_a + wQ_a yQ_a), hQ = sum (wI_a yQ_a - wQ_a yI_a), and
+   h = sat16((h + 1024) >> 11).
+
+The reference model prints the seed table (``python3 model/rake.py seeds``),
+and the RTL carries the same 48 values.
+
+Tracking and convergence
+------------------------
+
+The unit issues a step every four cycles, alternating tracking (T) and
+convergence (C) slots, so each kind has a slot every eight cycles.
+
+*Tracking.* A finger whose weight-valid flag is set at the hand-over reads its
+weights from ``u_wgt``, takes one step with the handed-over R and y, and writes
+w and h back. A zero norm writes nothing and keeps the old weights.
+
+*Convergence.* A finger whose flag is clear takes a free convergence copy,
+which holds R, y, the finger, the step count and the hand-over segment k as its
+tag. A copy taken at segment k is free again for hand-overs of segment k + 2 and
+later, never for k or k + 1, and copies are taken in hand-over order (finger
+order within a segment). The start vector is y block-scaled to 12 bits:
+w0_k = y_k << (11 - L) for L <= 11 and y_k >> (L - 11) above, with L from the
+OR over y. Sixteen dependent steps follow on C slots, the four copies in turn,
+so each copy has a C slot every 32 cycles and finishes within 576 cycles of
+the hand-over. After the sixteenth step w and h are written and the flag is
+set. A finger that finds no free copy, or whose y is all zero, or whose
+convergence meets a zero norm at any step, stays invalid and tries again at its
+next pilot symbol. An all-zero y still takes the copy for the tag rule.
+
+Every zero norm increments ZERO_NORM_COUNT. The weight-valid flag and any
+convergence of a finger are cleared when the finger starts and when its
+draining ends. The copy rule limits new fingers to four every two segments, so
+up to four fingers that start together (one user) converge on their first pilot
+symbol in time for their first data symbol.
+
+
+Combining
+=========
+
+The combiner takes the completed data symbols in finger order. For a finger
+with valid weights it reads x from ``u_acc_dch`` and w and h from ``u_wgt``:
+
+* z = w^H x with zI = sum (wI xI + wQ xQ), zQ = sum (wI xQ - wQ xI), and
+  z = sat16((z + 1024) >> 11),
+* c = conj(h) z with cI = hI zI + hQ zQ, cQ = hI zQ - hQ zI (33-bit),
+* the user's 40-bit sum S adds c.
+
+A finger without valid weights adds nothing and increments INVALID_COUNT. A
+user's symbol is closed when the next data symbol belongs to another user or
+another segment, or when the segment's data symbols end. It is emitted only if
+at least one finger contributed, as
+sym = sat16((S + 2^(out_shift-1)) >> out_shift) (sym = sat16(S) for out_shift 0)
+on I and Q, with the user number and the data symbol index. The fingers of one
+user must therefore have consecutive numbers and the same offset and spreading
+factor. The output FIFO holds 16 symbols, and a symbol that finds it full is
+dropped and counted in DROP_COUNT.
+
+A full load of four fingers per user at SF 64 gives 60 ksps per user, 360 ksps
+per lane and 1,440 ksps at four lanes.
+
+
+Fixed-point formats
+===================
+
+.. list-table:: Formats along the datapath
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - quantity
+     - bits
+     - rounding and limits
+   * - antenna sample I, Q
+     - 8
+     - signed, as delivered
+   * - descrambled chip dI, dQ
+     - 9
+     - exact
+   * - segment sum before scaling
+     - 14
+     - exact
+   * - accumulator word (y, x)
+     - 16
+     - round half up by 2 (DPCCH) or 0, 1, 2 (DPDCH), at most 16,384
+   * - pilot power P
+     - 31
+     - exact
+   * - covariance update A
+     - 34
+     - floor shifts by the forgetting shift
+   * - covariance mantissa M
+     - 16
+     - round half up by e, at most 16,384, exponent 5 bits (0 to 17)
+   * - R w
+     - 29
+     - exact
+   * - normalised vn
+     - 16
+     - floor shift or exact left shift
+   * - squared norm n2
+     - 34
+     - exact
+   * - seed y0, Newton result y1
+     - 16
+     - seed rounded to nearest, Newton terms floor
+   * - weight w
+     - 12
+     - round half up, saturated to -2,048 .. 2,047, 1,024 = unit norm
+   * - channel estimate h, weighted symbol z
+     - 16
+     - round half up by 11, saturated
+   * - finger contribution c
+     - 33
+     - exact
+   * - user sum S
+     - 40
+     - exact
+   * - soft symbol
+     - 16
+     - round half up by out_shift, saturated
+
+Shifts written >> are arithmetic right shifts (floor), and sat12 and sat16
+saturate to the signed range of that width.
+
+
+Sizes and margins
+=================
+
+Chip buffer
+-----------
+
+Each lane has its own 512x64 buffer, one sample per word at address
+s mod 512. A frame holds 150 times 512 samples, so the address runs on across
+frame boundaries. While segment k is processed, the lanes read from 64 k - 383
+to 64 k + 62 (446 samples) and the writer fills segment k + 1 (64 samples).
+Together they occupy 510 of the 512 words, two words of margin, and this sets
+the largest look-back at 383 samples (191.5 chips).
+
+Because a user's fingers must finish each segment in the same period, the base
+64 o lies on the 64-sample grid at or after the latest path, up to 63 samples
+after it. The earliest path can then lie at most 383 - 63 = 320 samples before
+the latest, so the usable spread of one user is 160 chips. The 192-chip window
+still holds paths of different users.
+
+Memories
+--------
+
+.. list-table:: Memory words
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - instance
+     - macro
+     - words
+   * - ``gen_lane[l].u_cbuf``
+     - 512x64
+     - word s mod 512 holds sample s: antenna a at bits [16a+15:16a], I in
+       the low byte and Q in the high byte
+   * - ``u_acc_cch``, ``u_acc_dch``
+     - 256x64
+     - finger n: word 2n holds antennas 0 and 1, word 2n+1 antennas 2 and 3,
+       each word [15:0] I and [31:16] Q of the even antenna, [47:32] I and
+       [63:48] Q of the odd one, 16-bit signed
+   * - ``u_cov``
+     - 512x64
+     - finger n: words 4n to 4n+3, value k at bits [16(k mod 4)+15 : 16(k mod 4)]
+       of word 4n + k/4
+   * - ``u_wgt``
+     - 256x64
+     - word 2n: [11:0] w0.I, [23:12] w0.Q, [35:24] w1.I, [47:36] w1.Q,
+       [63:48] h.I; word 2n+1: w2 and w3 likewise and [63:48] h.Q
+   * - ``u_ftab``
+     - 256x64
+     - word 2n: configuration of finger n; word 2n+1: generator state,
+       [24:0] x and [56:32] y
+
+The memories other than the chip buffers are sized for five lanes, so they do
+not change with ``LANES``. The worst segment is one in which every finger
+completes a pilot symbol and a data symbol, which happens when users' frame
+timing is aligned to 256 chips. The table gives the accesses of one 960-cycle
+segment period in that segment.
+
+.. list-table:: Words used and port accesses per segment period
+   :header-rows: 1
+   :widths: 20 30 10 10 10 10
+
+   * - memory
+     - accesses per finger
+     - words at 3 / 4 / 5 lanes
+     - 3 lanes
+     - 4 lanes
+     - 5 lanes
+   * - each ``u_cbuf``
+     - 32 lane reads, plus 64 writes a period
+     - 512
+     - 832
+     - 832
+     - 832
+   * - ``u_acc_cch``
+     - 2 reads, 2 writes, 2 covariance reads
+     - 144 / 192 / 240
+     - 432
+     - 576
+     - 720
+   * - ``u_acc_dch``
+     - 2 reads, 2 writes, 2 combiner reads
+     - 144 / 192 / 240
+     - 432
+     - 576
+     - 720
+   * - ``u_cov``
+     - 4 reads, 4 writes
+     - 288 / 384 / 480
+     - 576
+     - 768
+     - 960
+   * - ``u_wgt``
+     - 2 reads, 2 writes (tracking), 2 combiner reads
+     - 144 / 192 / 240
+     - 432
+     - 576
+     - 720
+   * - ``u_ftab``
+     - 2 reads, 1 write
+     - 144 / 192 / 240
+     - 216
+     - 288
+     - 360
+
+A convergence adds two ``u_wgt`` writes, at most four every two segments, and
+the bus uses ``u_ftab`` in the cycles the lanes leave. At five lanes a pilot
+segment fills the ``u_cov`` port, one finger every eight cycles, so the
+covariance pipeline never stalls and overlaps one finger's writes with the
+next finger's reads.
+
+Power-iteration step
+--------------------
+
+The requirement allows 36 cycles from the first covariance read of a finger to
+its weight write. The budget is 32 cycles:
+
+.. list-table:: Tracking step budget
+   :header-rows: 1
+   :widths: 16 84
+
+   * - cycles
+     - work
+   * - 7
+     - covariance: four R reads, forgetting update, exponent, mantissas,
+       hand-over (reads and writes of ``u_cov`` overlap with the neighbours)
+   * - 1
+     - wait for the tracking issue phase, which is fixed because the covariance
+       unit and the issue counter run in step
+   * - 6 x 4
+     - six four-cycle stages: R w (one column a cycle, four row multipliers of
+       16x12 complex), block normalisation and squared norm, reciprocal
+       square root, scaling to 12 bits, h = w^H y, weight words into ``u_wgt``
+
+The remaining 4 cycles are margin against the requirement, and an assertion in
+the RTL checks the 32-cycle bound on every tracking step. Each stage holds at
+most one multiplier level, an adder tree or a leading-one search per cycle, so
+that it fits the derated period.
+
+SRAM read path
+--------------
+
+The period less the setup uncertainty of 0.26 ns leaves 8.42 ns. A 512x64 read takes
+6.4 to 6.7 ns at the slow corner and 7.2 ns with the end-of-life derate, which
+leaves about 1.2 ns for the capture register's setup and the clock skew
+between macro and register. No logic fits there, so every SRAM output is
+captured by a flip-flop at the macro's pins, and read data is used two cycles
+after the request. Each macro and its capture register sit on one clock branch
+within 0.15 ns of each other, because an unshared clock path costs about
+0.3 ns of derate. The macro inputs need up to 1.05 ns of hold at the slow
+corner on A_DIN and A_BM and 0.85 ns on A_ADDR, so they carry hold delay cells,
+and A_BM is tied high where no masked write is needed. A_DLY is tied high and
+the BIST inputs low.
+
+
+Resets
+======
+
+``rst_core_n`` and ``hresetn`` assert asynchronously and release
+synchronously, each through a two-flop ``reset_sync`` in its own domain. Each
+must stay low for at least 320 ns, which covers 32 clk_core cycles and 8 hclk
+cycles, enough to clear every pipeline and both sides of the handshake.
+
+.. list-table:: Effect of each reset
+   :header-rows: 1
+   :widths: 18 82
+
+   * - reset
+     - effect
+   * - ``rst_core_n``
+     - clears ``en_req``, ``active``, ``busy``, weight-valid flags,
+       exponents, convergence copies, counters, CTRL and the sample index,
+       and drops every symbol still inside the block. SRAM contents are kept,
+       so configurations survive and the host may enable fingers again without
+       rewriting them. The block waits for the next ``ant_frame``. While the
+       core is in reset every bus transfer is answered ERROR.
+   * - ``hresetn``
+     - resets the bus slave. The core drops its acknowledge, ignores requests
+       until the bus reset has been seen to end, and keeps running, so the
+       datapath and every register are undisturbed.
+
+The transfer rules around the reset edges are given in the interface
+description.
+
+
+Clocks, modes, scan and clock gating
+====================================
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - frequency
+     - domain
+   * - ``clk_core``
+     - 115.2 MHz (8.68 ns)
+     - everything but the bus slave
+   * - ``hclk``
+     - 50 MHz, asynchronous to ``clk_core``
+     - ``rake_ahb_slave``
+
+The two domains meet only in the four-phase request and acknowledge of the bus
+crossing and in the reset-state synchronizers, each a ``sync_2ff``. The
+transfer data is held in registers that no reset clears, so the crossing needs
+no timing exception beyond a maximum delay of one core period on those paths.
+
+The modes are ``func`` and ``scan_shift``. In ``scan_shift`` both clocks run at
+25 MHz from their own ports. Scan is full, with eight chains that keep to one
+clock domain: chain 0 holds the hclk domain and chains 1 to 7 the core domain.
+``scan_mode`` opens every clock gate and takes both resets straight from their
+ports. The RTL ties ``scan_out`` low and the chains are stitched after
+placement.
+
+Clock gates are ``clock_gate`` instances of sg13g2_slgcp_1 with the test enable
+``scan_en`` or ``scan_mode``, placed near the clock root so that an idle unit
+stops its whole subtree. Each lane's gate (``gen_lane[l].u_cg``) is open while
+any finger of the lane has ``en_req`` or ``busy``. The back-end gates
+(``u_cg_acc``, ``u_cg_cov``, ``u_cg_pi``, ``u_cg_comb``) are open while any
+finger has ``en_req`` or ``busy`` and for two segment periods after the last one
+falls. The sample writer, finger table, registers and bus slave are not gated.
+With no finger assigned and samples arriving, the idle power must be at most
+15% of full load.
+
+
+Floorplan and clock tree
+========================
+
+The block is flat: one level, ``baobab_rake``, is synthesized, placed and
+signed off, and each lane is kept beside its chip buffer by a placement region.
+The outline is a 3:2 landscape rectangle at 53% starting utilization, about
+2.25 mm by 1.5 mm at four lanes for 650,000 um2 of cells and 1.12 mm2 of
+macros (about 2.33 mm by 1.56 mm at five lanes), fixed at RTL freeze. The SRAMs
+are 784 um wide with every pin on one long edge and block Metal1 to Metal4, so
+they are placed as horizontal strips in facing pairs with a logic channel
+between the pin edges.
+
+.. list-table:: Columns, south to north
+   :header-rows: 1
+   :widths: 14 86
+
+   * - column
+     - contents
+   * - west
+     - a 40 um routing corridor along the west edge, then ``u_cbuf[0]`` pins
+       up, the channel of lanes 0 and 1, ``u_cbuf[1]`` pins down,
+       ``u_cbuf[2]`` pins up, the channel of lanes 2 and 3, ``u_cbuf[3]`` pins
+       down. The sample writer sits at the west edge between the pairs. At
+       three or five lanes the odd buffer faces its own channel.
+   * - middle
+     - about 630 um wide: covariance and power-iteration datapaths, combiner
+       and the clock root. Lane results cross it eastward.
+   * - east
+     - flush with the east edge: ``u_acc_dch`` pins up, the accumulator
+       channel, ``u_acc_cch`` pins down, ``u_cov`` pins up, the channel of the
+       covariance and combiner SRAM ports with the ``sym_`` pins at its east
+       end, ``u_wgt`` pins down, ``u_ftab`` pins up with the register and
+       finger-table channel under the AHB pins.
+
+Macros are placed by script from their instance names, on the placement grid,
+with halos that leave the pin edges free. Signals use Metal1 to Metal5, the
+grid uses Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical straps
+(the block's supply pins), each SRAM gets Metal5 straps across its Metal4
+supply pins, and TopMetal2 belongs to the chip.
+
+The clock enters at the south edge of the middle column. Above the leaf level
+clock nets run on Metal4 and Metal5 only, at twice minimum width and spacing,
+by a non-default rule applied at clock tree synthesis. The tree is built to
+0.2 ns transition at the slow corner and core skew within 0.6 ns, with the tree
+below each gate balanced against the ungated branches. The ``ant_`` and
+``sym_`` port registers are balanced as one group within 0.2 ns of their mean.
+
+The timing set-up applies the end-of-life grade from the installed kit: at the
+slow corner a late cell derate of 1.05 times 1.06 (1.113) and an early derate
+of 0.95, 5% on nets both ways, maximum transition of 0.5 ns on data and
+0.25 ns on clock nets, and 0.05 ns hold uncertainty. Placed timing at the slow
+corner must be within about 5% of the period before routing starts.
+
+
+Verification
+============
+
+The reference model in ``model/`` implements this specification at symbol
+level and bit-exactly: transmitter, four-antenna multipath channel and
+receiver. It also writes the testbench cases in ``tests/cases`` (``make
+cases``), and each case has a text file that describes it. The outputs and
+counters are fixed at symbol level because every bus operation in a case is
+kept away from the points where its exact cycle would matter. The testbench
+compares every soft symbol and counter with the case files.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - purpose
+   * - ``workload``
+     - full load, 96 fingers, measures ``soft_symbol_ksps`` over whole slots
+       and gives the activity for power
+   * - ``idle``
+     - samples without fingers, the idle power activity
+   * - ``newfinger``
+     - a four-finger user added in a busy pilot segment, and an enable in the
+       middle of a user's frame
+   * - ``allfingers``
+     - every finger enabled together, late fingers counted
+   * - ``backpressure``
+     - decoder back-pressure and output overflow
+   * - ``reconfig``
+     - disable, drain, rewrite and enable again, refused writes
+   * - ``limits``
+     - full-scale input at SF 256 and look-backs 0 and 383
+   * - ``zeroweak``
+     - zero pilot, failed antenna and a weak finger
+   * - ``reset_core``, ``reset_bus``, ``reset_both``
+     - each reset at its minimum length in mid-traffic, with a transfer in
+       flight and one in the first cycle after the release
+   * - ``reset_sweep``
+     - both resets alone and together, asserted in every cycle of a transfer
+       between the clocks, from a random start state
