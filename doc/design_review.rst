@@ -43,8 +43,9 @@ First review
      - high
      - Chip buffers follow ``LANES`` (5 + ``LANES`` macros), and the outline is
        drawn once ``LANES`` is set.
-     - the cell counts of the first synthesis at each ``LANES`` recorded in
-       runs/, and the floorplan check on macro count and utilization
+     - the cell counts of the first synthesis at each ``LANES``, recorded in
+       the baobab-rake specification under Sizes and margins, and the
+       floorplan check on macro count and utilization
    * - 3
      - A reset during a transfer across the clock crossing corrupted it. With
        ``hresetn`` asserting while the core still saw the request, the core
@@ -150,7 +151,7 @@ Second review
      - high
      - A finger starts only at its user's frame start (user segment 0) and
        is skipped until then. Every frame start seeds the generator again.
-     - ``test=newfinger`` (finger 84 enabled at user segment 1172 starts at
+     - ``test=newfinger`` (a finger enabled at user segment 1172 starts at
        its user's next frame start)
    * - R2.2
      - Zero weights. A finger whose first pilot symbol is all zero (muted

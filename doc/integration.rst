@@ -3,8 +3,9 @@ baobab-rake integration
 =========================
 
 baobab-rake is a hard block for one sector of the uplink modem, and the modem
-carries six of them. Each block is a 3:2 landscape rectangle, about 2.25 mm by
-1.5 mm at four lanes, with signals on Metal1 to Metal5 and its supply on
+carries six of them. Each block is built with three lanes (72 fingers). It is
+a 3:2 landscape rectangle, about 2.14 mm by 1.43 mm at the planned cell area
+and fixed at RTL freeze, with signals on Metal1 to Metal5 and its supply on
 TopMetal1. TopMetal2 is left to the chip. This note gives what the chip needs
 to place, power, clock and connect the block. The ports and registers are
 specified in the baobab-rake interface document.

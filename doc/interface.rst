@@ -268,7 +268,8 @@ Registers are 32-bit words at byte addresses ``haddr[11:0]``.
      - kept in SRAM
      - generator y register of finger n in [24:0]
 
-CTRL bits outside its two fields read 0. A forget shift of 0 reads back as 0
+As built, ``LANES`` is 3, so ID reads 0xBA0B_0003 and ``NF`` is 72. CTRL bits
+outside its two fields read 0. A forget shift of 0 reads back as 0
 and acts as 1 (lambda = 1 - 2^-m). The out_shift scales the soft symbols, and
 its reset value of 16 suits a lightly loaded sector. ENABLE, BUSY and VALID
 bits of fingers at or beyond ``NF`` read 0, and writes to them are ignored.

@@ -11,10 +11,11 @@ each user into 16-bit I/Q soft symbols for the decoder. It is built in IHP
 SG13G2 with the kit's single-port SRAMs and runs at 30 clock cycles a chip.
 
 The parameter ``LANES`` (3 to 5) sets the size. Each lane serves 24 fingers, so
-the block has ``NF`` = 24 ``LANES`` fingers, 96 at the planned four lanes. A
-finger number is seven bits wide everywhere. The ports and registers are
-specified in the baobab-rake interface document. This document gives
-the function, the arithmetic and the physical plan.
+the block has ``NF`` = 24 ``LANES`` fingers. The block is built with three
+lanes, which gives 72 fingers and eight SRAM macros. A finger number is seven
+bits wide everywhere. The ports and registers are specified in the baobab-rake
+interface document. This document gives the function, the arithmetic and the
+physical plan.
 
 
 Block structure
@@ -506,8 +507,9 @@ user must therefore have consecutive numbers and the same offset and spreading
 factor. The output FIFO holds 16 symbols, and a symbol that finds it full is
 dropped and counted in DROP_COUNT.
 
-A full load of four fingers per user at SF 64 gives 60 ksps per user, 360 ksps
-per lane and 1,440 ksps at four lanes.
+A full load of four fingers per user at SF 64 gives 60 ksps per user and
+360 ksps per lane. The goal at the built size is given under Lanes in Sizes and
+margins.
 
 
 Fixed-point formats
@@ -575,6 +577,48 @@ saturate to the signed range of that width.
 
 Sizes and margins
 =================
+
+Lanes
+-----
+
+``LANES`` was set after the first synthesis of the complete block to the value
+whose cell count lies nearest the planned 32,000 cells. The counts below
+include the SRAM macros.
+
+.. list-table:: First synthesis at each lane count
+   :header-rows: 1
+   :widths: 16 16 16 22 30
+
+   * - ``LANES``
+     - fingers
+     - SRAM macros
+     - cells
+     - area (um2, macros included)
+   * - 3
+     - 72
+     - 8
+     - 99,370
+     - 2,456,653
+   * - 4
+     - 96
+     - 9
+     - 106,882
+     - 2,711,711
+   * - 5
+     - 120
+     - 10
+     - 114,445
+     - 3,003,967
+
+Three lanes give the count nearest 32,000, so the block is built with
+``LANES`` = 3. It has 72 fingers in three lanes of 24 and eight macros: three
+512x64 chip buffers and the five memories of the back end. All three counts lie
+far above the planned 32,000 cells.
+
+The throughput goal is 360 ksps of soft symbols a lane. The locked goal of
+1,440 ksps was written for four lanes, so at three lanes it is restated as
+1,080 ksps. That is the full load of 18 users of four fingers at SF 64, each
+giving 40 symbols a slot (720 symbols in 2,560 chips at 3.84 Mchip/s).
 
 Chip buffer
 -----------
@@ -677,11 +721,13 @@ segment period in that segment.
      - 288
      - 360
 
-A convergence adds two ``u_wgt`` writes, at most four every two segments, and
-the bus uses ``u_ftab`` in the cycles the lanes leave. At five lanes a pilot
-segment fills the ``u_cov`` port, one finger every eight cycles, so the
-covariance pipeline never stalls and overlaps one finger's writes with the
-next finger's reads.
+At the built three lanes each chip buffer is busy in 832 and ``u_cov`` in 576
+of the 960 cycles, and every other port in at most 432. A convergence adds two
+``u_wgt`` writes, at most four every two segments, and the bus uses ``u_ftab``
+in the cycles the lanes leave.
+The covariance pipeline is still built for five lanes, where a pilot segment
+fills the ``u_cov`` port with one finger every eight cycles, so it never stalls
+and overlaps one finger's writes with the next finger's reads.
 
 Power-iteration step
 --------------------
@@ -753,8 +799,8 @@ cycles, enough to clear every pipeline and both sides of the handshake.
        until the bus reset has been seen to end, and keeps running, so the
        datapath and every register are undisturbed.
 
-The transfer rules around the reset edges are given in the interface
-description.
+The transfer rules around the reset edges are given in the baobab-rake
+interface, section Requests that meet.
 
 
 Clocks, modes, scan and clock gating
@@ -801,12 +847,15 @@ Floorplan and clock tree
 
 The block is flat: one level, ``baobab_rake``, is synthesized, placed and
 signed off, and each lane is kept beside its chip buffer by a placement region.
-The outline is a 3:2 landscape rectangle at 53% starting utilization, about
-2.25 mm by 1.5 mm at four lanes for 650,000 um2 of cells and 1.12 mm2 of
-macros (about 2.33 mm by 1.56 mm at five lanes), fixed at RTL freeze. The SRAMs
-are 784 um wide with every pin on one long edge and block Metal1 to Metal4, so
-they are placed as horizontal strips in facing pairs with a logic channel
-between the pin edges.
+The outline is a 3:2 landscape rectangle at 53% starting utilization of cells
+and macros, drawn for three lanes and fixed at RTL freeze from the cell area
+then. The eight macros take 0.97 mm2, so the planned 650,000 um2 of cells gives
+about 2.14 mm by 1.43 mm (2.25 mm by 1.5 mm with the nine macros of four lanes,
+2.33 mm by 1.56 mm at five lanes). The 1.48 mm2 of cells of the first
+synthesis at three lanes would give about 2.64 mm by 1.76 mm. The SRAMs are
+784 um wide with every pin on one long edge and block Metal1 to Metal4, so they
+are placed as horizontal strips in facing pairs with a logic channel between
+the pin edges.
 
 .. list-table:: Columns, south to north
    :header-rows: 1
@@ -816,13 +865,14 @@ between the pin edges.
      - contents
    * - west
      - a 40 um routing corridor along the west edge, then ``u_cbuf[0]`` pins
-       up, the channel of lanes 0 and 1, ``u_cbuf[1]`` pins down,
-       ``u_cbuf[2]`` pins up, the channel of lanes 2 and 3, ``u_cbuf[3]`` pins
-       down. The sample writer sits at the west edge between the pairs. At
-       three or five lanes the odd buffer faces its own channel.
+       up, the channel of lanes 0 and 1, ``u_cbuf[1]`` pins down, and
+       ``u_cbuf[2]`` pins up, the odd buffer, facing the channel of lane 2
+       alone. The sample writer sits at the west edge in the gap between the
+       pair and the third buffer.
    * - middle
-     - about 630 um wide: covariance and power-iteration datapaths, combiner
-       and the clock root. Lane results cross it eastward.
+     - about 530 um wide at the planned cell area: covariance and
+       power-iteration datapaths, combiner and the clock root. Lane results
+       cross it eastward.
    * - east
      - flush with the east edge: ``u_acc_dch`` pins up, the accumulator
        channel, ``u_acc_cch`` pins down, ``u_cov`` pins up, the channel of the
@@ -868,8 +918,8 @@ compares every soft symbol and counter with the case files.
    * - run
      - purpose
    * - ``workload``
-     - full load, 96 fingers, measures ``soft_symbol_ksps`` over whole slots
-       and gives the activity for power
+     - full load, 72 fingers, measures ``soft_symbol_ksps`` over whole slots
+       against the goal under Lanes, and gives the activity for power
    * - ``idle``
      - samples without fingers, the idle power activity
    * - ``newfinger``

@@ -11,11 +11,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import casefiles
 import channel
 import prng
-from receiver import (FRAME_SEGMENTS, OP_RESET_BOTH, OP_RESET_BUS, OP_RESET_CORE, OP_WRITE,
-                      OP_WRITE_ERROR, SEGMENT_SAMPLES, SEPARATOR, Receiver)
+from receiver import (FINGERS_PER_LANE, FRAME_SEGMENTS, LANES, OP_RESET_BOTH, OP_RESET_BUS,
+                      OP_RESET_CORE, OP_WRITE, OP_WRITE_ERROR, SEGMENT_SAMPLES, SEPARATOR, Receiver)
 from transmitter import Path, User
 
-LANES = 4
 BUS_SPACING = 5
 RESET_NS = 320
 
@@ -24,6 +23,27 @@ CTRL = 0x004
 INVALID_COUNT = 0x010
 DROP_COUNT = 0x014
 ZERO_NORM_COUNT = 0x018
+
+
+lanes = LANES
+
+
+def lanes_word():
+    return {3: "three", 4: "four", 5: "five"}[lanes]
+
+
+def finger_count():
+    return FINGERS_PER_LANE * lanes
+
+
+def full_load_users():
+    return finger_count() // 4
+
+
+def first_offset(users):
+    # keep the enable write two segments clear of the first user's frame start
+    enable = 8 + BUS_SPACING * (8 * users + 1) + 10
+    return max(18, enable // SEGMENT_SAMPLES + 2)
 
 
 def config_low(user):
@@ -106,8 +126,8 @@ class Case:
                 finger += 1
         return index
 
-    def enable_words(self, index, fingers):
-        for word in range(4):
+    def enable_words(self, index, fingers, words=range(4)):
+        for word in words:
             bits = 0
             for n in fingers:
                 if n // 32 == word:
@@ -138,7 +158,7 @@ class Case:
             if after["index"] - before["index"] < BUS_SPACING:
                 raise AssertionError(f"{self.name}: bus ops at {before['index']} and {after['index']} too close")
         samples, frames = self.stimulus()
-        model = Receiver(LANES)
+        model = Receiver(lanes)
         model.run(samples, frames, self.ops)
         model.check_guards()
         for op, response in zip(self.ops, model.responses):
@@ -215,90 +235,114 @@ def standard_users(case, count, first_offset, step, amplitude, sf_codes=None, fi
 # cases
 
 def workload():
+    users_total = full_load_users()
     case = Case("workload", [
-        "Full load at four lanes: 24 users of four fingers each at SF 64, 96 fingers.",
+        f"Full load at {lanes_word()} lanes: {users_total} users of four fingers each at SF 64, "
+        f"{finger_count()} fingers.",
         "Frame starts are staggered by two segments, so every user converges on its first pilot.",
-        "All weights are valid from segment 71; slot 1 (samples 5120 to 10239) is covered whole.",
     ], length=SEGMENT_SAMPLES * 172)
     case.epoch(0)
-    users = standard_users(case, 24, 18, 2, 80)
+    users = standard_users(case, users_total, first_offset(users_total), 2, 80)
     index = case.write(8, CTRL, 0x000A_0004)
     index = case.configure_users(index, 0, users)
-    case.enable_words(index + 10, range(96))
+    case.enable_words(index + 10, range(finger_count()))
+
+    def describe(model):
+        valid = {n: k for kind, n, k in model.history if kind == "valid"}
+        late = [n for n in range(finger_count()) if valid.get(n) != users[n // 4].offset + 7]
+        if late:
+            raise AssertionError(f"workload: fingers {late} miss their first pilot")
+        return [f"All weights are valid from segment {max(valid.values())}; slot 1 (samples 5120 to 10239)"
+                " is covered whole."]
+    case.describe = describe
     return case
 
 
 def idle():
     case = Case("idle", [
-        "Samples arrive from 24 transmitting users, but no finger is enabled.",
+        f"Samples arrive from {full_load_users()} transmitting users, but no finger is enabled.",
         "Two fingers are configured. Nothing may come out, and every counter stays zero.",
     ], length=SEGMENT_SAMPLES * 90)
     case.epoch(0)
-    users = standard_users(case, 24, 18, 2, 80)
+    users = standard_users(case, full_load_users(), 18, 2, 80)
     case.configure(8, 0, users[0], users[0].paths[0].lookback)
     case.configure(40, 1, users[0], users[0].paths[1].lookback)
     return case
 
 
 def newfinger():
+    count = min(full_load_users() - 2, 20)
+    first = 4 * count
+    late = first + 4
     case = Case("newfinger", [
-        "Twenty users of four fingers (fingers 0 to 79) run at SF 64.",
-        "User 20 (fingers 80 to 83) is added in mid-traffic; its first pilot symbol completes in a",
-        "segment in which many other fingers complete pilot symbols, and its first combined symbol",
+        f"{count} users of four fingers (fingers 0 to {first - 1}) run at SF 64.",
+        f"User {count} (fingers {first} to {first + 3}) is added in mid-traffic; its first pilot symbol completes",
+        "in a segment in which many other fingers complete pilot symbols, and its first combined symbol",
         "(data symbol 3) carries all four fingers.",
-        "Finger 84 (user 21, one finger) is enabled in the middle of its user's frame, while the user",
-        "has been transmitting since before the stimulus began. It must wait for the user's next frame",
+        f"Finger {late} (user {count + 1}, one finger) is enabled in the middle of its user's frame, while the",
+        "user has been transmitting since before the stimulus began. It must wait for the user's next frame",
         "start and skip the DPCCH symbol boundaries on the way.",
     ], length=SEGMENT_SAMPLES * 126)
     case.epoch(0)
-    users = standard_users(case, 20, 30, 2, 80)
+    users = standard_users(case, count, 30, 2, 80)
     index = case.write(8, CTRL, 0x000A_0004)
     index = case.configure_users(index, 0, users)
-    case.enable_words(index + 10, range(80))
+    case.enable_words(index + 10, range(first))
 
     # new user's offset where most fingers complete a pilot with it
     def pilot_fingers(k):
-        count = 0
+        total = 0
         for user in users:
             u = k - user.offset
             if u % 8 == 7 and (u % 80) // 8 < 6:
-                count += len(user.paths)
-        return count
-    offset = max(range(76, 98, 2), key=lambda o: (pilot_fingers(o + 7), -o))
-    new_user = case.user(20, offset, case.spread_lookbacks(4), [80, 56, 40, 28])
-    late_user = case.user(21, 100, [37], [80])
-    index = case.configure_users(segment_end(60), 80, [new_user, late_user])
-    index = case.write(segment_end(66) + 20, ENABLE + 8, 0x000F_FFFF)
-    case.write(segment_end(71) + 20, ENABLE + 8, 0x001F_FFFF)
+                total += len(user.paths)
+        return total
+    earliest = max(76, users[-1].offset + 8)
+    offset = max(range(earliest, earliest + 22, 2), key=lambda o: (pilot_fingers(o + 7), -o))
+    new_user = case.user(count, offset, case.spread_lookbacks(4), [80, 56, 40, 28])
+    late_user = case.user(count + 1, 100, [37], [80])
+    index = case.configure_users(segment_end(60), first, [new_user, late_user])
+    words = {first // 32, late // 32}
+    case.enable_words(segment_end(66) + 20, range(first + 4), words)
+    case.enable_words(segment_end(71) + 20, range(late + 1), {late // 32})
 
     def describe(model):
         starts = {n: k for kind, n, k in model.history if kind == "start"}
         valid = {n: k for kind, n, k in model.history if kind == "valid"}
+        new_fingers = range(first, first + 4)
+        if any(valid[n] != offset + 7 for n in new_fingers):
+            raise AssertionError("newfinger: a new finger misses the first pilot")
         return [
-            f"User 20 starts at segment {starts[80]}; its first pilot symbol completes in segment {offset + 7},",
+            f"User {count} starts at segment {starts[first]}; its first pilot symbol completes in segment "
+            f"{offset + 7},",
             f"together with pilot symbols of {pilot_fingers(offset + 7)} other fingers, and its four fingers are",
-            f"valid from segments {', '.join(str(valid[n]) for n in range(80, 84))}.",
-            f"Finger 84 is enabled at user segment {(72 - late_user.offset) % FRAME_SEGMENTS} of user 21 and starts",
-            f"at segment {starts[84]} (user segment {(starts[84] - late_user.offset) % FRAME_SEGMENTS}).",
+            f"valid from segments {', '.join(str(valid[n]) for n in new_fingers)}.",
+            f"Finger {late} is enabled at user segment {(72 - late_user.offset) % FRAME_SEGMENTS} of user "
+            f"{count + 1} and starts",
+            f"at segment {starts[late]} (user segment {(starts[late] - late_user.offset) % FRAME_SEGMENTS}).",
         ]
     case.describe = describe
     return case
 
 
 def allfingers():
+    count = full_load_users()
+    slow = count // 6
     case = Case("allfingers", [
-        "Every finger is configured and then enabled together: 24 users of four fingers, 16 at SF 64,",
-        "4 at SF 128 and 4 at SF 256, with frame starts one segment apart. Only four convergence copies",
+        f"Every finger is configured and then enabled together: {count} users of four fingers, "
+        f"{count - 2 * slow} at SF 64,",
+        f"{slow} at SF 128 and {slow} at SF 256, with frame starts one segment apart. Only four convergence copies",
         "exist and a copy stays taken for the hand-over segment and the next, so many fingers wait for",
         "later pilot symbols. INVALID_COUNT is the number of data symbols of those late fingers.",
     ], length=SEGMENT_SAMPLES * 170)
     case.epoch(0)
-    sf_codes = [0] * 16 + [1] * 4 + [2] * 4
-    order = [sf_codes[(5 * u) % 24] for u in range(24)]
-    users = standard_users(case, 24, 18, 1, 80, sf_codes=order)
+    sf_codes = [0] * (count - 2 * slow) + [1] * slow + [2] * slow
+    stride = next(step for step in range(5, count) if np.gcd(step, count) == 1)
+    order = [sf_codes[(stride * u) % count] for u in range(count)]
+    users = standard_users(case, count, first_offset(count), 1, 80, sf_codes=order)
     index = case.write(8, CTRL, 0x000A_0007)
     index = case.configure_users(index, 0, users)
-    case.enable_words(index + 10, range(96))
+    case.enable_words(index + 10, range(finger_count()))
     return case
 
 
@@ -323,7 +367,7 @@ def reconfig():
         "another look-back, and enabled again with finger 48 of the same user; both start at user 12's frame",
         "start. Writes on the way: a configuration write to an enabled finger and one to the draining finger",
         "(ERROR), out-of-range sf, offset and look-back (ERROR), a finger beyond the last one, read-only",
-        "registers, the generator state word and an unmapped address (ERROR), an ENABLE word without fingers,",
+        "registers, the generator state word and an unmapped address (ERROR), ENABLE bits beyond the last finger,",
         "a forget shift change and counter clears at quiet times (OKAY).",
     ], length=SEGMENT_SAMPLES * 104)
     case.epoch(0)
@@ -345,11 +389,14 @@ def reconfig():
     index = case.write(index, cfg_address(49, 0), (3 << 24) | 5, expect="ERROR")
     index = case.write(index, cfg_address(49, 1), 1200, expect="ERROR")
     index = case.write(index, cfg_address(49, 1), 384 << 12, expect="ERROR")
-    index = case.write(index, cfg_address(96, 0), 5, expect="ERROR")
+    index = case.write(index, cfg_address(finger_count(), 0), 5, expect="ERROR")
     index = case.write(index, cfg_address(3, 2), 0, expect="ERROR")
     for address in (0x000, 0x008, 0x030, 0x040, 0x100, 0x7FC):
         index = case.write(index, address, 0x1234, expect="ERROR")
-    index = case.write(index, ENABLE + 12, 0xFFFF_FFFF)
+    for word in sorted({finger_count() // 32, 3}):
+        beyond = [n % 32 for n in range(32 * word, 32 * word + 32) if n >= finger_count()]
+        if beyond:
+            index = case.write(index, ENABLE + 4 * word, sum(1 << bit for bit in beyond))
     case.write(segment_end(57) + 60, ENABLE + 4, 0x0001_FFFF)
     case.write(segment_end(61) + 100, CTRL, 0x000F_0005)
     case.write(segment_end(63) + 140, INVALID_COUNT, 0)
@@ -522,14 +569,17 @@ def main():
     parser = argparse.ArgumentParser(description="write the testbench cases from the reference model")
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
     parser.add_argument("names", nargs="*", default=list(CASES))
+    parser.add_argument("--lanes", type=int, default=LANES, choices=(3, 4, 5))
     args = parser.parse_args()
+    global lanes
+    lanes = args.lanes
     os.makedirs(args.out, exist_ok=True)
     for name in args.names:
         case = CASES[name]()
         case.run()
         symbols, writes = case.write_files(args.out, drop_unknown=(name == "backpressure"))
         invalid, drop, zero_norm = case.model.counters()
-        print(f"{name}: {case.length} samples, {writes} writes, {symbols} symbols, "
+        print(f"{name}: {lanes} lanes, {case.length} samples, {writes} writes, {symbols} symbols, "
               f"counters {invalid} {drop} {zero_norm}")
 
 

@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import casefiles
 import channel
 from fixedpoint import SEED, SEED_FIRST
-from receiver import OP_WRITE, OP_WRITE_ERROR, Receiver, power_step
+from receiver import LANES, OP_WRITE, OP_WRITE_ERROR, Receiver, power_step
 from scrambling import long_code, ovsf, shifted_sequence_taps
 from transmitter import Path, User
 
@@ -110,7 +110,7 @@ def check_link():
         ops.append({"index": 13 + 10 * n, "op": 1, "address": 0x804 + 16 * n,
                     "data": user.offset | (path.lookback << 12)})
     ops.append({"index": 60, "op": 1, "address": 0x020, "data": 3})
-    model = Receiver(4)
+    model = Receiver()
     model.run(samples, frames, ops)
     bits = user.data_bits(0)
     wrong = sum(1 for s in model.symbols if (s[2] > 0) != (bits[s[1]] == 0))
@@ -135,7 +135,7 @@ def main():
     commands.add_parser("check", help="self-checks of codes, normalisation and a clean link")
     replay_parser = commands.add_parser("replay", help="run the receiver on case files and compare")
     replay_parser.add_argument("prefixes", nargs="+", help="tests/cases/NAME")
-    replay_parser.add_argument("--lanes", type=int, default=4)
+    replay_parser.add_argument("--lanes", type=int, default=LANES)
     args = parser.parse_args()
 
     if args.command == "seeds":

@@ -11,6 +11,8 @@ FRAME_SEGMENTS = 1200
 SEGMENT_SAMPLES = 64
 SEGMENT_CHIPS = 32
 BUFFER_WORDS = 512
+LANES = 3
+FINGERS_PER_LANE = 24
 MAX_LOOKBACK = 383
 SAMPLE_CYCLES = 15
 SLOT_CYCLES = 40
@@ -200,9 +202,9 @@ def inner_product(weights, vector):
 
 
 class Receiver:
-    def __init__(self, lanes=4):
+    def __init__(self, lanes=LANES):
         self.lanes = lanes
-        self.fingers_total = 24 * lanes
+        self.fingers_total = FINGERS_PER_LANE * lanes
         self.configs = [Config() for _ in range(self.fingers_total)]
         self.fingers = [Finger() for _ in range(self.fingers_total)]
         self.buffer = np.zeros((BUFFER_WORDS, 4, 2), dtype=np.int64)
