@@ -1,0 +1,628 @@
+module baobab_rake #(
+    parameter LANES = 3
+) (
+    input  wire        clk_core,
+    input  wire        rst_core_n,
+
+    input  wire        ant_valid,
+    input  wire        ant_frame,
+    input  wire [63:0] ant_sample,
+
+    output wire        sym_valid,
+    input  wire        sym_ready,
+    output wire [15:0] sym_i,
+    output wire [15:0] sym_q,
+    output wire [6:0]  sym_user,
+    output wire [9:0]  sym_symbol,
+
+    input  wire        hclk,
+    input  wire        hresetn,
+    input  wire        hsel,
+    input  wire        hwrite,
+    input  wire        hready,
+    input  wire [11:0] haddr,
+    input  wire [1:0]  htrans,
+    input  wire [2:0]  hsize,
+    input  wire [31:0] hwdata,
+    output wire        hreadyout,
+    output wire        hresp,
+    output wire [31:0] hrdata,
+
+    input  wire        scan_en,
+    input  wire        scan_mode,
+    input  wire [7:0]  scan_in,
+    output wire [7:0]  scan_out
+);
+
+    localparam NF = 24 * LANES;
+
+    // resets and clock gate test enable
+    wire core_rst_n;
+    wire bus_rst_n;
+    wire test_en;
+
+    assign test_en = scan_en | scan_mode;
+
+    reset_sync u_rst_core (
+        .clk       (clk_core),
+        .rst_n     (rst_core_n),
+        .scan_mode (scan_mode),
+        .rst_n_out (core_rst_n)
+    );
+
+    reset_sync u_rst_bus (
+        .clk       (hclk),
+        .rst_n     (hresetn),
+        .scan_mode (scan_mode),
+        .rst_n_out (bus_rst_n)
+    );
+
+    // the chains are stitched after layout
+    assign scan_out = 8'd0;
+
+    // sample writer
+    wire        buf_we;
+    wire [8:0]  buf_addr;
+    wire [63:0] buf_wdata;
+    wire        seg_start;
+    wire [10:0] seg_index;
+    wire        frame_seen;
+
+    rake_sample_writer #(
+        .LANES (LANES)
+    ) u_sample_writer (
+        .clk        (clk_core),
+        .rst_n      (core_rst_n),
+        .ant_valid  (ant_valid),
+        .ant_frame  (ant_frame),
+        .ant_sample (ant_sample),
+        .buf_we     (buf_we),
+        .buf_addr   (buf_addr),
+        .buf_wdata  (buf_wdata),
+        .seg_start  (seg_start),
+        .seg_index  (seg_index),
+        .frame_seen (frame_seen)
+    );
+
+    // finger control
+    wire [NF-1:0]       en_req;
+    wire [NF-1:0]       active;
+    wire [NF-1:0]       busy;
+    wire [NF-1:0]       wvalid;
+    wire                fin_clear;
+    wire [6:0]          fin_clear_finger;
+    wire [2:0]          forget_shift;
+    wire [4:0]          out_shift;
+    wire [LANES-1:0]    lane_clk_en;
+    wire                back_clk_en;
+    wire                invalid_inc;
+    wire                drop_inc;
+    wire                zero_norm_inc;
+
+    // lane signals
+    wire [LANES-1:0]     act_set;
+    wire [LANES-1:0]     act_clr;
+    wire [LANES*7-1:0]   act_finger;
+    wire [LANES-1:0]     lane_ft_req;
+    wire [LANES-1:0]     lane_ft_req_open;
+    wire [LANES-1:0]     lane_ft_we;
+    wire [LANES*8-1:0]   lane_ft_addr;
+    wire [LANES*64-1:0]  lane_ft_wdata;
+    wire [LANES-1:0]     lane_ft_gnt;
+    wire [LANES-1:0]     lane_ft_rvalid;
+    wire [63:0]          lane_ft_rdata;
+
+    wire [LANES-1:0]     res_valid;
+    wire [LANES*7-1:0]   res_finger;
+    wire [LANES*7-1:0]   res_user;
+    wire [LANES*11-1:0]  res_seg;
+    wire [LANES*128-1:0] res_cch;
+    wire [LANES*128-1:0] res_dch;
+    wire [LANES-1:0]     res_cch_first;
+    wire [LANES-1:0]     res_cch_last;
+    wire [LANES-1:0]     res_pilot;
+    wire [LANES-1:0]     res_pilot_bit;
+    wire [LANES-1:0]     res_dch_first;
+    wire [LANES-1:0]     res_dch_last;
+    wire [LANES*10-1:0]  res_dch_sym;
+
+    // a gated lane never sees a grant, so its request is masked while its clock is stopped
+    assign lane_ft_req_open = lane_ft_req & lane_clk_en;
+
+    genvar l;
+    genvar s;
+    generate
+        for (l = 0; l < LANES; l = l + 1) begin : gen_lane
+            wire        lane_clk;
+            wire [23:0] lane_en_req;
+            wire [23:0] lane_active;
+            wire        cbuf_men;
+            wire        cbuf_wen;
+            wire        cbuf_ren;
+            wire [8:0]  cbuf_addr;
+            wire [63:0] cbuf_din;
+            wire [63:0] cbuf_dout;
+
+            for (s = 0; s < 24; s = s + 1) begin : gen_slot
+                assign lane_en_req[s] = en_req[l + LANES * s];
+                assign lane_active[s] = active[l + LANES * s];
+            end
+
+            clock_gate u_cg (
+                .clk     (clk_core),
+                .en      (lane_clk_en[l]),
+                .test_en (test_en),
+                .gclk    (lane_clk)
+            );
+
+            rake_lane #(
+                .LANE  (l),
+                .LANES (LANES)
+            ) u_lane (
+                .clk           (lane_clk),
+                .rst_n         (core_rst_n),
+                .seg_start     (seg_start),
+                .seg_index     (seg_index),
+                .frame_seen    (frame_seen),
+                .buf_we        (buf_we),
+                .buf_addr      (buf_addr),
+                .buf_wdata     (buf_wdata),
+                .cbuf_men      (cbuf_men),
+                .cbuf_wen      (cbuf_wen),
+                .cbuf_ren      (cbuf_ren),
+                .cbuf_addr     (cbuf_addr),
+                .cbuf_din      (cbuf_din),
+                .cbuf_dout     (cbuf_dout),
+                .en_req        (lane_en_req),
+                .active        (lane_active),
+                .act_set       (act_set[l]),
+                .act_clr       (act_clr[l]),
+                .act_finger    (act_finger[l*7 +: 7]),
+                .ft_req        (lane_ft_req[l]),
+                .ft_we         (lane_ft_we[l]),
+                .ft_addr       (lane_ft_addr[l*8 +: 8]),
+                .ft_wdata      (lane_ft_wdata[l*64 +: 64]),
+                .ft_gnt        (lane_ft_gnt[l]),
+                .ft_rvalid     (lane_ft_rvalid[l]),
+                .ft_rdata      (lane_ft_rdata),
+                .res_valid     (res_valid[l]),
+                .res_finger    (res_finger[l*7 +: 7]),
+                .res_user      (res_user[l*7 +: 7]),
+                .res_seg       (res_seg[l*11 +: 11]),
+                .res_cch       (res_cch[l*128 +: 128]),
+                .res_dch       (res_dch[l*128 +: 128]),
+                .res_cch_first (res_cch_first[l]),
+                .res_cch_last  (res_cch_last[l]),
+                .res_pilot     (res_pilot[l]),
+                .res_pilot_bit (res_pilot_bit[l]),
+                .res_dch_first (res_dch_first[l]),
+                .res_dch_last  (res_dch_last[l]),
+                .res_dch_sym   (res_dch_sym[l*10 +: 10])
+            );
+
+            // the sample writer fills every buffer while its lane is gated, so the buffer runs on the core clock
+            sram_512x64 u_cbuf (
+                .clk  (clk_core),
+                .men  (cbuf_men),
+                .wen  (cbuf_wen),
+                .ren  (cbuf_ren),
+                .addr (cbuf_addr),
+                .din  (cbuf_din),
+                .bm   ({64{1'b1}}),
+                .dout (cbuf_dout)
+            );
+        end
+    endgenerate
+
+    // finger table
+    wire        bus_ft_req;
+    wire        bus_ft_we;
+    wire [7:0]  bus_ft_addr;
+    wire [63:0] bus_ft_wdata;
+    wire [63:0] bus_ft_bm;
+    wire        bus_ft_gnt;
+    wire        bus_ft_rvalid;
+    wire [63:0] bus_ft_rdata;
+    wire        ftab_men;
+    wire        ftab_wen;
+    wire        ftab_ren;
+    wire [7:0]  ftab_addr;
+    wire [63:0] ftab_din;
+    wire [63:0] ftab_bm;
+    wire [63:0] ftab_dout;
+
+    rake_finger_table #(
+        .LANES (LANES)
+    ) u_ftab_ctl (
+        .clk         (clk_core),
+        .rst_n       (core_rst_n),
+        .lane_req    (lane_ft_req_open),
+        .lane_we     (lane_ft_we),
+        .lane_addr   (lane_ft_addr),
+        .lane_wdata  (lane_ft_wdata),
+        .lane_gnt    (lane_ft_gnt),
+        .lane_rvalid (lane_ft_rvalid),
+        .lane_rdata  (lane_ft_rdata),
+        .bus_req     (bus_ft_req),
+        .bus_we      (bus_ft_we),
+        .bus_addr    (bus_ft_addr),
+        .bus_wdata   (bus_ft_wdata),
+        .bus_bm      (bus_ft_bm),
+        .bus_gnt     (bus_ft_gnt),
+        .bus_rvalid  (bus_ft_rvalid),
+        .bus_rdata   (bus_ft_rdata),
+        .ram_men     (ftab_men),
+        .ram_wen     (ftab_wen),
+        .ram_ren     (ftab_ren),
+        .ram_addr    (ftab_addr),
+        .ram_din     (ftab_din),
+        .ram_bm      (ftab_bm),
+        .ram_dout    (ftab_dout)
+    );
+
+    sram_256x64 u_ftab (
+        .clk  (clk_core),
+        .men  (ftab_men),
+        .wen  (ftab_wen),
+        .ren  (ftab_ren),
+        .addr (ftab_addr),
+        .din  (ftab_din),
+        .bm   (ftab_bm),
+        .dout (ftab_dout)
+    );
+
+    // accumulator
+    wire        acc_clk;
+    wire        cch_men;
+    wire        cch_wen;
+    wire        cch_ren;
+    wire [7:0]  cch_addr;
+    wire [63:0] cch_din;
+    wire [63:0] cch_dout;
+    wire        dch_men;
+    wire        dch_wen;
+    wire        dch_ren;
+    wire [7:0]  dch_addr;
+    wire [63:0] dch_din;
+    wire [63:0] dch_dout;
+    wire        cov_rd_req;
+    wire [7:0]  cov_rd_addr;
+    wire        cov_rd_gnt;
+    wire        cov_rd_valid;
+    wire [63:0] cov_rd_data;
+    wire        comb_rd_req;
+    wire [7:0]  comb_rd_addr;
+    wire        comb_rd_gnt;
+    wire        comb_rd_valid;
+    wire [63:0] comb_rd_data;
+    wire        pil_valid;
+    wire [6:0]  pil_finger;
+    wire        pil_bit;
+    wire [10:0] pil_seg;
+    wire        dat_valid;
+    wire [6:0]  dat_finger;
+    wire [6:0]  dat_user;
+    wire [9:0]  dat_sym;
+    wire [10:0] dat_seg;
+
+    clock_gate u_cg_acc (
+        .clk     (clk_core),
+        .en      (back_clk_en),
+        .test_en (test_en),
+        .gclk    (acc_clk)
+    );
+
+    rake_accumulator #(
+        .LANES (LANES)
+    ) u_accumulator (
+        .clk           (acc_clk),
+        .rst_n         (core_rst_n),
+        .res_valid     (res_valid),
+        .res_finger    (res_finger),
+        .res_user      (res_user),
+        .res_seg       (res_seg),
+        .res_cch       (res_cch),
+        .res_dch       (res_dch),
+        .res_cch_first (res_cch_first),
+        .res_cch_last  (res_cch_last),
+        .res_pilot     (res_pilot),
+        .res_pilot_bit (res_pilot_bit),
+        .res_dch_first (res_dch_first),
+        .res_dch_last  (res_dch_last),
+        .res_dch_sym   (res_dch_sym),
+        .cch_men       (cch_men),
+        .cch_wen       (cch_wen),
+        .cch_ren       (cch_ren),
+        .cch_addr      (cch_addr),
+        .cch_din       (cch_din),
+        .cch_dout      (cch_dout),
+        .dch_men       (dch_men),
+        .dch_wen       (dch_wen),
+        .dch_ren       (dch_ren),
+        .dch_addr      (dch_addr),
+        .dch_din       (dch_din),
+        .dch_dout      (dch_dout),
+        .cov_rd_req    (cov_rd_req),
+        .cov_rd_addr   (cov_rd_addr),
+        .cov_rd_gnt    (cov_rd_gnt),
+        .cov_rd_valid  (cov_rd_valid),
+        .cov_rd_data   (cov_rd_data),
+        .comb_rd_req   (comb_rd_req),
+        .comb_rd_addr  (comb_rd_addr),
+        .comb_rd_gnt   (comb_rd_gnt),
+        .comb_rd_valid (comb_rd_valid),
+        .comb_rd_data  (comb_rd_data),
+        .pil_valid     (pil_valid),
+        .pil_finger    (pil_finger),
+        .pil_bit       (pil_bit),
+        .pil_seg       (pil_seg),
+        .dat_valid     (dat_valid),
+        .dat_finger    (dat_finger),
+        .dat_user      (dat_user),
+        .dat_sym       (dat_sym),
+        .dat_seg       (dat_seg)
+    );
+
+    sram_256x64 u_acc_cch (
+        .clk  (acc_clk),
+        .men  (cch_men),
+        .wen  (cch_wen),
+        .ren  (cch_ren),
+        .addr (cch_addr),
+        .din  (cch_din),
+        .bm   ({64{1'b1}}),
+        .dout (cch_dout)
+    );
+
+    sram_256x64 u_acc_dch (
+        .clk  (acc_clk),
+        .men  (dch_men),
+        .wen  (dch_wen),
+        .ren  (dch_ren),
+        .addr (dch_addr),
+        .din  (dch_din),
+        .bm   ({64{1'b1}}),
+        .dout (dch_dout)
+    );
+
+    // covariance
+    wire         cov_clk;
+    wire         cov_men;
+    wire         cov_wen;
+    wire         cov_ren;
+    wire [8:0]   cov_addr;
+    wire [63:0]  cov_din;
+    wire [63:0]  cov_dout;
+    wire         cov_valid;
+    wire [6:0]   cov_finger;
+    wire [10:0]  cov_seg;
+    wire [255:0] cov_r;
+    wire [127:0] cov_y;
+
+    clock_gate u_cg_cov (
+        .clk     (clk_core),
+        .en      (back_clk_en),
+        .test_en (test_en),
+        .gclk    (cov_clk)
+    );
+
+    rake_covariance #(
+        .LANES (LANES)
+    ) u_covariance (
+        .clk              (cov_clk),
+        .rst_n            (core_rst_n),
+        .forget_shift     (forget_shift),
+        .pil_valid        (pil_valid),
+        .pil_finger       (pil_finger),
+        .pil_bit          (pil_bit),
+        .pil_seg          (pil_seg),
+        .fin_clear        (fin_clear),
+        .fin_clear_finger (fin_clear_finger),
+        .cov_rd_req       (cov_rd_req),
+        .cov_rd_addr      (cov_rd_addr),
+        .cov_rd_gnt       (cov_rd_gnt),
+        .cov_rd_valid     (cov_rd_valid),
+        .cov_rd_data      (cov_rd_data),
+        .ram_men          (cov_men),
+        .ram_wen          (cov_wen),
+        .ram_ren          (cov_ren),
+        .ram_addr         (cov_addr),
+        .ram_din          (cov_din),
+        .ram_dout         (cov_dout),
+        .cov_valid        (cov_valid),
+        .cov_finger       (cov_finger),
+        .cov_seg          (cov_seg),
+        .cov_r            (cov_r),
+        .cov_y            (cov_y)
+    );
+
+    sram_512x64 u_cov (
+        .clk  (cov_clk),
+        .men  (cov_men),
+        .wen  (cov_wen),
+        .ren  (cov_ren),
+        .addr (cov_addr),
+        .din  (cov_din),
+        .bm   ({64{1'b1}}),
+        .dout (cov_dout)
+    );
+
+    // power iteration
+    wire        pi_clk;
+    wire        wgt_men;
+    wire        wgt_wen;
+    wire        wgt_ren;
+    wire [7:0]  wgt_addr;
+    wire [63:0] wgt_din;
+    wire [63:0] wgt_dout;
+    wire        wgt_rd_req;
+    wire [7:0]  wgt_rd_addr;
+    wire        wgt_rd_gnt;
+    wire        wgt_rd_valid;
+    wire [63:0] wgt_rd_data;
+
+    clock_gate u_cg_pi (
+        .clk     (clk_core),
+        .en      (back_clk_en),
+        .test_en (test_en),
+        .gclk    (pi_clk)
+    );
+
+    rake_power_iter #(
+        .LANES (LANES)
+    ) u_power_iter (
+        .clk              (pi_clk),
+        .rst_n            (core_rst_n),
+        .cov_valid        (cov_valid),
+        .cov_finger       (cov_finger),
+        .cov_seg          (cov_seg),
+        .cov_r            (cov_r),
+        .cov_y            (cov_y),
+        .fin_clear        (fin_clear),
+        .fin_clear_finger (fin_clear_finger),
+        .ram_men          (wgt_men),
+        .ram_wen          (wgt_wen),
+        .ram_ren          (wgt_ren),
+        .ram_addr         (wgt_addr),
+        .ram_din          (wgt_din),
+        .ram_dout         (wgt_dout),
+        .wgt_rd_req       (wgt_rd_req),
+        .wgt_rd_addr      (wgt_rd_addr),
+        .wgt_rd_gnt       (wgt_rd_gnt),
+        .wgt_rd_valid     (wgt_rd_valid),
+        .wgt_rd_data      (wgt_rd_data),
+        .wvalid           (wvalid),
+        .zero_norm_inc    (zero_norm_inc)
+    );
+
+    sram_256x64 u_wgt (
+        .clk  (pi_clk),
+        .men  (wgt_men),
+        .wen  (wgt_wen),
+        .ren  (wgt_ren),
+        .addr (wgt_addr),
+        .din  (wgt_din),
+        .bm   ({64{1'b1}}),
+        .dout (wgt_dout)
+    );
+
+    // combiner
+    wire comb_clk;
+    wire comb_clk_en;
+
+    // the output queue keeps its clock while it holds a symbol, or a stopped queue would repeat its head
+    assign comb_clk_en = back_clk_en | sym_valid;
+
+    clock_gate u_cg_comb (
+        .clk     (clk_core),
+        .en      (comb_clk_en),
+        .test_en (test_en),
+        .gclk    (comb_clk)
+    );
+
+    rake_combiner #(
+        .LANES (LANES)
+    ) u_combiner (
+        .clk           (comb_clk),
+        .rst_n         (core_rst_n),
+        .out_shift     (out_shift),
+        .dat_valid     (dat_valid),
+        .dat_finger    (dat_finger),
+        .dat_user      (dat_user),
+        .dat_sym       (dat_sym),
+        .dat_seg       (dat_seg),
+        .wvalid        (wvalid),
+        .comb_rd_req   (comb_rd_req),
+        .comb_rd_addr  (comb_rd_addr),
+        .comb_rd_gnt   (comb_rd_gnt),
+        .comb_rd_valid (comb_rd_valid),
+        .comb_rd_data  (comb_rd_data),
+        .wgt_rd_req    (wgt_rd_req),
+        .wgt_rd_addr   (wgt_rd_addr),
+        .wgt_rd_gnt    (wgt_rd_gnt),
+        .wgt_rd_valid  (wgt_rd_valid),
+        .wgt_rd_data   (wgt_rd_data),
+        .sym_ready     (sym_ready),
+        .sym_valid     (sym_valid),
+        .sym_i         (sym_i),
+        .sym_q         (sym_q),
+        .sym_user      (sym_user),
+        .sym_symbol    (sym_symbol),
+        .invalid_inc   (invalid_inc),
+        .drop_inc      (drop_inc)
+    );
+
+    // registers and bus crossing
+    wire        bus_req;
+    wire [11:0] bus_addr;
+    wire        bus_write;
+    wire [31:0] bus_wdata;
+    wire        bus_ack;
+    wire [31:0] bus_rdata;
+    wire        bus_err;
+
+    rake_regs #(
+        .LANES (LANES)
+    ) u_regs (
+        .clk              (clk_core),
+        .rst_n            (core_rst_n),
+        .bus_req          (bus_req),
+        .bus_reset_n      (bus_rst_n),
+        .bus_addr         (bus_addr),
+        .bus_write        (bus_write),
+        .bus_wdata        (bus_wdata),
+        .bus_ack          (bus_ack),
+        .bus_rdata        (bus_rdata),
+        .bus_err          (bus_err),
+        .ft_req           (bus_ft_req),
+        .ft_we            (bus_ft_we),
+        .ft_addr          (bus_ft_addr),
+        .ft_wdata         (bus_ft_wdata),
+        .ft_bm            (bus_ft_bm),
+        .ft_gnt           (bus_ft_gnt),
+        .ft_rvalid        (bus_ft_rvalid),
+        .ft_rdata         (bus_ft_rdata),
+        .seg_start        (seg_start),
+        .frame_seen       (frame_seen),
+        .act_set          (act_set),
+        .act_clr          (act_clr),
+        .act_finger       (act_finger),
+        .wvalid           (wvalid),
+        .invalid_inc      (invalid_inc),
+        .drop_inc         (drop_inc),
+        .zero_norm_inc    (zero_norm_inc),
+        .en_req           (en_req),
+        .active           (active),
+        .busy             (busy),
+        .fin_clear        (fin_clear),
+        .fin_clear_finger (fin_clear_finger),
+        .forget_shift     (forget_shift),
+        .out_shift        (out_shift),
+        .lane_clk_en      (lane_clk_en),
+        .back_clk_en      (back_clk_en)
+    );
+
+    rake_ahb_slave u_ahb (
+        .hclk         (hclk),
+        .hrst_n       (bus_rst_n),
+        .hsel         (hsel),
+        .haddr        (haddr),
+        .htrans       (htrans),
+        .hwrite       (hwrite),
+        .hsize        (hsize),
+        .hwdata       (hwdata),
+        .hready       (hready),
+        .hreadyout    (hreadyout),
+        .hresp        (hresp),
+        .hrdata       (hrdata),
+        .core_ack     (bus_ack),
+        .core_reset_n (core_rst_n),
+        .core_rdata   (bus_rdata),
+        .core_err     (bus_err),
+        .req          (bus_req),
+        .addr         (bus_addr),
+        .write        (bus_write),
+        .wdata        (bus_wdata)
+    );
+
+endmodule
