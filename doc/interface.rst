@@ -175,6 +175,15 @@ ERROR is given in two cycles (``hresp`` high with ``hreadyout`` low, then
 ``hresp`` high with ``hreadyout`` high). A transfer that is refused changes
 nothing.
 
+The slave holds ``hreadyout`` low while its own reset is asserted, that is
+while ``hresetn`` is low and for the two hclk cycles after it rises, in which
+the reset synchronizer releases. A transfer presented then waits in its
+address phase and is served once the slave is out of reset, so no transfer
+completes while the logic behind the port is in reset. Note that the AHB-Lite
+protocol recommends a high ``hreadyout`` during reset. A master that shares
+``hresetn`` is not affected, and a master in another reset domain sees wait
+states.
+
 A transfer gets ERROR for any of these reasons:
 
 * ``hsize`` other than 2, or an address with ``haddr[1:0]`` not zero,
