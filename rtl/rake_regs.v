@@ -424,11 +424,13 @@ module rake_regs #(
     endgenerate
 
     // the back end runs for at least two whole segment periods after the last finger goes off
+    // The gates stay open during reset, so that the gated units see clock edges while the reset
+    // is asserted and reset like the rest; the back end then closes after its hold as usual.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            lane_clk_en_q <= {LANES{1'b0}};
-            back_clk_en_q <= 1'b0;
-            back_hold_q <= 2'd0;
+            lane_clk_en_q <= {LANES{1'b1}};
+            back_clk_en_q <= 1'b1;
+            back_hold_q <= 2'd3;
         end else begin
             lane_clk_en_q <= lane_on;
             back_clk_en_q <= any_on | (back_hold_q != 2'd0);
