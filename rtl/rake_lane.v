@@ -57,10 +57,10 @@ module rake_lane #(
     localparam [1:0] SEQ_CONFIG = 2'd2;
     localparam [1:0] SEQ_STATE  = 2'd3;
 
-    localparam [1:0] FETCH_CONFIG = 2'd0;
-    localparam [1:0] FETCH_STATE  = 2'd1;
-    localparam [1:0] FETCH_DONE   = 2'd2;
-    localparam [1:0] FETCH_NONE   = 2'd3;
+    localparam [1:0] FETCH_NONE   = 2'd0;
+    localparam [1:0] FETCH_CONFIG = 2'd1;
+    localparam [1:0] FETCH_STATE  = 2'd2;
+    localparam [1:0] FETCH_DONE   = 2'd3;
 
     // {slot, phase} in the cycle after the write of sample 64m + sample, where lane 0 begins slot 0
     // two cycles after the write of sample 63
@@ -200,7 +200,7 @@ module rake_lane #(
                 fetch <= FETCH_NONE;
             end else if ((seq == SEQ_WRITE) & request_done) begin
                 fetch <= enable_sample ? FETCH_CONFIG : FETCH_NONE;
-            end else if (ft_rvalid & ~fetch[1]) begin
+            end else if (ft_rvalid & ((fetch == FETCH_CONFIG) | (fetch == FETCH_STATE))) begin
                 fetch <= fetch + 2'd1;
             end
         end
@@ -242,7 +242,8 @@ module rake_lane #(
 
     // user segment and finger control of the next slot
     reg  [10:0] u;
-    reg  [10:0] segment;
+    reg  [10:0] segment_n;
+    wire [10:0] segment;
     reg         live;
     reg         enable_check;
     reg         active_check;
@@ -262,17 +263,18 @@ module rake_lane #(
     // A slot serves a segment if seg_index has moved on since the slot before was prepared, or if the
     // slots before it in the same round did. This needs no seg_start pulse, which a stopped lane clock
     // would miss, and serves no segment twice when the samples stop. segment leaves reset at all ones,
-    // the writer's seg_index before any segment.
+    // the writer's seg_index before any segment; both are held inverted so that their flops clear to zero.
+    assign segment = ~segment_n;
     assign fresh_segment = (seg_index != segment);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            segment <= 11'h7FF;
+            segment_n <= 11'd0;
             live <= 1'b0;
             enable_check <= 1'b0;
             active_check <= 1'b0;
         end else if (slot_prepare) begin
-            segment <= seg_index;
+            segment_n <= ~seg_index;
             live <= fresh_segment | ((next_slot != 5'd0) & live);
             enable_check <= en_wide[next_slot];
             active_check <= active_wide[next_slot];
@@ -375,7 +377,10 @@ module rake_lane #(
     reg        read_d1;
     reg        read_d2;
     reg  [4:0] chip;
-    reg        first_chip;
+    reg        first_chip_n;
+    wire       first_chip;
+
+    assign first_chip = ~first_chip_n;
     wire [4:0] chip_next;
     wire       read_issue;
 
@@ -389,7 +394,7 @@ module rake_lane #(
             read_d1 <= 1'b0;
             read_d2 <= 1'b0;
             chip <= 5'd0;
-            first_chip <= 1'b1;
+            first_chip_n <= 1'b0;
         end else begin
             if (slot_begin) begin
                 reading <= take_slot;
@@ -403,7 +408,7 @@ module rake_lane #(
             read_d1 <= read_issue;
             read_d2 <= read_d1;
             chip <= chip_next;
-            first_chip <= (chip_next == 5'd0);
+            first_chip_n <= (chip_next != 5'd0);
         end
     end
 

@@ -77,8 +77,14 @@ module rake_regs #(
     reg  [NF-1:0] drain_first_q;
     reg  [NF-1:0] drain_second_q;
     reg  [NF-1:0] clear_pending_q;
-    reg  [2:0]    forget_q;
-    reg  [4:0]    out_shift_q;
+    // CTRL is held as its difference from the reset value, so that every flop clears to zero
+    reg  [2:0]    forget_x;
+    reg  [4:0]    out_shift_x;
+    wire [2:0]    forget_q;
+    wire [4:0]    out_shift_q;
+
+    assign forget_q = forget_x ^ 3'd4;
+    assign out_shift_q = out_shift_x ^ 5'd16;
     reg  [15:0]   invalid_count_q;
     reg  [15:0]   drop_count_q;
     reg  [15:0]   zero_norm_count_q;
@@ -266,11 +272,11 @@ module rake_regs #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            forget_q <= 3'd4;
-            out_shift_q <= 5'd16;
+            forget_x <= 3'd0;
+            out_shift_x <= 5'd0;
         end else if (write_ctrl) begin
-            forget_q <= bus_wdata[2:0];
-            out_shift_q <= bus_wdata[20:16];
+            forget_x <= bus_wdata[2:0] ^ 3'd4;
+            out_shift_x <= bus_wdata[20:16] ^ 5'd16;
         end
     end
 
@@ -400,10 +406,13 @@ module rake_regs #(
     assign busy = busy_w;
 
     // clock gate enables
-    reg  [LANES-1:0] lane_clk_en_q;
+    reg  [LANES-1:0] lane_clk_off_q;
     wire [LANES-1:0] lane_on;
-    reg              back_clk_en_q;
-    reg  [1:0]       back_hold_q;
+    reg              back_clk_off_q;
+    reg  [1:0]       back_hold_n;
+    wire [1:0]       back_hold_q;
+
+    assign back_hold_q = ~back_hold_n;
     wire             any_on;
     wire [NF-1:0]    finger_on;
 
@@ -425,24 +434,25 @@ module rake_regs #(
 
     // the back end runs for at least two whole segment periods after the last finger goes off
     // The gates stay open during reset, so that the gated units see clock edges while the reset
-    // is asserted and reset like the rest; the back end then closes after its hold as usual.
+    // is asserted and reset like the rest; the back end then closes after its hold as usual. The
+    // enables and the hold count are held inverted, so that their flops clear to zero.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            lane_clk_en_q <= {LANES{1'b1}};
-            back_clk_en_q <= 1'b1;
-            back_hold_q <= 2'd3;
+            lane_clk_off_q <= {LANES{1'b0}};
+            back_clk_off_q <= 1'b0;
+            back_hold_n <= 2'd0;
         end else begin
-            lane_clk_en_q <= lane_on;
-            back_clk_en_q <= any_on | (back_hold_q != 2'd0);
+            lane_clk_off_q <= ~lane_on;
+            back_clk_off_q <= ~(any_on | (back_hold_q != 2'd0));
             if (any_on) begin
-                back_hold_q <= 2'd3;
+                back_hold_n <= 2'd0;
             end else if (seg_start & (back_hold_q != 2'd0)) begin
-                back_hold_q <= back_hold_q - 2'd1;
+                back_hold_n <= ~(back_hold_q - 2'd1);
             end
         end
     end
 
-    assign lane_clk_en = lane_clk_en_q;
-    assign back_clk_en = back_clk_en_q;
+    assign lane_clk_en = ~lane_clk_off_q;
+    assign back_clk_en = ~back_clk_off_q;
 
 endmodule

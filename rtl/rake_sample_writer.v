@@ -10,7 +10,7 @@ module rake_sample_writer #(
     output wire [8:0]  buf_addr,
     output wire [63:0] buf_wdata,
     output reg         seg_start,
-    output reg  [10:0] seg_index,
+    output wire [10:0] seg_index,
     output reg         frame_seen
 );
 
@@ -41,13 +41,18 @@ module rake_sample_writer #(
     assign write_index = frame_q ? 17'd0 : next_index;
     assign segment_end = (write_index[5:0] == 6'd63);
 
-    // seg_index stays all ones until the first segment ends, which the lanes read as no segment yet
+    // seg_index stays all ones until the first segment ends, which the lanes read as no segment yet;
+    // it is held inverted so that its flops clear to zero
+    reg [10:0] seg_index_n;
+
+    assign seg_index = ~seg_index_n;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             next_index <= 17'd0;
             frame_seen <= 1'b0;
             seg_start <= 1'b0;
-            seg_index <= 11'h7FF;
+            seg_index_n <= 11'd0;
         end else begin
             if (valid_q) begin
                 if (write_index == 17'd76799) begin
@@ -61,7 +66,7 @@ module rake_sample_writer #(
             end
             seg_start <= valid_q & frame_seen & segment_end;
             if (valid_q & frame_seen & segment_end) begin
-                seg_index <= write_index[16:6];
+                seg_index_n <= ~write_index[16:6];
             end
         end
     end
