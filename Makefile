@@ -1,0 +1,91 @@
+include flow/config.mk
+include tools/tools.mk
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -ec
+.DELETE_ON_ERROR:
+
+FLOW = build/flow
+STAMPS = $(FLOW)/stamps
+LOGS = $(FLOW)/logs
+REPORTS = $(FLOW)/reports
+export RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export SYNTH_THREADS PNR_THREADS EQUIV_THREADS
+NETLIST = $(FLOW)/synth/$(DESIGN_NAME).v
+SETUP = constraints/func.sdc constraints/scan_shift.sdc flow/setup.tcl flow/config.mk
+STAGE_INPUTS = flow/open.tcl $(SETUP) tools/tools.mk
+
+.PHONY: all synth lanes floorplan place report picture equivalence check clean FORCE
+all: report
+
+# a stamp holds the digest of a step's inputs and is rewritten only when that changes
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# synthesis
+synth: $(NETLIST)
+$(STAMPS)/synth.sum: $(RTL_FILES) $(SETUP) $(SYNTH_SCRIPT) tools/tools.mk design.json
+$(NETLIST): $(STAMPS)/synth.sum
+	@mkdir -p $(@D) $(LOGS)
+	$(SYNTH) $(SYNTH_SCRIPT) $(@D) $(LANES) 2>&1 | tee $(LOGS)/1_synth.log
+
+# cell counts at each accepted lane count, for choosing LANES
+lanes: $(foreach count,3 4 5,$(FLOW)/lanes/$(count)/$(DESIGN_NAME).v)
+$(FLOW)/lanes/%/$(DESIGN_NAME).v: $(STAMPS)/synth.sum
+	@mkdir -p $(@D) $(LOGS)
+	$(SYNTH) $(SYNTH_SCRIPT) $(@D) $* > $(LOGS)/lanes_$*.log 2>&1
+
+# layout stages, each from the checkpoint before it
+# $(1) number and name, $(2) script, $(3) input checkpoint
+define layout_stage
+$(STAMPS)/$(1).sum: $(3) $(2) $(STAGE_INPUTS) $(LOG_CHECK) $(4)
+$(FLOW)/$(1).odb: $(STAMPS)/$(1).sum
+	@mkdir -p $(LOGS)
+	STAGE_INPUT=$(3) STAGE_OUTPUT=$(FLOW)/$(1) $(PNR) $(PNR_FLAGS) -log $(LOGS)/$(1).log $(2)
+	$(LOG_CHECK) $(LOGS)/$(1).log
+endef
+
+$(eval $(call layout_stage,2_floorplan,flow/floorplan.tcl,$(NETLIST)))
+$(eval $(call layout_stage,3_macros,flow/macro_place.tcl,$(FLOW)/2_floorplan.odb))
+$(eval $(call layout_stage,4_pins,flow/pin_place.tcl,$(FLOW)/3_macros.odb))
+$(eval $(call layout_stage,5_scan,flow/scan_swap.tcl,$(FLOW)/4_pins.odb))
+$(eval $(call layout_stage,6_grid,flow/power_grid.tcl,$(FLOW)/5_scan.odb))
+$(eval $(call layout_stage,7_regions,flow/regions.tcl,$(FLOW)/6_grid.odb))
+$(eval $(call layout_stage,8_global,flow/global_place.tcl,$(FLOW)/7_regions.odb))
+$(eval $(call layout_stage,9_stitch,flow/scan_stitch.tcl,$(FLOW)/8_global.odb,flow/stitch.tcl))
+$(eval $(call layout_stage,10_detail,flow/detail_place.tcl,$(FLOW)/9_stitch.odb))
+
+floorplan: $(FLOW)/7_regions.odb
+place: $(FLOW)/10_detail.odb
+
+# placed timing at the slow corner
+report: $(REPORTS)/placed_timing.rpt
+$(STAMPS)/report.sum: $(FLOW)/10_detail.odb flow/report_placed.tcl $(STAGE_INPUTS)
+$(REPORTS)/placed_timing.rpt: $(STAMPS)/report.sum
+	@mkdir -p $(@D) $(LOGS)
+	STAGE_INPUT=$(FLOW)/10_detail.odb REPORT_DIR=$(REPORTS) $(PNR) $(PNR_FLAGS) -log $(LOGS)/report.log flow/report_placed.tcl
+
+# picture of the placed design
+picture: doc/layout_placed.png
+doc/layout_placed.png: $(FLOW)/10_detail.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen STAGE_INPUT=$(FLOW)/10_detail.def PICTURE=$@ openroad -no_init -exit flow/picture.tcl | tail -3
+
+# placed netlist against the RTL
+equivalence: $(FLOW)/equivalence/pass
+$(STAMPS)/equivalence.sum: $(FLOW)/10_detail.odb $(RTL_FILES) $(EQUIV_HOOK)
+$(FLOW)/equivalence/pass: $(STAMPS)/equivalence.sum
+	$(EQUIV_HOOK) $(FLOW)/10_detail.v $(FLOW)/equivalence $(FLOW)/synth/stages
+	touch $@
+
+# floorplan and scan targets
+check: $(FLOW)/10_detail.odb
+	python3 scripts/check_floorplan.py --def $(FLOW)/10_detail.def --netlist $(NETLIST) --config flow/config.mk \
+	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+
+clean:
+	rm -rf $(FLOW)
+
+# model cases, clock tree, routing and the checks on the routed design
+-include mk/model.mk mk/backend.mk

@@ -1,0 +1,59 @@
+export DESIGN_NAME = baobab_rake
+export PLATFORM = ihp-sg13g2
+export LANES ?= 3
+
+# kit views
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+export SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export MACRO_NAMES = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(SRAM_DIR)/lef/$(macro).lef)
+# the SRAMs' Liberty comes from the kit's own folder, whose output capacitance limits carry the right unit
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(foreach macro,$(MACRO_NAMES),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach macro,$(MACRO_NAMES),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(foreach macro,$(MACRO_NAMES),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+export LIB_FILES = $(SLOW_LIB_FILES)
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+export SDC_FILE = constraints/func.sdc
+
+# synthesis
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_sdf* \
+                        sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 \
+                        sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp
+export TIEHI_CELL_AND_PORT = sg13g2_tiehi L_HI
+export TIELO_CELL_AND_PORT = sg13g2_tielo L_LO
+
+# floorplan
+export CORE_UTILIZATION = 53
+export CORE_ASPECT_RATIO = 0.666667
+export CORE_MARGIN = 10
+export PLACE_SITE = CoreSite
+export SCAN_FLOP_MAP = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+
+# macros
+export WEST_CORRIDOR = 40
+export MACRO_HALO = 10
+export MACRO_GAP = 20
+export EAST_CHANNEL_SHARES = 1 1 1
+
+# pins
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
+
+# power grid
+export GRID_RAIL_WIDTH = 0.44
+export GRID_TM1_WIDTH = 4.0
+export GRID_TM1_PITCH = 75.6
+export SRAM_M5_WIDTH = 2.0
+export SRAM_M5_PITCH = 40.0
+
+# placement
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PLACE_DENSITY = 0.62
+export PNR_THREADS = 4
