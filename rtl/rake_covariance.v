@@ -165,8 +165,12 @@ always @*
             y_word[16*i +: 16] = cov_rd_data[16*i +: 16];
 
 always @(posedge clk)
-    if (cov_rd_valid)
-        y_buffer[arrival_buffer][64*grant_half[1] +: 64] <= y_word;
+    if (cov_rd_valid) begin
+        if (grant_half[1])
+            y_buffer[arrival_buffer][127:64] <= y_word;
+        else
+            y_buffer[arrival_buffer][63:0] <= y_word;
+    end
 
 // launch in phase 0
 reg [4:0] exponent [0:NF-1];
@@ -439,7 +443,12 @@ always @*
 
 always @(posedge clk)
     if (phase[2:1] == 2'b11 || phase[2:1] == 2'b00)
-        mantissa_new[64*word +: 64] <= {rounded[3], rounded[2], rounded[1], rounded[0]};
+        case (word)
+            2'd0: mantissa_new[63:0] <= {rounded[3], rounded[2], rounded[1], rounded[0]};
+            2'd1: mantissa_new[127:64] <= {rounded[3], rounded[2], rounded[1], rounded[0]};
+            2'd2: mantissa_new[191:128] <= {rounded[3], rounded[2], rounded[1], rounded[0]};
+            default: mantissa_new[255:192] <= {rounded[3], rounded[2], rounded[1], rounded[0]};
+        endcase
 
 always @(posedge clk)
     if (phase == 3'd6 && round_active)

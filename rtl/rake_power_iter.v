@@ -263,9 +263,19 @@ always @(posedge clk)
         if (take_delay[2] && take_copy_late == c[1:0])
             copy_r[c] <= cov_r;
         if (start_active && start_copy == c[1:0])
-            copy_w[c][24*start_antenna +: 24] <= start_w;
+            case (start_antenna)
+                2'd0: copy_w[c][23:0] <= start_w;
+                2'd1: copy_w[c][47:24] <= start_w;
+                2'd2: copy_w[c][71:48] <= start_w;
+                default: copy_w[c][95:72] <= start_w;
+            endcase
         else if (writeback_en && writeback_copy == c[1:0])
-            copy_w[c][24*writeback_antenna +: 24] <= w_scaled;
+            case (writeback_antenna)
+                2'd0: copy_w[c][23:0] <= w_scaled;
+                2'd1: copy_w[c][47:24] <= w_scaled;
+                2'd2: copy_w[c][71:48] <= w_scaled;
+                default: copy_w[c][95:72] <= w_scaled;
+            endcase
         if (take && take_copy == c[1:0])
             copy_count[c] <= 4'd0;
         else if (issue_converge && next_copy == c[1:0])

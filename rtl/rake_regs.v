@@ -313,7 +313,12 @@ module rake_regs #(
 
     always @(*) begin
         en_req_written = en_req_wide;
-        en_req_written[group*32 +: 32] = bus_wdata;
+        case (group)
+            2'd0: en_req_written[31:0] = bus_wdata;
+            2'd1: en_req_written[63:32] = bus_wdata;
+            2'd2: en_req_written[95:64] = bus_wdata;
+            default: en_req_written[127:96] = bus_wdata;
+        endcase
     end
 
     always @(posedge clk or negedge rst_n) begin
