@@ -41,8 +41,6 @@ clock: [clk_core, hclk]
 control_rule: off
 constants: {scan_en: 0, scan_mode: 0}
 registers: paired
-polarity: either
-controls: plain
 box_controls: ['RM_IHPSG13_1P_512x64_c2_bm_bist/A_CLK', 'RM_IHPSG13_1P_256x64_c2_bm_bist/A_CLK', 'RM_IHPSG13_1P_512x64_c2_bm_bist/A_BIST_CLK', 'RM_IHPSG13_1P_256x64_c2_bm_bist/A_BIST_CLK']
 threads: $EQUIV_THREADS
 hints: ['in/stages']
