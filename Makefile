@@ -84,6 +84,15 @@ check: $(FLOW)/10_detail.odb
 	python3 scripts/check_floorplan.py --def $(FLOW)/10_detail.def --netlist $(NETLIST) --config flow/config.mk \
 	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
+# the test command of CI; run it as make -k test so that every step reports
+SIGNOFF_CONFIG = signoff/baobab_rake.toml
+.PHONY: test test-bench test-early
+test: test-bench place equivalence test-early check
+test-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+test-early: $(FLOW)/10_detail.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/10_detail.def --out build/signoff/early
+
 clean:
 	rm -rf $(FLOW)
 
