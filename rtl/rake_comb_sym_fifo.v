@@ -62,9 +62,12 @@ module rake_comb_sym_fifo (
         end
     end
 
+    // the pointer never reaches 15; that code reads entry 0 so that no read leaves the store
+    wire [3:0] read_index = (read_ptr == 4'd15) ? 4'd0 : read_ptr;
+
     always @(posedge clk) begin
         if (from_store) begin
-            out_data <= store[read_ptr];
+            out_data <= store[read_index];
         end else if (direct) begin
             out_data <= push_data;
         end

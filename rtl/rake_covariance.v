@@ -354,6 +354,8 @@ assign ram_ren = read_cycle;
 assign ram_wen = write_cycle;
 assign ram_men = read_cycle | write_cycle;
 assign ram_addr = read_cycle ? {round_finger, phase[1:0]} : {write_finger, phase[1:0]};
+reg [255:0] mantissa_new;
+
 assign ram_din = mantissa_new[64*phase[1:0] +: 64];
 
 // A = Rt - (Rt >>> m) + (P >>> m) with Rt = M << e, one word a cycle in phases 2-5
@@ -427,7 +429,6 @@ wire [4:0] new_exp = (magnitude_length > 5'd14) ? magnitude_length - 5'd14 : 5'd
 reg [32:0] window;
 reg [16:0] window_up;
 reg [15:0] rounded [0:3];
-reg [255:0] mantissa_new;
 
 rake_bit_length #(.WIDTH(31), .COUNT_WIDTH(5)) u_length (
     .value(magnitude),
