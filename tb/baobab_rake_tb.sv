@@ -431,7 +431,6 @@ module baobab_rake_tb;
   bit err_first = 1'b0;
   int data_waits = 0;
   real xfer_avg_ns = 300.0;
-  int xfer_measured = 0;
 
   real core_assert_t = -1.0;
   real core_release_t = 0.0;
@@ -442,10 +441,6 @@ module baobab_rake_tb;
 
   function automatic bit bus_reset_at(input real t);
     return t >= bus_assert_t && t < bus_release_t;
-  endfunction
-
-  function automatic bit core_reset_at(input real t);
-    return core_assert_t >= 0.0 && t >= core_assert_t && t < core_release_t;
   endfunction
 
   function automatic int bus_issue(input logic [11:0] addr, input bit write, input logic [31:0] wdata,
@@ -483,9 +478,9 @@ module baobab_rake_tb;
     outcome[x.id].waits = data_waits;
     if (x.sel && x.trans == 2'b10 && !err) begin
       xfer_avg_ns = (xfer_avg_ns * 7.0 + (t - outcome[x.id].drive_t + HCLK_NS)) / 8.0;
-      xfer_measured++;
     end
-    if (x.sel && x.trans == 2'b10 && !x.write && !err && $isunknown(rdata))
+    // a state word of a finger that never ran holds whatever the SRAM powered up with
+    if (x.sel && x.trans == 2'b10 && !x.write && !err && $isunknown(rdata) && !(x.addr[11] && x.addr[3]))
       fail($sformatf("OKAY read of %03h returned unknown bits %h", x.addr, rdata));
   endtask
 
@@ -1085,11 +1080,13 @@ module baobab_rake_tb;
     logic [31:0] busy[4];
     logic [31:0] valid[4];
     logic [31:0] data;
+    logic [31:0] status_before;
     int n;
     poll_count++;
     last_poll_t = $realtime;
     for (int w = 0; w < enable_words; w++) check_readback(enable_reg(w), "ENABLE during traffic");
     check_readback(A_CTRL, "CTRL during traffic");
+    read_ok(A_STATUS, status_before, "STATUS during traffic");
     for (int w = 0; w < 4; w++) read_ok(busy_reg(w), busy[w], "BUSY during traffic");
     for (int w = 0; w < 4; w++) read_ok(valid_reg(w), valid[w], "VALID during traffic");
     for (int w = 0; w < 4; w++) begin
@@ -1107,6 +1104,10 @@ module baobab_rake_tb;
       end
     end
     read_ok(A_STATUS, data, "STATUS during traffic");
+
+    // a finger that starts stays busy for a whole segment, far longer than these reads
+    if (!status_before[1] && !data[1] && (busy[0] | busy[1] | busy[2] | busy[3]) != 0)
+      fail("STATUS shows no finger busy before and after BUSY reads that show one");
     if (frame_driven_t > core_release_t + 4.0 * period_ns && frame_driven_t < $realtime - 200.0 && !data[0])
       fail("STATUS frame_seen low after a frame start was sent");
     if (frame_driven_t < core_release_t && data[0])
@@ -1120,9 +1121,13 @@ module baobab_rake_tb;
   endfunction
 
   real reset_times[int];
+  int during_reset_xfers = 0;
+  int first_okay = 0;
+  int first_error = 0;
 
   // a transfer while the core is in reset is answered ERROR at once
   task automatic check_reset_error(input int id, input real t_release, input string where);
+    during_reset_xfers++;
     if (!outcome[id].err)
       fail($sformatf("%s transfer to %03h during the core reset got OKAY", where, outcome[id].addr));
     if (outcome[id].waits > 1 + ERROR_SLACK)
@@ -1144,7 +1149,6 @@ module baobab_rake_tb;
     logic [11:0] probe_addr;
     logic [31:0] probe_value;
     logic [31:0] data;
-    bit err;
     int next_op_index;
 
     op = bus_ops[pos];
@@ -1185,7 +1189,7 @@ module baobab_rake_tb;
     // transfers during a core reset
     if (kind == KIND_CORE) begin
       wait_until(next_hclk_edge(t_assert) + 3.0 * HCLK_NS - HCLK_NS / 2.0 - 0.01);
-      while ($realtime + 7.0 * HCLK_NS < t_release) begin
+      while ($realtime + 6.0 * HCLK_NS < t_release) begin
         if (scratch >= 0 && scratch_toggle) id = bus_issue(cfg_reg(scratch, 1), 1'b1, ~sh_cfg[2 * scratch + 1]);
         else id = bus_issue(A_ID, 1'b0, '0);
         scratch_toggle = !scratch_toggle;
@@ -1205,6 +1209,8 @@ module baobab_rake_tb;
     first = bus_issue(probe_addr, 1'b0, '0, 3'd2, 2'b10, 1'b1, first_edge);
     bus_wait(first);
     if (outcome[first].aborted) fail("access in the first cycle after the reset was cut");
+    if (outcome[first].err) first_error++;
+    else first_okay++;
     if (!outcome[first].err && outcome[first].rdata !== probe_value)
       fail($sformatf("access in the first cycle after the reset returned OKAY with %08h, expected %08h",
                      outcome[first].rdata, probe_value));
@@ -1358,6 +1364,13 @@ module baobab_rake_tb;
     return n;
   endfunction
 
+  function automatic int core_only_resets();
+    int n;
+    n = 0;
+    foreach (bus_ops[k]) if (bus_ops[k].op == 3) n++;
+    return n;
+  endfunction
+
   task automatic idle_checks();
     logic [31:0] data;
     if (delivered != 0) fail("soft symbols appeared with no finger enabled");
@@ -1386,7 +1399,7 @@ module baobab_rake_tb;
     $display("case %s: %0d samples, %0d bus operations, %0d soft symbols expected", name, stim_count, bus_ops.size(), expected_total);
 
     check_reset_state("state after reset");
-    if (name == "limits") register_rules();
+    if (name == "limits" || name == "reconfig") register_rules();
     pick_scratch();
     if (scratch >= 0) begin
       for (int h = 0; h < 2; h++) begin
@@ -1425,6 +1438,10 @@ module baobab_rake_tb;
     if (poll_count > 0) poll_registers();
     $display("case %s: %0d soft symbols delivered, %0d resets, %0d register polls, latest write %0.1f samples after its index",
              name, delivered, resets_done, poll_count, worst_offset);
+    if (resets_done > 0)
+      $display("case %s: %0d transfers during core resets, first-cycle accesses OKAY %0d, ERROR %0d",
+               name, during_reset_xfers, first_okay, first_error);
+    if (core_only_resets() > 0 && during_reset_xfers == 0) fail("no transfer was made during the core reset");
   endtask
 
   // reset sweep
@@ -1440,10 +1457,16 @@ module baobab_rake_tb;
 
   task automatic sweep_measure(input logic [11:0] addr, input bit write, output int edges);
     int id;
-    id = bus_issue(addr, write, addr == A_CTRL ? sh_ctrl : sh_cfg[0]);
-    bus_wait(id);
-    if (outcome[id].err) fail("sweep measurement transfer got ERROR");
-    edges = int'((outcome[id].end_t - outcome[id].drive_t + 0.5 * HCLK_NS) / HCLK_NS);
+    int length;
+    edges = 0;
+    for (int k = 0; k < 6; k++) begin
+      wait_hclk(rand_below(3));
+      id = bus_issue(addr, write, addr == A_CTRL ? sh_ctrl : sh_cfg[0]);
+      bus_wait(id);
+      if (outcome[id].err) fail("sweep measurement transfer got ERROR");
+      length = int'((outcome[id].end_t - outcome[id].drive_t + 0.5 * HCLK_NS) / HCLK_NS);
+      if (length > edges) edges = length;
+    end
   endtask
 
   function automatic string kind_name(input int kind);
@@ -1532,7 +1555,7 @@ module baobab_rake_tb;
     // during a core reset
     if (kind == KIND_CORE) begin
       wait_until(next_hclk_edge(t_assert) + 3.0 * HCLK_NS - HCLK_NS / 2.0 - 0.01);
-      while ($realtime + 7.0 * HCLK_NS < t_release) begin
+      while ($realtime + 6.0 * HCLK_NS < t_release) begin
         first = bus_issue(scratch_toggle ? A_ID : cfg_reg(n, 1 - half), scratch_toggle ? 1'b0 : 1'b1, ~sh_cfg[2 * n + 1 - half]);
         scratch_toggle = !scratch_toggle;
         bus_wait(first);
@@ -1557,6 +1580,8 @@ module baobab_rake_tb;
     else first = bus_issue(cfg_reg(other, other_word % 2), 1'b0, '0, 3'd2, 2'b10, 1'b1, first_edge);
     bus_wait(first);
     if (outcome[first].aborted) fail($sformatf("%s: access in the first cycle after the reset was cut", where));
+    if (outcome[first].err) first_error++;
+    else first_okay++;
     if (!outcome[first].err && !first_write) begin
       data = (sweep_points % 3 == 1) ? ID_BASE + 32'(lanes) : sh_cfg[other_word];
       if (outcome[first].rdata !== data)
@@ -1642,6 +1667,9 @@ module baobab_rake_tb;
     end
     $display("sweep: %0d points, transfers ended OKAY %0d, ERROR %0d, cut by the bus reset %0d",
              sweep_points, sweep_ok, sweep_error, sweep_cut);
+    $display("sweep: %0d transfers during core resets, first-cycle accesses OKAY %0d, ERROR %0d",
+             during_reset_xfers, first_okay, first_error);
+    if (during_reset_xfers == 0) fail("no transfer was made during a core reset");
     if (sweep_ok == 0 || sweep_error == 0 || sweep_cut == 0)
       fail("the sweep did not see every outcome (OKAY, ERROR, cut)");
   endtask
