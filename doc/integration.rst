@@ -106,13 +106,16 @@ next ``ant_frame``, so the front end must keep marking frame starts.
 Power grid
 ==========
 
-The block's grid uses Metal1 rails, Metal5 horizontal straps and TopMetal1
-vertical straps. The TopMetal1 straps are the block's supply pins (VDD and VSS),
-and the SRAMs are tied in through Metal5 straps across their Metal4 supply pins.
-The chip connects to the block only where its TopMetal2 rails cross the
-TopMetal1 straps. The chip's TopMetal2 rails run horizontally at a pitch of
-100 um, and the block's static IR drop is analysed with its sources at these
-crossings only, never at every strap.
+The block's grid uses Metal1 rails under the rows, which rise straight to
+vertical TopMetal1 straps, and Metal5 straps across each SRAM's Metal4 supply
+pins, which meet the TopMetal1 straps above. Metal5 straps over the rows left
+rails beside them unconnected, so they lie over the SRAMs only. The TopMetal1
+straps are the block's supply pins (VDD and VSS). The chip connects to the
+block only where its TopMetal2 rails cross the TopMetal1 straps. The chip's
+TopMetal2 rails run horizontally, each net at a pitch of 100 um, VDD at
+y = 25 + 100 n um and VSS at y = 75 + 100 n um from the block's south edge. The
+block's static IR drop is analysed with its sources at these crossings only,
+never at every strap.
 
 The block is signed off at 2% static IR drop per rail from those sources. The
 chip grid's own drop down to the crossings adds to it and must fit the chip's

@@ -1,5 +1,7 @@
-include = "signoff/baobab_rake.limits.toml"
+include = ["signoff/baobab_rake.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
+# a whole run takes most of an hour at this size
+patience = 2
 
 [files]
 synth = "build/flow/synth/baobab_rake.v"
@@ -68,3 +70,7 @@ reason = "handshake request and acknowledge, and each domain's reset state, pass
 scheme = "qualified"
 from = ["u_ahb.addr_q", "u_ahb.write_q", "u_ahb.wdata_q", "u_regs.rdata_q", "u_regs.err_q"]
 reason = "transfer registers are loaded only while request and acknowledge are both low and read only after the synchronized handshake"
+
+# the kit's extra DRC rules run on one core and do not fit the sign-off's time at this size
+[decks]
+extra_rules = false

@@ -1,0 +1,37 @@
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] backend.tcl]
+read_constraints
+foreach corner {slow fast} {
+  read_spef -corner $corner [file rootname $::env(STAGE_INPUT)].$corner.spef
+}
+report_stage eco_in
+
+# One round on extracted wires: repair, place the changed cells and reroute what they touched. A routed design
+# with margin passes unchanged. Hold keeps 0.08 ns here, because sign-off times the fast corner on minimum
+# RC, which these parasitics of the nominal rules do not show (0.022 ns here read -0.034 ns there).
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+if {$setup < 0.02 || $hold < 0.06} {
+  set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name == A_CLK"]
+  remove_fillers
+  global_route -start_incremental
+  set_clock_uncertainty -hold 0.1 $sram_clock_pins
+  repair_design
+  repair_timing -setup -setup_margin 0.02 {*}[tool_options repair_setup]
+  repair_timing -hold -hold_margin 0.08 {*}[tool_options repair_hold]
+  set_clock_uncertainty -hold 0.05 $sram_clock_pins
+  detailed_placement
+  global_connect
+  global_route -end_incremental
+  repair_antennas sg13g2_antennanp -ratio_margin 10
+  detailed_placement
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  check_placement
+  detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+    -output_drc [file join $report_dir eco_drc.rpt] {*}[tool_options detailed_route]
+  check_antennas -report_file [file join $report_dir eco_antenna.rpt]
+}
+
+save_stage
+write_sdc $::env(STAGE_OUTPUT).sdc

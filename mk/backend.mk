@@ -1,0 +1,103 @@
+include tools/backend.mk
+
+BACKEND_CPUS ?= 8-11
+PINNED = taskset -c $(BACKEND_CPUS)
+FINAL = $(FLOW)/final/$(DESIGN_NAME)
+CHECKS = $(FLOW)/checks
+export REPORT_DIR = $(REPORTS)
+BACKEND_INPUTS = flow/backend.tcl $(SETUP) $(LAYOUT_HOOKS) mk/backend.mk tools/backend.mk
+KLAYOUT_TECH = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt
+CELL_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+           $(foreach macro,$(MACRO_NAMES),$(SRAM_DIR)/gds/$(macro).gds)
+
+.PHONY: cts route extract eco gds layout-picture backend-checks timing-report clock-trunk clock-skew \
+        utilization power-ratio reset-x scan-shift
+
+# clock tree, routing and the ECO round, each from the checkpoint before it
+# $(1) name, $(2) script, $(3) input checkpoint, $(4) output prefix, $(5) more inputs
+define backend_stage
+$(STAMPS)/$(1).sum: $(3) $(2) $(BACKEND_INPUTS) $(5)
+$(4).odb: $(STAMPS)/$(1).sum
+	@mkdir -p $(LOGS) $(REPORTS) $$(@D)
+	STAGE_INPUT=$(3) STAGE_OUTPUT=$(4) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+	  $(PINNED) $(PNR) $(PNR_FLAGS) -log $(LOGS)/$(1).log $(2)
+endef
+
+$(eval $(call backend_stage,11_cts,flow/cts.tcl,$(FLOW)/10_detail.odb,$(FLOW)/11_cts,flow/stitch.tcl))
+$(eval $(call backend_stage,12_route,flow/route.tcl,$(FLOW)/11_cts.odb,$(FLOW)/12_route))
+$(eval $(call backend_stage,13_eco,flow/eco.tcl,$(FLOW)/12_route.odb,$(FINAL),$(FLOW)/12_route.slow.spef))
+
+# extraction at the slow and fast corners, from a routed checkpoint
+$(FLOW)/%.slow.spef: $(FLOW)/%.odb flow/extract.tcl $(BACKEND_INPUTS)
+	STAGE_INPUT=$< LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(PINNED) $(PNR) $(PNR_FLAGS) -log $(LOGS)/$*_extract.log flow/extract.tcl
+$(FLOW)/final/%.slow.spef: $(FLOW)/final/%.odb flow/extract.tcl $(BACKEND_INPUTS)
+	STAGE_INPUT=$< LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(PINNED) $(PNR) $(PNR_FLAGS) -log $(LOGS)/final_extract.log flow/extract.tcl
+
+cts: $(FLOW)/11_cts.odb
+route: $(FLOW)/12_route.odb
+extract: $(FLOW)/12_route.slow.spef
+eco: $(FINAL).odb $(FINAL).slow.spef
+
+# the layout with the kit's cell and SRAM views
+gds: $(FINAL).gds
+$(FINAL).gds: $(FINAL).odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd def=$(FINAL).def -rd out=$@ -rd top=$(DESIGN_NAME) -rd tech=$(KLAYOUT_TECH) \
+	  -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" -rd gds="$(CELL_GDS)"
+
+layout-picture: doc/layout.png
+doc/layout.png: $(FINAL).odb flow/layout_picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen FINAL_DEF=$(FINAL).def PICTURE=$@ $(PINNED) openroad -no_init -exit flow/layout_picture.tcl
+
+# figures that the sign-off command does not measure, on the routed design
+CHECK_ENV = FINAL_DEF=$(FINAL).def CHECK_DIR=$(CHECKS)
+backend-checks: timing-report clock-trunk clock-skew utilization power-ratio reset-x scan-shift
+
+timing-report: $(FINAL).odb
+	@mkdir -p $(CHECKS)
+	@rm -f $(CHECKS)/timing_summary.txt
+	status=0; \
+	for mode in func scan_shift; do for corner in slow fast; do \
+	  $(CHECK_ENV) MODE=$$mode MODE_SDC=constraints/$$mode.sdc CORNER=$$corner $(PINNED) \
+	    openroad -no_init -exit checks/timing_report.tcl > $(CHECKS)/timing_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -h "^timing \|^FAIL\|Error" $(CHECKS)/timing_$${mode}_$$corner.log || status=1; \
+	done; done; exit $$status
+
+clock-trunk: $(FINAL).odb
+	python3 checks/clock_trunk.py $(FINAL).def $(TECH_LEF)
+
+clock-skew: $(FINAL).odb
+	@mkdir -p $(CHECKS)
+	status=0; \
+	for corner in slow fast; do \
+	  $(CHECK_ENV) MODE_SDC=constraints/func.sdc CORNER=$$corner $(PINNED) \
+	    openroad -no_init -exit checks/clock_skew.tcl > $(CHECKS)/skew_$$corner.log 2>&1 || status=1; \
+	  grep -h "skew\|sram \|port registers\|FAIL\|Error" $(CHECKS)/skew_$$corner.log || status=1; \
+	done; exit $$status
+
+utilization: $(FINAL).odb
+	python3 checks/utilization.py $(FINAL).def $(FLOW)/5_scan.def $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+
+# idle and full-load activity of the final netlist, over one window of eight segments each
+power-ratio: $(CHECKS)/idle.vcd $(CHECKS)/workload.vcd
+	$(CHECK_ENV) CORNER=typ MODE_SDC=constraints/func.sdc IDLE_VCD=$(CHECKS)/idle.vcd FULL_VCD=$(CHECKS)/workload.vcd \
+	  $(PINNED) openroad -no_init -exit checks/power_ratio.tcl | tee $(CHECKS)/power_ratio.log
+	grep -q "^power: " $(CHECKS)/power_ratio.log
+
+$(CHECKS)/%.vcd: $(FINAL).odb checks/activity_dump.sv tb/baobab_rake_tb.sv
+	@mkdir -p $(@D)
+	$(PINNED) $(call netlist_sim,baobab_rake_tb activity_dump,$(FINAL).v tb/baobab_rake_tb.sv checks/activity_dump.sv,+test=$* +activity_vcd=$@) \
+	  > $(CHECKS)/$*_activity.log 2>&1
+	grep -q "^ACTIVITY $* " $(CHECKS)/$*_activity.log
+
+reset-x: $(FINAL).odb checks/reset_x_tb.sv
+	@mkdir -p $(CHECKS)
+	$(PINNED) $(call netlist_sim,reset_x_tb,$(FINAL).v checks/reset_x_tb.sv,) | tee $(CHECKS)/reset_x.log
+	grep -q "^RESET X PASS" $(CHECKS)/reset_x.log
+
+scan-shift: $(FINAL).odb checks/scan_chains.tcl checks/scan_shift_tb.sv
+	@mkdir -p $(CHECKS)
+	$(CHECK_ENV) CHAIN_FILE=$(CHECKS)/scan_chains.txt $(PINNED) openroad -no_init -exit checks/scan_chains.tcl
+	$(PINNED) $(call netlist_sim,scan_shift_tb,$(FINAL).v checks/scan_shift_tb.sv,+chains=$(CHECKS)/scan_chains.txt) \
+	  | tee $(CHECKS)/scan_shift.log
+	grep -q "^SCAN SHIFT PASS" $(CHECKS)/scan_shift.log

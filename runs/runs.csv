@@ -1,0 +1,15 @@
+run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,note
+cts-1,11_cts,0.509,0.000,0.010,,,3179448,tree skew bound 0.35 ns; flops 2.03 to 2.81 ns; an SRAM clock moved onto a gated leaf
+cts-2,11_cts,0.151,0.000,0.012,,,3181254,tree skew bound 0.15 ns and SRAM delay cells; repair moved a writer register 830 um
+cts-3,11_cts,0.402,0.000,0.050,,,3231057,repair without cell moves; sinks 2.10 to 2.54 ns; clock pin slew up to 0.35 ns
+cts-4,11_cts,0.102,0.000,-0.050,,,3243350,trunk layers before the tree; 309 register clock pins over 0.25 ns
+cts-5,11_cts,0.732,0.000,0.051,,,3205855,lane regions dropped before the tree; sinks 1.82 to 2.03 ns; no limit violations
+route-1,12_route (global),-2.942,-32.351,-0.220,22164 tracks on 10239 gcell edges,,3243350,global route adjustments 0.65/0.5/0.15; 181 trunk nets lost their rule; stopped
+route-2,12_route,0.463,0.000,0.027,61 tracks on 59 gcell edges (free tracks left),0,3224478,adjustments 0.3/0.2/0.1; extracted with the flow's rules
+route-3,13_eco,0.221,0.000,0.025,76 tracks on 74 gcell edges (free tracks left),0,3230105,nets renamed apart from instances; SRAM pins 0.08 ns ahead; no ECO needed
+route-4,12_route,,,,,0,,trunk nets routed first: off-rule trunk wire 74.3 to 71.8 um; option dropped
+lanes-1,1_synth,,,,,,2456653,cells 99370 / 106979 / 114445 at 3 / 4 / 5 lanes; area with SRAMs at three
+place-1a,10_detail,-0.085,-0.16,-0.720,7636 crowded gcells (trial),,3199891,four lanes; capture registers 650 um from their SRAM pins
+place-1b,10_detail,-0.626,-2.91,-0.712,6928 crowded gcells (trial),,3203496,capture registers at the pins; lane logic outside the regions
+place-1c,10_detail,-0.049,-0.05,-0.711,7850 crowded gcells (trial),,3172468,lane module kept so that all lane cells join their region
+place-2,10_detail,0.512,0.000,-0.697,0 crowded gcells (trial),,2786514,three lanes; 57.0% placed; hold misses are SRAM inputs before the tree
