@@ -4,7 +4,9 @@ set block [ord::get_db_block]
 # supplies of the cells added since the grid
 global_connect
 
-# legal placement, electrical repair on the legal wires, and legal placement again
+# a buffer at every switching port, then legal placement, electrical repair on the legal wires, and legal
+# placement again
+buffer_ports -inputs -outputs
 detailed_placement
 estimate_parasitics -placement
 repair_design

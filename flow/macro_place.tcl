@@ -122,9 +122,9 @@ set y [expr {$y + [lindex $shares 1] * $unit_height}]
 set y [place_sram $memory(u_wgt) $east_x $y down]
 place_sram $memory(u_ftab) $east_x [expr {$y + $gap}] up
 
-# rows stop one rail short of the macro edges, so that no rail touches the macros' Metal1 obstruction; the halos
-# above keep cells off the closed edges
-cut_rows -halo_width_x 1 -halo_width_y 1
+# Rows stop 2 um short of the macro edges. At 1 um the cells' NWell came within the kit's 1.8 um of the SRAMs'
+# NWell at the pin edges and corners (NW.b1); the halos above keep cells off the closed edges.
+cut_rows -halo_width_x 2 -halo_width_y 2
 
 # legality
 set placed {}
