@@ -852,7 +852,14 @@ and macros, drawn for three lanes and fixed at RTL freeze from the cell area
 then. The eight macros take 0.97 mm2, so the planned 650,000 um2 of cells gives
 about 2.14 mm by 1.43 mm (2.25 mm by 1.5 mm with the nine macros of four lanes,
 2.33 mm by 1.56 mm at five lanes). The 1.48 mm2 of cells of the first
-synthesis at three lanes would give about 2.64 mm by 1.76 mm. The SRAMs are
+synthesis at three lanes would give about 2.64 mm by 1.76 mm.
+
+The RTL is frozen, and with it the outline: a die of 2,716.8 um by 1,822.0 um
+(4,949,901 um2), whose core holds the frozen RTL's cells, counted at their scan
+flip-flops' area, and the eight macros at 53.0%. A later change of the RTL
+needs a reason from a sign-off report, a review or a failing test.
+
+The SRAMs are
 784 um wide with every pin on one long edge and block Metal1 to Metal4, so they
 are placed as horizontal strips in facing pairs with a logic channel between
 the pin edges.

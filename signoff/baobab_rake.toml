@@ -74,3 +74,8 @@ reason = "transfer registers are loaded only while request and acknowledge are b
 # the kit's extra DRC rules run on one core and do not fit the sign-off's time at this size
 [decks]
 extra_rules = false
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "htrans[0] tells SEQ from NONSEQ, and the slave serves both alike, so only htrans[1] is read"
