@@ -27,8 +27,10 @@ at a variable offset (the ENABLE words, a covariance word, a weight of a converg
 with a negative base, which the simulator read as zeros. Those writes now name their slice in a case
 statement, and the bench passes on both readings.
 
-Each survivor but 11 and 17 is answered by a better test: finger-table contention under bus traffic, new
-fingers in consecutive pilot segments with every copy busy, a full-scale R w vector, outputs that take their
-reset values as soon as a reset asserts, BUSY and VALID at the end of a drain, a finger reassigned with an old
-R in memory, and a user frame run past data symbol 511. Mutants 11 and 17 change only power or scan-mode
-gating, which no functional output shows.
+Mutants 11 and 17 change only power or scan-mode gating, which no functional output shows. The others still
+need better tests, and stand open in signoff/pending. A bench that checks outputs at the moment a reset
+asserts, and a case that restarts a finger with R w at the top of its range, caught 18 and 10 in a local
+build of the mutated netlist, but the sign-off's bench run on it did not finish in this session, so it was
+not landed. Still without a test: lane contention for the finger table (0), the copy occupancy rule across
+consecutive pilot segments (5, 28), the end of a drain seen on BUSY one segment early (22), the restarted
+finger's first-pilot flag (25) and data-symbol indices of 512 and more (27).

@@ -49,8 +49,9 @@ the testbench on the RTL and the synthesized netlist, the constraints by mode, t
 setup and hold in both modes at every corner. What is open is listed in `signoff/pending`: mutants below
 their bar, the final netlist in the simulator (and the power and IR-drop runs that need it), slew on lane 1,
 one SRAM's clock against its capture registers, the last 0.02% of trunk wire, and the throughput goal that
-the locked limits give for four lanes. signoff-2, made after the fixes of signoff-1 at the commit that adds
-this README, is recorded in runs/.
+the locked limits give for four lanes. A second whole run on the layout with the fixes of signoff-1 was
+started and had not finished when these figures were taken; the later layout final-2 measured 0.119 ns
+between each SRAM and its capture registers and 0.299 ns of core skew, with 88 pins still over the slew limit.
 
 ## Layout of the repository
 
