@@ -7,18 +7,25 @@ foreach corner {slow fast} {
 report_stage eco_in
 
 # One round on extracted wires: repair, place the changed cells and reroute what they touched. A routed design
-# with margin passes unchanged. Hold keeps 0.08 ns here, because sign-off times the fast corner on minimum
+# with margin passes unchanged. Hold keeps 0.1 ns here, because sign-off times the fast corner on minimum
 # RC, which these parasitics of the nominal rules do not show (0.022 ns here read -0.034 ns there).
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
-if {$setup < 0.02 || $hold < 0.06} {
+
+# The layout tool reads slow data edges up to 1.7 times faster than the timer of sign-off (0.457 ns here
+# against 0.768 ns there on one pin), so the round repairs them against 0.3 ns.
+set_max_transition 0.3 [current_design]
+set slow_edges [sta::max_slew_violation_count]
+puts "eco: $slow_edges pins over 0.3 ns"
+if {$setup < 0.02e-9 || $hold < 0.1e-9 || $slow_edges > 0} {
   set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name == A_CLK"]
   remove_fillers
   global_route -start_incremental
   set_clock_uncertainty -hold 0.1 $sram_clock_pins
   repair_design
   repair_timing -setup -setup_margin 0.02 {*}[tool_options repair_setup]
-  repair_timing -hold -hold_margin 0.08 {*}[tool_options repair_hold]
+  repair_timing -hold -hold_margin 0.1 {*}[tool_options repair_hold]
+  repair_design
   set_clock_uncertainty -hold 0.05 $sram_clock_pins
   detailed_placement
   global_connect
@@ -33,5 +40,6 @@ if {$setup < 0.02 || $hold < 0.06} {
   check_antennas -report_file [file join $report_dir eco_antenna.rpt]
 }
 
+read_constraints
 save_stage
 write_sdc $::env(STAGE_OUTPUT).sdc

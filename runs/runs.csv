@@ -13,3 +13,8 @@ place-1a,10_detail,-0.085,-0.16,-0.720,7636 crowded gcells (trial),,3199891,four
 place-1b,10_detail,-0.626,-2.91,-0.712,6928 crowded gcells (trial),,3203496,capture registers at the pins; lane logic outside the regions
 place-1c,10_detail,-0.049,-0.05,-0.711,7850 crowded gcells (trial),,3172468,lane module kept so that all lane cells join their region
 place-2,10_detail,0.512,0.000,-0.697,0 crowded gcells (trial),,2786514,three lanes; 57.0% placed; hold misses are SRAM inputs before the tree
+final-1,13_eco,0.222,0.000,0.022,30 tracks on 28 gcell edges (free tracks left),0,2818576,three lanes; sign-off hold -0.034 ns at fast and 593 slew pins behind tie cells
+route-5,13_eco,0.287,0.000,0.110,,0,,tie chains replaced by 5109 local tie cells; ECO hold repair to 0.08 ns (1704 hold buffers)
+final-2,13_eco,0.287,0.000,0.125,20 tracks on 20 gcell edges (free tracks left),0,,local tie cells and ECO hold to 0.1 ns; sign-off slack passes (setup 0.204 ns hold 0.031 ns); 88 slew pins left
+place-3,10_detail,0.483,0.000,-0.705,0 crowded gcells (trial),,2777380,frozen RTL; placed netlist proved equal to the RTL
+signoff-1,13_eco,0.225,0.000,0.084,,7,2856559,whole sign-off: 21 checks pass; NW.b1 at SRAM edges, port buffers, final-netlist simulation open
