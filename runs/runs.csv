@@ -18,3 +18,4 @@ route-5,13_eco,0.287,0.000,0.110,,0,,tie chains replaced by 5109 local tie cells
 final-2,13_eco,0.287,0.000,0.125,20 tracks on 20 gcell edges (free tracks left),0,,local tie cells and ECO hold to 0.1 ns; sign-off slack passes (setup 0.204 ns hold 0.031 ns); 88 slew pins left
 place-3,10_detail,0.483,0.000,-0.705,0 crowded gcells (trial),,2777380,frozen RTL; placed netlist proved equal to the RTL
 signoff-1,13_eco,0.225,0.000,0.084,,7,2856559,whole sign-off: 21 checks pass; NW.b1 at SRAM edges, port buffers, final-netlist simulation open
+signoff-2,13_eco,-0.290,,,,,,whole sign-off not finished; port buffers pass; 10 slew pins; sym_ready path misses setup

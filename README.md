@@ -49,9 +49,11 @@ the testbench on the RTL and the synthesized netlist, the constraints by mode, t
 setup and hold in both modes at every corner. What is open is listed in `signoff/pending`: mutants below
 their bar, the final netlist in the simulator (and the power and IR-drop runs that need it), slew on lane 1,
 one SRAM's clock against its capture registers, the last 0.02% of trunk wire, and the throughput goal that
-the locked limits give for four lanes. A second whole run on the layout with the fixes of signoff-1 was
-started and had not finished when these figures were taken; the later layout final-2 measured 0.119 ns
-between each SRAM and its capture registers and 0.299 ns of core skew, with 88 pins still over the slew limit.
+the locked limits give for four lanes. A second whole run on the layout with the fixes of signoff-1 (signoff-2,
+commit ea4e43f) did not finish in the session: its port buffers pass and the slew misses fell to 10 pins,
+but the new buffer on ``sym_ready`` makes that port's path to the output FIFO miss setup by 0.290 ns at the
+slow corner, which is the next fix. The layout final-2 measured 0.119 ns between each SRAM and its capture
+registers and 0.299 ns of core skew.
 
 ## Layout of the repository
 
