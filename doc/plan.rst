@@ -745,8 +745,8 @@ its weight write. The budget is 32 cycles:
      - covariance: four R reads, forgetting update, exponent, mantissas,
        hand-over (reads and writes of ``u_cov`` overlap with the neighbours)
    * - 1
-     - wait for the tracking issue phase, which is fixed because the covariance
-       unit and the issue counter run in step
+     - wait for the tracking issue phase, which each hand-over sets, because
+       the covariance unit hands over only on its own eight-cycle grid
    * - 6 x 4
      - six four-cycle stages: R w (one column a cycle, four row multipliers of
        16x12 complex), block normalisation and squared norm, reciprocal
