@@ -19,3 +19,4 @@ final-2,13_eco,0.287,0.000,0.125,20 tracks on 20 gcell edges (free tracks left),
 place-3,10_detail,0.483,0.000,-0.705,0 crowded gcells (trial),,2777380,frozen RTL; placed netlist proved equal to the RTL
 signoff-1,13_eco,0.225,0.000,0.084,,7,2856559,whole sign-off: 21 checks pass; NW.b1 at SRAM edges, port buffers, final-netlist simulation open
 signoff-2,13_eco,-0.290,,,,,,whole sign-off not finished; port buffers pass; 10 slew pins; sym_ready path misses setup
+final-3,13_eco,0.287,0.000,0.129,,0,2829539,ECO slew repair against 0.3 ns; sign-off slew 10 pins and ports clean but setup -0.290 ns from sym_ready
