@@ -32,10 +32,10 @@ sign-off run gives SIGNOFF FAIL, and every open item stands in `signoff/pending`
 | coverage, lines and branches | 90% | 98.2% / 95.8% | signoff-1 |
 | mutants, all modules / control logic | 85% / 70% | 66.7% / 90% | signoff-1 |
 | core clock skew (sign-off's, registers) | 0.6 ns | 0.276 ns | signoff-1 |
-| core skew with SRAM clock pins; SRAM to its capture registers | 0.6 ns; 0.15 ns | 0.544 ns; 0.227 ns (open) | final-1 |
+| core skew with SRAM clock pins; SRAM to its capture registers | 0.6 ns; 0.15 ns | 0.358 ns; 0.049 ns | final-3 |
 | clock pin slew at the typical corner | 150 ps | 107 ps | signoff-1 |
 | port registers about their mean | 0.2 ns (sign-off 0.3 ns) | 0.131 ns | signoff-1 |
-| non-leaf clock wire on Metal4 and Metal5 at double width | 100% | 99.98% (open) | final-1 |
+| non-leaf clock wire on Metal4 and Metal5 at double width | 100% | 99.94% (open) | final-3 |
 | idle over full-load standard-cell power | 15% | 4.2% | final-1 |
 | static IR drop per rail | 2% | not measured (open) | signoff-1 |
 | data slew at the slow corner | 0.5 ns | 67 pins over, worst 0.675 ns (open) | signoff-1 |
@@ -48,7 +48,7 @@ What is closed: the specification and its review, the reference model and its ca
 the testbench on the RTL and the synthesized netlist, the constraints by mode, the whole flow to GDS, and
 setup and hold in both modes at every corner. What is open is listed in `signoff/pending`: mutants below
 their bar, the final netlist in the simulator (and the power and IR-drop runs that need it), slew on lane 1,
-one SRAM's clock against its capture registers, the last 0.02% of trunk wire, and the throughput goal that
+the sym_ready setup path, the last 0.06% of trunk wire, and the throughput goal that
 the locked limits give for four lanes. A second whole run on the layout with the fixes of signoff-1 (signoff-2,
 commit ea4e43f) did not finish in the session: its port buffers pass and the slew misses fell to 10 pins,
 but the new buffer on ``sym_ready`` makes that port's path to the output FIFO miss setup by 0.290 ns at the
