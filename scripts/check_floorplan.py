@@ -315,9 +315,9 @@ def main():
             order.append(flop)
             q = net_of.get((flop, "Q"))
             heads, ports = loads(q, "SCD") if q else ([], [])
-            if ports:
-                break
-        ended = f"scan_out[{chain}]" in ports
+        # a flop inside a chain may also drive a functional output port; the chain ends where no scan data pin
+        # follows and the chain's own scan output does
+        ended = not heads and f"scan_out[{chain}]" in ports
         report.check(ended and order, f"chain {chain} runs from scan_in[{chain}] through {len(order)} flops to scan_out[{chain}]")
         if not order:
             continue
