@@ -928,7 +928,10 @@ compares every soft symbol and counter with the case files.
      - full load, 72 fingers, measures ``soft_symbol_ksps`` over whole slots
        against the goal under Lanes, and gives the activity for power
    * - ``idle``
-     - samples without fingers, the idle power activity
+     - samples without fingers, the idle power activity; then, after both
+       resets, the ``restart`` case: one finger stopped, drained, rewritten
+       to another user and started again, whose first pilot must give
+       R = y y^H afresh, with R w near the top of the 16-bit range
    * - ``newfinger``
      - a four-finger user added in a busy pilot segment, and an enable in the
        middle of a user's frame
@@ -948,3 +951,8 @@ compares every soft symbol and counter with the case files.
    * - ``reset_sweep``
      - both resets alone and together, asserted in every cycle of a transfer
        between the clocks, from a random start state
+
+Every run also checks that ``sym_valid`` falls and ``hreadyout`` falls within
+0.02 ns of their reset's assertion, before any clock edge (the resets act
+asynchronously), and that a disabled finger has cleared BUSY and VALID five
+segments after the write that disabled it.

@@ -464,6 +464,45 @@ def zeroweak():
     return case
 
 
+def restart():
+    case = Case("restart", [
+        "A single finger (finger 0) follows user 0 through several pilot symbols, so that its covariance",
+        "memory holds an R and the last covariance update before the stop is its own. It is disabled, drained,",
+        "rewritten to user 1 at another look-back and enabled again before user 1's frame start. No other",
+        "finger runs, so nothing else passes through the covariance unit in between. The first pilot after",
+        "the restart must give R = y y^H, not an update of the old R. The input is muted from the stop until",
+        "the last few chips of that pilot symbol, so its y is small and the convergence runs with R w near",
+        "the 16-bit bound.",
+    ], length=SEGMENT_SAMPLES * 76)
+    case.epoch(0)
+    first = case.user(0, 10, [40], [100])
+    second = case.user(1, 44, [150], [80])
+
+    # the finger's first pilot after the restart sees only its last few chips, so y is small and R w
+    # lands in the top bit of the 16-bit normalisation range
+    case.mutes.append((SEGMENT_SAMPLES * 38, 3170))
+    index = case.write(8, CTRL, 0x000C_0003)
+    index = case.configure(index, 0, first, first.paths[0].lookback)
+    case.write(index + 10, ENABLE, 0x1)
+    case.write(segment_end(35) + 20, ENABLE, 0x0)
+    index = case.configure(segment_end(40) + 20, 0, second, second.paths[0].lookback)
+    case.write(segment_end(42) + 20, ENABLE, 0x1)
+
+    def describe(model):
+        events = [(kind, k) for kind, n, k in model.history if n == 0]
+        starts = [k for kind, k in events if kind == "start"]
+        valid = [k for kind, k in events if kind == "valid"]
+        stop = [k for kind, k in events if kind == "stop"]
+        if len(starts) != 2 or len(valid) != 2 or len(stop) != 1:
+            raise AssertionError(f"restart: finger 0 history {events}")
+        return [
+            f"Finger 0 starts at segment {starts[0]}, is valid from {valid[0]}, stops at {stop[0]}, starts again at",
+            f"segment {starts[1]} (user 1's frame start) and is valid again from segment {valid[1]}.",
+        ]
+    case.describe = describe
+    return case
+
+
 def reset_traffic(case):
     users = standard_users(case, 8, 12, 2, 120)
     users[0].paths.append(Path(300, users[0].paths[0].gains))
@@ -562,6 +601,7 @@ CASES = {
     "reset_core": reset_core,
     "reset_bus": reset_bus,
     "reset_both": reset_both,
+    "restart": restart,
 }
 
 

@@ -13,6 +13,8 @@ module baobab_rake_tb;
   localparam int ERROR_SLACK = 2;
   localparam int BUS_RELEASE_EDGES = 3;
   localparam real DRAIN_CYCLES = 3200.0;
+  localparam real ASYNC_NS = 0.02;
+  localparam int DRAIN_SAMPLES = 5 * SEGMENT_SAMPLES + 12;
 
   localparam logic [11:0] A_ID = 12'h000;
   localparam logic [11:0] A_CTRL = 12'h004;
@@ -89,6 +91,7 @@ module baobab_rake_tb;
 
   // run settings
   string test_name = "";
+  string case_names[$];
   int unsigned seed = 0;
   real period_ns = 8.68;
   real half_core = 4.34;
@@ -668,6 +671,8 @@ module baobab_rake_tb;
   bit sh_cfg_known[256] = '{default: 0};
   bit ever_enabled[128] = '{default: 0};
   int disabled_at[128] = '{default: -1};
+  bit drain_checked[128] = '{default: 0};
+  int drain_checks = 0;
 
   task automatic note_write(input logic [11:0] addr, input logic [31:0] data);
     int word;
@@ -678,7 +683,10 @@ module baobab_rake_tb;
       for (int b = 0; b < 32; b++) begin
         if (32 * word + b >= fingers) continue;
         if (data[b]) ever_enabled[32 * word + b] = 1'b1;
-        if (sh_enable[word][b] && !data[b]) disabled_at[32 * word + b] = stream_pos;
+        if (sh_enable[word][b] && !data[b]) begin
+          disabled_at[32 * word + b] = stream_pos;
+          drain_checked[32 * word + b] = 1'b0;
+        end
       end
       sh_enable[word] = data & finger_mask(word);
     end else if (addr >= 12'h800 && addr[3] == 1'b0) begin
@@ -694,6 +702,7 @@ module baobab_rake_tb;
     for (int n = 0; n < 128; n++) begin
       ever_enabled[n] = 1'b0;
       disabled_at[n] = -1;
+      drain_checked[n] = 1'b0;
     end
   endtask
 
@@ -720,6 +729,9 @@ module baobab_rake_tb;
   real frame_driven_t = -1.0;
 
   int ready_mode = 0;
+  real ready_block_from = 1.0e12;
+  real ready_block_to = 1.0e12;
+  int async_checks = 0;
   int ready_hold = 0;
   int ready_state = 0;
 
@@ -817,7 +829,9 @@ module baobab_rake_tb;
     end
 
     // decoder readiness
-    case (ready_mode)
+    if (now >= ready_block_from && now < ready_block_to) begin
+      sym_ready = 1'b0;
+    end else case (ready_mode)
       0: sym_ready = 1'b1;
       1: sym_ready = rand_below(16) != 0;
       default: begin
@@ -887,13 +901,30 @@ module baobab_rake_tb;
     end
     fork
       begin
+        logic valid_before;
+        logic ready_before;
         wait_until(t_assert);
+        valid_before = sym_valid;
+        ready_before = hreadyout;
         if ((kind & KIND_CORE) != 0) begin
           rst_core_n = 1'b0;
           if (monitor_on) close_group();
         end
         if ((kind & KIND_BUS) != 0) hresetn = 1'b0;
-        #(length);
+
+        // both resets assert without waiting for a clock edge
+        #(ASYNC_NS);
+        if ((kind & KIND_CORE) != 0) begin
+          if (sym_valid !== 1'b0)
+            fail($sformatf("sym_valid still %b %0.2f ns after rst_core_n fell, before any clock edge", sym_valid, ASYNC_NS));
+          if (valid_before === 1'b1) async_checks++;
+        end
+        if ((kind & KIND_BUS) != 0) begin
+          if (hreadyout !== 1'b0)
+            fail($sformatf("hreadyout still %b %0.2f ns after hresetn fell, before any clock edge", hreadyout, ASYNC_NS));
+          if (ready_before === 1'b1) async_checks++;
+        end
+        #(length - ASYNC_NS);
         if ((kind & KIND_CORE) != 0) rst_core_n = 1'b1;
         if ((kind & KIND_BUS) != 0) hresetn = 1'b1;
       end
@@ -1076,6 +1107,44 @@ module baobab_rake_tb;
       end
   endtask
 
+  // a disabled finger has drained by the second seg_start after its stop, which follows the write by
+  // at most two segment periods, so BUSY and VALID must both be clear some five segments on
+  task automatic drain_check();
+    logic [31:0] busy;
+    logic [31:0] valid;
+    int n;
+    for (int w = 0; w < enable_words; w++) begin
+      bit due;
+      due = 1'b0;
+      for (int b = 0; b < 32; b++) begin
+        n = 32 * w + b;
+        if (n < fingers && disabled_at[n] >= 0 && !drain_checked[n] && !sh_enable[w][b] &&
+            stream_pos - disabled_at[n] >= DRAIN_SAMPLES)
+          due = 1'b1;
+      end
+      if (!due) continue;
+      read_ok(busy_reg(w), busy, "BUSY after a drain");
+      read_ok(valid_reg(w), valid, "VALID after a drain");
+      for (int b = 0; b < 32; b++) begin
+        n = 32 * w + b;
+        if (n >= fingers || disabled_at[n] < 0 || drain_checked[n] || sh_enable[w][b] ||
+            stream_pos - disabled_at[n] < DRAIN_SAMPLES)
+          continue;
+        if (busy[b]) fail($sformatf("finger %0d still busy %0d samples after it was disabled", n, stream_pos - disabled_at[n]));
+        if (valid[b]) fail($sformatf("finger %0d keeps VALID %0d samples after it was disabled", n, stream_pos - disabled_at[n]));
+        drain_checked[n] = 1'b1;
+        drain_checks++;
+      end
+    end
+  endtask
+
+  function automatic bit drain_due();
+    for (int n = 0; n < fingers; n++)
+      if (disabled_at[n] >= 0 && !drain_checked[n] && !sh_enable[n / 32][n % 32] && stream_pos - disabled_at[n] >= DRAIN_SAMPLES)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   task automatic poll_registers();
     logic [31:0] busy[4];
     logic [31:0] valid[4];
@@ -1162,6 +1231,7 @@ module baobab_rake_tb;
     end
     t_assert = clear_of_edges(t_assert, length);
     t_release = t_assert + length;
+    if ((kind & KIND_CORE) != 0) ready_block_to = t_release;
     if (scratch >= 0 && sh_cfg_known[2 * scratch]) begin
       probe_addr = cfg_reg(scratch, 0);
       probe_value = sh_cfg[2 * scratch];
@@ -1268,7 +1338,11 @@ module baobab_rake_tb;
     real due;
     real start;
     foreach (bus_ops[k])
-      if (bus_ops[k].op >= 3) reset_times[k] = clear_of_edges(reset_assert_time(bus_ops[k].index), real'(bus_ops[k].data));
+      if (bus_ops[k].op >= 3) begin
+        reset_times[k] = clear_of_edges(reset_assert_time(bus_ops[k].index), real'(bus_ops[k].data));
+        if (bus_ops[k].op != 4 && ready_block_from > 1.0e11)
+          ready_block_from = reset_times[k] - 3.0 * SEGMENT_SAMPLES * SAMPLE_CYCLES * period_ns;
+      end
     pos = 0;
     while (pos < bus_ops.size()) begin
       if (bus_ops[pos].op >= 3) begin
@@ -1285,6 +1359,10 @@ module baobab_rake_tb;
       while (!stream_done && $realtime + 16.0 * xfer_avg_ns < start &&
              $realtime - last_poll_t > 3.0 * SEGMENT_SAMPLES * SAMPLE_CYCLES * period_ns)
         poll_registers();
+      while ($realtime + SAMPLE_CYCLES * period_ns < start) begin
+        if (!stream_done && $realtime + 4.0 * xfer_avg_ns < start && drain_due()) drain_check();
+        else wait_until($realtime + SAMPLE_CYCLES * period_ns);
+      end
       wait_until(start);
       for (int k = pos; k < last; k++) case_write(bus_ops[k]);
       pos = last;
@@ -1431,6 +1509,7 @@ module baobab_rake_tb;
     if (name == "workload") workload_window();
     while (!stream_done) begin
       if ($realtime - last_poll_t > 3.0 * SEGMENT_SAMPLES * SAMPLE_CYCLES * period_ns && name != "workload") poll_registers();
+      else if (drain_due()) drain_check();
       else @(negedge clk_core);
     end
     drain_and_count();
@@ -1442,6 +1521,52 @@ module baobab_rake_tb;
       $display("case %s: %0d transfers during core resets, first-cycle accesses OKAY %0d, ERROR %0d",
                name, during_reset_xfers, first_okay, first_error);
     if (core_only_resets() > 0 && during_reset_xfers == 0) fail("no transfer was made during the core reset");
+    if (resets_done > 0) $display("case %s: %0d resets asserted on a high sym_valid or hreadyout", name, async_checks);
+    if (resets_core() > 0 && async_checks == 0) fail("no core reset asserted while sym_valid was high");
+    if (drain_checks > 0 || poll_count > 0) $display("case %s: %0d fingers seen drained", name, drain_checks);
+  endtask
+
+  // both resets between two cases of one run, and a fresh start for the second case
+  task automatic between_cases();
+    real t;
+    monitor_on = 1'b0;
+    stream_on = 1'b0;
+    ant_valid = 1'b0;
+    ant_frame = 1'b0;
+    bus_idle_wait();
+    t = clear_of_edges($realtime + 20.0 * HCLK_NS, RESET_NS);
+    schedule_reset(KIND_BOTH, t, RESET_NS);
+    core_reset_shadow();
+    wait_until(t + RESET_NS + 12.0 * HCLK_NS);
+    stim_data.delete();
+    stim_frame.delete();
+    bus_ops.delete();
+    exp_words.delete();
+    group_first.delete();
+    group_last.delete();
+    reset_times.delete();
+    stim_count = 0;
+    expected_total = 0;
+    delivered = 0;
+    exp_pos = 0;
+    cur_group = 0;
+    stream_done = 1'b0;
+    stream_pos = 0;
+    frame_driven_t = -1.0;
+    resets_done = 0;
+    worst_offset = -100.0;
+    last_poll_t = $realtime;
+    poll_count = 0;
+    during_reset_xfers = 0;
+    first_okay = 0;
+    first_error = 0;
+    async_checks = 0;
+    drain_checks = 0;
+    cand_pending = 1'b0;
+    prev_stalled = 1'b0;
+    ready_block_from = 1.0e12;
+    ready_block_to = 1.0e12;
+    scratch = -1;
   endtask
 
   // reset sweep
@@ -1670,6 +1795,8 @@ module baobab_rake_tb;
     $display("sweep: %0d transfers during core resets, first-cycle accesses OKAY %0d, ERROR %0d",
              during_reset_xfers, first_okay, first_error);
     if (during_reset_xfers == 0) fail("no transfer was made during a core reset");
+    $display("sweep: %0d resets asserted on a high hreadyout", async_checks);
+    if (async_checks == 0) fail("no bus reset asserted while hreadyout was high");
     if (sweep_ok == 0 || sweep_error == 0 || sweep_cut == 0)
       fail("the sweep did not see every outcome (OKAY, ERROR, cut)");
   endtask
@@ -1738,15 +1865,22 @@ module baobab_rake_tb;
     wait_hclk(2);
     read_identity();
 
+    // one call site for run_case: the simulator inlines each call, and a second one doubled the bench's code
     case (test_name)
-      "workload", "idle", "newfinger", "allfingers", "backpressure", "reconfig", "limits", "zeroweak",
+      "workload", "newfinger", "allfingers", "backpressure", "reconfig", "limits", "zeroweak",
       "reset_core", "reset_bus", "reset_both":
-        run_case(test_name);
+        case_names = '{test_name};
+      "idle":
+        case_names = '{"idle", "restart"};
       "reset_sweep":
         run_sweep();
       default:
         fail($sformatf("unknown test '%s'", test_name));
     endcase
+    foreach (case_names[k]) begin
+      if (k > 0) between_cases();
+      run_case(case_names[k]);
+    end
 
     $display("FIGURE cycles %0d", core_cycles - cycles_at_start);
     if (notes != 0) $display("%0d notes", notes);
