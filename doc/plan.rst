@@ -859,6 +859,18 @@ The RTL is frozen, and with it the outline: a die of 2,716.8 um by 1,822.0 um
 flip-flops' area, and the eight macros at 53.0%. A later change of the RTL
 needs a reason from a sign-off report, a review or a failing test.
 
+Changes since the freeze:
+
+* The output FIFO's words now pass a staging register and a skid register
+  beside the output register (13 + 3 words, 16 in all as before), so that
+  ``sym_ready`` reaches only the output and skid registers. Reason: the second
+  whole sign-off run (signoff-2) missed setup by 0.290 ns at the slow corner
+  from ``sym_ready`` through the FIFO's pop logic, which sat beside the store
+  in the channel below the ``sym_`` pins, to the output register; the store's
+  write enable and read selection both followed ``sym_ready`` in the same
+  cycle. The port behaviour is unchanged, except that a word that finds the
+  FIFO empty leaves one cycle later.
+
 The SRAMs are
 784 um wide with every pin on one long edge and block Metal1 to Metal4, so they
 are placed as horizontal strips in facing pairs with a logic channel between
