@@ -503,6 +503,51 @@ def restart():
     return case
 
 
+def copies():
+    pairs = 4
+    case = Case("copies", [
+        f"{pairs} pairs of users at SF 64. In each pair a one-finger user completes its first pilot symbol in",
+        "segment k and takes a convergence copy; a four-finger user completes its first pilot symbol in segment",
+        "k + 1, when the copy of segment k is not free again, so three of its fingers converge and the fourth",
+        "waits for the user's next pilot symbol. The one-finger users are fingers 0 to 3, first in the lanes'",
+        "slot order, and the four-finger users the last fingers, so the copy of segment k has finished",
+        "converging well before the hand-overs of k + 1 and only the tag rule keeps it. The pairs' segments k",
+        "take every value modulo 4.",
+    ], length=SEGMENT_SAMPLES * 64)
+    case.epoch(0)
+    last = finger_count() - 1
+    singles, groups = [], []
+    for i in range(pairs):
+        offset = 16 + 5 * i
+        singles.append(case.user(2 * i, offset, [case.rng.integer(0, 200)], [80]))
+        groups.append(case.user(2 * i + 1, offset + 1, case.spread_lookbacks(4), [80, 56, 40, 28]))
+    index = case.write(8, CTRL, 0x000A_0004)
+    fingers = []
+    for i in range(pairs):
+        index = case.configure(index, i, singles[i], singles[i].finger_lookbacks[0])
+        fingers.append(i)
+        first = last - 4 * i - 3
+        for j, lookback in enumerate(groups[i].finger_lookbacks):
+            index = case.configure(index, first + j, groups[i], lookback)
+            fingers.append(first + j)
+    case.enable_words(index + 10, fingers)
+
+    def describe(model):
+        valid = {n: k for kind, n, k in model.history if kind == "valid"}
+        lines = []
+        for i in range(pairs):
+            k = singles[i].offset + 7
+            first = last - 4 * i - 3
+            group_valid = [valid.get(first + j) for j in range(4)]
+            if valid.get(i) != k or sorted(group_valid) != [k + 1, k + 1, k + 1, k + 9]:
+                raise AssertionError(f"copies: pair {i} valid at {valid.get(i)} and {group_valid}")
+            lines.append(f"Pair {i}: finger {i} valid from segment {k} (k mod 4 = {k % 4}); fingers {first} to "
+                         f"{first + 3} valid from {', '.join(str(v) for v in group_valid)}.")
+        return lines
+    case.describe = describe
+    return case
+
+
 def reset_traffic(case):
     users = standard_users(case, 8, 12, 2, 120)
     users[0].paths.append(Path(300, users[0].paths[0].gains))
@@ -602,6 +647,7 @@ CASES = {
     "reset_bus": reset_bus,
     "reset_both": reset_both,
     "restart": restart,
+    "copies": copies,
 }
 
 

@@ -1867,9 +1867,11 @@ module baobab_rake_tb;
 
     // one call site for run_case: the simulator inlines each call, and a second one doubled the bench's code
     case (test_name)
-      "workload", "newfinger", "allfingers", "backpressure", "reconfig", "limits", "zeroweak",
+      "workload", "newfinger", "backpressure", "reconfig", "limits", "zeroweak",
       "reset_core", "reset_bus", "reset_both":
         case_names = '{test_name};
+      "allfingers":
+        case_names = '{"allfingers", "copies"};
       "idle":
         case_names = '{"idle", "restart"};
       "reset_sweep":
