@@ -213,6 +213,9 @@ set_clock_uncertainty -hold 0.15 $sram_clock_pins
 repair_design
 repair_timing -setup -setup_margin 0.05 {*}[tool_options repair_setup]
 repair_timing -hold -hold_margin 0.05 {*}[tool_options repair_hold]
+source [file join [file dirname [info script]] stack_repeaters.tcl]
+stack_repeaters sg13g2_buf_4 $::env(MACRO_HALO) cts_stack_repeater
+global_connect
 repair_design
 detailed_placement
 check_placement

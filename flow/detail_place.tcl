@@ -7,6 +7,9 @@ global_connect
 # a buffer at every switching port, then legal placement, electrical repair on the legal wires, and legal
 # placement again
 buffer_ports -inputs -outputs
+source [file join [file dirname [info script]] stack_repeaters.tcl]
+stack_repeaters sg13g2_buf_4 $::env(MACRO_HALO) stack_repeater
+global_connect
 detailed_placement
 estimate_parasitics -placement
 repair_design

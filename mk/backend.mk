@@ -5,7 +5,7 @@ PINNED = taskset -c $(BACKEND_CPUS)
 FINAL = $(FLOW)/final/$(DESIGN_NAME)
 CHECKS = $(FLOW)/checks
 export REPORT_DIR = $(REPORTS)
-BACKEND_INPUTS = flow/backend.tcl $(SETUP) $(LAYOUT_HOOKS) mk/backend.mk tools/backend.mk
+BACKEND_INPUTS = flow/backend.tcl flow/stack_repeaters.tcl $(SETUP) $(LAYOUT_HOOKS) mk/backend.mk tools/backend.mk
 KLAYOUT_TECH = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt
 CELL_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
            $(foreach macro,$(MACRO_NAMES),$(SRAM_DIR)/gds/$(macro).gds)
