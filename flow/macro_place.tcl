@@ -122,9 +122,10 @@ set y [expr {$y + [lindex $shares 1] * $unit_height}]
 set y [place_sram $memory(u_wgt) $east_x $y down]
 place_sram $memory(u_ftab) $east_x [expr {$y + $gap}] up
 
-# Rows stop 2 um short of the macro edges. At 1 um the cells' NWell came within the kit's 1.8 um of the SRAMs'
-# NWell at the pin edges and corners (NW.b1); the halos above keep cells off the closed edges.
-cut_rows -halo_width_x 2 -halo_width_y 2
+# Rows stop 2.5 um short of the macro edges. The SRAMs' NWell reaches 0.23 um past their edge and a flipped row's
+# NWell 0.39 um below the row, so the kit's 1.8 um between them (NW.b1) needs 2.42 um: at 2 um one row 2.18 um
+# above u_ftab broke it (signoff-3), and at 1 um seven places did. The halos above keep cells off the closed edges.
+cut_rows -halo_width_x 2.5 -halo_width_y 2.5
 
 # legality
 set placed {}
