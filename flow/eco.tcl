@@ -24,6 +24,8 @@ if {$setup < 0.3e-9 || $hold < 0.1e-9 || $slow_edges > 0} {
   set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name == A_CLK"]
   remove_fillers
   global_route -start_incremental
+  source [file join [file dirname [info script]] clock_balance.tcl]
+  clock_balance sg13g2_buf_4
   set_clock_uncertainty -hold 0.1 $sram_clock_pins
   repair_design
   repair_timing -setup -setup_margin 0.3 {*}[tool_options repair_setup]

@@ -25,7 +25,7 @@ endef
 
 $(eval $(call backend_stage,11_cts,flow/cts.tcl,$(FLOW)/10_detail.odb,$(FLOW)/11_cts,flow/stitch.tcl))
 $(eval $(call backend_stage,12_route,flow/route.tcl,$(FLOW)/11_cts.odb,$(FLOW)/12_route))
-$(eval $(call backend_stage,13_eco,flow/eco.tcl,$(FLOW)/12_route.odb,$(FINAL),$(FLOW)/12_route.slow.spef))
+$(eval $(call backend_stage,13_eco,flow/eco.tcl,$(FLOW)/12_route.odb,$(FINAL),$(FLOW)/12_route.slow.spef flow/clock_balance.tcl))
 
 # extraction at the slow and fast corners, from a routed checkpoint
 $(FLOW)/%.slow.spef: $(FLOW)/%.odb flow/extract.tcl $(BACKEND_INPUTS)

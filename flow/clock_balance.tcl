@@ -1,0 +1,138 @@
+# Clock balance on extracted wires
+#
+# The tree and the SRAM clock delay cells are balanced on placement estimates. Routed, a branch that runs round
+# an SRAM stack arrives later than estimated, so an SRAM can be clocked well after the registers that capture
+# its outputs (gen_lane[2].u_cbuf 0.205 ns after them on signoff-3, against 0.15 ns), and the port registers
+# spread further about their mean (0.238 ns on signoff-3, against 0.2 ns). Here, on the extracted routing, the
+# early side of each such group gets one buffer on each of its clock nets, which delays it by about 0.1 ns.
+# Only the early side is moved: a late branch would need its trunk rebuilt.
+
+proc balance_arrival {pin} {
+  set value [get_property $pin arrival_max_rise]
+  if {$value eq "" || abs($value) > 1e3} {
+    error "clock balance: no clock arrival at [get_full_name $pin]"
+  }
+  return $value
+}
+
+# one buffer on each clock net that drives the given clock pins, at the middle of those pins
+proc delay_clock_pins {pins stem cell} {
+  set groups [dict create]
+  foreach pin $pins {
+    dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  set block [ord::get_db_block]
+  set index 0
+  dict for {net members} $groups {
+    set xs {}
+    set ys {}
+    foreach pin $members {
+      set box [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    set x [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]]
+    set y [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    insert_buffer -buffer_cell $cell -load_pins $members -location [list $x $y] \
+      -buffer_name ${stem}_$index -net_name ${stem}_${index}_net
+    incr index
+  }
+  return $index
+}
+
+# registers that the given ports reach through at most six logic levels, by their clock pins
+proc port_clock_pins {ports direction} {
+  set found [dict create]
+  set todo {}
+  foreach port [get_ports $ports] {
+    lappend todo [list [get_nets -of_objects $port] 0]
+  }
+  set seen [dict create]
+  set far [expr {$direction eq "in" ? "input" : "output"}]
+  set near [expr {$direction eq "in" ? "output" : "input"}]
+  while {[llength $todo]} {
+    lassign [lindex $todo 0] net depth
+    set todo [lrange $todo 1 end]
+    if {$net eq "" || $depth > 6 || [dict exists $seen [get_full_name $net]]} continue
+    dict set seen [get_full_name $net] 1
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == $far"] {
+      set cell [get_cells -of_objects $pin]
+      set clock [get_pins -quiet -of_objects $cell -filter "name == CLK"]
+      if {[llength $clock]} {
+        dict set found [get_full_name $clock] $clock
+        continue
+      }
+      foreach next [get_pins -quiet -of_objects $cell -filter "direction == $near"] {
+        lappend todo [list [get_nets -quiet -of_objects $next] [expr {$depth + 1}]]
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+proc clock_balance {cell} {
+  set moved 0
+
+  # each SRAM against the registers that capture its outputs
+  foreach macro [get_cells -filter "ref_name =~ RM_IHPSG13_*"] {
+    set name [get_full_name $macro]
+    set clock_pin [get_pins -of_objects $macro -filter "name == A_CLK"]
+    set clock [balance_arrival $clock_pin]
+    set captures {}
+    foreach out [get_pins -of_objects $macro -filter "name =~ A_DOUT*"] {
+      foreach load [get_pins -quiet -of_objects [get_nets -of_objects $out] -filter "direction == input"] {
+        set pins [get_pins -quiet -of_objects [get_cells -of_objects $load] -filter "name == CLK"]
+        if {[get_property $load name] eq "D" && [llength $pins]} {
+          lappend captures $pins
+        }
+      }
+    }
+    if {[llength $captures] == 0} {
+      error "clock balance: no capture register for $name"
+    }
+    set latest [tcl::mathfunc::max {*}[lmap pin $captures {balance_arrival $pin}]]
+    set earliest [tcl::mathfunc::min {*}[lmap pin $captures {balance_arrival $pin}]]
+    set stem "[string map {. _ \\ {} [ _ ] _ / _} $name]_capture_delay"
+    if {$clock - $latest > 0.1} {
+      set count [delay_clock_pins $captures $stem $cell]
+      incr moved $count
+      puts [format "clock balance: %s clock %.3f ns, captures %.3f to %.3f ns: %d buffers on the captures" \
+        $name $clock $earliest $latest $count]
+    } elseif {$earliest - $clock > 0.1} {
+      set count [delay_clock_pins [list $clock_pin] "[string map {. _ \\ {} [ _ ] _ / _} $name]_late_clock" $cell]
+      incr moved $count
+      puts [format "clock balance: %s clock %.3f ns, captures %.3f to %.3f ns: a buffer on its clock" \
+        $name $clock $earliest $latest]
+    }
+  }
+
+  # the port registers as one group about their mean
+  set pins [concat [port_clock_pins {ant_* sym_ready} in] [port_clock_pins {sym_valid sym_i* sym_q* sym_user* sym_symbol*} out]]
+  set unique [dict create]
+  foreach pin $pins {
+    dict set unique [get_full_name $pin] $pin
+  }
+  set pins [dict values $unique]
+  if {[llength $pins] < 10} {
+    error "clock balance: only [llength $pins] port registers"
+  }
+  set values [lmap pin $pins {balance_arrival $pin}]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set spread [tcl::mathfunc::max {*}[lmap value $values {expr {abs($value - $mean)}}]]
+  if {$spread > 0.18} {
+    set early {}
+    foreach pin $pins value $values {
+      if {$value < $mean - 0.12} {
+        lappend early $pin
+      }
+    }
+    if {[llength $early]} {
+      set count [delay_clock_pins $early port_register_delay $cell]
+      incr moved $count
+      puts [format "clock balance: %d port registers within %.3f ns of their mean %.3f ns: %d buffers on the %d earliest" \
+        [llength $pins] $spread $mean $count [llength $early]]
+    }
+  }
+  puts "clock balance: $moved buffers"
+  return $moved
+}
