@@ -25,7 +25,8 @@ endef
 
 $(eval $(call backend_stage,11_cts,flow/cts.tcl,$(FLOW)/10_detail.odb,$(FLOW)/11_cts,flow/stitch.tcl))
 $(eval $(call backend_stage,12_route,flow/route.tcl,$(FLOW)/11_cts.odb,$(FLOW)/12_route))
-$(eval $(call backend_stage,13_eco,flow/eco.tcl,$(FLOW)/12_route.odb,$(FINAL),$(FLOW)/12_route.slow.spef flow/clock_balance.tcl))
+$(eval $(call backend_stage,13_eco,flow/eco.tcl,$(FLOW)/12_route.odb,$(FLOW)/13_eco,$(FLOW)/12_route.slow.spef flow/clock_balance.tcl))
+$(eval $(call backend_stage,14_touchup,flow/touchup.tcl,$(FLOW)/13_eco.odb,$(FINAL),$(FLOW)/13_eco.slow.spef))
 
 # extraction at the slow and fast corners, from a routed checkpoint
 $(FLOW)/%.slow.spef: $(FLOW)/%.odb flow/extract.tcl $(BACKEND_INPUTS)
@@ -101,3 +102,13 @@ scan-shift: $(FINAL).odb checks/scan_chains.tcl checks/scan_shift_tb.sv
 	$(PINNED) $(call netlist_sim,scan_shift_tb,$(FINAL).v checks/scan_shift_tb.sv,+chains=$(CHECKS)/scan_chains.txt) \
 	  | tee $(CHECKS)/scan_shift.log
 	grep -q "^SCAN SHIFT PASS" $(CHECKS)/scan_shift.log
+
+# the power sources of the sign-off, at the crossings of the block's TopMetal1 straps with the chip's rails
+signoff/power_sources.toml: $(FINAL).odb flow/power_sources.py
+	python3 flow/power_sources.py $(FINAL).def $@
+
+# the whole sign-off and the project's own figures, from a clean checkout to GDS
+.PHONY: signoff
+signoff: $(FINAL).gds signoff/power_sources.toml
+	status=0; $(MAKE) -k backend-checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; exit $$status
