@@ -363,13 +363,13 @@ def backpressure():
 def reconfig():
     case = Case("reconfig", [
         "Twelve users (fingers 0 to 47, SF 64 and SF 128) run with CTRL set to forget shift 3, out shift 15.",
-        "Finger 47 (user 11) is disabled in mid-traffic, rewritten once it is no longer busy to user 12 at",
-        "another look-back, and enabled again with finger 48 of the same user; both start at user 12's frame",
-        "start. Writes on the way: a configuration write to an enabled finger and one in each of the two",
-        "segments of the draining finger (ERROR), out-of-range sf, offset and look-back (ERROR), a finger",
-        "beyond the last one, read-only registers, the generator state word and an unmapped address (ERROR),",
-        "ENABLE bits beyond the last finger,",
-        "a forget shift change and counter clears at quiet times (OKAY).",
+        "Finger 47 (user 11) is disabled in mid-traffic, together with fingers 11 and 19, and rewritten once it",
+        "is no longer busy to user 12 at another look-back, and enabled again with finger 48 of the same user;",
+        "both start at user 12's frame start. Writes on the way: a configuration write to an enabled finger,",
+        "one to finger 47 in each of the two segments of its drain and one to fingers 11 and 19 in the second",
+        "(ERROR), out-of-range sf, offset and look-back (ERROR), a finger beyond the last one, read-only",
+        "registers, the generator state word and an unmapped address (ERROR), ENABLE bits beyond the last",
+        "finger, a forget shift change and counter clears at quiet times (OKAY).",
     ], length=SEGMENT_SAMPLES * 104)
     case.epoch(0)
     sf_codes = [0, 0, 1, 0, 0, 1, 0, 0, 1, 0, 0, 0]
@@ -381,11 +381,14 @@ def reconfig():
 
     # traffic events all fall in odd segments; the offsets below keep the ops clear of them
     case.write(segment_end(41) + 20, cfg_address(5, 1), config_high(users[1], 200), expect="ERROR")
-    case.write(segment_end(43) + 50, ENABLE, 0xFFFF_FFFF)
+    # fingers 11 and 19 stop with finger 47, so that the drains of three fingers are judged
+    case.write(segment_end(43) + 50, ENABLE, 0xFFFF_FFFF & ~(1 << 11) & ~(1 << 19))
     case.write(segment_end(43) + 60, ENABLE + 4, 0x0000_7FFF)
     case.write(segment_end(44) + 40, cfg_address(47, 0), config_low(new_user), expect="ERROR")
     # the drain's second segment: still busy until the seg_start of segment 46
     case.write(segment_end(45) + 30, cfg_address(47, 1), config_high(new_user, 100), expect="ERROR")
+    case.write(segment_end(45) + 35, cfg_address(11, 1), config_high(users[2], 100), expect="ERROR")
+    case.write(segment_end(45) + 40, cfg_address(19, 1), config_high(users[4], 100), expect="ERROR")
     index = case.write(segment_end(49), cfg_address(47, 0), config_low(new_user))
     index = case.write(index, cfg_address(47, 1), config_high(new_user, new_user.paths[0].lookback))
     index = case.configure(index, 48, new_user, new_user.paths[1].lookback)
