@@ -948,7 +948,10 @@ compares every soft symbol and counter with the case files.
      - a four-finger user added in a busy pilot segment, and an enable in the
        middle of a user's frame
    * - ``allfingers``
-     - every finger enabled together, late fingers counted
+     - every finger enabled together, late fingers counted; then, after both
+       resets, the ``copies`` case: a convergence copy taken in segment k is
+       refused to the hand-overs of segment k + 1, for k of every value
+       modulo 4
    * - ``backpressure``
      - decoder back-pressure and output overflow
    * - ``reconfig``
