@@ -554,6 +554,26 @@ def copies():
     return case
 
 
+def longrun():
+    case = Case("longrun", [
+        "One user at SF 64 with two fingers runs from its frame start for 1,030 segments, so that its data",
+        "symbol index passes 511 and needs all ten bits of sym_symbol (0 to 599 at SF 64). Nothing else runs.",
+    ], length=SEGMENT_SAMPLES * 1040)
+    case.epoch(0)
+    user = case.user(0, 4, [30, 200], [80, 50])
+    index = case.write(8, CTRL, 0x000A_0004)
+    index = case.configure_users(index, 0, [user])
+    case.enable_words(index + 10, range(2))
+
+    def describe(model):
+        indices = [symbol[1] for symbol in model.symbols if isinstance(symbol, tuple)]
+        if max(indices) < 512:
+            raise AssertionError(f"longrun: the last data symbol index is {max(indices)}")
+        return [f"Data symbol indices run from {min(indices)} to {max(indices)}."]
+    case.describe = describe
+    return case
+
+
 def reset_traffic(case):
     users = standard_users(case, 8, 12, 2, 120)
     users[0].paths.append(Path(300, users[0].paths[0].gains))
@@ -654,6 +674,7 @@ CASES = {
     "reset_both": reset_both,
     "restart": restart,
     "copies": copies,
+    "longrun": longrun,
 }
 
 

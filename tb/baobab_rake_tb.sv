@@ -1867,9 +1867,11 @@ module baobab_rake_tb;
 
     // one call site for run_case: the simulator inlines each call, and a second one doubled the bench's code
     case (test_name)
-      "workload", "newfinger", "backpressure", "reconfig", "limits", "zeroweak",
+      "workload", "newfinger", "backpressure", "reconfig", "zeroweak",
       "reset_core", "reset_bus", "reset_both":
         case_names = '{test_name};
+      "limits":
+        case_names = '{"limits", "longrun"};
       "allfingers":
         case_names = '{"allfingers", "copies"};
       "idle":
