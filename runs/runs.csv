@@ -20,3 +20,14 @@ place-3,10_detail,0.483,0.000,-0.705,0 crowded gcells (trial),,2777380,frozen RT
 signoff-1,13_eco,0.225,0.000,0.084,,7,2856559,whole sign-off: 21 checks pass; NW.b1 at SRAM edges, port buffers, final-netlist simulation open
 signoff-2,13_eco,-0.290,,,,,,whole sign-off not finished; port buffers pass; 10 slew pins; sym_ready path misses setup
 final-3,13_eco,0.287,0.000,0.129,,0,2829539,ECO slew repair against 0.3 ns; sign-off slew 10 pins and ports clean but setup -0.290 ns from sym_ready
+eco-2,13_eco,-0.275,,,,,,wire-length repair 500 um and 0.3 ns setup margin on final-3's route; sign-off slew 75 pins; taken out
+region-1,12_route,,,,GRT-0116: 1327 nets for 1318 tracks into the sym_ pins' channel,,,whole output FIFO in a region at the sym_ pins; not kept
+region-2,12_route,,,,GRT-0116: up to 436% at the SRAM pin rows,,,FIFO and its read multiplexer in the region; not kept
+region-3,12_route,-2.849,-1408.430,0.063,,,,output register and two logic levels in the region; ready path crossed the stack three times; not kept
+fifo-1,13_eco,-0.078,-0.102,0.100,,,,staged output FIFO (e7b3a74); routed +0.300 ns; ECO round lost 0.38 ns; 24 slew pins in the layout tool
+repeaters-1,12_route,0.330,0.000,0.056,,,,stack repeaters after placement only; 60 nets over 1.5 mm; 41 slew pins in the layout tool
+repeaters-2,13_eco,0.339,0.000,0.128,,0,,stack repeaters after every repair; sign-off setup and hold pass; 4 slew pins
+eco-3,13_eco,-0.314,-6.113,0.126,,,,wire-length repair 400 um in the ECO round: 3624 buffers; taken out
+signoff-3,13_eco,0.054,0.000,0.087,,1,1899582,whole sign-off: 25 checks pass; NW.b1 at u_ftab's top edge; slew 4 pins; mutants 24 of 30
+signoff-4,13_eco,0.101,0.000,0.096,,0,1872105,whole sign-off: 26 checks pass; rows 2.5 um from the SRAMs clear NW.b1; 2 slow pins on one net
+signoff-5,14_touchup,0.101,0.000,0.096,,0,1872105,whole sign-off: 27 checks pass; touch-up upsized one driver; open mutants 25 of 30 and the four-lane goal
