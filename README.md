@@ -23,8 +23,8 @@ and clock tree). Later RTL changes need a reason from a report, a review or a fa
 
 The figures below come from the layout built at commit cfdba4e (RTL of e7b3a74) and its sign-off run
 signoff-5, and from the project's own checks on the same layout (runs/signoff-5.rst). The design is **not
-signed off**: the sign-off run gives SIGNOFF OPEN, with 27 checks passing and two open, each listed in
-`signoff/pending` with its figure.
+signed off**: the sign-off run gives SIGNOFF OPEN, with 27 checks passing and two open (mutants, since
+passed in mutants-2, and the four-lane goal); each open item is listed in `signoff/pending` with its figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -36,7 +36,7 @@ signed off**: the sign-off run gives SIGNOFF OPEN, with 27 checks passing and tw
 | testbench, twelve runs on the RTL | BENCH PASS | 12 of 12 | signoff-5 |
 | testbench on the synthesized and the final netlist, four starts each | BENCH PASS | 24 of 24 | signoff-5 |
 | coverage, lines and branches | 90% | 98.2% / 95.8% | signoff-5 |
-| mutants, all modules / control logic | 85% / 70% | 83.3% / 95% (open) | signoff-5 |
+| mutants, all modules / control logic | 85% / 70% | 86.7% / 95% | mutants-2 |
 | core clock skew (sign-off's, registers); clock pin slew at the typical corner | 0.6 ns; 150 ps | 0.292 ns; 118.9 ps | signoff-5 |
 | core skew with SRAM clock pins; each SRAM to its capture registers | 0.6 ns; 0.15 ns | 0.277 ns; 0.119 ns at most | signoff-5 |
 | port registers about their mean | 0.2 ns (sign-off 0.3 ns) | 0.101 ns (own), 0.084 ns (sign-off) | signoff-5 |
@@ -52,10 +52,11 @@ signed off**: the sign-off run gives SIGNOFF OPEN, with 27 checks passing and tw
 What is closed: the specification and its review, the reference model and its cases, the RTL at full size,
 the testbench on the RTL and on both netlists, the constraints by mode, the whole flow to GDS with its ECO
 and touch-up stages, timing, slew, DRC, LVS, power and IR drop. What is open is listed in
-`signoff/pending`: the mutant score just under its bar, the 0.02% of trunk wire that the project's own check
-finds off Metal4 and Metal5, and the throughput goal that the locked limits give for four lanes (the
-specification restates it as 1,080 ksps for the three lanes built). Surviving mutants that change no
-functional output stand in the pending list with their reasons.
+`signoff/pending`: the 0.02% of trunk wire that the project's own check finds off Metal4 and Metal5, and the
+throughput goal that the locked limits give for four lanes (the specification restates it as 1,080 ksps for
+the three lanes built). In signoff-5 the mutants check was still open (83.3%), because the cases that catch the
+last two survivors landed during that run; the mutant run after them (mutants-2) passes, and runs/mutants-2.rst
+gives the reasons for the five survivors.
 
 ## Layout of the repository
 
