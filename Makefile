@@ -89,7 +89,7 @@ SIGNOFF_CONFIG = signoff/baobab_rake.toml
 .PHONY: test test-bench test-early
 test: test-bench place equivalence test-early check
 test-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 test-early: $(FLOW)/10_detail.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/10_detail.def --out build/signoff/early
 
