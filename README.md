@@ -21,10 +21,11 @@ drawn for 53% utilization at 3:2. One change followed, for a reason from a sign-
 now keeps `sym_ready` at its port registers (commit e7b3a74, listed in the specification, section Floorplan
 and clock tree). Later RTL changes need a reason from a report, a review or a failing test.
 
-The figures below come from the layout built at commit cfdba4e (RTL of e7b3a74) and its sign-off run
-signoff-5, and from the project's own checks on the same layout (runs/signoff-5.rst). The design is **not
-signed off**: the sign-off run gives SIGNOFF OPEN, with 27 checks passing and two open (mutants, since
-passed in mutants-2, and the four-lane goal); each open item is listed in `signoff/pending` with its figure.
+The figures below come from the layout built at commit cfdba4e (RTL of e7b3a74), its sign-off runs signoff-5
+and signoff-6 (the latter at commit a74a159, with the final cases), and the project's own checks on the same
+layout (runs/signoff-5.rst). The design is **not signed off**: the sign-off run gives SIGNOFF OPEN, with 28
+checks passing and one open, the throughput goal that the locked limits give for four lanes; it is listed in
+`signoff/pending` with its figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -33,10 +34,10 @@ passed in mutants-2, and the four-lane goal); each open item is listed in `signo
 | data slew, capacitance, fanout, port buffers | Liberty and SDC limits | pass (19 of 19) | signoff-5 |
 | placed setup slack, slow corner | no worse than -0.43 ns | +0.483 ns | place-3 |
 | soft-symbol rate, full load (18 users of four fingers at SF 64) | 1,080 ksps at three lanes (360 a lane); the locked 1,440 is for four lanes | 1,080.1 ksps (open against 1,440) | signoff-5 |
-| testbench, twelve runs on the RTL | BENCH PASS | 12 of 12 | signoff-5 |
-| testbench on the synthesized and the final netlist, four starts each | BENCH PASS | 24 of 24 | signoff-5 |
-| coverage, lines and branches | 90% | 98.2% / 95.8% | signoff-5 |
-| mutants, all modules / control logic | 85% / 70% | 86.7% / 95% | mutants-2 |
+| testbench, twelve runs on the RTL | BENCH PASS | 12 of 12 | signoff-6 |
+| testbench on the synthesized and the final netlist, four starts each | BENCH PASS | 24 of 24 | signoff-6 |
+| coverage, lines and branches | 90% | 98.2% / 95.8% | signoff-6 |
+| mutants, all modules / control logic | 85% / 70% | 86.7% / 95% | signoff-6 |
 | core clock skew (sign-off's, registers); clock pin slew at the typical corner | 0.6 ns; 150 ps | 0.292 ns; 118.9 ps | signoff-5 |
 | core skew with SRAM clock pins; each SRAM to its capture registers | 0.6 ns; 0.15 ns | 0.277 ns; 0.119 ns at most | signoff-5 |
 | port registers about their mean | 0.2 ns (sign-off 0.3 ns) | 0.101 ns (own), 0.084 ns (sign-off) | signoff-5 |
@@ -54,9 +55,8 @@ the testbench on the RTL and on both netlists, the constraints by mode, the whol
 and touch-up stages, timing, slew, DRC, LVS, power and IR drop. What is open is listed in
 `signoff/pending`: the 0.02% of trunk wire that the project's own check finds off Metal4 and Metal5, and the
 throughput goal that the locked limits give for four lanes (the specification restates it as 1,080 ksps for
-the three lanes built). In signoff-5 the mutants check was still open (83.3%), because the cases that catch the
-last two survivors landed during that run; the mutant run after them (mutants-2) passes, and runs/mutants-2.rst
-gives the reasons for the five survivors.
+the three lanes built). The surviving mutants and the reasons found for them are in runs/mutants-2.rst; one
+of them (92) has not been analysed.
 
 ## Layout of the repository
 
@@ -80,7 +80,7 @@ The project needs the installed `signoff` command (the sign-off), the four tools
 `tools/README.rst`, OpenROAD and KLayout, and the IHP SG13G2 kit under `$PDK_ROOT`. Make `build/` a link to a
 folder outside the checkout first.
 
-    make -k test        # the test command of CI: lock, design, bench and mutants, the flow through
+    make -k test        # the test command of CI: lock, design, bench, coverage and mutants, the flow through
                         # placement, equivalence, the early sign-off and the floorplan check
     make place report   # synthesis and layout through detailed placement, with placed timing
     make signoff        # everything to GDS, the project's own checks and the whole sign-off run
