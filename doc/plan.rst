@@ -905,6 +905,20 @@ grid uses Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical straps
 (the block's supply pins), each SRAM gets Metal5 straps across its Metal4
 supply pins, and TopMetal2 belongs to the chip.
 
+The SRAMs block every layer below Metal5, and Metal5 runs east-west, so no
+signal crosses the east SRAM stack: a net between two of its channels runs
+west along one channel, round the stack's west end and back east along the
+other. Each such net gets a repeater at the west mouth of its driver's channel
+and one at the mouth of each other channel with loads, after placement and
+again after each stage's timing repair, so that every wire runs one straight
+way and can be buffered. Rows stop 2.5 um short of the SRAMs, which the kit's
+NWell spacing (NW.b1) needs from the SRAMs' NWell, 0.23 um past their edges.
+After routing, an ECO round on the extracted wires repairs slew against
+0.3 ns, setup with 0.3 ns and hold with 0.1 ns of margin, and balances each
+SRAM against its capture registers and the port registers about their mean;
+a last touch-up gives the driver of any net whose edge still reads over 0.4 ns
+the next size up.
+
 The clock enters at the south edge of the middle column. Above the leaf level
 clock nets run on Metal4 and Metal5 only, at twice minimum width and spacing,
 by a non-default rule applied at clock tree synthesis. The tree is built to
