@@ -618,7 +618,7 @@ module baobab_rake_tb;
     ->master_tick;
   end
 
-  // bus helpers
+  // bus tasks
   task automatic bus_read(input logic [11:0] addr, output bit err, output logic [31:0] data);
     int id;
     id = bus_issue(addr, 1'b0, '0);
