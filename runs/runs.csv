@@ -32,3 +32,4 @@ signoff-3,13_eco,0.054,0.000,0.087,,1,1899582,whole sign-off: 25 checks pass; NW
 signoff-4,13_eco,0.101,0.000,0.096,,0,1872105,whole sign-off: 26 checks pass; rows 2.5 um from the SRAMs clear NW.b1; 2 slow pins on one net
 signoff-5,14_touchup,0.101,0.000,0.096,,0,1872105,whole sign-off: 27 checks pass; touch-up upsized one driver; open mutants 25 of 30 and the four-lane goal
 signoff-6,14_touchup,0.101,0.000,0.096,,0,1872105,whole sign-off with the final cases: 28 checks pass; only the four-lane goal open
+signoff-7,14_touchup,0.101,0.000,0.096,,0,1872105,whole sign-off against the record: 29 checks pass; only the four-lane goal open
