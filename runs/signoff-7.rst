@@ -2,7 +2,7 @@ signoff-7: whole sign-off run against the record
 =================================================
 
 ``signoff run signoff/baobab_rake.toml`` (no ``--record``), started by the ``signoff`` make target at commit
-56e45b8 on the layout of signoff-5 and signoff-6; its report is in build/signoff/baobab_rake. It compared its
+5593b1e on the layout of signoff-5 and signoff-6; its report is in build/signoff/baobab_rake. It compared its
 figures with runs/signoff.csv::
 
     PASS  record       17 of 17 items passed, 0 s

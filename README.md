@@ -22,7 +22,7 @@ now keeps `sym_ready` at its port registers (commit e7b3a74, listed in the speci
 and clock tree). Later RTL changes need a reason from a report, a review or a failing test.
 
 The figures below come from the layout built at commit cfdba4e (RTL of e7b3a74), its sign-off runs signoff-5,
-signoff-6 and signoff-7 (the last at commit 56e45b8, with the final cases, compared against runs/signoff.csv),
+signoff-6 and signoff-7 (the last at commit 5593b1e, with the final cases, compared against runs/signoff.csv),
 and the project's own checks on the same layout (runs/signoff-5.rst). The design is **not signed off**: the
 sign-off run gives SIGNOFF OPEN, with 29 checks passing and one open, the throughput goal that the locked
 limits give for four lanes; it is listed in `signoff/pending` with its figure.
