@@ -24,24 +24,19 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# The core holds cells and macros at the target utilization in a 3:2 landscape rectangle. Its width is a whole
-# number of sites and its height a whole number of rows, and the margins keep the rows on the routing grid.
-foreach lib [$db getLibs] {
-  if {[set site [$lib findSite $::env(PLACE_SITE)]] ne "NULL"} break
-}
-set site_width [ord::dbu_to_microns [$site getWidth]]
-set row_height [ord::dbu_to_microns [$site getHeight]]
-set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-set aspect $::env(CORE_ASPECT_RATIO)
-set core_width [expr {ceil(sqrt($core_area / $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width * $aspect / $row_height) * $row_height}]
-set margin_x [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
-set margin_y [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-initialize_floorplan -site $::env(PLACE_SITE) \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+# The outline is fixed at RTL freeze and is a design input (the specification's section Floorplan and clock
+# tree gives its derivation: the frozen netlist's cells at their scan twins' area and the macros at the
+# starting utilization, 3:2 landscape, whole sites and rows, margins on the routing grid). This stage only
+# reports the utilization that the netlist it reads reaches in it.
+set die_box $::env(DIE_AREA)
+set core_box $::env(CORE_AREA)
+lassign $core_box core_x0 core_y0 core_x1 core_y1
+lassign $die_box die_x0 die_y0 die_x1 die_y1
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+set die_width [expr {$die_x1 - $die_x0}]
+set die_height [expr {$die_y1 - $die_y0}]
+initialize_floorplan -site $::env(PLACE_SITE) -die_area $die_box -core_area $core_box
 
 # routing tracks on the cells' grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
