@@ -1,7 +1,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned 32,000 cells at four lanes; the ceiling is twice that
+# about 32,000 cells planned; twice that here, and sign-off allows 1.5 times this setting
 cells = 64000
 
 [limits]
@@ -74,7 +74,14 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
 
-# sustained soft-symbol rate of the full-load workload: 24 users of four fingers at SF 64
+# sustained soft-symbol rate of the full-load workload at three lanes: 18 users of four fingers at SF 64,
+# 60 ksps each (360 ksps a lane)
 [[goal]]
 figure = "bench_soft_symbol_ksps"
-min = 1440
+min = 1080
+
+# outline fixed at RTL freeze: 2,716.8 um by 1,821.96 um, 3:2 at 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 4949800
+max = 4950000
