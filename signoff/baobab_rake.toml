@@ -1,7 +1,11 @@
-include = ["signoff/baobab_rake.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/baobab_rake.limits.toml", "signoff/power_sources.toml", "signoff/decks_$decks.toml"]
 design = "design.json"
 # a whole run takes most of an hour at this size
 patience = 2
+
+# the DRC rule set: "release" leaves out the kit's extra rules, "extra" runs them (-D decks=extra)
+[vars]
+decks = "release"
 
 [files]
 synth = "build/flow/synth/baobab_rake.v"
@@ -70,10 +74,6 @@ reason = "handshake request and acknowledge, and each domain's reset state, pass
 scheme = "qualified"
 from = ["u_ahb.addr_q", "u_ahb.write_q", "u_ahb.wdata_q", "u_regs.rdata_q", "u_regs.err_q"]
 reason = "transfer registers are loaded only while request and acknowledge are both low and read only after the synchronized handshake"
-
-# the kit's extra DRC rules run on one core and do not fit the sign-off's time at this size
-[decks]
-extra_rules = false
 
 [[allow]]
 what = "unread_input"
