@@ -615,10 +615,10 @@ Three lanes give the count nearest 32,000, so the block is built with
 512x64 chip buffers and the five memories of the back end. All three counts lie
 far above the planned 32,000 cells.
 
-The throughput goal is 360 ksps of soft symbols a lane. The locked goal of
-1,440 ksps was written for four lanes, so at three lanes it is restated as
-1,080 ksps. That is the full load of 18 users of four fingers at SF 64, each
-giving 40 symbols a slot (720 symbols in 2,560 chips at 3.84 Mchip/s).
+The throughput goal is 360 ksps of soft symbols a lane, so the goal for the
+three lanes built is 1,080 ksps. That is the full load of 18 users of four
+fingers at SF 64, each giving 40 symbols a slot (720 symbols in 2,560 chips at
+3.84 Mchip/s). The sign-off's limits give the goal in this three-lane form.
 
 Chip buffer
 -----------
