@@ -97,4 +97,4 @@ clean:
 	rm -rf $(FLOW)
 
 # model cases, clock tree, routing and the checks on the routed design
--include mk/model.mk mk/backend.mk
+-include mk/model.mk mk/backend.mk mk/signoff.mk

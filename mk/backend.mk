@@ -106,9 +106,3 @@ scan-shift: $(FINAL).odb checks/scan_chains.tcl checks/scan_shift_tb.sv
 # the power sources of the sign-off, at the crossings of the block's TopMetal1 straps with the chip's rails
 signoff/power_sources.toml: $(FINAL).odb flow/power_sources.py
 	python3 flow/power_sources.py $(FINAL).def $@
-
-# the whole sign-off and the project's own figures, from a clean checkout to GDS
-.PHONY: signoff
-signoff: $(FINAL).gds signoff/power_sources.toml
-	status=0; $(MAKE) -k backend-checks || status=1; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; exit $$status
