@@ -54,7 +54,7 @@ set east_edge [expr {$east_x - $::env(MACRO_HALO)}]
 set middle [expr {($west_edge + $east_edge) / 2}]
 set pitch [um [[[[ord::get_db] getTech] findLayer $::env(IO_PLACER_V)] getPitchX]]
 set middle [expr {round($middle / $pitch) * $pitch}]
-place_pin -pin_name clk_core -layer $::env(IO_PLACER_V) -location [list $middle [um [$die yMin]]] -pin_size {0.4 2.0}
+place_pin -pin_name clk_core -layer $::env(IO_PLACER_V) -location [list $middle [expr {[um [$die yMin]] + 1.0}]] -pin_size {0.4 2.0}
 set others [lsearch -all -inline -not -exact [dict get $sides south] clk_core]
 set_io_pin_constraint -pin_names $others -region bottom:$west_edge-$east_edge
 
