@@ -1,0 +1,8 @@
+set corner $::env(CORNER)
+set libs [dict create slow SLOW_LIB_FILES fast FAST_LIB_FILES typ TYP_LIB_FILES]
+if {![dict exists $libs $corner]} {
+  error "no libraries for corner $corner"
+}
+foreach lib $::env([dict get $libs $corner]) {
+  read_liberty $lib
+}

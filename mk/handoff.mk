@@ -1,0 +1,63 @@
+HANDOFF = build/handoff
+HANDOFF_WORK = $(FLOW)/handoff
+HANDOFF_VIEW = $(HANDOFF)/$(DESIGN_NAME)
+HANDOFF_MODES = func scan_shift
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_SESSION = FINAL_ODB=$(FINAL).odb $(PINNED) $(PNR) $(PNR_FLAGS)
+HANDOFF_VIEWS = $(HANDOFF_VIEW).gds $(HANDOFF_VIEW).lef $(HANDOFF_VIEW).v $(HANDOFF_VIEW).pg.v \
+                $(HANDOFF_VIEW).slow.spef $(HANDOFF_VIEW).fast.spef \
+                $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+                  $(HANDOFF_VIEW).$(mode).$(corner).sdc $(HANDOFF_VIEW).$(mode).$(corner).lib))
+
+# The flow extracts with one set of rules for every corner, so the typical views take the slow corner's file.
+handoff_spef = $(FINAL).$(if $(filter fast,$(1)),fast,slow).spef
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
+
+# extraction writes both corners at once
+$(FINAL).fast.spef: $(FINAL).slow.spef ;
+
+# layout and parasitics as the flow wrote them
+$(HANDOFF_VIEW).gds: $(FINAL).gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_VIEW).%.spef: $(FINAL).%.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+# abstract
+$(HANDOFF_WORK)/abstract.lef: $(FINAL).odb flow/handoff/abstract.tcl
+	@mkdir -p $(@D)/logs
+	ABSTRACT_OUTPUT=$@ $(HANDOFF_SESSION) -log $(HANDOFF_WORK)/logs/abstract.log flow/handoff/abstract.tcl
+
+$(HANDOFF_VIEW).lef: $(HANDOFF_WORK)/abstract.lef flow/handoff/obstruct.py flow/handoff/spacing.py
+	@mkdir -p $(@D)
+	python3 flow/handoff/obstruct.py --tech $(TECH_LEF) $< $@
+
+# netlists, without filler cells
+$(HANDOFF_VIEW).v $(HANDOFF_VIEW).pg.v &: $(FINAL).odb flow/handoff/netlist.tcl flow/handoff/corner.tcl
+	@mkdir -p $(@D) $(HANDOFF_WORK)/logs
+	CORNER=slow NETLIST_OUTPUT=$(HANDOFF_VIEW).v SUPPLY_NETLIST_OUTPUT=$(HANDOFF_VIEW).pg.v \
+	  $(HANDOFF_SESSION) -log $(HANDOFF_WORK)/logs/netlist.log flow/handoff/netlist.tcl
+
+# constraints and timing model of one mode at one corner, each in a session of its own
+# $(1) mode, $(2) corner
+define handoff_timing
+$(HANDOFF_VIEW).$(1).$(2).sdc: $(FINAL).odb $(call handoff_spef,$(2)) $(SETUP) \
+    flow/handoff/constraints.tcl flow/handoff/figures.tcl flow/handoff/corner.tcl
+	@mkdir -p $$(@D) $(HANDOFF_WORK)/logs
+	MODE=$(1) CORNER=$(2) MODE_SDC=constraints/$(1).sdc SPEF=$(call handoff_spef,$(2)) SDC_OUTPUT=$$@ \
+	  FIGURES=$(HANDOFF_WORK)/flow.$(1).$(2).txt \
+	  $(HANDOFF_SESSION) -log $(HANDOFF_WORK)/logs/sdc.$(1).$(2).log flow/handoff/constraints.tcl
+
+$(HANDOFF_WORK)/model.$(1).$(2).sdc: $(HANDOFF_VIEW).$(1).$(2).sdc flow/handoff/sdc_filter.py
+	python3 flow/handoff/sdc_filter.py --drop set_driving_cell $$< $$@
+
+$(HANDOFF_VIEW).$(1).$(2).lib: $(HANDOFF_WORK)/model.$(1).$(2).sdc $(FINAL).odb $(call handoff_spef,$(2)) \
+    flow/handoff/model.tcl flow/handoff/corner.tcl
+	MODE=$(1) CORNER=$(2) MODEL_SDC=$$< SPEF=$(call handoff_spef,$(2)) MODEL_OUTPUT=$$@ \
+	  $(HANDOFF_SESSION) -log $(HANDOFF_WORK)/logs/model.$(1).$(2).log flow/handoff/model.tcl
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_timing,$(mode),$(corner)))))
