@@ -13,7 +13,7 @@ HANDOFF_VIEWS = $(HANDOFF_VIEW).gds $(HANDOFF_VIEW).lef $(HANDOFF_VIEW).v $(HAND
 handoff_spef = $(FINAL).$(if $(filter fast,$(1)),fast,slow).spef
 
 .PHONY: handoff
-handoff: $(HANDOFF_VIEWS)
+handoff: $(HANDOFF_WORK)/readback.pass
 
 # extraction writes both corners at once
 $(FINAL).fast.spef: $(FINAL).slow.spef ;
@@ -61,3 +61,11 @@ $(HANDOFF_VIEW).$(1).$(2).lib: $(HANDOFF_WORK)/model.$(1).$(2).sdc $(FINAL).odb 
 	  $(HANDOFF_SESSION) -log $(HANDOFF_WORK)/logs/model.$(1).$(2).log flow/handoff/model.tcl
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_timing,$(mode),$(corner)))))
+
+# each view read back by its consumer
+$(HANDOFF_WORK)/readback.pass: $(HANDOFF_VIEWS) $(FINAL).def $(wildcard flow/handoff/*.tcl flow/handoff/*.py flow/handoff/*.sh)
+	@rm -f $@
+	HANDOFF=$(HANDOFF) WORK=$(HANDOFF_WORK) MODES="$(HANDOFF_MODES)" CORNERS="$(HANDOFF_CORNERS)" FINAL_DEF=$(FINAL).def \
+	  LAYER_MAP=$(dir $(KLAYOUT_TECH))sg13g2.map PNR="$(PINNED) $(PNR) $(PNR_FLAGS)" KLAYOUT="$(PINNED) klayout" \
+	  flow/handoff/readback.sh
+	touch $@
