@@ -13,7 +13,7 @@ HANDOFF_VIEWS = $(HANDOFF_VIEW).gds $(HANDOFF_VIEW).lef $(HANDOFF_VIEW).v $(HAND
 handoff_spef = $(FINAL).$(if $(filter fast,$(1)),fast,slow).spef
 
 .PHONY: handoff
-handoff: $(HANDOFF_WORK)/readback.pass
+handoff: $(HANDOFF)/MANIFEST
 
 # extraction writes both corners at once
 $(FINAL).fast.spef: $(FINAL).slow.spef ;
@@ -69,3 +69,8 @@ $(HANDOFF_WORK)/readback.pass: $(HANDOFF_VIEWS) $(FINAL).def $(wildcard flow/han
 	  LAYER_MAP=$(dir $(KLAYOUT_TECH))sg13g2.map PNR="$(PINNED) $(PNR) $(PNR_FLAGS)" KLAYOUT="$(PINNED) klayout" \
 	  flow/handoff/readback.sh
 	touch $@
+
+# the manifest names the commit, so it is written on every call
+$(HANDOFF)/MANIFEST: $(HANDOFF_WORK)/readback.pass flow/handoff/manifest.py FORCE
+	python3 flow/handoff/manifest.py $(HANDOFF) --design $(DESIGN_NAME) --output $@ \
+	  --expect $(notdir $(HANDOFF_VIEWS)) READBACK
