@@ -51,6 +51,7 @@ $(HANDOFF_VIEW).$(1).$(2).sdc: $(FINAL).odb $(call handoff_spef,$(2)) $(SETUP) \
 	MODE=$(1) CORNER=$(2) MODE_SDC=constraints/$(1).sdc SPEF=$(call handoff_spef,$(2)) SDC_OUTPUT=$$@ \
 	  FIGURES=$(HANDOFF_WORK)/flow.$(1).$(2).txt \
 	  $(HANDOFF_SESSION) -log $(HANDOFF_WORK)/logs/sdc.$(1).$(2).log flow/handoff/constraints.tcl
+	$(LOG_CHECK) $(HANDOFF_WORK)/logs/sdc.$(1).$(2).log
 
 $(HANDOFF_WORK)/model.$(1).$(2).sdc: $(HANDOFF_VIEW).$(1).$(2).sdc flow/handoff/sdc_filter.py
 	python3 flow/handoff/sdc_filter.py --drop set_driving_cell $$< $$@
@@ -59,14 +60,15 @@ $(HANDOFF_VIEW).$(1).$(2).lib: $(HANDOFF_WORK)/model.$(1).$(2).sdc $(FINAL).odb 
     flow/handoff/model.tcl flow/handoff/corner.tcl
 	MODE=$(1) CORNER=$(2) MODEL_SDC=$$< SPEF=$(call handoff_spef,$(2)) MODEL_OUTPUT=$$@ \
 	  $(HANDOFF_SESSION) -log $(HANDOFF_WORK)/logs/model.$(1).$(2).log flow/handoff/model.tcl
+	$(LOG_CHECK) $(HANDOFF_WORK)/logs/model.$(1).$(2).log
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_timing,$(mode),$(corner)))))
 
 # each view read back by its consumer
-$(HANDOFF_WORK)/readback.pass: $(HANDOFF_VIEWS) $(FINAL).def $(wildcard flow/handoff/*.tcl flow/handoff/*.py flow/handoff/*.sh)
+$(HANDOFF_WORK)/readback.pass: $(HANDOFF_VIEWS) $(FINAL).def $(wildcard flow/handoff/*.tcl flow/handoff/*.py flow/handoff/*.sh) $(LOG_CHECK)
 	@rm -f $@
 	HANDOFF=$(HANDOFF) WORK=$(HANDOFF_WORK) MODES="$(HANDOFF_MODES)" CORNERS="$(HANDOFF_CORNERS)" FINAL_DEF=$(FINAL).def \
-	  LAYER_MAP=$(dir $(KLAYOUT_TECH))sg13g2.map PNR="$(PINNED) $(PNR) $(PNR_FLAGS)" KLAYOUT="$(PINNED) klayout" \
+	  LAYER_MAP=$(dir $(KLAYOUT_TECH))sg13g2.map PNR="$(PINNED) $(PNR) $(PNR_FLAGS)" KLAYOUT="$(PINNED) klayout" LOG_CHECK=$(LOG_CHECK) \
 	  flow/handoff/readback.sh
 	touch $@
 

@@ -16,6 +16,10 @@ session() {
     grep -i "error" "$logs/readback.$label.log" | tail -5
     return 1
   fi
+  if ! "$LOG_CHECK" "$logs/readback.$label.log" 2>&1 | head -5; then
+    echo "session $label: FAIL, a constraint or query matches nothing"
+    return 1
+  fi
   grep -h "^lef: \|^netlist: \|^supply netlist: \|^port slacks: " "$logs/readback.$label.log"
 }
 

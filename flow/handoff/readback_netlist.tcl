@@ -22,8 +22,8 @@ foreach line [split $unannotated "\n"] {
   if {![llength $pin]} {
     set pin [get_ports -quiet $name]
   }
-  set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : ""}]
-  if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+  set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : "NULL"}]
+  if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
     lappend missing $name
   } else {
     incr unloaded
