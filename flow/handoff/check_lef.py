@@ -40,8 +40,14 @@ def side_of(name):
     return None
 
 
-# the routed DEF: die and pins
-text = open(args.def_file).read(1 << 26)
+# die and pins of the routed DEF, which hold the pins ahead of the nets
+lines = []
+with open(args.def_file) as file:
+    for line in file:
+        lines.append(line)
+        if line.startswith("END PINS"):
+            break
+text = "".join(lines)
 scale = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 die = tuple(int(value) for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups())
 section = re.search(r"^PINS \d+ ;\n(.*?)^END PINS", text, re.M | re.S)
