@@ -96,5 +96,5 @@ test-early: $(FLOW)/10_detail.odb
 clean:
 	rm -rf $(FLOW)
 
-# model cases, clock tree, routing and the checks on the routed design
--include mk/model.mk mk/backend.mk
+# model cases, clock tree, routing, the checks on the routed design and the deliverable reports
+-include mk/model.mk mk/backend.mk mk/reports.mk

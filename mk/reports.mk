@@ -1,0 +1,33 @@
+# deliverable reports on the routed design, each naming the layout, commit and inputs that it rests on
+RELEASE = build/reports
+RELEASE_DETAIL = $(RELEASE)/detail
+RELEASE_ENV = FINAL_DEF=$(FINAL).def CHECK_DIR=$(RELEASE_DETAIL)
+RELEASE_TOOL = $(PINNED) openroad -no_init -exit -threads 4
+WRITE_REPORT = python3 scripts/write_report.py --design $(DESIGN_NAME) --layout $(FINAL).def
+
+.PHONY: reports
+reports: $(RELEASE)/timing.rpt $(RELEASE)/clock_trunk.rpt $(RELEASE)/power_ratio.rpt
+
+# A run that misses its limit still exits non-zero, so each run's status is left to the report writer, which
+# fails only when a figure is missing.
+$(RELEASE)/timing.rpt: $(FINAL).odb checks/timing_report.tcl checks/load_routed.tcl scripts/write_report.py $(SETUP)
+	@mkdir -p $(RELEASE_DETAIL)
+	rm -f $(RELEASE_DETAIL)/timing_*
+	for mode in func scan_shift; do for corner in slow fast; do \
+	  $(RELEASE_ENV) MODE=$$mode MODE_SDC=constraints/$$mode.sdc CORNER=$$corner $(RELEASE_TOOL) checks/timing_report.tcl \
+	    > $(RELEASE_DETAIL)/timing_$${mode}_$$corner.log 2>&1 || true; \
+	done; done
+	$(WRITE_REPORT) timing --runs $(RELEASE_DETAIL) --out $@
+
+$(RELEASE)/clock_trunk.rpt: $(FINAL).odb checks/clock_trunk.py scripts/write_report.py
+	@mkdir -p $(RELEASE_DETAIL)
+	python3 checks/clock_trunk.py $(FINAL).def $(TECH_LEF) > $(RELEASE_DETAIL)/clock_trunk.log 2>&1 || true
+	$(WRITE_REPORT) clock-trunk --lef $(TECH_LEF) --log $(RELEASE_DETAIL)/clock_trunk.log --out $@
+
+$(RELEASE)/power_ratio.rpt: $(CHECKS)/idle.vcd $(CHECKS)/workload.vcd checks/power_ratio.tcl checks/load_routed.tcl \
+                            scripts/write_report.py
+	@mkdir -p $(RELEASE_DETAIL)
+	$(RELEASE_ENV) CORNER=typ MODE_SDC=constraints/func.sdc IDLE_VCD=$(CHECKS)/idle.vcd FULL_VCD=$(CHECKS)/workload.vcd \
+	  $(RELEASE_TOOL) checks/power_ratio.tcl > $(RELEASE_DETAIL)/power_ratio.log 2>&1 || true
+	$(WRITE_REPORT) power-ratio --log $(RELEASE_DETAIL)/power_ratio.log --netlist $(FINAL).v --activity $(CHECKS) \
+	  --cases tests/cases --constraints constraints/func.sdc --libraries $(TYP_LIB_FILES) --out $@
