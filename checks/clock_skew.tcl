@@ -112,6 +112,34 @@ if {$spread > 0.2} {
   incr failed
 }
 
+# clock arrival at each interface's port registers, which the chip's own timing budgets
+set groups {
+  antenna in {ant_*}
+  sym_ready in {sym_ready}
+  symbols out {sym_valid sym_i* sym_q* sym_user* sym_symbol*}
+  bus_inputs in {hsel hwrite hready haddr* htrans* hsize* hwdata*}
+  bus_outputs out {hreadyout hresp hrdata*}
+}
+set table [open [file join $::env(CHECK_DIR) port_clocks_$corner.txt] w]
+puts $table "# group registers early_min early_max late_min late_mean late_max (ns, clock pins at $corner)"
+foreach {group direction ports} $groups {
+  set early {}
+  set late {}
+  foreach name [lsort -unique [port_registers $ports $direction]] {
+    set pin [get_pins $name]
+    lappend late [arrival $pin]
+    lappend early [get_property $pin arrival_min_rise]
+  }
+  if {[llength $late] == 0} {
+    error "no port registers found for $group"
+  }
+  set late_mean [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
+  puts $table [format "%-12s %4d %7.3f %7.3f %7.3f %7.3f %7.3f" $group [llength $late] \
+    [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early] \
+    [tcl::mathfunc::min {*}$late] $late_mean [tcl::mathfunc::max {*}$late]]
+}
+close $table
+
 if {$failed} {
   puts "FAIL: $failed clock skew limits missed at $corner"
   exit 1
