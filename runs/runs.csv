@@ -33,3 +33,4 @@ signoff-4,13_eco,0.101,0.000,0.096,,0,1872105,whole sign-off: 26 checks pass; ro
 signoff-5,14_touchup,0.101,0.000,0.096,,0,1872105,whole sign-off: 27 checks pass; touch-up upsized one driver; open mutants 25 of 30 and the four-lane goal
 signoff-6,14_touchup,0.101,0.000,0.096,,0,1872105,whole sign-off with the final cases: 28 checks pass; only the four-lane goal open
 signoff-7,14_touchup,0.101,0.000,0.096,,0,1872105,whole sign-off against the record: 29 checks pass; only the four-lane goal open
+paths-1,14_touchup,0.373,0.000,0.092,,,1872105,own worst paths and port-register clocks on the final layout; the sign-off reads setup 0.27 ns tighter at slow
