@@ -3,123 +3,310 @@ baobab-rake integration
 =========================
 
 baobab-rake is a hard block for one sector of the uplink modem, and the modem
-carries six of them. Each block is built with three lanes (72 fingers). It is
-a 3:2 landscape rectangle, about 2.14 mm by 1.43 mm at the planned cell area
-and fixed at RTL freeze, with signals on Metal1 to Metal5 and its supply on
-TopMetal1. TopMetal2 is left to the chip. This note gives what the chip needs
-to place, power, clock and connect the block. The ports and registers are
-specified in the baobab-rake interface document.
+carries six of them. Each block is built with three lanes (72 fingers) and
+eight SRAMs in IHP SG13G2. It is one flat level, ``baobab_rake``, of
+2,716.8 um by 1,821.96 um (4,949,901 um2), a 3:2 landscape rectangle fixed at
+RTL freeze. Its core starts 10.08 um inside the west and east edges and
+11.34 um inside the south and north edges. Signals use Metal1 to Metal5, the
+supply is brought out on TopMetal1, and TopMetal2 is left to the chip. The
+ports and registers are specified in the baobab-rake interface. Figures below
+name the run that made them. signoff-7 is the last whole sign-off run and
+paths-1 the project's own measurement on the same layout, both recorded in
+the repository's runs.
 
 
-Pins and edges
-==============
+Views
+=====
+
+The repository's Makefile builds the hand-off views from the final routed
+database in one clean rebuild.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 12 50 20
+   :widths: 24 76
 
-   * - interface
-     - edge
+   * - view
+     - contents
+   * - GDS
+     - the layout as signed off, with the kit's cell and SRAM layouts merged
+   * - LEF abstract
+     - the outline, every signal pin on its edge as placed, VDD and VSS pins
+       on the TopMetal1 straps, and obstructions on Metal1 to Metal5 and
+       TopMetal1 outside the pins, with nothing on TopMetal2
+   * - Liberty
+     - the ports' setup, hold and clock-to-output arcs against ``clk_core``
+       and ``hclk``, for ``func`` and ``scan_shift`` at each corner below
+   * - netlist
+     - the final Verilog netlist, once with supply pins and once without
+   * - SPEF
+     - the routed parasitics at the slow and fast corners, from the flow's
+       extraction
+   * - SDC
+     - one file for each mode, the constraints as timed, self-contained so
+       that it needs no other file
+
+.. list-table:: Corners
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - corner
+     - libraries
+     - derates as timed
+   * - slow
+     - cells 1.08 V, 125 C; SRAMs 1.08 V, 125 C
+     - late cell delay 1.113 (OCV 1.05 times the end-of-life 1.06), early
+       0.95, nets 1.05 late and 0.95 early
+   * - typical
+     - cells and SRAMs 1.20 V, 25 C
+     - as fast
+   * - fast
+     - cells 1.32 V, -40 C; SRAMs 1.32 V, -55 C
+     - late cell delay 1.05, early 0.95, nets 1.05 and 0.95
+
+Setup must be met at the slow corner and hold at every corner, with 0.26 ns
+setup and 0.05 ns hold uncertainty. The kit has no SRAM view at
+-40 C, so the fast corner takes its -55 C SRAM view.
+
+
+Pins and budgets
+================
+
+Every output is driven by a flip-flop. The block's timing assumes
+sg13g2_buf_4 driving every input, 20 fF on each output and 30 fF on the
+AHB-Lite outputs. The signal pins sit on the die edge, on Metal3 at the west
+and east edges and on Metal2 at the north and south edges. Positions are the
+pin centres along the edge, from the south-west corner, measured on the layout
+of signoff-7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 20 12 24
+
+   * - edge
      - ports
+     - position (um)
      - clock
-   * - antenna input
-     - west
-     - ``ant_valid``, ``ant_frame``, ``ant_sample[63:0]``
+     - budget
+   * - west
+     - ``ant_sample[63:0]``, ``ant_valid``, ``ant_frame``
+     - y 1,051.68 to 1,349.88
      - clk_core
-   * - soft symbols
-     - east
-     - ``sym_valid``, ``sym_ready``, ``sym_i[15:0]``, ``sym_q[15:0]``,
-       ``sym_user[6:0]``, ``sym_symbol[9:0]``
+     - input 3.9 ns
+   * - east
+     - ``sym_i[15:0]``, ``sym_q[15:0]``, ``sym_symbol[9:0]``,
+       ``sym_user[6:0]``, ``sym_valid``
+     - y 829.08 to 1,039.08
      - clk_core
-   * - AHB-Lite
-     - north
-     - ``hclk``, ``hresetn``, ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``,
-       ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``,
-       ``hreadyout``, ``hrdata[31:0]``, ``hresp``
+     - output 3.5 ns
+   * - east
+     - ``sym_ready``
+     - y 963.48
+     - clk_core
+     - input 3.5 ns
+   * - north
+     - ``haddr[11:0]``, ``hsel``, ``hwrite``, ``hready``, ``htrans[1:0]``,
+       ``hsize[2:0]``, ``hwdata[31:0]``
+     - x 1,924.32 to 2,295.84, with ``htrans[0]`` at 2,693.28
      - hclk
-   * - core clock and reset
-     - south
-     - ``clk_core``, ``rst_core_n``
+     - input 9 ns
+   * - north
+     - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
+     - x 1,980.48 to 2,131.68
+     - hclk
+     - output 9 ns
+   * - north
+     - ``hclk``, ``hresetn``
+     - x 1,976.16 and 2,127.36
      -
-   * - scan
-     - south
+     - reset 8.68 ns
+   * - south
+     - ``clk_core``, ``rst_core_n``
+     - x 1,378.08 and 1,816.32
+     -
+     - reset 8.68 ns
+   * - south
      - ``scan_en``, ``scan_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - both, in scan_shift
+     - x 848.64 to 1,911.36
+     - see Scan
+     - see Scan
 
-Every output is driven by a flip-flop. The block's timing views assume
-sg13g2_buf_4 driving every input, 20 fF on each output and 30 fF on the AHB
-outputs.
+The budgets are maximum delays, and every minimum delay is 0 ns. They hold in
+both modes, because the functional ports keep theirs while the chains shift. Each budget is the time used outside the block, counted from
+the clock edge at the block's mean insertion delay of that clock (see Clocks).
+``htrans[0]`` is not read, because the slave serves SEQ and NONSEQ alike.
+The resets are bounded at 8.68 ns from their pins, with no hold check.
 
 
-Timing budgets
-==============
+Clocks
+======
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 16 20 40
 
-   * - interface
-     - mode
-     - budget
-     - meaning
-   * - antenna input
+   * - clock
      - func
-     - input 3.9 ns
-     - of the 8.68 ns core period, used outside the block by the front-end
-       filter
-   * - soft symbols
-     - func
-     - input and output 3.5 ns
-     - of the core period, used outside the block by the decoder
-   * - AHB-Lite
-     - func
-     - input and output 9 ns
-     - of the 20 ns hclk period, used outside the block by the fabric
-   * - scan
      - scan_shift
-     - input and output 10 ns
-     - of the 40 ns shift period
+   * - ``clk_core``
+     - 115.2 MHz (8.68 ns)
+     - 25 MHz (40 ns)
+   * - ``hclk``
+     - 50 MHz (20 ns), asynchronous to ``clk_core``
+     - 25 MHz (40 ns), from its own tester channel
 
-The budgets are taken from the mean clock arrival at the ``ant_`` and
-``sym_`` port registers, which are balanced as one group within 0.2 ns of that
-mean. Core skew inside the block is within 0.6 ns. Setup uncertainty in the
-block is 0.26 ns and hold uncertainty 0.05 ns.
+The only paths between the domains are the bus handshake, its held data
+registers and the reset-state synchronizers. They are bounded at one core
+period (8.68 ns) without clock latency in both modes and have no hold check,
+so the chip needs no phase relation between the two clocks.
+
+Each clock enters at its pin and is distributed inside the block, so the chip
+sees its insertion delay. The chip's timing must place the launch and capture
+edges of every port at the port registers' clock arrival below, and take the
+spread as skew. The table gives the clock pin arrival at the registers behind
+each interface, late at the slow corner and early at the fast corner, measured
+in paths-1.
+
+.. list-table:: Insertion delay at the port registers (ns)
+   :header-rows: 1
+
+   * - registers
+     - count
+     - slow, late, min to max
+     - slow, late, mean
+     - fast, early, min to max
+   * - antenna inputs
+     - 66
+     - 1.715 to 1.809
+     - 1.725
+     - 0.728 to 0.735
+   * - ``sym_ready``
+     - 8
+     - 1.676 to 1.694
+     - 1.682
+     - 0.678 to 0.684
+   * - soft-symbol outputs
+     - 50
+     - 1.676 to 1.695
+     - 1.687
+     - 0.678 to 0.685
+   * - AHB-Lite inputs
+     - 41
+     - 0.654 to 0.671
+     - 0.664
+     - 0.268 to 0.284
+   * - AHB-Lite outputs
+     - 34
+     - 0.663 to 0.670
+     - 0.666
+     - 0.275 to 0.282
+
+signoff-7 measured the port registers of each clock about their mean at
+0.084 ns (``clk_core``, mean 1.678 ns) and 0.010 ns (``hclk``, mean 0.633 ns)
+at the slow corner, and 0.045 ns (mean 0.729 ns) and 0.011 ns (mean
+0.285 ns) at the fast corner, against its limits of 0.5 ns and 0.6 ns. These means over
+all the clock's registers are the reference edge of the port budgets. Core
+skew inside the block is 0.292 ns (signoff-7), within 0.6 ns.
 
 
-Clocks and resets
-=================
+Resets
+======
 
-``clk_core`` runs at 115.2 MHz (30 times the chip rate) and ``hclk`` at 50 MHz,
-asynchronous to each other. In scan shift both run at 25 MHz from their own
-ports. The only paths between the domains are the bus handshake, its held
-data registers and the reset-state synchronizers, constrained to settle within
-one core period.
+``rst_core_n`` and ``hresetn`` are active low, assert asynchronously and are
+released inside the block through a two-flop synchronizer in their own
+domain. Each must be held low for at least 320 ns, which covers 32
+``clk_core`` cycles and 8 ``hclk`` cycles. The two may be asserted
+independently.
 
-``rst_core_n`` and ``hresetn`` assert asynchronously and are released
-synchronously inside the block. Each must be held low for at least 320 ns. The
-two may be asserted independently. A core reset stops the datapath and drops
-symbols inside the block, and the bus slave answers ERROR until it ends. A bus
-reset leaves the datapath running. After a core reset the block waits for the
-next ``ant_frame``, so the front end must keep marking frame starts.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - reset
+     - what the chip sees
+   * - ``rst_core_n``
+     - the datapath stops and drops every symbol inside the block, and
+       every bus transfer is answered ERROR until the reset ends. The block
+       then waits for the next ``ant_frame``, so the front end must keep
+       marking frame starts.
+   * - ``hresetn``
+     - ``hreadyout`` is held low while ``hresetn`` is low and for two
+       ``hclk`` cycles after it rises. A transfer presented then waits in its
+       address phase. The datapath keeps running.
+
+In scan mode (``scan_mode`` high) both resets reach every register straight
+from their pins, so the chip's test controller drives them.
 
 
-Power grid
-==========
+Power
+=====
 
-The block's grid uses Metal1 rails under the rows, which rise straight to
-vertical TopMetal1 straps, and Metal5 straps across each SRAM's Metal4 supply
-pins, which meet the TopMetal1 straps above. Metal5 straps over the rows left
-rails beside them unconnected, so they lie over the SRAMs only. The TopMetal1
-straps are the block's supply pins (VDD and VSS). The chip connects to the
-block only where its TopMetal2 rails cross the TopMetal1 straps. The chip's
-TopMetal2 rails run horizontally, each net at a pitch of 100 um, VDD at
-y = 25 + 100 n um and VSS at y = 75 + 100 n um from the block's south edge. The
-block's static IR drop is analysed with its sources at these crossings only,
-never at every strap.
+The block's supply pins are its vertical TopMetal1 straps, 4.0 um wide. VDD
+straps run the full height at x = 66.78 + 75.6 n um (n = 0 to 34), with three
+short VDD pieces at x = 19.88 um, and VSS straps at x = 28.98 + 75.6 n um
+(n = 0 to 35). The block's grid below them uses Metal1 rails under the rows
+and Metal5 straps over the SRAMs.
 
-The block is signed off at 2% static IR drop per rail from those sources. The
-chip grid's own drop down to the crossings adds to it and must fit the chip's
-share of the total supply budget.
+The chip connects to the block only where its horizontal TopMetal2 rails
+cross these straps. The IR-drop analysis assumed VDD rails at
+y = 25 + 100 n um (n = 0 to 17) and VSS rails at y = 75 + 100 n um
+(n = 0 to 17), a pitch of 100 um per net, with ideal sources at the 636 VDD
+and 648 VSS crossings. Positions are in the block's own frame and move with
+the instance's orientation. From these sources the static drop was 0.060% on
+VDD and 0.056% on VSS (signoff-7), against the block's 2% per rail. The chip
+must place its rails at these positions, or repeat the analysis with its own.
+The chip's drop down to the crossings adds to the block's and must fit the
+chip's share of the supply budget.
+
+
+Routing
+=======
+
+The chip must not route over the block below TopMetal2. Metal1 to Metal5
+carry the block's signals and grid and TopMetal1 its straps, and the LEF
+abstract obstructs them all. Chip wiring reaches the signal pins at the die
+edge on their own layers.
+
+Clock nets of the chip above the leaf level, including the nets that drive
+``clk_core`` and ``hclk``, must keep to Metal4 and Metal5 at twice the minimum
+width and spacing, as the block's own do. The pins are on Metal2, so a net
+drops to its pin through a stack of vias at the pin.
+
+
+Placement
+=========
+
+The six sector instances are placed as separate instances of the one
+abstract. Each keeps its pins toward the logic it serves: the antenna inputs
+toward its front-end filter and the soft symbols toward its decoder, whose
+budgets of 3.9 ns and 3.5 ns leave little for wire. The block keeps its own
+cells 10 um inside its edges, so chip cells need no halo for spacing, but the
+chip must leave its wiring room in front of each pin group.
+
+Because the rail rows are fixed in each block's frame, instances stacked in
+one column at the same orientation must be offset by a whole number of
+rail pitches in y. The block height of 1,821.96 um gives a stacking pitch of
+1,900 um, which leaves a gap of 78.04 um between instances. Side by side the
+spacing is free for the rails, and must leave room for the chip's wiring to
+the west and east pins. A mirrored instance keeps the analysis if the rails
+are mirrored with it, as above.
+
+
+Long-life set-up
+================
+
+The product is built to a 15-year outdoor-cabinet grade, and the chip's own
+timing of paths into and out of the block must apply the same set-up:
+
+* at the slow corner, a late cell derate of 1.113 (OCV 1.05 times the
+  end-of-life 1.06) and an early cell derate of 0.95, and 5% on nets both
+  ways;
+* maximum transition of 0.5 ns on data nets and 0.25 ns on clock nets;
+* clock nets above the leaf level on Metal4 and Metal5 only, at twice the
+  minimum width and spacing;
+* setup uncertainty of 0.26 ns and hold uncertainty of 0.05 ns.
+
+The block's slow Liberty view already carries the derate on its arcs. The
+SDC of each mode applies the set-up, so a chip run that reads it times the
+block's ports as the block was signed off.
 
 
 Scan
@@ -128,16 +315,22 @@ Scan
 Scan is full and the chains are stitched after placement. Chain 0 holds the
 hclk domain and chains 1 to 7 the core domain, each entering at ``scan_in[c]``
 and leaving at ``scan_out[c]``. ``scan_mode`` opens every clock gate and takes
-both resets straight from their ports, so the chip's test controller holds
-``scan_mode`` high throughout a scan test and drives the resets itself.
-``scan_en`` selects shift.
+both resets straight from their pins, so the chip's test controller holds
+``scan_mode`` high throughout a scan test. ``scan_en`` selects shift, and both
+clocks shift at 25 MHz.
 
+.. list-table::
+   :header-rows: 1
 
-Hand-off views
-==============
-
-The repository's Makefile builds the views from one clean rebuild: GDS, LEF
-(with the TopMetal1 supply pins and the signal pins on their edges), Liberty at
-the slow and fast corners, the gate-level netlist, SPEF and the SDC of each
-mode. Figures that rest on an abstract or typical-only SRAM model are marked as
-estimates in the run records.
+   * - pins
+     - func
+     - scan_shift
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - 2 ns on hclk, chains idle
+     - 10 ns on hclk
+   * - ``scan_in[7:1]``, ``scan_out[7:1]``
+     - 2 ns on clk_core, chains idle
+     - 10 ns on clk_core
+   * - ``scan_en``, ``scan_mode``
+     - held low
+     - 10 ns on clk_core
