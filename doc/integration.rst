@@ -9,10 +9,9 @@ eight SRAMs in IHP SG13G2. It is one flat level, ``baobab_rake``, of
 RTL freeze. Its core starts 10.08 um inside the west and east edges and
 11.34 um inside the south and north edges. Signals use Metal1 to Metal5, the
 supply is brought out on TopMetal1, and TopMetal2 is left to the chip. The
-ports and registers are specified in the baobab-rake interface. Figures below
-name the run that made them. signoff-7 is the last whole sign-off run and
-paths-1 the project's own measurement on the same layout, both recorded in
-the repository's runs.
+ports and registers are specified in the baobab-rake interface. Each figure
+below names the run that made it, either signoff-7, the last whole sign-off
+run, or paths-1, the project's own measurement on the same layout.
 
 
 Views

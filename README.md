@@ -84,6 +84,7 @@ folder outside the checkout first.
                         # placement, equivalence, the early sign-off and the floorplan check
     make place report   # synthesis and layout through detailed placement, with placed timing
     make signoff        # everything to GDS, the project's own checks and the whole sign-off run
+    make reports        # the timing, clock-trunk and power-ratio reports of the routed design, in build/reports
     make cases          # regenerate tests/cases from the model
 
 `signoff run signoff/baobab_rake.toml` is the sign-off; only SIGNOFF PASS counts as signed off.
