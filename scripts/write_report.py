@@ -158,12 +158,12 @@ def write(path, lines):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--design", required=True)
+    parser.add_argument("--layout", required=True)
     commands = parser.add_subparsers(dest="report", required=True)
     for name, function in (("timing", timing), ("clock-trunk", clock_trunk), ("power-ratio", power_ratio)):
         command = commands.add_parser(name)
         command.set_defaults(function=function)
-        command.add_argument("--design", required=True)
-        command.add_argument("--layout", required=True)
         command.add_argument("--out", required=True)
         if name == "timing":
             command.add_argument("--runs", required=True)
