@@ -72,7 +72,7 @@ start is the clock-to-output delay, span the path's length from pin to pin in um
      - ``u_power_iter.operand_sum[3][15]``
      - 1.786
      - 1.520
-     - 40 levels of the select and sum, and a launch clock 0.266 ns late
+     - 40 levels of source select and adder, and a launch clock 0.266 ns late
    * - 2
      - ``u_power_iter.stage_converge[0]``
      - ``u_power_iter.operand_sum[3][16]``
@@ -96,19 +96,20 @@ start is the clock-to-output delay, span the path's length from pin to pin in um
      - ``u_power_iter.v_re[1][30]``
      - 1.862
      - 1.525
-     - 39 levels of the multiply into ``v``, launch clock 0.337 ns late
+     - 39 levels of the 12 by 17 multiply into ``v``, launch clock 0.337 ns late
 
-All five stay inside the power-iteration unit. Four of them start at the convergence flag ``stage_converge[0]`` (fanout 6), which selects the operands of all four
-row sums. Its Q pin leaves at 2.284 ns and the path spends 7.0 ns in cells against 0.08 ns on wires, so
+All five stay inside the power-iteration unit. Four of them start at the convergence flag
+``stage_converge[0]`` (fanout 6), which chooses between the held covariance copy and the SRAM read for all
+four rows, ahead of the 17-bit operand adders. Its Q pin leaves at 2.284 ns and the path spends 7.0 ns in cells against 0.08 ns on wires, so
 depth dominates. The clock adds to it: the flag sits on a leaf of the ``u_cg_pi`` tree at 1.786 ns, while
 the sum registers are clocked at 1.520 ns. The reconvergence credit of 0.131 ns gives back only half of
 that, because the two branches part just below ``clkbuf_0__001062_``. The setup time of the
-sg13g2_sdfrbp_1 capture is 0.327 ns. Paths 3 and 4 reach the far row sum, over 2.7 mm of path with one
-hop of 591 um.
+sg13g2_sdfrbp_1 capture is 0.327 ns. Paths 3 and 4 reach the far row, over 2.7 mm of path with one hop
+of 591 um.
 
 The next step on path 1 is to take the flag's lateness out of the path: an ECO that gives
-``stage_converge[0]`` a copy for each row sum, placed beside its sum registers, and moves the copies onto
-the earlier leaves of their sums. That is worth up to 0.13 ns of skew and part of the 0.37 ns spent in the
+``stage_converge[0]`` a copy for each row, placed beside that row's operand registers, and moves the copies
+onto the earlier leaves of those registers. That is worth up to 0.13 ns of skew and part of the 0.37 ns spent in the
 flag's two buffers (``rebuffer21080``, ``rebuffer21075``). The flag is a plain register
 of the frozen RTL, so the copies are an ECO on the database with equivalence, not an RTL change.
 
