@@ -219,6 +219,31 @@ The integration notes take the late figures at the slow corner and the early one
 The core skew was 0.277 ns at the slow corner and 0.174 ns at the fast corner, as in signoff-5.
 
 
+The deliverable reports
+-----------------------
+
+``make reports`` (commit 39df696, on the same layout in a build of its own) wrote ``build/reports/timing.rpt``,
+``clock_trunk.rpt`` and ``power_ratio.rpt`` in 17.5 minutes, most of it the four timing runs (7 minutes),
+the workload simulation and the power run. A second call found them up to date. Lines from the three::
+
+    mode        corner setup wns setup tns  count  hold wns  hold tns  count
+    func        slow       0.373     0.000      0     0.374     0.000      0  met
+    func        fast       3.705     0.000      0     0.092     0.000      0  met
+    scan_shift  slow       2.626     0.000      0     0.374     0.000      0  met
+    scan_shift  fast       6.331     0.000      0     0.092     0.000      0  met
+
+    clock trunk: 99.98 % of the wire on Metal4 and Metal5 at double width (20.0 um elsewhere), limit 100 %
+    share 99.98 %, limit 100 %: missed
+
+    idle activity: testbench run idle, build/flow/checks/idle.vcd
+    full load activity: testbench run workload, build/flow/checks/workload.vcd
+    power: standard cells 5.287 mW idle, 129.265 mW under full load, ratio 4.1 %
+    ratio 4.1 %, limit 15 %: met
+
+The trunk share is the open item already listed in the pending list, 20 um of pin stubs off Metal4 and
+Metal5.
+
+
 Reports on bad inputs
 ---------------------
 
