@@ -96,5 +96,5 @@ test-early: $(FLOW)/10_detail.odb
 clean:
 	rm -rf $(FLOW)
 
-# model cases, clock tree, routing, the checks on the routed design, the sign-off and the hand-off views
--include mk/model.mk mk/backend.mk mk/signoff.mk mk/handoff.mk
+# model cases, clock tree, routing, the checks on the routed design, the reports, the sign-off and the hand-off
+-include mk/model.mk mk/backend.mk mk/reports.mk mk/signoff.mk mk/handoff.mk
