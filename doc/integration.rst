@@ -17,32 +17,45 @@ run, or paths-1, the project's own measurement on the same layout.
 Views
 =====
 
-The repository's Makefile builds the hand-off views from the final routed
-database in one clean rebuild.
+``make handoff`` builds the hand-off views from the final routed database
+into ``build/handoff``. Its ``MANIFEST`` gives each file's mode, corner, size,
+SHA-256 digest and the commit it was built from, and ``READBACK`` records how
+each view was read back by the program that will consume it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 34 66
 
-   * - view
+   * - file
      - contents
-   * - GDS
+   * - ``baobab_rake.gds``
      - the layout as signed off, with the kit's cell and SRAM layouts merged
-   * - LEF abstract
+   * - ``baobab_rake.lef``
      - the outline, every signal pin on its edge as placed, VDD and VSS pins
        on the TopMetal1 straps, and obstructions on Metal1 to Metal5 and
        TopMetal1 outside the pins, with nothing on TopMetal2
-   * - Liberty
+   * - ``baobab_rake.MODE.CORNER.lib``
      - the ports' setup, hold and clock-to-output arcs against ``clk_core``
-       and ``hclk``, for ``func`` and ``scan_shift`` at each corner below
-   * - netlist
-     - the final Verilog netlist, once with supply pins and once without
-   * - SPEF
-     - the routed parasitics at the slow and fast corners, from the flow's
-       extraction
-   * - SDC
-     - one file for each mode, the constraints as timed, self-contained so
-       that it needs no other file
+       and ``hclk``, for ``func`` and ``scan_shift`` at the slow, typical and
+       fast corners
+   * - ``baobab_rake.v``, ``baobab_rake.pg.v``
+     - the final netlist without and with supply pins, without filler cells
+   * - ``baobab_rake.slow.spef``, ``baobab_rake.fast.spef``
+     - the routed parasitics from the flow's extraction
+   * - ``baobab_rake.MODE.CORNER.sdc``
+     - the constraints of one mode as timed at one corner, self-contained,
+       with the derates and the clock uncertainty
+
+The Liberty arcs are measured from the block's clock pins and include its
+clock insertion delay. Setup and hold arcs include the derates, but the
+clock-to-output arcs do not, so the block's instance must be timed with the
+derates of the block's SDC at that corner, and the clock uncertainty must be
+added by the chip's own constraints. The resets are bounded by 8.68 ns from
+their source, as in the block's SDC, and not by the view's reset arcs, which
+count the clock insertion delay. The kit gives one extraction rule set, so
+both SPEF files come from the same extraction and the typical views are timed
+with the slow one. The block's own sign-off extracts again with its own
+rules, with 12% more and 12% less capacitance at the slow and fast corners.
 
 .. list-table:: Corners
    :header-rows: 1
