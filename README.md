@@ -41,7 +41,7 @@ limits give for four lanes; it is listed in `signoff/pending` with its figure.
 | core clock skew (sign-off's, registers); clock pin slew at the typical corner | 0.6 ns; 150 ps | 0.292 ns; 118.9 ps | signoff-5 |
 | core skew with SRAM clock pins; each SRAM to its capture registers | 0.6 ns; 0.15 ns | 0.277 ns; 0.119 ns at most | signoff-5 |
 | port registers about their mean | 0.2 ns (sign-off 0.3 ns) | 0.101 ns (own), 0.084 ns (sign-off) | signoff-5 |
-| non-leaf clock wire on Metal4 and Metal5 at double width | 100% | 99.98% (20 um of pin stubs elsewhere; open) | signoff-5 |
+| non-leaf clock wire on Metal4 and Metal5 at double width | 100% | 99.99% (16.6 um of default-width wire near pins; open) | route-6 |
 | idle over full-load standard-cell power | 15% | 4.1% (5.3 / 129.3 mW) | signoff-5 |
 | power on the full-load workload, typical corner | reported | 127.0 mW | signoff-5 |
 | static IR drop per rail, sources at the chip's TopMetal2 rail crossings | 2% | 0.060% VDD, 0.056% VSS | signoff-5 |
@@ -53,7 +53,7 @@ limits give for four lanes; it is listed in `signoff/pending` with its figure.
 What is closed: the specification and its review, the reference model and its cases, the RTL at full size,
 the testbench on the RTL and on both netlists, the constraints by mode, the whole flow to GDS with its ECO
 and touch-up stages, timing, slew, DRC, LVS, power and IR drop. What is open is listed in
-`signoff/pending`: the 0.02% of trunk wire that the project's own check finds off Metal4 and Metal5, and the
+`signoff/pending`: the 0.01% of trunk wire that the project's own check finds at the default width, and the
 throughput goal that the locked limits give for four lanes (the specification restates it as 1,080 ksps for
 the three lanes built). The surviving mutants and the reasons found for them are in runs/mutants-2.rst; one
 of them (92) has not been analysed.
