@@ -141,11 +141,11 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 
-# Via stacks over the trunk pins
-# Where a signal has taken the track over a trunk pin, the router reaches the pin with a jog of one or two tracks
-# on Metal1 to Metal3, and Metal4 that leaves along a narrow pin is drawn at the default width. Each trunk pin
-# therefore gets a stack of vias up to Metal5 at a crossing of tracks inside it before detailed routing, and the
-# trunk wire starts from its top. A stack stops below a layer where the grid or another stack is too close.
+# via stacks over the trunk pins
+# Where a signal has taken the track over a trunk pin, the router reaches the pin with a jog of up to two tracks
+# on Metal1 to Metal3, which is trunk wire off the trunk layers. Each trunk pin therefore gets a stack of vias up
+# to Metal5 at a crossing of tracks inside it before detailed routing, and the trunk wire starts from its top.
+# A stack stops below a layer where the grid or another stack is too close.
 set tech [$db getTech]
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunk_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
@@ -241,7 +241,7 @@ foreach net [$block getNets] {
   foreach bterm [$net getBTerms] {
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
-        lappend shapes [list $bterm [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$box getDX]]
+        lappend shapes [list $bterm [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [expr {[$box getDX] * [$box getDY]}]]
       }
     }
   }
