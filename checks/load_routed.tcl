@@ -21,11 +21,12 @@ set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
 
-# parasitics from the routed wires, with the flow's extraction rules at every corner
+# parasitics from the routed wires, with the flow's nominal rules and the corner's capacitance factor
+source [file join [file dirname [info script]] .. flow corner_spef.tcl]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef_file [file join $::env(CHECK_DIR) $corner.spef]
-write_spef $spef_file
+write_corner_spef $spef_file $corner
 read_spef $spef_file
 
 # every driver with loads must have parasitics, or the figures that follow are not the routed design's

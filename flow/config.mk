@@ -61,3 +61,8 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY = 0.62
 export PNR_THREADS = 4
+
+# extraction
+# The kit's rule set is nominal only, and sign-off reads the slow and fast corners at 1.12 and 0.88 times its
+# capacitance, so every corner's parasitics carry that factor in their capacitance unit.
+export EXTRACTION_CAP_SCALE = slow 1.12 typ 1.0 fast 0.88

@@ -29,9 +29,9 @@ $(eval $(call backend_stage,13_eco,flow/eco.tcl,$(FLOW)/12_route.odb,$(FLOW)/13_
 $(eval $(call backend_stage,14_touchup,flow/touchup.tcl,$(FLOW)/13_eco.odb,$(FINAL),$(FLOW)/13_eco.slow.spef))
 
 # extraction at the slow and fast corners, from a routed checkpoint
-$(FLOW)/%.slow.spef: $(FLOW)/%.odb flow/extract.tcl $(BACKEND_INPUTS)
+$(FLOW)/%.slow.spef: $(FLOW)/%.odb flow/extract.tcl flow/corner_spef.tcl $(BACKEND_INPUTS)
 	STAGE_INPUT=$< LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(PINNED) $(PNR) $(PNR_FLAGS) -log $(LOGS)/$*_extract.log flow/extract.tcl
-$(FLOW)/final/%.slow.spef: $(FLOW)/final/%.odb flow/extract.tcl $(BACKEND_INPUTS)
+$(FLOW)/final/%.slow.spef: $(FLOW)/final/%.odb flow/extract.tcl flow/corner_spef.tcl $(BACKEND_INPUTS)
 	STAGE_INPUT=$< LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(PINNED) $(PNR) $(PNR_FLAGS) -log $(LOGS)/final_extract.log flow/extract.tcl
 
 cts: $(FLOW)/11_cts.odb

@@ -5,18 +5,17 @@ HANDOFF_MODES = func scan_shift
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_SESSION = FINAL_ODB=$(FINAL).odb $(PINNED) $(PNR) $(PNR_FLAGS)
 HANDOFF_VIEWS = $(HANDOFF_VIEW).gds $(HANDOFF_VIEW).lef $(HANDOFF_VIEW).v $(HANDOFF_VIEW).pg.v \
-                $(HANDOFF_VIEW).slow.spef $(HANDOFF_VIEW).fast.spef \
+                $(HANDOFF_VIEW).slow.spef $(HANDOFF_VIEW).typ.spef $(HANDOFF_VIEW).fast.spef \
                 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
                   $(HANDOFF_VIEW).$(mode).$(corner).sdc $(HANDOFF_VIEW).$(mode).$(corner).lib))
 
-# The flow extracts with one set of rules for every corner, so the typical views take the slow corner's file.
-handoff_spef = $(FINAL).$(if $(filter fast,$(1)),fast,slow).spef
+handoff_spef = $(FINAL).$(1).spef
 
 .PHONY: handoff
 handoff: $(HANDOFF)/MANIFEST
 
-# extraction writes both corners at once
-$(FINAL).fast.spef: $(FINAL).slow.spef ;
+# extraction writes every corner at once
+$(FINAL).typ.spef $(FINAL).fast.spef: $(FINAL).slow.spef ;
 
 # layout and parasitics as the flow wrote them
 $(HANDOFF_VIEW).gds: $(FINAL).gds

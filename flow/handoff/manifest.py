@@ -73,8 +73,4 @@ with open(args.output, "w") as out:
               for index in range(7)]
     for row in [("file", "view", "mode", "corner", "conditions", "bytes", "sha256")] + rows:
         out.write("  ".join(str(value).ljust(width) for value, width in zip(row, widths)).rstrip() + "\n")
-    spef = {row[3]: row[6] for row in rows if row[1] == "parasitics"}
-    if len(spef) > 1 and len(set(spef.values())) == 1:
-        out.write(f"\nThe parasitics of the corners {', '.join(sorted(spef))} are equal, because the flow extracts every corner "
-                  "with one set of rules. The typical views were timed with the slow corner's file.\n")
 print(f"manifest: {len(rows)} files at {commit[:12]}" + (" (dirty)" if changes else ""))

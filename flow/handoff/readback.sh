@@ -47,7 +47,7 @@ session() {
   python3 flow/handoff/wrapper.py --cell "$DESIGN_NAME" --top "${DESIGN_NAME}_top" "$view.func.slow.lib" "$scratch/wrapper.v" || status=1
   for mode in $MODES; do
     for corner in $CORNERS; do
-      spef=$view.$([ "$corner" = fast ] && echo fast || echo slow).spef
+      spef=$view.$corner.spef
       echo "$mode at $corner: netlist, $(basename "$spef") and $(basename "$view.$mode.$corner.sdc") against the routed database"
       if session "netlist.$mode.$corner" env MODE="$mode" CORNER="$corner" NETLIST="$view.v" SPEF="$spef" \
           SDC="$view.$mode.$corner.sdc" FIGURES="$scratch/netlist.$mode.$corner.txt" $PNR flow/handoff/readback_netlist.tcl; then
