@@ -54,6 +54,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
 
+# the idle run again with watchers on the unit clock gates, which the bench itself may not bind into the design
+[[extra_bench]]
+top = "baobab_rake_tb"
+files = ["tb/baobab_rake_tb.sv", "tb/clock_gate_watch.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=idle +gate_watch"]
+
 # clock-domain crossings of the bus handshake
 [[crossing]]
 scheme = "reset"

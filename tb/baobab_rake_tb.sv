@@ -1462,6 +1462,102 @@ module baobab_rake_tb;
     if (data[1:0] != 2'b01) fail($sformatf("idle STATUS %08h, expected frame_seen high and busy low", data));
   endtask
 
+  // unit clock gates in the idle run, seen by the watchers that the gate-watch bench binds into the design
+  // the back end holds its clocks until the third segment start after the core reset, at sample 191 here
+  localparam int GATE_SETTLE_SAMPLES = 3 * SEGMENT_SAMPLES + 2;
+  localparam int GATE_CHECK_CYCLES = 64;
+  localparam int GATE_SLOTS = 32;
+
+  bit gate_watch = 1'b0;
+  bit gates_closed = 1'b0;
+  bit gates_forced = 1'b0;
+  int gate_cells = 0;
+  string gate_names[GATE_SLOTS];
+  int gate_clock_edges[GATE_SLOTS] = '{default: 0};
+  int gate_open_cycles[GATE_SLOTS] = '{default: 0};
+  int gate_edges[GATE_SLOTS] = '{default: 0};
+  int gate_wrappers = 0;
+  int writer_watchers = 0;
+  int writer_edges = 0;
+  longint gate_window_from = 0;
+
+  function automatic int gate_register(input string name);
+    int index;
+    index = gate_cells < GATE_SLOTS ? gate_cells : GATE_SLOTS - 1;
+    gate_names[index] = name;
+    gate_cells++;
+    return index;
+  endfunction
+
+  task automatic gate_census();
+    if (gate_cells != lanes + 4)
+      fail($sformatf("gate watch: watchers on %0d clock gate cells, expected %0d (one for each lane and four for the back end)",
+                     gate_cells, lanes + 4));
+    if (gate_wrappers > 0 && writer_watchers != 1)
+      fail($sformatf("gate watch: %0d sample writer watchers in a design that keeps its clock gate modules", writer_watchers));
+  endtask
+
+  task automatic gate_window_open(input bit forced);
+    @(negedge clk_core);
+    for (int k = 0; k < GATE_SLOTS; k++) begin
+      gate_clock_edges[k] = 0;
+      gate_open_cycles[k] = 0;
+      gate_edges[k] = 0;
+    end
+    writer_edges = 0;
+    gate_window_from = core_cycles;
+    if (forced) gates_forced = 1'b1;
+    else gates_closed = 1'b1;
+  endtask
+
+  // the clock into every gate, and the sample writer's, must run through the window
+  task automatic gate_window_close(input string what);
+    longint cycles;
+    bit forced;
+    @(negedge clk_core);
+    forced = gates_forced;
+    gates_closed = 1'b0;
+    gates_forced = 1'b0;
+    cycles = core_cycles - gate_window_from;
+    for (int k = 0; k < gate_cells; k++) begin
+      if (longint'(gate_clock_edges[k]) < cycles - 1)
+        fail($sformatf("%s: clock into %s ran %0d edges in %0d cycles", what, gate_names[k], gate_clock_edges[k], cycles));
+      if (forced && longint'(gate_edges[k]) < cycles - 1)
+        fail($sformatf("%s: %s passed %0d edges in %0d cycles with scan_mode high", what, gate_names[k], gate_edges[k], cycles));
+      if (!forced && gate_open_cycles[k] != 0)
+        fail($sformatf("%s: enable or test enable of %s high in %0d of %0d cycles with no finger assigned",
+                       what, gate_names[k], gate_open_cycles[k], cycles));
+      if (!forced && gate_edges[k] != 0)
+        fail($sformatf("%s: %s passed %0d edges with no finger assigned", what, gate_names[k], gate_edges[k]));
+    end
+    if (!forced && writer_watchers > 0 && longint'(writer_edges) < cycles - 1)
+      fail($sformatf("%s: the sample writer's clock ran %0d edges in %0d cycles", what, writer_edges, cycles));
+    if (forced) $display("gate watch, %s: %0d clock gates open for %0d cycles", what, gate_cells, cycles);
+    else if (writer_watchers > 0)
+      $display("gate watch, %s: %0d clock gates closed for %0d cycles, the sample writer clocked in each", what, gate_cells, cycles);
+    else
+      $display("gate watch, %s: %0d clock gates closed for %0d cycles, no sample writer module to watch", what, gate_cells, cycles);
+  endtask
+
+  task automatic gate_watch_idle();
+    wait (stream_pos >= GATE_SETTLE_SAMPLES);
+    gate_window_open(1'b0);
+  endtask
+
+  // scan_mode must open every gate without scan_en, and the gates must close again once it falls
+  task automatic scan_mode_gates();
+    @(negedge clk_core);
+    scan_mode = 1'b1;
+    gate_window_open(1'b1);
+    repeat (GATE_CHECK_CYCLES) @(negedge clk_core);
+    gate_window_close("scan_mode high");
+    scan_mode = 1'b0;
+    repeat (2) @(negedge clk_core);
+    gate_window_open(1'b0);
+    repeat (GATE_CHECK_CYCLES) @(negedge clk_core);
+    gate_window_close("scan_mode low again");
+  endtask
+
   task automatic run_case(input string name);
     string base;
     real length_ns;
@@ -1504,6 +1600,12 @@ module baobab_rake_tb;
       end
     endcase
     monitor_on = 1'b1;
+    if (name == "idle" && gate_watch) begin
+      gate_census();
+      fork
+        gate_watch_idle();
+      join_none
+    end
     start_stream();
     run_case_ops();
     if (name == "workload") workload_window();
@@ -1514,6 +1616,11 @@ module baobab_rake_tb;
     end
     drain_and_count();
     if (name == "idle") idle_checks();
+    if (name == "idle" && gate_watch) begin
+      if (!gates_closed) fail("gate watch: the idle window never opened");
+      gate_window_close("idle run");
+      scan_mode_gates();
+    end
     if (poll_count > 0) poll_registers();
     $display("case %s: %0d soft symbols delivered, %0d resets, %0d register polls, latest write %0.1f samples after its index",
              name, delivered, resets_done, poll_count, worst_offset);
@@ -1807,6 +1914,7 @@ module baobab_rake_tb;
     real release_bus;
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     keep_going = $test$plusargs("keep_going");
+    gate_watch = $test$plusargs("gate_watch");
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.68;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 32'h5EED_0001;
