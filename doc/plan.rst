@@ -985,3 +985,14 @@ Every run also checks that ``sym_valid`` falls and ``hreadyout`` falls within
 0.02 ns of their reset's assertion, before any clock edge (the resets act
 asynchronously), and that a disabled finger has cleared BUSY and VALID five
 segments after the write that disabled it.
+
+The idle run is also repeated with ``+gate_watch`` as a second bench, whose
+watchers are bound on the kit's clock gate cells and on the sample writer.
+The main bench cannot carry them, because it must not reach inside the design.
+From the third segment start after the core reset to the end of the idle case,
+every gate's enable and test enable must stay low and its gated clock still,
+while the clock into each gate and the sample writer's clock run in every
+cycle. Then ``scan_mode`` is raised for 64 cycles with ``scan_en`` low. Every
+gate must pass each clock edge while it is high and be closed again once it
+falls. The cell watchers work in every view of the design. The sample writer
+is watched only where its module is kept, which excludes the flat netlists.
