@@ -37,7 +37,7 @@ limits give for four lanes; it is listed in `signoff/pending` with its figure.
 | testbench, twelve runs on the RTL | BENCH PASS | 12 of 12 | signoff-6 |
 | testbench on the synthesized and the final netlist, four starts each | BENCH PASS | 24 of 24 | signoff-6 |
 | coverage, lines and branches | 90% | 98.2% / 95.8% | signoff-6 |
-| mutants, all modules / control logic | 85% / 70% | 86.7% / 95% | signoff-6 |
+| mutants, all modules / control logic | 85% / 70% | 93.3% / 95% (86.7% / 95% by the main bench alone) | mutants-3 |
 | core clock skew (sign-off's, registers); clock pin slew at the typical corner | 0.6 ns; 150 ps | 0.292 ns; 118.9 ps | signoff-5 |
 | core skew with SRAM clock pins; each SRAM to its capture registers | 0.6 ns; 0.15 ns | 0.277 ns; 0.119 ns at most | signoff-5 |
 | port registers about their mean | 0.2 ns (sign-off 0.3 ns) | 0.101 ns (own), 0.084 ns (sign-off) | signoff-5 |
@@ -55,8 +55,8 @@ the testbench on the RTL and on both netlists, the constraints by mode, the whol
 and touch-up stages, timing, slew, DRC, LVS, power and IR drop. What is open is listed in
 `signoff/pending`: the 0.02% of trunk wire that the project's own check finds off Metal4 and Metal5, and the
 throughput goal that the locked limits give for four lanes (the specification restates it as 1,080 ksps for
-the three lanes built). The surviving mutants and the reasons found for them are in runs/mutants-2.rst; one
-of them (92) has not been analysed.
+the three lanes built). The surviving mutants (0, 5 and 92) and the reasons found for them are in
+runs/mutants-2.rst and runs/mutants-3.rst.
 
 ## Layout of the repository
 
