@@ -37,3 +37,6 @@ paths-1,14_touchup,0.373,0.000,0.092,,,1872105,own worst paths and port-register
 route-6,14_touchup,0.394,0.000,0.089,,0,1872597,via stacks over every trunk pin: off-rule trunk wire 20.0 to 16.6 um (99.99 %); Metal1 to Metal3 jogs gone; hclk leaves its port on 11 um of default-width Metal5; sign-off slack 0.093 ns; kept
 route-7,14_touchup,0.453,0.000,0.124,,0,1872836,sg13g2_buf_4 for the 15 sg13g2_buf_2 trunk drivers on route-6: their tapers gone but 25.0 um off (10.4 um new at a buf_8 output); layout tool figures; not kept
 mutants-3,rtl,,,,,,,bench coverage and mutants on the RTL: mutants 28 of 30 and control 19 of 20 (11 and 17 caught by the gate watch of the idle run; 92 needs an input the interface leaves undefined); lines 98.9% branches 97.3%
+rel2,14_touchup,0.286,0.000,0.093,,0,,core clock pin inside the die (9aa6859): new clock tree; own setup 0.286 ns against 0.011 ns in sign-off
+rel3,14_touchup,0.309,0.000,0.100,,0,,rel2 with route-6's via stacks (8ea8d12): trunk 99.86 %; sign-off not run
+rel4,14_touchup,0.179,0.000,0.107,,0,,extraction with the sign-off's corner factors (36770a9): own and sign-off setup both 0.179 ns; closing candidate
