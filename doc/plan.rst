@@ -856,7 +856,11 @@ synthesis at three lanes would give about 2.64 mm by 1.76 mm.
 
 The RTL is frozen, and with it the outline: a die of 2,716.8 um by 1,822.0 um
 (4,949,901 um2), whose core holds the frozen RTL's cells, counted at their scan
-flip-flops' area, and the eight macros at 53.0%. A later change of the RTL
+flip-flops' area, and the eight macros at 53.0%. The core is 2,696.64 um by
+1,799.28 um, a whole number of 0.48 um sites and 3.78 um rows, with margins
+of 10.08 um and 11.34 um, the 10 um rounded up to the routing grid. The
+flow's settings give the die and core boxes as these numbers, and the
+floorplan stage only reports the utilization that a netlist reaches in them. A later change of the RTL
 needs a reason from a sign-off report, a review or a failing test.
 
 Changes since the freeze:
