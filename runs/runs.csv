@@ -40,3 +40,4 @@ mutants-3,rtl,,,,,,,bench coverage and mutants on the RTL: mutants 28 of 30 and 
 rel2,14_touchup,0.286,0.000,0.093,,0,,core clock pin inside the die (9aa6859): new clock tree; own setup 0.286 ns against 0.011 ns in sign-off
 rel3,14_touchup,0.309,0.000,0.100,,0,,rel2 with route-6's via stacks (8ea8d12): trunk 99.86 %; sign-off not run
 rel4,14_touchup,0.179,0.000,0.107,,0,,extraction with the sign-off's corner factors (36770a9): own and sign-off setup both 0.179 ns; closing candidate
+trunk-1,14_touchup,,,,,,,off-rule trunk wire on the closing candidate traced piece by piece: 181.3 um (99.86 %); 111.1 um on six leaf nets left driving only a clock-balance buffer; 56.8 um of port runs along the die edge
