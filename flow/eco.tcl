@@ -26,6 +26,10 @@ if {$setup < 0.3e-9 || $hold < 0.1e-9 || $slow_edges > 0} {
   global_route -start_incremental
   source [file join [file dirname [info script]] clock_balance.tcl]
   clock_balance sg13g2_buf_4
+  # A balance buffer that takes every load of a leaf net leaves that net driving only the buffer, so it joins
+  # the trunk and needs its rule.
+  source [file join [file dirname [info script]] trunk_rule.tcl]
+  assign_trunk_rule [ord::get_db_block]
   set_clock_uncertainty -hold 0.1 $sram_clock_pins
   repair_design
   repair_timing -setup -setup_margin 0.3 {*}[tool_options repair_setup]
