@@ -42,3 +42,4 @@ rel3,14_touchup,0.309,0.000,0.100,,0,,rel2 with route-6's via stacks (8ea8d12): 
 rel4,14_touchup,0.179,0.000,0.107,,0,,extraction with the sign-off's corner factors (36770a9): own and sign-off setup both 0.179 ns; closing candidate
 trunk-1,14_touchup,,,,,,,off-rule trunk wire on the closing candidate traced piece by piece: 181.3 um (99.86 %); 111.1 um on six leaf nets left driving only a clock-balance buffer; 56.8 um of port runs along the die edge
 trunk-2,14_touchup,0.179,0.000,0.107,,0,,trunk rule again after the ECO round's clock balance (5daa0b7): off-rule trunk wire 181.3 to 71.7 um (99.94 %); closing layout
+views-1,handoff,,,,,,,hand-off Liberty port arcs against OpenSTA on the same netlist, SPEF and SDC: within 7 ps; clock-to-output arcs carry no derate; the hand-off SPEF reads the worst internal setup 0.12 ns above the own and sign-off extraction
