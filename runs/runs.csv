@@ -43,3 +43,6 @@ rel4,14_touchup,0.179,0.000,0.107,,0,,extraction with the sign-off's corner fact
 trunk-1,14_touchup,,,,,,,off-rule trunk wire on the closing candidate traced piece by piece: 181.3 um (99.86 %); 111.1 um on six leaf nets left driving only a clock-balance buffer; 56.8 um of port runs along the die edge
 trunk-2,14_touchup,0.179,0.000,0.107,,0,,trunk rule again after the ECO round's clock balance (5daa0b7): off-rule trunk wire 181.3 to 71.7 um (99.94 %); closing layout
 views-1,handoff,,,,,,,hand-off Liberty port arcs against OpenSTA on the same netlist, SPEF and SDC: within 7 ps; clock-to-output arcs carry no derate; the hand-off SPEF reads the worst internal setup 0.12 ns above the own and sign-off extraction
+drc-extra-1,14_touchup,,,,,0,,the kit's main and extra DRC rules on signoff-7's layout (drc check alone): no marker; 4297 s
+drc-extra-2,14_touchup,,,,,0,,the kit's main and extra DRC rules (862) on the closing layout (rel5's GDS of the release DEF): no marker; 3680 s
+release-1.0,14_touchup,0.179,0.000,0.107,,0,1875142,release run at 5daa0b7 from a fresh clone: SIGNOFF PASS (29 passed); own checks pass but the trunk share (99.94 %); make signoff 57 min 45 s; make handoff read back every view
