@@ -10,8 +10,9 @@ RTL freeze. Its core starts 10.08 um inside the west and east edges and
 11.34 um inside the south and north edges. Signals use Metal1 to Metal5, the
 supply is brought out on TopMetal1, and TopMetal2 is left to the chip. The
 ports and registers are specified in the baobab-rake interface. Each figure
-below names the run that made it, either signoff-7, the last whole sign-off
-run, or paths-1, the project's own measurement on the same layout.
+below names the run that made it: release-1.0, the release's whole sign-off
+run, or views-1 and paths-2, the project's own measurements on the same
+layout.
 
 
 Views
@@ -52,10 +53,15 @@ clock-to-output arcs do not, so the block's instance must be timed with the
 derates of the block's SDC at that corner, and the clock uncertainty must be
 added by the chip's own constraints. The resets are bounded by 8.68 ns from
 their source, as in the block's SDC, and not by the view's reset arcs, which
-count the clock insertion delay. The kit gives one extraction rule set, so
-both SPEF files come from the same extraction and the typical views are timed
-with the slow one. The block's own sign-off extracts again with its own
-rules, with 12% more and 12% less capacitance at the slow and fast corners.
+count the clock insertion delay. The kit gives one nominal extraction rule set, and each corner's SPEF carries
+its capacitance factor in its unit (1.12 slow, 1.0 typical, 0.88 fast), as the
+block's sign-off reads them. The SPEF and the views come from the layout
+tool's extraction, which reads the block's worst internal setup path 0.12 ns
+more optimistic at the slow corner than the extraction of the sign-off, and
+the port arcs up to about 0.06 ns apart (views-1). Until the views are made
+from the sign-off's extraction, chip timing should keep 0.06 ns of margin on
+the block's ports at the slow corner. On the same parasitics the views' port
+arcs agree with an independent timer to 7 ps.
 
 .. list-table:: Corners
    :header-rows: 1
@@ -87,8 +93,8 @@ Every output is driven by a flip-flop. The block's timing assumes
 sg13g2_buf_4 driving every input, 20 fF on each output and 30 fF on the
 AHB-Lite outputs. The signal pins sit on the die edge, on Metal3 at the west
 and east edges and on Metal2 at the north and south edges. Positions are the
-pin centres along the edge, from the south-west corner, measured on the layout
-of signoff-7.
+pin centres along the edge, from the south-west corner, on the released
+layout (release-1.0).
 
 .. list-table::
    :header-rows: 1
@@ -175,7 +181,7 @@ sees its insertion delay. The chip's timing must place the launch and capture
 edges of every port at the port registers' clock arrival below, and take the
 spread as skew. The table gives the clock pin arrival at the registers behind
 each interface, late at the slow corner and early at the fast corner, measured
-in paths-1.
+on the released layout with the project's clock skew check (release-1.0).
 
 .. list-table:: Insertion delay at the port registers (ns)
    :header-rows: 1
@@ -186,37 +192,38 @@ in paths-1.
      - slow, late, mean
      - fast, early, min to max
    * - antenna inputs
-     - 66
-     - 1.715 to 1.809
-     - 1.725
-     - 0.728 to 0.735
+     - 65
+     - 2.128 to 2.265
+     - 2.157
+     - 0.786 to 0.833
    * - ``sym_ready``
      - 8
-     - 1.676 to 1.694
-     - 1.682
-     - 0.678 to 0.684
+     - 2.137 to 2.160
+     - 2.148
+     - 0.793 to 0.800
    * - soft-symbol outputs
      - 50
-     - 1.676 to 1.695
-     - 1.687
-     - 0.678 to 0.685
+     - 2.137 to 2.162
+     - 2.148
+     - 0.793 to 0.802
    * - AHB-Lite inputs
-     - 41
-     - 0.654 to 0.671
-     - 0.664
-     - 0.268 to 0.284
+     - 43
+     - 0.691 to 0.697
+     - 0.694
+     - 0.281 to 0.291
    * - AHB-Lite outputs
      - 34
-     - 0.663 to 0.670
-     - 0.666
-     - 0.275 to 0.282
+     - 0.696 to 0.699
+     - 0.698
+     - 0.291 to 0.294
 
-signoff-7 measured the port registers of each clock about their mean at
-0.084 ns (``clk_core``, mean 1.678 ns) and 0.010 ns (``hclk``, mean 0.633 ns)
-at the slow corner, and 0.045 ns (mean 0.729 ns) and 0.011 ns (mean
-0.285 ns) at the fast corner, against its limits of 0.5 ns and 0.6 ns. These means over
-all the clock's registers are the reference edge of the port budgets. Core
-skew inside the block is 0.292 ns (signoff-7), within 0.6 ns.
+The sign-off measured the port registers of each clock about their mean at
+0.103 ns (``clk_core``, mean 2.080 ns) and 0.004 ns (``hclk``, mean 0.647 ns)
+at the slow corner, and 0.054 ns (mean 0.882 ns) and 0.008 ns (mean
+0.304 ns) at the fast corner (release-1.0), against its limits of 0.5 ns and
+0.6 ns. These means over all the clock's registers are the reference edge of
+the port budgets. Core skew inside the block is 0.323 ns (release-1.0), within
+0.6 ns.
 
 
 Resets
@@ -262,8 +269,8 @@ cross these straps. The IR-drop analysis assumed VDD rails at
 y = 25 + 100 n um (n = 0 to 17) and VSS rails at y = 75 + 100 n um
 (n = 0 to 17), a pitch of 100 um per net, with ideal sources at the 636 VDD
 and 648 VSS crossings. Positions are in the block's own frame and move with
-the instance's orientation. From these sources the static drop was 0.060% on
-VDD and 0.056% on VSS (signoff-7), against the block's 2% per rail. The chip
+the instance's orientation. From these sources the static drop was 0.070% on
+VDD and 0.056% on VSS (release-1.0), against the block's 2% per rail. The chip
 must place its rails at these positions, or repeat the analysis with its own.
 The chip's drop down to the crossings adds to the block's and must fit the
 chip's share of the supply budget.
@@ -316,9 +323,12 @@ timing of paths into and out of the block must apply the same set-up:
   minimum width and spacing;
 * setup uncertainty of 0.26 ns and hold uncertainty of 0.05 ns.
 
-The block's slow Liberty view already carries the derate on its arcs. The
-SDC of each mode applies the set-up, so a chip run that reads it times the
-block's ports as the block was signed off.
+The block's Liberty views carry the derates in their setup and hold arcs
+only. A chip run must give the block's instance the cell derates of the
+block's SDC at that corner (late 1.113 at slow, 1.05 at typical and fast,
+early 0.95), which then act on the clock-to-output arcs, and must not derate
+the timing checks again. The SDC of each mode applies the set-up, so a run
+that reads it times the block's ports as the block was signed off.
 
 
 Scan
