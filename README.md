@@ -75,8 +75,8 @@ Weaknesses found and listed, not fixed:
 - The functional reset's recovery path to the power iteration's phase register runs through 39 small
   buffers over 3.7 mm; it meets with 0.431 ns at the slow corner, down from 3.064 ns before the clock pin moved
   (paths-2).
-- Surviving mutants 0, 5 and 92 need inputs that the interface leaves undefined (mutants-2, mutants-3). The clock-gate watch that catches 11 and 17 is a second bench of the idle run, which
-  a sign-off release run does not count (86.7% by the main bench alone, still above the 85% bar).
+- Surviving mutants 0, 5 and 92 need inputs that the interface leaves undefined (mutants-2, mutants-3).
+  The clock-gate watch that catches 11 and 17 is a second bench of the idle run, which a sign-off release run does not count (86.7% by the main bench alone, still above the 85% bar).
 
 Checks skipped or not run, with the reason:
 
@@ -126,4 +126,7 @@ folder outside the checkout first.
     make handoff        # the views for chip integration in build/handoff, each read back by its consumer
     make cases          # regenerate tests/cases from the model
 
-`signoff run signoff/baobab_rake.toml` is the sign-off; only SIGNOFF PASS counts as signed off.
+`signoff run signoff/baobab_rake.toml` is the sign-off; only SIGNOFF PASS counts as signed off. `make signoff`
+exits with an error while any own check misses its target, as the trunk share does now, after the sign-off has
+run in full. The kit's extra DRC rules run with
+`signoff run signoff/baobab_rake.toml --only drc -D decks=extra --out build/signoff/drc-extra`.
