@@ -86,8 +86,10 @@ proc port_registers {ports direction} {
         lappend found [get_full_name $clock]
         continue
       }
+      # buffers and inverters from repair count as no level
+      set level [expr {[regexp {^sg13g2_(buf|inv)_} [get_property $cell ref_name]] ? 0 : 1}]
       foreach next [get_pins -quiet -of_objects $cell -filter "direction == $near"] {
-        lappend todo [list [get_nets -quiet -of_objects $next] [expr {$depth + 1}]]
+        lappend todo [list [get_nets -quiet -of_objects $next] [expr {$depth + $level}]]
       }
     }
   }

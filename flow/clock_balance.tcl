@@ -16,6 +16,8 @@ proc balance_arrival {pin} {
 }
 
 # one buffer on each clock net that drives the given clock pins, at the middle of those pins
+# A buffer that takes every load of its net goes beside the net's driver instead. The net then joins the trunk,
+# and the router tapers a long trunk net that ends among an SRAM's pins, so it is kept short.
 proc delay_clock_pins {pins stem cell} {
   set groups [dict create]
   foreach pin $pins {
@@ -33,6 +35,13 @@ proc delay_clock_pins {pins stem cell} {
     }
     set x [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]]
     set y [ord::dbu_to_microns [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    set sinks [get_pins -of_objects [get_nets $net] -filter "direction == input"]
+    if {[llength $sinks] == [llength $members]} {
+      set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
+      set box [[$block findInst [get_full_name [get_cells -of_objects $driver]]] getBBox]
+      set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
     insert_buffer -buffer_cell $cell -load_pins $members -location [list $x $y] \
       -buffer_name ${stem}_$index -net_name ${stem}_${index}_net
     incr index
@@ -62,8 +71,10 @@ proc port_clock_pins {ports direction} {
         dict set found [get_full_name $clock] $clock
         continue
       }
+      # buffers and inverters from repair count as no level
+      set level [expr {[regexp {^sg13g2_(buf|inv)_} [get_property $cell ref_name]] ? 0 : 1}]
       foreach next [get_pins -quiet -of_objects $cell -filter "direction == $near"] {
-        lappend todo [list [get_nets -quiet -of_objects $next] [expr {$depth + 1}]]
+        lappend todo [list [get_nets -quiet -of_objects $next] [expr {$depth + $level}]]
       }
     }
   }
