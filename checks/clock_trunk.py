@@ -35,7 +35,7 @@ def statements(text, section):
     return [s.strip() for s in re.split(r";\s*\n", match.group(1)) if s.strip().startswith("-")]
 
 
-def main(def_path, tech_lef):
+def main(def_path, tech_lef, pieces_path=None):
     with open(def_path) as handle:
         text = handle.read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -104,6 +104,7 @@ def main(def_path, tech_lef):
     good = 0.0
     total = 0.0
     landings = 0.0
+    pieces = []
     unrouted = []
     for net in trunk:
         _, rule, routed = nets[net]
@@ -124,7 +125,7 @@ def main(def_path, tech_lef):
                     continue
                 point = (last[0] if x == "*" else float(x), last[1] if y == "*" else float(y))
                 length = (abs(point[0] - last[0]) + abs(point[1] - last[1])) / units
-                last = point
+                start, last = last, point
                 width = min_width.get(layer, 0.0)
                 if rule and not taper:
                     width = rules.get(rule, {}).get(layer, width)
@@ -135,6 +136,9 @@ def main(def_path, tech_lef):
                 by_layer[layer] = by_layer.get(layer, 0.0) + length
                 if layer in TRUNK_LAYERS and width >= 2 * min_width[layer] - 1e-6:
                     good += length
+                else:
+                    pieces.append((net, layer, "taper" if taper else "wire", start[0] / units, start[1] / units,
+                                   point[0] / units, point[1] / units, length))
     if not trunk:
         raise SystemExit("no clock net above the leaf level found")
     if unrouted:
@@ -147,12 +151,17 @@ def main(def_path, tech_lef):
     for layer in sorted(by_layer):
         print("  %-8s %9.1f um" % (layer, by_layer[layer]))
     print("clock trunk: %.2f %% of all trunk metal on Metal4 and Metal5 at double width" % (100.0 * good / (total + landings)))
+    if pieces_path:
+        with open(pieces_path, "w") as listing:
+            listing.write("net,layer,kind,x0,y0,x1,y1,length\n")
+            for piece in pieces:
+                listing.write("%s,%s,%s,%.3f,%.3f,%.3f,%.3f,%.3f\n" % piece)
     print("clock trunk: %.2f %% of the wire on Metal4 and Metal5 at double width (%.1f um elsewhere), limit 100 %%"
           % (share, total - good))
     return 0 if total - good < 1e-6 else 1
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 3:
-        raise SystemExit("usage: clock_trunk.py ROUTED.def TECH.lef")
-    sys.exit(main(sys.argv[1], sys.argv[2]))
+    if len(sys.argv) not in (3, 5) or (len(sys.argv) == 5 and sys.argv[3] != "--pieces"):
+        raise SystemExit("usage: clock_trunk.py ROUTED.def TECH.lef [--pieces LIST.csv]")
+    sys.exit(main(*sys.argv[1:3], *sys.argv[4:]))

@@ -122,6 +122,41 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 \
   -apply_ndr none \
   {*}[tool_options cts]
 
+# Each root buffer sits in the row along its clock pin's edge, with the track of its input pin that the via stack
+# takes straight over the pin, so that the port net is one vertical run on the pin's own layer. It is kept there
+# through every later legalization.
+set track_pitch [[$db getTech] findLayer Metal4]
+set track_pitch [$track_pitch getPitchX]
+foreach port {clk_core hclk} {
+  set bterm [$block findBTerm $port]
+  set loads {}
+  foreach it [[$bterm getNet] getITerms] {
+    if {[$it isInputSignal]} {
+      lappend loads $it
+    }
+  }
+  if {[llength $loads] != 1} {
+    error "cts: $port drives [llength $loads] pins, not one root buffer"
+  }
+  set root [[lindex $loads 0] getInst]
+  set input [[lindex $loads 0] getMTerm]
+  lassign [centre [$input getBBox]] input_x
+  set offset [expr {round(double($input_x) / $track_pitch) * $track_pitch}]
+  lassign [centre [$bterm getBBox]] pin_x pin_y
+  set core [$block getCoreArea]
+  set row_y [expr {$pin_y < ([$core yMin] + [$core yMax]) / 2 ? [$core yMin] : [$core yMax] - $row_height}]
+  foreach row [$block getRows] {
+    if {[lindex [$row getOrigin] 1] == $row_y} {
+      $root setOrient [$row getOrient]
+    }
+  }
+  $root setLocation [expr {$pin_x - $offset}] $row_y
+  $root setPlacementStatus FIRM
+  puts [format "cts: root buffer %s over %s at (%.2f, %.2f)" [$root getName] $port \
+    [ord::dbu_to_microns [expr {$pin_x - $offset}]] [ord::dbu_to_microns $row_y]]
+}
+detailed_placement
+
 # trunk rule above the leaf level
 source [file join [file dirname [info script]] trunk_rule.tcl]
 assign_trunk_rule $block

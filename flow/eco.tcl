@@ -23,13 +23,20 @@ puts "eco: $slow_edges pins over 0.3 ns"
 if {$setup < 0.3e-9 || $hold < 0.1e-9 || $slow_edges > 0} {
   set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name == A_CLK"]
   remove_fillers
+  set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
   global_route -start_incremental
   source [file join [file dirname [info script]] clock_balance.tcl]
   clock_balance sg13g2_buf_4
   # A balance buffer that takes every load of a leaf net leaves that net driving only the buffer, so it joins
   # the trunk and needs its rule.
+  # Their wires were drawn for a leaf net, at the default width on any layer, so they are routed again.
   source [file join [file dirname [info script]] trunk_rule.tcl]
-  assign_trunk_rule [ord::get_db_block]
+  set new_trunk [assign_trunk_rule [ord::get_db_block]]
+  foreach net $new_trunk {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   set_clock_uncertainty -hold 0.1 $sram_clock_pins
   repair_design
   repair_timing -setup -setup_margin 0.3 {*}[tool_options repair_setup]
@@ -47,6 +54,8 @@ if {$setup < 0.3e-9 || $hold < 0.1e-9 || $slow_edges > 0} {
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement
+  source [file join [file dirname [info script]] trunk_stacks.tcl]
+  place_trunk_stacks [ord::get_db_block] $new_trunk
   detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
     -output_drc [file join $report_dir eco_drc.rpt] {*}[tool_options detailed_route]
   check_antennas -report_file [file join $report_dir eco_antenna.rpt]

@@ -54,11 +54,20 @@ set east_edge [expr {$east_x - $::env(MACRO_HALO)}]
 set middle [expr {($west_edge + $east_edge) / 2}]
 set pitch [um [[[[ord::get_db] getTech] findLayer $::env(IO_PLACER_V)] getPitchX]]
 set middle [expr {round($middle / $pitch) * $pitch}]
-place_pin -pin_name clk_core -layer $::env(IO_PLACER_V) -location [list $middle [expr {[um [$die yMin]] + 1.0}]] -pin_size {0.4 2.0}
+# The clock pins lie on Metal4, the trunk's vertical layer, at the trunk rule's width, so that the trunk wire leaves
+# them straight inward without a jog or a taper.
+set trunk_layer [[[ord::get_db] getTech] findLayer Metal4]
+set trunk_pin [list [expr {2 * [um [$trunk_layer getWidth]]}] 2.0]
+place_pin -pin_name clk_core -layer Metal4 -location [list $middle [expr {[um [$die yMin]] + 1.0}]] -pin_size $trunk_pin
 set others [lsearch -all -inline -not -exact [dict get $sides south] clk_core]
 set_io_pin_constraint -pin_names $others -region bottom:$west_edge-$east_edge
 
 place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -min_distance 4
+
+# hclk stays where the pin placer put it, moved onto Metal4 like clk_core
+set hclk_box [[$block findBTerm hclk] getBBox]
+set hclk_x [expr {round([um [expr {([$hclk_box xMin] + [$hclk_box xMax]) / 2}]] / $pitch) * $pitch}]
+place_pin -pin_name hclk -layer Metal4 -location [list $hclk_x [expr {[um [$die yMax]] - 1.0}]] -pin_size $trunk_pin
 
 foreach side {west east north south} {
   puts "pins: [llength [dict get $sides $side]] on the $side edge"

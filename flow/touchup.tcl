@@ -47,6 +47,7 @@ proc next_size {master} {
 puts "touch-up: [dict size $drivers] drivers of nets over $limit ns"
 if {[dict size $drivers]} {
   remove_fillers
+  set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
   global_route -start_incremental
   foreach name [dict keys $drivers] {
     set cell [get_cells $name]

@@ -33,9 +33,14 @@ proc assign_trunk_rule {block} {
       lappend trunk_nets $net
     }
   }
+  set new_nets {}
   foreach net $trunk_nets {
+    if {[$net getNonDefaultRule] eq "NULL" || [[$net getNonDefaultRule] getName] ne "clock_trunk"} {
+      lappend new_nets $net
+    }
     assign_ndr -ndr clock_trunk -net [$net getName]
   }
   run_hook trunk_nets $trunk_nets
-  puts "trunk rule: clock_trunk on [llength $trunk_nets] nets above the leaf level"
+  puts "trunk rule: clock_trunk on [llength $trunk_nets] nets above the leaf level, [llength $new_nets] of them new"
+  return $new_nets
 }
