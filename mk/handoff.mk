@@ -9,22 +9,23 @@ HANDOFF_VIEWS = $(HANDOFF_VIEW).gds $(HANDOFF_VIEW).lef $(HANDOFF_VIEW).v $(HAND
                 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
                   $(HANDOFF_VIEW).$(mode).$(corner).sdc $(HANDOFF_VIEW).$(mode).$(corner).lib))
 
-handoff_spef = $(FINAL).$(1).spef
+handoff_spef = $(HANDOFF_VIEW).$(1).spef
 
 .PHONY: handoff
 handoff: $(HANDOFF)/MANIFEST
 
-# extraction writes every corner at once
-$(FINAL).typ.spef $(FINAL).fast.spef: $(FINAL).slow.spef ;
-
-# layout and parasitics as the flow wrote them
+# layout as the flow wrote it
 $(HANDOFF_VIEW).gds: $(FINAL).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_VIEW).%.spef: $(FINAL).%.spef
-	@mkdir -p $(@D)
-	cp $< $@
+# Parasitics are extracted again in openroad from the routed DEF, because the layout tool's own extraction reads
+# less capacitance than the sign-off's (0.12 ns of setup slack at slow). One extraction gives every corner.
+$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(corner))) &: $(FINAL).odb flow/handoff/parasitics.tcl \
+    flow/handoff/kit_lefs.tcl flow/corner_spef.tcl flow/config.mk
+	@mkdir -p $(@D) $(HANDOFF_WORK)/logs
+	FINAL_DEF=$(FINAL).def CORNERS="$(HANDOFF_CORNERS)" SPEF_PREFIX=$(HANDOFF_VIEW) \
+	  $(PINNED) openroad -no_init -no_splash -exit -threads 4 -log $(HANDOFF_WORK)/logs/parasitics.log flow/handoff/parasitics.tcl
 
 # abstract
 $(HANDOFF_WORK)/abstract.lef: $(FINAL).odb flow/handoff/abstract.tcl
