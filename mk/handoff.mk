@@ -56,11 +56,26 @@ $(HANDOFF_VIEW).$(1).$(2).sdc: $(FINAL).odb $(call handoff_spef,$(2)) $(SETUP) \
 $(HANDOFF_WORK)/model.$(1).$(2).sdc: $(HANDOFF_VIEW).$(1).$(2).sdc flow/handoff/sdc_filter.py
 	python3 flow/handoff/sdc_filter.py --drop set_driving_cell $$< $$@
 
-$(HANDOFF_VIEW).$(1).$(2).lib: $(HANDOFF_WORK)/model.$(1).$(2).sdc $(FINAL).odb $(call handoff_spef,$(2)) \
+$(HANDOFF_WORK)/model.$(1).$(2).lib: $(HANDOFF_WORK)/model.$(1).$(2).sdc $(FINAL).odb $(call handoff_spef,$(2)) \
     flow/handoff/model.tcl flow/handoff/corner.tcl
 	MODE=$(1) CORNER=$(2) MODEL_SDC=$$< SPEF=$(call handoff_spef,$(2)) MODEL_OUTPUT=$$@ \
 	  $(HANDOFF_SESSION) -log $(HANDOFF_WORK)/logs/model.$(1).$(2).log flow/handoff/model.tcl
 	$(LOG_CHECK) $(HANDOFF_WORK)/logs/model.$(1).$(2).log
+
+# The model writer leaves the clock-to-output arcs underated, so the timer times them again with the derates
+# at every table point, and those times replace the tables.
+$(HANDOFF_WORK)/grid.$(1).$(2).txt: $(HANDOFF_WORK)/model.$(1).$(2).lib flow/handoff/output_arcs.py flow/handoff/liberty.py
+	python3 flow/handoff/output_arcs.py grid $$< $$@
+
+$(HANDOFF_WORK)/timed.$(1).$(2).txt: $(HANDOFF_WORK)/grid.$(1).$(2).txt $(HANDOFF_WORK)/model.$(1).$(2).sdc $(FINAL).odb \
+    $(call handoff_spef,$(2)) flow/handoff/output_arcs.tcl flow/handoff/corner.tcl
+	MODE=$(1) CORNER=$(2) MODEL_SDC=$(HANDOFF_WORK)/model.$(1).$(2).sdc SPEF=$(call handoff_spef,$(2)) GRID=$$< TIMED_OUTPUT=$$@ \
+	  $(HANDOFF_SESSION) -log $(HANDOFF_WORK)/logs/outputs.$(1).$(2).log flow/handoff/output_arcs.tcl
+	$(LOG_CHECK) $(HANDOFF_WORK)/logs/outputs.$(1).$(2).log
+
+$(HANDOFF_VIEW).$(1).$(2).lib: $(HANDOFF_WORK)/model.$(1).$(2).lib $(HANDOFF_WORK)/timed.$(1).$(2).txt \
+    flow/handoff/output_arcs.py flow/handoff/liberty.py
+	python3 flow/handoff/output_arcs.py patch $$< $(HANDOFF_WORK)/timed.$(1).$(2).txt $$@
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_timing,$(mode),$(corner)))))
 
@@ -76,3 +91,4 @@ $(HANDOFF_WORK)/readback.pass: $(HANDOFF_VIEWS) $(FINAL).def $(wildcard flow/han
 $(HANDOFF)/MANIFEST: $(HANDOFF_WORK)/readback.pass flow/handoff/manifest.py FORCE
 	python3 flow/handoff/manifest.py $(HANDOFF) --design $(DESIGN_NAME) --output $@ \
 	  --expect $(notdir $(HANDOFF_VIEWS)) READBACK
+
