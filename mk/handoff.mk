@@ -92,3 +92,8 @@ $(HANDOFF)/MANIFEST: $(HANDOFF_WORK)/readback.pass flow/handoff/manifest.py FORC
 	python3 flow/handoff/manifest.py $(HANDOFF) --design $(DESIGN_NAME) --output $@ \
 	  --expect $(notdir $(HANDOFF_VIEWS)) READBACK
 
+# every port arc of every view against standalone sta on the hand-off files alone
+.PHONY: handoff-check
+handoff-check: $(HANDOFF_VIEWS)
+	$(PINNED) python3 flow/handoff/check_views.py $(HANDOFF) $(HANDOFF_WORK)/check --design $(DESIGN_NAME) \
+	  --modes "$(HANDOFF_MODES)" --corners "$(HANDOFF_CORNERS)" --report $(HANDOFF_WORK)/check/views.txt
