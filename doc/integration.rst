@@ -11,7 +11,7 @@ RTL freeze. Its core starts 10.08 um inside the west and east edges and
 supply is brought out on TopMetal1, and TopMetal2 is left to the chip. The
 ports and registers are specified in the baobab-rake interface. Each figure
 below names the run that made it: release-1.0, the release's whole sign-off
-run, or views-1 and paths-2, the project's own measurements on the same
+run, or views-2 and paths-2, the project's own measurements on the same
 layout.
 
 
@@ -41,27 +41,36 @@ each view was read back by the program that will consume it.
        fast corners
    * - ``baobab_rake.v``, ``baobab_rake.pg.v``
      - the final netlist without and with supply pins, without filler cells
-   * - ``baobab_rake.slow.spef``, ``baobab_rake.fast.spef``
-     - the routed parasitics from the flow's extraction
+   * - ``baobab_rake.CORNER.spef``
+     - the routed parasitics of the slow, typical and fast corners, as the
+       sign-off extracts them
    * - ``baobab_rake.MODE.CORNER.sdc``
      - the constraints of one mode as timed at one corner, self-contained,
        with the derates and the clock uncertainty
 
-The Liberty arcs are measured from the block's clock pins and include its
-clock insertion delay. Setup and hold arcs include the derates, but the
-clock-to-output arcs do not, so the block's instance must be timed with the
-derates of the block's SDC at that corner, and the clock uncertainty must be
-added by the chip's own constraints. The resets are bounded by 8.68 ns from
-their source, as in the block's SDC, and not by the view's reset arcs, which
-count the clock insertion delay. The kit gives one nominal extraction rule set, and each corner's SPEF carries
-its capacitance factor in its unit (1.12 slow, 1.0 typical, 0.88 fast), as the
-block's sign-off reads them. The SPEF and the views come from the layout
-tool's extraction, which reads the block's worst internal setup path 0.12 ns
-more optimistic at the slow corner than the extraction of the sign-off, and
-the port arcs up to about 0.06 ns apart (views-1). Until the views are made
-from the sign-off's extraction, chip timing should keep 0.06 ns of margin on
-the block's ports at the slow corner. On the same parasitics the views' port
-arcs agree with an independent timer to 7 ps.
+The SPEF of each corner is extracted by OpenROAD from the routed DEF, with
+the kit's one nominal rule set, and carries the corner's capacitance factor in
+its unit (1.12 slow, 1.0 typical, 0.88 fast). This is the extraction that the
+block's sign-off and its own timing checks read, and each file equals the
+sign-off's parasitics of the released layout but for its date line (views-2).
+The layout tool's own extraction is not used, because it reads the worst
+internal setup path 0.12 ns more optimistic at the slow corner.
+
+The Liberty views are timed on these SPEF files. Their arcs are measured from
+the block's clock pins and include its clock insertion delay. Every arc
+carries the derates of the block's SDC at its corner: the setup, hold and
+reset arcs as the model writer takes them from the timer, and the
+clock-to-output arcs timed again with the derates at every table point,
+because the model writer leaves those underated. The block's instance must
+therefore take no cell derate from the chip (see Long-life set-up), and the
+clock uncertainty must be added by the chip's own constraints. The resets are
+bounded by 8.68 ns from their source, as in the block's SDC, and not by the
+view's reset arcs, which count the clock insertion delay.
+
+An independent timer that reads only the hand-off netlist, SPEF and SDC and
+the kit's Liberty, with the derates, agrees with every port arc of every view
+to within 7.5 ps (views-2). ``make handoff-check`` repeats that comparison on
+a build.
 
 .. list-table:: Corners
    :header-rows: 1
@@ -323,11 +332,11 @@ timing of paths into and out of the block must apply the same set-up:
   minimum width and spacing;
 * setup uncertainty of 0.26 ns and hold uncertainty of 0.05 ns.
 
-The block's Liberty views carry the derates in their setup and hold arcs
-only. A chip run must give the block's instance the cell derates of the
-block's SDC at that corner (late 1.113 at slow, 1.05 at typical and fast,
-early 0.95), which then act on the clock-to-output arcs, and must not derate
-the timing checks again. The SDC of each mode applies the set-up, so a run
+The block's Liberty views carry these derates on every arc. A chip run must
+give the block's instance a cell derate of 1.0, early and late, so that the
+chip's own cell derates do not act on the block's arcs a second time, and
+must not derate the block's timing checks. The nets outside the block take
+the chip's derates as usual. The SDC of each mode applies the set-up, so a run
 that reads it times the block's ports as the block was signed off.
 
 

@@ -56,6 +56,7 @@ Every figure comes from release-1.0 (commit 5daa0b7) unless its row names anothe
 | LVS, routing, antennas, equivalence, RTL match, crossings, record | pass | pass | release-1.0 |
 | reset: no control output unknown after the minimum reset; scan shift through every chain | pass | pass | release-1.0 |
 | hand-off views, each read back by its consumer | pass | pass (read-back record in build/handoff) | release-1.0 |
+| hand-off views' port arcs against an independent timer with derates, every mode and corner | within 10 ps | within 7.5 ps | views-2 |
 
 What is closed: the specification and its review, the reference model and its cases, the RTL at full size,
 the testbench on the RTL and on both netlists, the constraints by mode, the whole flow to GDS with its ECO and
@@ -68,10 +69,6 @@ along the die edge on default-width Metal5 (56.8 um) and short stubs at buffer a
 
 Weaknesses found and listed, not fixed:
 
-- The hand-off SPEF and timing views come from the layout tool's extraction, which reads the worst internal
-  setup path 0.12 ns more optimistic than the sign-off's at the slow corner; the port arcs differ by up to
-  0.06 ns (views-1). The views' clock-to-output arcs carry no derate, so the chip must apply the block's cell
-  derates (baobab-rake integration, section Views).
 - The functional reset's recovery path to the power iteration's phase register runs through 39 small
   buffers over 3.7 mm; it meets with 0.431 ns at the slow corner, down from 3.064 ns before the clock pin moved
   (paths-2).
@@ -124,6 +121,7 @@ folder outside the checkout first.
     make signoff        # everything to GDS, the project's own checks and the whole sign-off run
     make reports        # the timing, clock-trunk and power-ratio reports of the routed design, in build/reports
     make handoff        # the views for chip integration in build/handoff, each read back by its consumer
+    make handoff-check  # every port arc of the views against standalone sta on the hand-off files
     make cases          # regenerate tests/cases from the model
 
 `signoff run signoff/baobab_rake.toml` is the sign-off; only SIGNOFF PASS counts as signed off. `make signoff`
