@@ -5,7 +5,7 @@ HANDOFF_MODES = func scan_shift
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_SESSION = FINAL_ODB=$(FINAL).odb $(PINNED) $(PNR) $(PNR_FLAGS)
 HANDOFF_VIEWS = $(HANDOFF_VIEW).gds $(HANDOFF_VIEW).lef $(HANDOFF_VIEW).v $(HANDOFF_VIEW).pg.v \
-                $(HANDOFF_VIEW).slow.spef $(HANDOFF_VIEW).typ.spef $(HANDOFF_VIEW).fast.spef \
+                $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(corner))) \
                 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
                   $(HANDOFF_VIEW).$(mode).$(corner).sdc $(HANDOFF_VIEW).$(mode).$(corner).lib))
 
@@ -20,7 +20,7 @@ $(HANDOFF_VIEW).gds: $(FINAL).gds
 	cp $< $@
 
 # Parasitics are extracted again in openroad from the routed DEF, because the layout tool's own extraction reads
-# less capacitance than the sign-off's (0.12 ns of setup slack at slow). One extraction gives every corner.
+# the worst setup path 0.12 ns more optimistic than sign-off's at slow. One extraction gives every corner.
 $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(corner))) &: $(FINAL).odb flow/handoff/parasitics.tcl \
     flow/handoff/kit_lefs.tcl flow/corner_spef.tcl flow/config.mk
 	@mkdir -p $(@D) $(HANDOFF_WORK)/logs
