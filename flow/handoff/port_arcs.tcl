@@ -26,7 +26,10 @@ if {$::env(PHASE) eq "transitions"} {
 source $::env(TRANSITIONS)
 set_clock_uncertainty 0 [all_clocks]
 if {!$::env(DERATES)} {
-  reset_timing_derate
+  foreach type {-cell_delay -net_delay} {
+    set_timing_derate $type -early 1.0
+    set_timing_derate $type -late 1.0
+  }
 }
 
 set clocks [dict create]
