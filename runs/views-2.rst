@@ -63,29 +63,31 @@ pin's transition or at the SDC load plus the view pin's capacitance. A differenc
 sta times and the view lacks, an arc of the view that sta cannot time and a missing file each fail the check.
 
 Every one of the 874 arcs of each func view and 878 of each scan_shift view agrees with sta within 7.5 ps,
-with derates. Each row gives the worst pin of the group, the difference (view less sta, ns) at that pin and
-the spread over the group's pins. A negative difference on setup, hold or clock-to-output max, and a positive
-one on clock-to-output min, is optimistic.
+with derates. Each row gives the worst pin of the group and the difference (view less sta, ns) at that pin at
+each corner, the spread over the group's pins at slow, and at slow the difference from sta run with every
+derate set to 1.0 (``--no-derates``). That last column shows that each group, the resets included, carries
+the derates: without them in sta every one of the 874 arcs is 0.08 to 0.41 ns apart. A negative difference on
+setup, hold or clock-to-output max, and a positive one on clock-to-output min, is optimistic.
 
-===============  ===================  ======================  =========  =========  =========
-port group       arc                  difference, slow        typical    fast       per pin, slow
-===============  ===================  ======================  =========  =========  =========
-ant_* (in)       setup                +0.000                  -0.001     -0.000     -0.001 to +0.000
-ant_* (in)       hold                 +0.000                  -0.000     -0.000     -0.000 to +0.001
-sym_ready (in)   setup                -0.001                  -0.000     +0.000     -0.001 to -0.000
-sym_ready (in)   hold                 +0.001                  +0.001     +0.000     +0.000 to +0.001
-AHB (in)         setup                +0.000                  +0.000     +0.001     -0.001 to +0.004
-AHB (in)         hold                 +0.007                  +0.004     +0.002     -0.001 to +0.007
-scan_in (in)     setup                +0.000                  -0.000     -0.001     -0.002 to +0.000
-scan_in (in)     hold                 +0.001                  +0.000     -0.000     -0.000 to +0.001
-resets (in)      setup                +0.000                  +0.000     +0.000     -0.000 to +0.000
-sym_* (out)      clock-to-output max  -0.002                  -0.001     -0.001     -0.004 to +0.000
-sym_* (out)      clock-to-output min  +0.000                  +0.000     +0.000     -0.003 to +0.000
-AHB (out)        clock-to-output max  -0.000                  +0.000     -0.000     -0.001 to +0.000
-AHB (out)        clock-to-output min  -0.000                  -0.000     -0.000     -0.001 to +0.000
-scan_out (out)   clock-to-output max  -0.003                  -0.001     -0.002     -0.003 to +0.001
-scan_out (out)   clock-to-output min  -0.000                  -0.000     -0.000     -0.003 to +0.001
-===============  ===================  ======================  =========  =========  =========
+===============  ===================  ========  ========  ========  ================  ================
+port group       arc                  slow      typical   fast      per pin, slow     slow, no derates
+===============  ===================  ========  ========  ========  ================  ================
+ant_* (in)       setup                +0.000    -0.001    -0.000    -0.001 to +0.000  +0.208
+ant_* (in)       hold                 +0.000    -0.000    -0.000    -0.000 to +0.001  +0.245
+sym_ready (in)   setup                -0.001    -0.000    +0.000    -0.001 to -0.000  +0.302
+sym_ready (in)   hold                 +0.001    +0.001    +0.000    +0.000 to +0.001  +0.244
+AHB (in)         setup                +0.000    +0.000    +0.001    -0.001 to +0.004  +0.283
+AHB (in)         hold                 +0.007    +0.004    +0.002    -0.001 to +0.007  +0.091
+scan_in (in)     setup                +0.000    -0.000    -0.001    -0.002 to +0.000  +0.138
+scan_in (in)     hold                 +0.001    +0.000    -0.000    -0.000 to +0.001  +0.246
+resets (in)      setup                +0.000    +0.000    +0.000    -0.000 to +0.000  +0.145
+sym_* (out)      clock-to-output max  -0.002    -0.001    -0.001    -0.004 to +0.000  +0.400
+sym_* (out)      clock-to-output min  +0.000    +0.000    +0.000    -0.003 to +0.000  -0.149
+AHB (out)        clock-to-output max  -0.000    +0.000    -0.000    -0.001 to +0.000  +0.212
+AHB (out)        clock-to-output min  -0.000    -0.000    -0.000    -0.001 to +0.000  -0.076
+scan_out (out)   clock-to-output max  -0.003    -0.001    -0.002    -0.003 to +0.001  +0.406
+scan_out (out)   clock-to-output min  -0.000    -0.000    -0.000    -0.003 to +0.001  -0.094
+===============  ===================  ========  ========  ========  ================  ================
 
 The table is func. scan_shift gives the same figures for every group but the resets, which in scan mode reach
 every register straight from their pins and are checked against both clocks: worst difference +0.003 ns at
