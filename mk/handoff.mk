@@ -5,26 +5,27 @@ HANDOFF_MODES = func scan_shift
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_SESSION = FINAL_ODB=$(FINAL).odb $(PINNED) $(PNR) $(PNR_FLAGS)
 HANDOFF_VIEWS = $(HANDOFF_VIEW).gds $(HANDOFF_VIEW).lef $(HANDOFF_VIEW).v $(HANDOFF_VIEW).pg.v \
-                $(HANDOFF_VIEW).slow.spef $(HANDOFF_VIEW).typ.spef $(HANDOFF_VIEW).fast.spef \
+                $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(corner))) \
                 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
                   $(HANDOFF_VIEW).$(mode).$(corner).sdc $(HANDOFF_VIEW).$(mode).$(corner).lib))
 
-handoff_spef = $(FINAL).$(1).spef
+handoff_spef = $(HANDOFF_VIEW).$(1).spef
 
 .PHONY: handoff
 handoff: $(HANDOFF)/MANIFEST
 
-# extraction writes every corner at once
-$(FINAL).typ.spef $(FINAL).fast.spef: $(FINAL).slow.spef ;
-
-# layout and parasitics as the flow wrote them
+# layout as the flow wrote it
 $(HANDOFF_VIEW).gds: $(FINAL).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_VIEW).%.spef: $(FINAL).%.spef
-	@mkdir -p $(@D)
-	cp $< $@
+# Parasitics are extracted again in openroad from the routed DEF, because the layout tool's own extraction reads
+# the worst setup path 0.12 ns more optimistic than sign-off's at slow. One extraction gives every corner.
+$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(corner))) &: $(FINAL).odb flow/handoff/parasitics.tcl \
+    flow/handoff/kit_lefs.tcl flow/corner_spef.tcl flow/config.mk
+	@mkdir -p $(@D) $(HANDOFF_WORK)/logs
+	FINAL_DEF=$(FINAL).def CORNERS="$(HANDOFF_CORNERS)" SPEF_PREFIX=$(HANDOFF_VIEW) \
+	  $(PINNED) openroad -no_init -no_splash -exit -threads 4 -log $(HANDOFF_WORK)/logs/parasitics.log flow/handoff/parasitics.tcl
 
 # abstract
 $(HANDOFF_WORK)/abstract.lef: $(FINAL).odb flow/handoff/abstract.tcl
@@ -55,11 +56,26 @@ $(HANDOFF_VIEW).$(1).$(2).sdc: $(FINAL).odb $(call handoff_spef,$(2)) $(SETUP) \
 $(HANDOFF_WORK)/model.$(1).$(2).sdc: $(HANDOFF_VIEW).$(1).$(2).sdc flow/handoff/sdc_filter.py
 	python3 flow/handoff/sdc_filter.py --drop set_driving_cell $$< $$@
 
-$(HANDOFF_VIEW).$(1).$(2).lib: $(HANDOFF_WORK)/model.$(1).$(2).sdc $(FINAL).odb $(call handoff_spef,$(2)) \
+$(HANDOFF_WORK)/model.$(1).$(2).lib: $(HANDOFF_WORK)/model.$(1).$(2).sdc $(FINAL).odb $(call handoff_spef,$(2)) \
     flow/handoff/model.tcl flow/handoff/corner.tcl
 	MODE=$(1) CORNER=$(2) MODEL_SDC=$$< SPEF=$(call handoff_spef,$(2)) MODEL_OUTPUT=$$@ \
 	  $(HANDOFF_SESSION) -log $(HANDOFF_WORK)/logs/model.$(1).$(2).log flow/handoff/model.tcl
 	$(LOG_CHECK) $(HANDOFF_WORK)/logs/model.$(1).$(2).log
+
+# The model writer leaves the clock-to-output arcs underated, so the timer times them again with the derates
+# at every table point, and those times replace the tables.
+$(HANDOFF_WORK)/grid.$(1).$(2).txt: $(HANDOFF_WORK)/model.$(1).$(2).lib flow/handoff/output_arcs.py flow/handoff/liberty.py
+	python3 flow/handoff/output_arcs.py grid $$< $$@
+
+$(HANDOFF_WORK)/timed.$(1).$(2).txt: $(HANDOFF_WORK)/grid.$(1).$(2).txt $(HANDOFF_WORK)/model.$(1).$(2).sdc $(FINAL).odb \
+    $(call handoff_spef,$(2)) flow/handoff/output_arcs.tcl flow/handoff/corner.tcl
+	MODE=$(1) CORNER=$(2) MODEL_SDC=$(HANDOFF_WORK)/model.$(1).$(2).sdc SPEF=$(call handoff_spef,$(2)) GRID=$$< TIMED_OUTPUT=$$@ \
+	  $(HANDOFF_SESSION) -log $(HANDOFF_WORK)/logs/outputs.$(1).$(2).log flow/handoff/output_arcs.tcl
+	$(LOG_CHECK) $(HANDOFF_WORK)/logs/outputs.$(1).$(2).log
+
+$(HANDOFF_VIEW).$(1).$(2).lib: $(HANDOFF_WORK)/model.$(1).$(2).lib $(HANDOFF_WORK)/timed.$(1).$(2).txt \
+    flow/handoff/output_arcs.py flow/handoff/liberty.py
+	python3 flow/handoff/output_arcs.py patch $$< $(HANDOFF_WORK)/timed.$(1).$(2).txt $$@
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_timing,$(mode),$(corner)))))
 
@@ -75,3 +91,9 @@ $(HANDOFF_WORK)/readback.pass: $(HANDOFF_VIEWS) $(FINAL).def $(wildcard flow/han
 $(HANDOFF)/MANIFEST: $(HANDOFF_WORK)/readback.pass flow/handoff/manifest.py FORCE
 	python3 flow/handoff/manifest.py $(HANDOFF) --design $(DESIGN_NAME) --output $@ \
 	  --expect $(notdir $(HANDOFF_VIEWS)) READBACK
+
+# every port arc of every view against standalone sta on the hand-off files alone
+.PHONY: handoff-check
+handoff-check: $(HANDOFF_VIEWS)
+	$(PINNED) python3 flow/handoff/check_views.py $(HANDOFF) $(HANDOFF_WORK)/check --design $(DESIGN_NAME) \
+	  --modes "$(HANDOFF_MODES)" --corners "$(HANDOFF_CORNERS)" --report $(HANDOFF_WORK)/check/views.txt
