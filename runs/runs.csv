@@ -47,3 +47,4 @@ drc-extra-1,14_touchup,,,,,0,,the kit's main and extra DRC rules on signoff-7's 
 drc-extra-2,14_touchup,,,,,0,,the kit's main and extra DRC rules (862) on the closing layout (rel5's GDS of the release DEF): no marker; 3680 s
 release-1.0,14_touchup,0.179,0.000,0.107,,0,1875142,release run at 5daa0b7 from a fresh clone: SIGNOFF PASS (29 passed); own checks pass but the trunk share (99.94 %); make signoff 57 min 45 s; make handoff read back every view
 views-2,handoff,,,,,,,hand-off SPEF from the sign-off's extraction (equal but for the date line); clock-to-output arcs timed with the derates at every table point; every port arc of func and scan_shift at slow typical and fast within 7.5 ps of sta with derates; make handoff 3 min 23 s
+trunk-3,14_touchup,0.331,0.000,0.107,,0,,clock pins on Metal4 at the trunk width with the root buffers over them; stacks on every trunk pin and in the ECO round: off-rule trunk wire 71.7 to 5.4 um (router tapers at buf_2 outputs, clock-gate pins and wire ends)
