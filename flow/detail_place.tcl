@@ -11,6 +11,10 @@ source [file join [file dirname [info script]] stack_repeaters.tcl]
 stack_repeaters sg13g2_buf_4 $::env(MACRO_HALO) stack_repeater
 global_connect
 detailed_placement
+
+# reset trees, before repair so that it leaves them alone
+source [file join [file dirname [info script]] reset_tree.tcl]
+detailed_placement
 estimate_parasitics -placement
 repair_design
 detailed_placement
