@@ -5,8 +5,9 @@ RELEASE_ENV = FINAL_DEF=$(FINAL).def CHECK_DIR=$(RELEASE_DETAIL)
 RELEASE_TOOL = $(PINNED) openroad -no_init -exit -threads 4
 WRITE_REPORT = python3 scripts/write_report.py --design $(DESIGN_NAME) --layout $(FINAL).def
 
-.PHONY: reports
-reports: $(RELEASE)/timing.rpt $(RELEASE)/clock_trunk.rpt $(RELEASE)/power_ratio.rpt
+.PHONY: reports reset-timing
+reports: $(RELEASE)/timing.rpt $(RELEASE)/reset_timing.rpt $(RELEASE)/clock_trunk.rpt $(RELEASE)/power_ratio.rpt
+reset-timing: $(RELEASE)/reset_timing.rpt
 
 # A run that misses its limit still exits non-zero, so each run's status is left to the report writer, which
 # fails only when a figure is missing.
@@ -18,6 +19,16 @@ $(RELEASE)/timing.rpt: $(FINAL).odb checks/timing_report.tcl checks/load_routed.
 	    > $(RELEASE_DETAIL)/timing_$${mode}_$$corner.log 2>&1 || true; \
 	done; done
 	$(WRITE_REPORT) timing --runs $(RELEASE_DETAIL) --out $@
+
+# The reset runs extract into a folder of their own, so that they can run beside the timing runs.
+$(RELEASE)/reset_timing.rpt: $(FINAL).odb checks/reset_timing.tcl checks/load_routed.tcl scripts/write_report.py $(SETUP)
+	@mkdir -p $(RELEASE_DETAIL)/reset
+	rm -f $(RELEASE_DETAIL)/reset/reset_*
+	for mode in func scan_shift; do for corner in slow fast; do \
+	  FINAL_DEF=$(FINAL).def CHECK_DIR=$(RELEASE_DETAIL)/reset MODE=$$mode MODE_SDC=constraints/$$mode.sdc CORNER=$$corner \
+	    $(RELEASE_TOOL) checks/reset_timing.tcl > $(RELEASE_DETAIL)/reset/reset_$${mode}_$$corner.log 2>&1 || true; \
+	done; done
+	$(WRITE_REPORT) reset --runs $(RELEASE_DETAIL)/reset --out $@
 
 $(RELEASE)/clock_trunk.rpt: $(FINAL).odb checks/clock_trunk.py scripts/write_report.py
 	@mkdir -p $(RELEASE_DETAIL)

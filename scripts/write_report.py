@@ -150,6 +150,69 @@ def power_ratio(args):
     write(args.out, lines)
 
 
+def reset(args):
+    lines = header("recovery and removal of the resets on the routed layout", args.design, args.layout)
+    pattern = re.compile(r"^reset (\S+) (\S+): (\S+) from (\S+) to (\S+), (recovery|removal) "
+                         r"(?:(-?\d+\.\d+) ns over (\d+) endpoints, worst (\S+)|not timed)$")
+    rows = []
+    for mode in MODES:
+        groups = {}
+        for corner in CORNERS:
+            log = read(os.path.join(args.runs, f"reset_{mode}_{corner}.log"))
+            ports = re.search(r"^reset ports: (.+)$", log, re.M)
+            if not ports:
+                fail(f"no reset ports in the log of {mode} at {corner}")
+            found = {}
+            for line in log.splitlines():
+                if not line.startswith("reset ") or line.startswith("reset ports: "):
+                    continue
+                figure = pattern.match(line)
+                if not figure or figure.group(1) != mode or figure.group(2) != corner:
+                    fail(f"cannot read the line '{line}' of {mode} at {corner}")
+                port, source, clock, check, slack, count, worst = figure.groups()[2:]
+                found.setdefault((port, source, clock), {})[check] = (slack, count, worst)
+            for port in ports.group(1).split():
+                sources = {source for (group_port, source, _), checks in found.items()
+                           if group_port == port and "recovery" in checks}
+                wanted = ["port"] if mode == "scan_shift" else ["port", "synchronizer"]
+                have = ["port" if "port" in sources else None,
+                        "synchronizer" if sources - {"port"} else None]
+                for kind in wanted:
+                    if kind not in have:
+                        fail(f"no recovery figure for {port} from its {kind} in {mode} at {corner}")
+            groups[corner] = found
+        if set(groups["slow"]) != set(groups["fast"]):
+            fail(f"the reset groups of {mode} differ between the corners")
+        for corner in CORNERS:
+            for (port, source, clock), checks in sorted(groups[corner].items()):
+                figures = []
+                for check in ("recovery", "removal"):
+                    if check not in checks:
+                        fail(f"no {check} line for {port} from {source} in {mode} at {corner}")
+                    figures.append(checks[check][0] or "-")
+                count = checks["recovery"][1]
+                missed = any(figure != "-" and float(figure) < 0 for figure in figures)
+                source = re.sub(r"\$.*$", "", source)
+                rows.append(f"{mode:<11} {corner:<6} {port:<11} {source:<24} {clock:<9} {figures[0]:>9} "
+                            f"{figures[1]:>8} {count:>6}  {'missed' if missed else 'met'}")
+    lines += [
+        "Each mode is timed at each corner on the routed DEF, with parasitics extracted from its wires, the",
+        "constraints of the mode and the long-life set-up that they source. A group is the reset port, the",
+        "register or port that the reset edge leaves from, and the clock of the cleared registers. Slack in ns,",
+        "the worst of each group. A reset leaving its port has no removal check, because the constraints bound",
+        "it with a maximum delay only.",
+        "",
+        "mode        corner reset       from                     clock      recovery  removal  count",
+    ]
+    lines += rows + [""]
+    for mode in MODES:
+        for corner in CORNERS:
+            detail = os.path.relpath(os.path.join(args.runs, f"reset_{mode}_{corner}.rpt"),
+                                     os.path.dirname(os.path.abspath(args.out)))
+            lines.append(f"{mode} at the {corner} corner: {detail} has the worst paths in full")
+    write(args.out, lines)
+
+
 def write(path, lines):
     with open(path + ".new", "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -161,11 +224,12 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--layout", required=True)
     commands = parser.add_subparsers(dest="report", required=True)
-    for name, function in (("timing", timing), ("clock-trunk", clock_trunk), ("power-ratio", power_ratio)):
+    for name, function in (("timing", timing), ("clock-trunk", clock_trunk), ("power-ratio", power_ratio),
+                           ("reset", reset)):
         command = commands.add_parser(name)
         command.set_defaults(function=function)
         command.add_argument("--out", required=True)
-        if name == "timing":
+        if name in ("timing", "reset"):
             command.add_argument("--runs", required=True)
         elif name == "clock-trunk":
             command.add_argument("--log", required=True)
