@@ -118,4 +118,163 @@ foreach inst [$block getInsts] {
   puts "capture: [llength $captures] registers beside [$inst getName]"
 }
 
+# covariance update
+# The covariance update, from the u_cov capture registers through the magnitude registers and the rounding to
+# the write data, is kept in the channel of the capture registers. Left to the placer the update logic went to
+# the accumulator channel, so each bit of the capture register ran 1.6 ns round the east SRAM stack before its
+# first gate. The region is a band along the SRAM's pin edge, as tall as the group needs at the placement density.
+set cov ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match u_cov.* [$inst getName]]} {
+    set cov $inst
+  }
+}
+if {$cov eq ""} {
+  error "no u_cov SRAM"
+}
+set captures {}
+foreach iterm [$cov getITerms] {
+  if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+  foreach load [[$iterm getNet] getITerms] {
+    if {[[$load getMTerm] getName] eq "D" && [[[$load getInst] getMaster] isSequential]} {
+      lappend captures [$load getInst]
+    }
+  }
+}
+set magnitude [lmap inst [$block getInsts] {
+  if {![string match {u_covariance.magnitude*} [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+  set inst
+}]
+if {![llength $magnitude]} {
+  error "no u_covariance.magnitude registers"
+}
+
+# logic behind a set of input pins, back to the registers that start it
+proc fan_in {pins} {
+  set logic [dict create]
+  set starts [dict create]
+  while {[llength $pins]} {
+    set net [[lindex $pins end] getNet]
+    set pins [lrange $pins 0 end-1]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set inst [$driver getInst]
+      if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+        dict set starts $inst 1
+      } elseif {![dict exists $logic $inst]} {
+        dict set logic $inst 1
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal]} {
+            lappend pins $iterm
+          }
+        }
+      }
+    }
+  }
+  list $logic $starts
+}
+
+proc inputs_of {insts} {
+  set pins {}
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+# The write data of u_cov comes from registers that each reach exactly one of its data pins, where the select of
+# the word reaches them all. The group holds the update logic up to the magnitude registers, the write data
+# registers and the rounding logic before them, and the SRAM's input select.
+set writers {}
+set reach [dict create]
+set logic [dict create]
+set starts [dict create]
+foreach iterm [$cov getITerms] {
+  if {![string match A_DIN* [[$iterm getMTerm] getName]]} continue
+  lassign [fan_in [list $iterm]] pin_logic pin_starts
+  set logic [dict merge $logic $pin_logic]
+  foreach inst [dict keys $pin_starts] {
+    dict incr reach $inst
+  }
+}
+dict for {inst count} $reach {
+  if {$count == 1 && ![[$inst getMaster] isBlock]} {
+    lappend writers $inst
+  }
+}
+foreach ends [list $magnitude $writers] {
+  lassign [fan_in [inputs_of $ends]] end_logic end_starts
+  set logic [dict merge $logic $end_logic]
+  set starts [dict merge $starts $end_starts]
+}
+
+# Start registers that serve only this logic join it (the delayed outer products, the last stage of the update
+# delay and the round settings), so data from the accumulator channel crosses the stack between two registers.
+set group_cells $logic
+foreach inst [concat $magnitude $writers $captures] {
+  dict set group_cells $inst 1
+}
+foreach inst [dict keys $starts] {
+  if {[[$inst getMaster] isBlock] || [dict exists $group_cells $inst]} continue
+  set own 1
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && ![dict exists $group_cells [$load getInst]] && ![dict exists $starts [$load getInst]]} {
+        set own 0
+      }
+    }
+  }
+  if {$own} {
+    dict set group_cells $inst 1
+  }
+}
+
+# band height from the group's area at the placement density, in whole rows, within the channel
+set area 0.0
+foreach inst [dict keys $group_cells] {
+  set master [$inst getMaster]
+  set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set box [$cov getBBox]
+set x0 [ord::dbu_to_microns [$box xMin]]
+set x1 [ord::dbu_to_microns [$core xMax]]
+set height [expr {ceil($area / ($x1 - $x0) / $::env(PLACE_DENSITY) / $row_height) * $row_height}]
+set up [expr {[$cov getOrient] eq "MX"}]
+if {$up} {
+  set y0 [ord::dbu_to_microns [$box yMax]]
+  set limit [ord::dbu_to_microns [$core yMax]]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMin] >= [$box yMax] && [[$inst getBBox] xMax] > [$box xMin]} {
+      set limit [expr {min($limit, [ord::dbu_to_microns [[$inst getBBox] yMin]] - $::env(MACRO_HALO))}]
+    }
+  }
+  set y1 [expr {min($y0 + $height, $limit)}]
+} else {
+  set y1 [ord::dbu_to_microns [$box yMin]]
+  set limit [ord::dbu_to_microns [$core yMin]]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getBBox] yMax] <= [$box yMin] && [[$inst getBBox] xMax] > [$box xMin]} {
+      set limit [expr {max($limit, [ord::dbu_to_microns [[$inst getBBox] yMax]] + $::env(MACRO_HALO))}]
+    }
+  }
+  set y0 [expr {max($y1 - $height, $limit)}]
+}
+set region [odb::dbRegion_create $block covariance_update]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region {*}[lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}]
+set group [odb::dbGroup_create $region covariance_update]
+foreach inst [dict keys $group_cells] {
+  $group addInst $inst
+}
+puts [format "region: covariance update, %d cells (%d logic, %d magnitude, %d write data, %d capture, %d more\
+  registers), %.0f um2 in %.1f %.1f %.1f %.1f" [dict size $group_cells] [dict size $logic] [llength $magnitude] \
+  [llength $writers] [llength $captures] [expr {[dict size $group_cells] - [dict size $logic] - [llength $magnitude] \
+  - [llength $writers] - [llength $captures]}] $area $x0 $y0 $x1 $y1]
+
 save_stage
