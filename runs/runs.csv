@@ -46,3 +46,5 @@ views-1,handoff,,,,,,,hand-off Liberty port arcs against OpenSTA on the same net
 drc-extra-1,14_touchup,,,,,0,,the kit's main and extra DRC rules on signoff-7's layout (drc check alone): no marker; 4297 s
 drc-extra-2,14_touchup,,,,,0,,the kit's main and extra DRC rules (862) on the closing layout (rel5's GDS of the release DEF): no marker; 3680 s
 release-1.0,14_touchup,0.179,0.000,0.107,,0,1875142,release run at 5daa0b7 from a fresh clone: SIGNOFF PASS (29 passed); own checks pass but the trunk share (99.94 %); make signoff 57 min 45 s; make handoff read back every view
+reset-1,14_touchup,0.288,0.000,0.126,0.098,0,,reset trees alone (29946b3's script): core recovery at slow 0.431 to 5.892 ns; scan-mode bound 0.680 to 6.460 ns; figures of the ECO round's extraction
+paths-3,14_touchup,0.356,0.000,0.068,0.097,0,1866210,covariance update region and reset trees at a5a50ee: capture to magnitude 0.179 to 0.893 ns; worst path now the power iteration's multiply; core reset removal at fast 0.356 ns
