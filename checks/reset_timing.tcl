@@ -1,9 +1,9 @@
 source [file join [file dirname [info script]] load_routed.tcl]
 set mode $::env(MODE)
 
-# reset ports and the registers that synchronize them
-# A reset port is a port in the fan-in of a register's clear pin. Its synchronizer is every register whose clear
-# pin it reaches and whose output reaches other clear pins.
+# reset ports
+# A reset port is a port in the fan-in of a register's clear pin. A path that leaves a register (the
+# synchronizer) belongs to the port that clears that register.
 set clear_pins [all_registers -async_pins]
 if {[llength $clear_pins] == 0} {
   error "no register clear pins: the design was not read"
