@@ -119,8 +119,14 @@ worst. scan_shift at slow is no longer limited by the reset (reset-1).
 Not checked
 -----------
 
-The sign-off was not run on this layout, so its slack figures, which read about 0.27 ns tighter at the slow
-corner (paths-1), are not known. The share of the 0.349 ns launch lateness that the new tree adds against
+Of the sign-off, only its slack and electrical checks were run on this layout (``signoff run --only
+slack,electrical``, 266 s). Both passed, with the same worst slack as the project's check::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        39 of 39 items passed
+    figures: period_ns=8.68 setup_slack_ns=0.35581 hold_slack_ns=0.068423
+
+The share of the 0.349 ns launch lateness that the new tree adds against
 release 1.0's tree was not measured, because the same path was not timed on release 1.0's layout. The trunk
 share of this layout is 99.91 % (108.1 um off the rule, 71.7 um in release 1.0), and was not looked at here.
 Crosstalk and the power ratio were not run.
