@@ -110,7 +110,9 @@ synchronizer. That case was not run.
 Not checked
 -----------
 
-The sign-off's own reset figures were not compared. The reset X simulation and the scan shift simulation
-were not run on the new netlist, and neither was the equivalence proof of the placed netlist, although the
-trees only replace buffers. One before run failed once with a Tcl parse error while its script was being
+The placed netlist with the trees (and the region) was proved equal to the RTL by ``make equivalence``
+(EQUIVALENT, register by register, with scan_en and scan_mode held low). The sign-off's own reset figures
+were not compared. The reset X simulation of the final netlist passed (``RESET X PASS: sym_valid, hreadyout
+and hresp known in all 400 samples from the end of the minimum reset``), and the scan shift simulation was
+not run on it. One before run failed once with a Tcl parse error while its script was being
 edited, and was run again.
