@@ -113,6 +113,6 @@ Not checked
 The placed netlist with the trees (and the region) was proved equal to the RTL by ``make equivalence``
 (EQUIVALENT, register by register, with scan_en and scan_mode held low). The sign-off's own reset figures
 were not compared. The reset X simulation of the final netlist passed (``RESET X PASS: sym_valid, hreadyout
-and hresp known in all 400 samples from the end of the minimum reset``), and the scan shift simulation was
-not run on it. One before run failed once with a Tcl parse error while its script was being
+and hresp known in all 400 samples from the end of the minimum reset``), and so did the scan shift
+simulation through every chain (``SCAN SHIFT PASS``). One before run failed once with a Tcl parse error while its script was being
 edited, and was run again.
