@@ -144,6 +144,24 @@ proc clock_balance {cell} {
         [llength $pins] $spread $mean $count [llength $early]]
     }
   }
+
+  # A late port register cannot be delayed back, so the leaf buffer that clocks it is made one size stronger.
+  set drivers [dict create]
+  foreach pin $pins value $values {
+    if {$value > $mean + 0.12} {
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] $value
+    }
+  }
+  dict for {name value} $drivers {
+    set master [get_property [get_cells $name] ref_name]
+    if {[regexp {^sg13g2_buf_(1|2|4|8)$} $master -> size]} {
+      replace_cell [get_cells $name] sg13g2_buf_[expr {2 * $size}]
+      incr moved
+      puts [format "clock balance: port register clock at %.3f ns against a mean of %.3f ns: %s from %s to sg13g2_buf_%d" \
+        $value $mean $name $master [expr {2 * $size}]]
+    }
+  }
   puts "clock balance: $moved buffers"
   return $moved
 }

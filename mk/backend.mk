@@ -28,9 +28,13 @@ $(eval $(call backend_stage,12_route,flow/route.tcl,$(FLOW)/11_cts.odb,$(FLOW)/1
 $(eval $(call backend_stage,13_eco,flow/eco.tcl,$(FLOW)/12_route.odb,$(FLOW)/13_eco,$(FLOW)/12_route.slow.spef flow/clock_balance.tcl flow/trunk_rule.tcl flow/trunk_stacks.tcl))
 $(eval $(call backend_stage,14_touchup,flow/touchup.tcl,$(FLOW)/13_eco.odb,$(FINAL),$(FLOW)/13_eco.slow.spef))
 
-# extraction at the slow and fast corners, from a routed checkpoint
-$(FLOW)/%.slow.spef: $(FLOW)/%.odb flow/extract.tcl flow/corner_spef.tcl $(BACKEND_INPUTS)
-	STAGE_INPUT=$< LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(PINNED) $(PNR) $(PNR_FLAGS) -log $(LOGS)/$*_extract.log flow/extract.tcl
+# extraction at every corner, from a routed checkpoint
+# The ECO and touch-up rounds decide on the extraction that the own checks and sign-off read, from the routed
+# DEF in openroad: the layout tool's own put one SRAM clock 0.09 ns late and its capture registers were
+# delayed past the 0.15 ns window.
+$(FLOW)/%.slow.spef: $(FLOW)/%.odb flow/handoff/parasitics.tcl flow/handoff/kit_lefs.tcl flow/corner_spef.tcl $(BACKEND_INPUTS)
+	FINAL_DEF=$(FLOW)/$*.def CORNERS="slow typ fast" SPEF_PREFIX=$(FLOW)/$* \
+	  $(PINNED) openroad -no_init -no_splash -exit -threads 4 -log $(LOGS)/$*_extract.log flow/handoff/parasitics.tcl
 $(FLOW)/final/%.slow.spef: $(FLOW)/final/%.odb flow/extract.tcl flow/corner_spef.tcl $(BACKEND_INPUTS)
 	STAGE_INPUT=$< LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(PINNED) $(PNR) $(PNR_FLAGS) -log $(LOGS)/final_extract.log flow/extract.tcl
 
