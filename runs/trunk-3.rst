@@ -78,3 +78,9 @@ beyond the six levels it searched; buffers and inverters now count as no level t
 
 Not run on these steps: the whole sign-off and the router's DRC beyond its own marker count (0 at every stage).
 The release run makes both on the integrated layout.
+
+On the integrated layout of release 1.1 (commit 946f8cf, with the reset trees of reset-1 and the covariance
+region of paths-3), the same flow leaves 13.7 um off the rule, 99.99 %: 11.97 um in 53 stubs at
+``sg13g2_buf_2`` outputs, 1.47 um at three clock-gate CLK pins and 0.24 um at wire ends and one joint. The
+port runs stay at the trunk width. The ``sg13g2_buf_2`` stubs vary from layout to layout as route-7 found,
+between 16 and 53 here with the same flow, so the figure is not a property of the flow alone.
