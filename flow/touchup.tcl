@@ -12,21 +12,25 @@ report_stage touchup_in
 # only what that moves is placed and routed again. A design with no such net passes unchanged.
 set limit 0.4
 set_max_transition $limit [current_design]
-with_output_to_variable report {report_check_types -max_slew -violators -digits 3}
-set drivers [dict create]
-foreach line [split $report "\n"] {
-  if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
-  set pin [get_pins $name]
-  if {[llength $pin] != 1} {
-    error "touch-up: cannot find pin $name"
+proc slow_drivers {} {
+  with_output_to_variable report {report_check_types -max_slew -violators -digits 3}
+  set drivers [dict create]
+  foreach line [split $report "\n"] {
+    if {![regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins $name]
+    if {[llength $pin] != 1} {
+      error "touch-up: cannot find pin $name"
+    }
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      error "touch-up: net [get_full_name $net] has no single driver"
+    }
+    dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
   }
-  set net [get_nets -of_objects $pin]
-  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-  if {[llength $driver] != 1} {
-    error "touch-up: net [get_full_name $net] has no single driver"
-  }
-  dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+  return $drivers
 }
+set drivers [slow_drivers]
 
 # the next drive strength of the same function
 proc next_size {master} {
@@ -49,16 +53,22 @@ if {[dict size $drivers]} {
   remove_fillers
   set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
   global_route -start_incremental
-  foreach name [dict keys $drivers] {
-    set cell [get_cells $name]
-    set master [get_property $cell ref_name]
-    set bigger [next_size $master]
-    if {$bigger eq ""} {
-      puts "touch-up: $name ($master) has no larger size"
-      continue
+  # One size up left a long net at 0.558 ns in sign-off, so the wires stay as they are while the drivers still
+  # over the limit grow again, for up to three sizes.
+  for {set round 1} {$round <= 3 && [dict size $drivers]} {incr round} {
+    foreach name [dict keys $drivers] {
+      set cell [get_cells $name]
+      set master [get_property $cell ref_name]
+      set bigger [next_size $master]
+      if {$bigger eq ""} {
+        puts "touch-up: $name ($master) has no larger size"
+        continue
+      }
+      replace_cell $cell $bigger
+      puts "touch-up: $name from $master to $bigger"
     }
-    replace_cell $cell $bigger
-    puts "touch-up: $name from $master to $bigger"
+    set drivers [slow_drivers]
+    puts "touch-up: round $round leaves [dict size $drivers] drivers of nets over $limit ns"
   }
   detailed_placement
   global_connect
