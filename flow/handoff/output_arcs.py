@@ -47,8 +47,8 @@ for name, clock, side, edge, table in tables:
         sys.exit(f"{args.model}: the tables of {clock} differ in their transitions")
     if loads.setdefault((name, edge), axes[1][1]) != axes[1][1]:
         sys.exit(f"{args.model}: the {edge} tables of {name} differ in their loads")
-if len({len(index) for index in transitions.values()}) != 1 or len({len(index) for index in loads.values()}) != 1:
-    sys.exit(f"{args.model}: the tables differ in size")
+if len({len(index) for index in transitions.values()}) != 1:
+    sys.exit(f"{args.model}: the clocks' tables differ in size")
 
 if args.command == "grid":
     with open(args.output, "w") as out:

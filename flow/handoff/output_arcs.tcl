@@ -39,7 +39,14 @@ proc port_arrival {clock edge port side} {
 
 set out [open $::env(TIMED_OUTPUT) w]
 set rows [llength [lindex [dict values $transitions] 0]]
-set columns [llength [lindex [dict values [lindex [dict values $loads] 0]] 0]]
+# A pin whose own capacitance falls on a breakpoint has a column fewer, so the sweep runs to the longest
+# row and holds each pin at its last load beyond its own.
+set columns 0
+dict for {port edges} $loads {
+  dict for {edge values} $edges {
+    set columns [expr {max($columns, [llength $values])}]
+  }
+}
 for {set row 0} {$row < $rows} {incr row} {
   dict for {port values} $transitions {
     set_input_transition [lindex $values $row] [get_ports $port]
@@ -47,10 +54,14 @@ for {set row 0} {$row < $rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {
     foreach edge {rise fall} {
       dict for {port edges} $loads {
-        set_load -pin_load [lindex [dict get $edges $edge] $column] [get_ports $port]
+        set points [dict get $edges $edge]
+        set_load -pin_load [lindex $points [expr {min($column, [llength $points] - 1)}]] [get_ports $port]
       }
       foreach arc $arcs {
         lassign $arc port clock_port
+        if {$column >= [llength [dict get $loads $port $edge]]} {
+          continue
+        }
         foreach side {max min} {
           puts $out "$port $clock_port $edge $side $row $column\
             [port_arrival [dict get $clocks $clock_port] $edge [get_ports $port] $side]"
