@@ -50,3 +50,4 @@ views-2,handoff,,,,,,,hand-off SPEF from the sign-off's extraction (equal but fo
 trunk-3,14_touchup,0.331,0.000,0.107,,0,,clock pins on Metal4 at the trunk width with the root buffers over them; stacks on every trunk pin and in the ECO round: off-rule trunk wire 71.7 to 5.4 um (router tapers at buf_2 outputs, clock-gate pins and wire ends)
 reset-1,14_touchup,0.288,0.000,0.126,0.098,0,,reset trees alone (29946b3's script): core recovery at slow 0.431 to 5.892 ns; scan-mode bound 0.680 to 6.460 ns; figures of the ECO round's extraction
 paths-3,14_touchup,0.356,0.000,0.068,0.097,0,1866210,covariance update region and reset trees at a5a50ee: capture to magnitude 0.179 to 0.893 ns; worst path now the power iteration's multiply; core reset removal at fast 0.356 ns
+release-1.1,14_touchup,0.313,0.000,0.129,,0,1867281,release run at 1daa5fa from a fresh clone: --release SIGNOFF PASS (29 passed); own checks pass but the trunk share (99.99 %, 13.7 um) and the port-register spread (0.216 ns); views within 8 ps of sta; first attempt at 946f8cf failed electrical and record

@@ -10,88 +10,113 @@ whose first synthesis lies nearest the planned 32,000 cells (see the specificati
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed design of release 1.0 (west: three chip buffers with their lanes; east: the stack of
+The picture is the routed design of release 1.1 (west: three chip buffers with their lanes; east: the stack of
 accumulator, covariance, weight and finger-table SRAMs; the datapaths between them). The placed design is in
 doc/layout_placed.png.
 
 ## Status
 
-Release 1.0 was built from commit 5daa0b7 on a fresh clone with an empty build folder, by `make signoff` and
-`make handoff` (run release-1.0). The sign-off gives **SIGNOFF PASS** (29 checks passed; lock, frozen, rebuilt, levels and faults not applicable).
-One of the project's own checks stays open: the share of non-leaf clock wire on Metal4 and Metal5 at double
-width is 99.94% against 100%, listed in `signoff/pending`. Because an own check is open, the design is **not
-signed off in full**; everything the sign-off judges is closed.
+Release 1.1 was built from commit 1daa5fa on a fresh clone with an empty build folder, by `make signoff`,
+`make handoff` and a sign-off run with `--release` on that build (run release-1.1). The `--release` run gives **SIGNOFF PASS** (29 checks passed; lock, frozen, rebuilt, levels and faults not
+applicable). The whole sign-off run of `make signoff` on the same build was still running when this was written; its
+result is in the release record.
+Two of the project's own checks stay open, listed in `signoff/pending`: the share of non-leaf clock wire on
+Metal4 and Metal5 at double width is 99.99% (13.7 um off the rule) against 100%, and the port registers'
+spread about their mean at the slow corner is 0.216 ns against the project's 0.2 ns (the sign-off's clocks
+check passes). Because own checks are open, the design is **not signed off in full**; everything the sign-off
+judges is closed.
+
+Changed since release 1.0 (commit 5daa0b7), with the RTL and the outline as frozen:
+
+- The clock pins are on Metal4 at the trunk width, the root buffers sit over them, and every trunk pin gets a
+  via stack, in the ECO round too: off-rule trunk wire 71.7 um to 13.7 um (trunk-3).
+- Both resets are trees of strong buffers built from their loads' positions before the clock tree: the core
+  reset's functional recovery rose from 0.431 ns to 5.808 ns at the slow corner, and the scan-mode bound from 0.680 ns to 6.359 ns (reset-1, release-1.1).
+- The covariance update logic is kept in the channel of the `u_cov` capture registers: the capture to
+  `magnitude` paths went from 0.179 ns to 0.775 ns, and the worst setup path is now in the power
+  iteration's complex multiply (paths-3, release-1.1).
+- The hand-off SPEF is the sign-off's extraction, and every arc of every view carries the block's derates;
+  the views agree with an independent timer within 8 ps (views-2, release-1.1).
+- The ECO and touch-up rounds time on the sign-off's extraction, and each CI run starts from an empty build
+  folder that it removes at the end.
 
 The RTL was frozen at commit c03a54a, and so is the outline: 2,716.8 x 1,821.96 um, a die of 4,949,901 um2,
 drawn for 53% utilization at 3:2 and given to the flow as fixed numbers. One change followed, for a reason
 from a sign-off report: the output FIFO keeps `sym_ready` at its port registers (commit e7b3a74, listed in the
 specification, section Floorplan and clock tree).
 
-Every figure comes from release-1.0 (commit 5daa0b7) unless its row names another run.
+Every figure comes from release-1.1 (commit 1daa5fa) unless its row names another run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup slack, slow corner, OCV, end-of-life derate, 0.26 ns uncertainty | >= 0 in both modes | +0.179 ns (func), +0.680 ns (scan_shift) | release-1.0 |
-| hold slack, every corner | >= 0 in both modes | +0.107 ns (fast) | release-1.0 |
-| own derated timing report on the routed database | same as above | equal to the sign-off's at both corners | release-1.0 |
-| data slew, capacitance, fanout, port buffers | Liberty and SDC limits | pass (19 of 19); worst slew 0.417 ns | release-1.0 |
-| soft-symbol rate, full load (18 users of four fingers at SF 64) | 1,080 ksps at three lanes | 1,080.1 ksps | release-1.0 |
-| die area, fixed at RTL freeze | 4,949,800 to 4,950,000 um2 | 4,949,901 um2 | release-1.0 |
-| testbench, twelve runs on the RTL, and the idle run with the clock-gate watch | BENCH PASS | 16 of 16 items | release-1.0 |
-| testbench on the synthesized and the final netlist, four starts each | BENCH PASS | 24 of 24 | release-1.0 |
-| coverage, lines and branches | 90% | 98.9% / 97.3% (98.9% / 97.1% by the main bench alone) | release-1.0 |
-| mutants, all modules / control logic | 85% / 70% | 93.3% / 95% (86.7% / 95% by the main bench alone) | release-1.0 |
-| core clock skew (sign-off's, registers); clock pin slew at the typical corner | 0.6 ns; 150 ps | 0.323 ns; 112.8 ps | release-1.0 |
-| core skew with SRAM clock pins; each SRAM to its capture registers | 0.6 ns; 0.15 ns | 0.380 ns; 0.105 ns at most | release-1.0 |
-| port registers about their mean, slow corner | 0.2 ns (sign-off 0.5 ns) | 0.112 ns (own), 0.103 ns (sign-off) | release-1.0 |
-| clock insertion at the port registers, slow corner (for the chip's budget) | reported | clk_core 2.08 ns, hclk 0.65 ns (sign-off's means) | release-1.0 |
-| non-leaf clock wire on Metal4 and Metal5 at double width | 100% | 99.94% (71.7 um elsewhere; open) | release-1.0, trunk-2 |
-| idle over full-load standard-cell power | 15% | 4.3% (5.5 / 128.3 mW) | release-1.0 |
-| power on the full-load workload, typical corner | reported | 126.0 mW | release-1.0 |
-| static IR drop per rail, sources at the chip's TopMetal2 rail crossings | 2% | 0.070% VDD, 0.056% VSS | release-1.0 |
-| outline | 3:2 at 53% | 1.499:1, 52.9% at the floorplan, 58.7% routed | release-1.0 |
-| synthesized cells | 32,000 planned, 64,000 set, 96,000 at most | 92,232 | release-1.0 |
-| DRC, the kit's main rules (590) | no marker | none | release-1.0 |
-| DRC, the kit's main and extra rules (862), on the same layout | no marker | none | drc-extra-2 (5daa0b7) |
-| LVS, routing, antennas, equivalence, RTL match, crossings, record | pass | pass | release-1.0 |
-| reset: no control output unknown after the minimum reset; scan shift through every chain | pass | pass | release-1.0 |
-| hand-off views, each read back by its consumer | pass | pass (read-back record in build/handoff) | release-1.0 |
-| hand-off views' port arcs against an independent timer with derates, every mode and corner | within 10 ps | within 7.5 ps | views-2 |
+| setup slack, slow corner, OCV, end-of-life derate, 0.26 ns uncertainty | >= 0 in both modes | +0.313 ns (func), +2.990 ns (scan_shift) | release-1.1 |
+| hold slack, every corner | >= 0 in both modes | +0.129 ns (fast) | release-1.1 |
+| own derated timing report on the routed database | same as above | +0.313 ns setup (func slow), +0.129 ns hold (fast) | release-1.1 |
+| reset recovery, core reset from its synchronizer, slow corner | >= 0 | +5.808 ns (0.431 ns in release 1.0); scan-mode bound +6.359 ns | release-1.1 |
+| reset removal, every group | >= 0 | +0.401 ns at least (hresetn, fast); core reset +0.610 ns | release-1.1 |
+| soft-symbol rate, full load (18 users of four fingers at SF 64) | 1,080 ksps at three lanes | 1,080.1 ksps | release-1.1 |
+| die area, fixed at RTL freeze | 4,949,800 to 4,950,000 um2 | 4,949,901 um2 | release-1.1 |
+| testbench, twelve runs on the RTL, and the idle run with the clock-gate watch | BENCH PASS | 16 of 16 | release-1.1 |
+| testbench on the synthesized and the final netlist, four starts each | BENCH PASS | 24 of 24 | release-1.1 |
+| coverage, lines and branches, by the main bench alone | 90% | 98.9% / 97.1% | release-1.1 |
+| mutants, all modules / control logic, by the main bench alone (what a release counts) | 85% / 70% | 86.7% / 95% (93.3% with the clock-gate watch, release-1.0) | release-1.1 |
+| core clock skew (sign-off's, registers); clock pin slew at the typical corner | 0.6 ns; 150 ps | 0.321 ns; 113.1 ps | release-1.1 |
+| core skew with SRAM clock pins; each SRAM to its capture registers | 0.6 ns; 0.15 ns | 0.346 ns; 0.144 ns at most | release-1.1 |
+| port registers about their mean, slow corner | 0.2 ns (sign-off 0.5 ns) | 0.216 ns (own; open), 0.128 ns (sign-off) | release-1.1 |
+| clock insertion at the port registers, slow corner (for the chip's budget) | reported | clk_core 1.78 ns, hclk 0.54 ns (sign-off's means) | release-1.1 |
+| non-leaf clock wire on Metal4 and Metal5 at double width | 100% | 99.99% (13.7 um elsewhere; open) | release-1.1, trunk-3 |
+| idle over full-load standard-cell power | 15% | 4.2% (5.3 / 125.9 mW) | release-1.1 |
+| power on the full-load workload, typical corner | reported | 124.0 mW | release-1.1 |
+| static IR drop per rail, sources at the chip's TopMetal2 rail crossings | 2% | 0.062% VDD, 0.083% VSS | release-1.1 |
+| outline | 3:2 at 53% | 1.499:1, 52.9% at the floorplan, 58.5% routed | release-1.1 |
+| synthesized cells | 32,000 planned, 64,000 set, 96,000 at most | 92,232 | release-1.1 |
+| DRC, the kit's main rules (590) | no marker | none | release-1.1 |
+| DRC, the kit's main and extra rules (862) | no marker | none on release 1.0's layout; not run on 1.1's | drc-extra-2 |
+| LVS, routing, antennas, equivalence, RTL match, crossings, record | pass | pass | release-1.1 |
+| reset: no control output unknown after the minimum reset; scan shift through every chain | pass | pass | release-1.1 |
+| hand-off views, each read back by its consumer | pass | pass (read-back record in build/handoff) | release-1.1 |
+| hand-off views' port arcs against an independent timer with derates, every mode and corner | within 10 ps | within 8 ps (AHB hold at slow) | release-1.1 |
 
 What is closed: the specification and its review, the reference model and its cases, the RTL at full size,
 the testbench on the RTL and on both netlists, the constraints by mode, the whole flow to GDS with its ECO and
-touch-up stages, timing in both modes at every corner, slew, DRC, LVS, power and IR drop, the deliverable
-reports (`make reports`) and the hand-off views (`make handoff`), each read back by the program that consumes it.
+touch-up stages, timing in both modes at every corner, slew, DRC, LVS, power and IR drop, the reset trees, the
+deliverable reports (`make reports`) and the hand-off views (`make handoff`), each read back by the program that
+consumes it and compared with an independent timer (`make handoff-check`).
 
-What is open, in `signoff/pending`: the project's own trunk check reads 99.94% of non-leaf clock wire on Metal4
-and Metal5 at double width against 100% (trunk-1, trunk-2). The 71.7 um left is where the two clock ports leave
-along the die edge on default-width Metal5 (56.8 um) and short stubs at buffer and clock-gate pins.
+What is open, in `signoff/pending`:
+
+- The trunk check reads 99.99% against 100% (trunk-3). The 13.7 um left are tapers of 0.02 to 0.63 um that
+  the router writes where it leaves `sg13g2_buf_2` outputs (12.0 um at 53 pins) and clock-gate CLK pins and
+  at wire ends. Three distinct attempts (route-6, route-7, trunk-3) took the figure from 181.3 um to here;
+  the router keeps no rule width at those pins.
+- The port registers' spread at slow is 0.216 ns against the project's 0.2 ns. Eight sample-writer registers
+  on one leaf of the tree arrive 0.21 ns after the group's mean; the ECO balance strengthened their leaf
+  buffer (0.016 ns) but cannot rebuild the branch.
 
 Weaknesses found and listed, not fixed:
 
-- The functional reset's recovery path to the power iteration's phase register runs through 39 small
-  buffers over 3.7 mm; it meets with 0.431 ns at the slow corner, down from 3.064 ns before the clock pin moved
-  (paths-2).
+- The core reset's removal at the fast corner fell from 0.732 ns to 0.610 ns with the faster tree
+  (reset-1); it is met.
+- The fast-corner hold margin is 0.129 ns on scan hops, the smallest of the block.
 - Surviving mutants 0, 5 and 92 need inputs that the interface leaves undefined (mutants-2, mutants-3).
-  The clock-gate watch that catches 11 and 17 is a second bench of the idle run, which a sign-off release run does not count (86.7% by the main bench alone, still above the 85% bar).
+  The clock-gate watch that catches 11 and 17 is a second bench of the idle run, which a sign-off release run
+  does not count (86.7% by the main bench alone, still above the 85% bar).
+- Sign-off's typical-corner setup reads 24 ps apart from the independent timer on the hand-off files at one
+  `sym_ready` endpoint, from how the input delay's reference pin is timed (views-2); slow and fast agree.
 
 Checks skipped or not run, with the reason:
 
 - The kit's extra DRC rules are not in the whole sign-off run (`decks_release`), because they run on one core
-  for an hour at this size. They ran once on the release layout as a run of the drc check alone (drc-extra-2),
-  with no marker.
+  for an hour at this size; they were run on release 1.0's layout (drc-extra-2), not on release 1.1's.
 - The kit's density rules were not checked, because the block carries no metal fill; fill belongs to the chip.
 - Magic's full DRC rules were not run.
 - The sign-off's lock check has nothing to compare in a clone outside the project's workspace; run in the
-  project's own checkout it passes (release-1.0).
-- No sign-off `--release` run was made. Its bars count only the main bench for coverage and mutants (98.9% /
-  97.1% and 86.7%, all above their bars).
+  project's own checkout at the release commit it passes (release-1.1).
 - The stricter antenna deck for hardened blocks was not run; the sign-off's antenna check passed.
-- No chip-level router or timer has read the hand-off views beyond the read-back, and the supply netlist has
-  not been through LVS.
-- The equivalence check of the RTL against the final netlist rests on random simulation for 507 of 39,335
-  compare points in the combiner's products, as the sign-off's rtl check notes; the placed netlist's
-  equivalence check passes.
+- No chip-level router or timer has read the hand-off views beyond the read-back and the independent timer,
+  and the supply netlist has not been through LVS.
+- The equivalence check of the RTL against the final netlist rests on random simulation for part of the
+  combiner's products, as the sign-off's rtl check notes; the placed netlist's equivalence check passes.
 
 ## Layout of the repository
 
