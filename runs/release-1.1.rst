@@ -4,7 +4,7 @@ release-1.1: the release run
 Release 1.1 was built from commit 1daa5fa on a fresh clone with an empty build folder, at the flow's fixed
 thread count of four, with nothing else running on the cores the flow is pinned to::
 
-    make signoff                      from 20:40 UTC, TIME_SIGNOFF
+    make signoff                      20:40:29 to 22:03:37 UTC, 83 min 8 s, its sign-off from 21:36
     make handoff                      20:47:59 to 20:52:04 UTC, 4 min 5 s, from an empty hand-off folder
     signoff run ... --release         20:52:04 to 21:32:13 UTC, 40 min 9 s
     make handoff-check                20:52 to 21:02 UTC, 9 min 38 s
@@ -31,7 +31,48 @@ Sign-off
 
 The whole sign-off of ``make signoff``::
 
-    (the run had not ended when this record was written; see below)
+    signoff 1.6d: baobab_rake (block, ihp-sg13g2); logs in /var/cache/rel12/build/signoff/baobab_rake
+    N/A   frozen       the configuration freezes nothing
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 21 s
+    PASS  placement    3 of 3 items passed, 56 s
+    PASS  structure    7 of 7 items passed, 70 s
+    PASS  antenna      1 of 1 items passed, 117 s
+    PASS  equiv        6 of 6 items passed, 198 s
+    PASS  grid         7 of 7 items passed, 360 s
+    PASS  bench        16 of 16 items passed, 372 s
+    PASS  crossings    5 of 5 items passed, 389 s
+    PASS  parasitics   3 of 3 items passed, 529 s
+    PASS  electrical   19 of 19 items passed, 529 s
+    PASS  slack        39 of 39 items passed, 562 s
+    PASS  corners      12 of 12 items passed, 566 s
+    PASS  coverage     3 of 3 items passed, 702 s
+    PASS  macros       11 of 11 items passed, 831 s
+    PASS  exceptions   3 of 3 items passed, 900 s
+    PASS  constrained  19 of 19 items passed, 900 s
+    PASS  clocks       16 of 16 items passed, 900 s
+    PASS  sdc          23 of 23 items passed, 901 s
+    PASS  routing      6 of 6 items passed, 964 s
+    PASS  power        4 of 4 items passed, 1025 s
+    PASS  gatesim      24 of 24 items passed, 1077 s
+    PASS  mutants      2 of 2 items passed, 1253 s
+    PASS  lvs          11 of 11 items passed, 1344 s
+    PASS  rtl          7 of 7 items passed, 1409 s
+    PASS  ir           2 of 2 items passed, 1438 s
+    PASS  drc          3 of 3 items passed, 1530 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS baobab_rake: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Its notes are those of the ``--release`` run below, but for the coverage and mutant notes, which a whole
+run gives for the benches together. ``make signoff`` then ended with an error, because the own checks below
+are open::
+
+    make: *** [mk/signoff.mk:9: signoff] Error 1
 
 The ``--release`` run::
 
@@ -233,7 +274,7 @@ and the project's own checks:
 ==================================================  ==================  ==================
 figure                                              release 1.0         release 1.1
 ==================================================  ==================  ==================
-sign-off verdict                                    PASS (29)           PASS (29, --release)
+sign-off verdict                                    PASS (29)           PASS (29), and PASS (29) with --release
 setup slack, func slow                              0.179 ns            0.313 ns
 setup slack, scan_shift slow                        0.680 ns            2.990 ns
 hold slack, fast                                    0.107 ns            0.129 ns

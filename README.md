@@ -17,9 +17,8 @@ doc/layout_placed.png.
 ## Status
 
 Release 1.1 was built from commit 1daa5fa on a fresh clone with an empty build folder, by `make signoff`,
-`make handoff` and a sign-off run with `--release` on that build (run release-1.1). The `--release` run gives **SIGNOFF PASS** (29 checks passed; lock, frozen, rebuilt, levels and faults not
-applicable). The whole sign-off run of `make signoff` on the same build was still running when this was written; its
-result is in the release record.
+`make handoff` and a sign-off run with `--release` on that build (run release-1.1). Both the whole sign-off of `make signoff` and the `--release` run give **SIGNOFF PASS** (29 checks passed;
+lock, frozen, rebuilt, levels and faults not applicable).
 Two of the project's own checks stay open, listed in `signoff/pending`: the share of non-leaf clock wire on
 Metal4 and Metal5 at double width is 99.99% (13.7 um off the rule) against 100%, and the port registers'
 spread about their mean at the slow corner is 0.216 ns against the project's 0.2 ns (the sign-off's clocks
