@@ -133,7 +133,8 @@ The ``--release`` run::
     SIGNOFF PASS baobab_rake: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
 The lock check has nothing to compare in a clone outside the project's workspace. Run from the project's own
-checkout at the same commit, ``signoff run signoff/baobab_rake.toml --only lock`` gave ``PASS lock 2 of 2
+checkout (at commit 4b71040, whose locked and configuration files equal the release commit's),
+``signoff run signoff/baobab_rake.toml --only lock`` gave ``PASS lock 2 of 2
 items passed``.
 
 
