@@ -10,9 +10,9 @@ RTL freeze. Its core starts 10.08 um inside the west and east edges and
 11.34 um inside the south and north edges. Signals use Metal1 to Metal5, the
 supply is brought out on TopMetal1, and TopMetal2 is left to the chip. The
 ports and registers are specified in the baobab-rake interface. Each figure
-below names the run that made it: release-1.0, the release's whole sign-off
-run, or views-2 and paths-2, the project's own measurements on the same
-layout.
+below names the run that made it: release-1.1, the release's sign-off runs
+and the project's own checks on its layout, or views-2, the first comparison
+of the views with an independent timer, on release 1.0's layout.
 
 
 Views
@@ -52,7 +52,8 @@ The SPEF of each corner is extracted by OpenROAD from the routed DEF, with
 the kit's one nominal rule set, and carries the corner's capacitance factor in
 its unit (1.12 slow, 1.0 typical, 0.88 fast). This is the extraction that the
 block's sign-off and its own timing checks read, and each file equals the
-sign-off's parasitics of the released layout but for its date line (views-2).
+sign-off's parasitics of the released layout but for its date line
+(release-1.1, views-2).
 The layout tool's own extraction is not used, because it reads the worst
 internal setup path 0.12 ns more optimistic at the slow corner.
 
@@ -69,7 +70,8 @@ view's reset arcs, which count the clock insertion delay.
 
 An independent timer that reads only the hand-off netlist, SPEF and SDC and
 the kit's Liberty, with the derates, agrees with every port arc of every view
-to within 7.5 ps (views-2). ``make handoff-check`` repeats that comparison on
+to within 8 ps on release 1.1's views (release-1.1), and 7.5 ps on release
+1.0's (views-2). ``make handoff-check`` repeats that comparison on
 a build.
 
 .. list-table:: Corners
@@ -101,9 +103,10 @@ Pins and budgets
 Every output is driven by a flip-flop. The block's timing assumes
 sg13g2_buf_4 driving every input, 20 fF on each output and 30 fF on the
 AHB-Lite outputs. The signal pins sit on the die edge, on Metal3 at the west
-and east edges and on Metal2 at the north and south edges. Positions are the
-pin centres along the edge, from the south-west corner, on the released
-layout (release-1.0).
+and east edges and on Metal2 at the north and south edges, but for the two
+clock pins, which are on Metal4, 0.4 um wide. Positions are the pin centres
+along the edge, from the south-west corner, on the released layout
+(release-1.1).
 
 .. list-table::
    :header-rows: 1
@@ -190,7 +193,7 @@ sees its insertion delay. The chip's timing must place the launch and capture
 edges of every port at the port registers' clock arrival below, and take the
 spread as skew. The table gives the clock pin arrival at the registers behind
 each interface, late at the slow corner and early at the fast corner, measured
-on the released layout with the project's clock skew check (release-1.0).
+on the released layout with the project's clock skew check (release-1.1).
 
 .. list-table:: Insertion delay at the port registers (ns)
    :header-rows: 1
@@ -201,38 +204,40 @@ on the released layout with the project's clock skew check (release-1.0).
      - slow, late, mean
      - fast, early, min to max
    * - antenna inputs
-     - 65
-     - 2.128 to 2.265
-     - 2.157
-     - 0.786 to 0.833
+     - 66
+     - 1.788 to 2.055
+     - 1.811
+     - 0.718 to 0.771
    * - ``sym_ready``
-     - 8
-     - 2.137 to 2.160
-     - 2.148
-     - 0.793 to 0.800
+     - 100
+     - 1.845 to 1.877
+     - 1.857
+     - 0.714 to 0.737
    * - soft-symbol outputs
      - 50
-     - 2.137 to 2.162
-     - 2.148
-     - 0.793 to 0.802
+     - 1.845 to 1.877
+     - 1.855
+     - 0.716 to 0.737
    * - AHB-Lite inputs
-     - 43
-     - 0.691 to 0.697
-     - 0.694
-     - 0.281 to 0.291
+     - 51
+     - 0.578 to 0.591
+     - 0.585
+     - 0.241 to 0.255
    * - AHB-Lite outputs
      - 34
-     - 0.696 to 0.699
-     - 0.698
-     - 0.291 to 0.294
+     - 0.575 to 0.580
+     - 0.577
+     - 0.241 to 0.247
 
 The sign-off measured the port registers of each clock about their mean at
-0.103 ns (``clk_core``, mean 2.080 ns) and 0.004 ns (``hclk``, mean 0.647 ns)
-at the slow corner, and 0.054 ns (mean 0.882 ns) and 0.008 ns (mean
-0.304 ns) at the fast corner (release-1.0), against its limits of 0.5 ns and
+0.128 ns (``clk_core``, mean 1.783 ns) and 0.009 ns (``hclk``, mean 0.542 ns)
+at the slow corner, and 0.051 ns (mean 0.772 ns) and 0.008 ns (mean
+0.262 ns) at the fast corner (release-1.1), against its limits of 0.5 ns and
 0.6 ns. These means over all the clock's registers are the reference edge of
-the port budgets. Core skew inside the block is 0.323 ns (release-1.0), within
-0.6 ns.
+the port budgets. The eight sample-writer registers behind the antenna inputs
+that arrive last (2.05 ns at slow) put the antenna group 0.216 ns from the
+port registers' mean by the project's own count, over its 0.2 ns target.
+Core skew inside the block is 0.321 ns (release-1.1), within 0.6 ns.
 
 
 Resets
@@ -278,8 +283,8 @@ cross these straps. The IR-drop analysis assumed VDD rails at
 y = 25 + 100 n um (n = 0 to 17) and VSS rails at y = 75 + 100 n um
 (n = 0 to 17), a pitch of 100 um per net, with ideal sources at the 636 VDD
 and 648 VSS crossings. Positions are in the block's own frame and move with
-the instance's orientation. From these sources the static drop was 0.070% on
-VDD and 0.056% on VSS (release-1.0), against the block's 2% per rail. The chip
+the instance's orientation. From these sources the static drop was 0.062% on
+VDD and 0.083% on VSS (release-1.1), against the block's 2% per rail. The chip
 must place its rails at these positions, or repeat the analysis with its own.
 The chip's drop down to the crossings adds to the block's and must fit the
 chip's share of the supply budget.
@@ -295,8 +300,9 @@ edge on their own layers.
 
 Clock nets of the chip above the leaf level, including the nets that drive
 ``clk_core`` and ``hclk``, must keep to Metal4 and Metal5 at twice the minimum
-width and spacing, as the block's own do. The pins are on Metal2, so a net
-drops to its pin through a stack of vias at the pin.
+width and spacing, as the block's own do. The clock pins are on Metal4 at
+that width, so a chip clock net reaches them on Metal4 straight from the die
+edge.
 
 
 Placement

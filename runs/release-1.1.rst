@@ -248,7 +248,10 @@ Liberty black box against the netlist::
     netlist: ok   scan_shift slow: setup 2.989 ns (flow 2.989), ... hold 0.343 ns (flow 0.343), ...
     read-back: PASS
 
-The black box and the netlist agree on every port group within 4.0 ps in every mode and corner.
+The black box and the netlist agree on every port group within 4.0 ps in every mode and corner. Each hand-off
+SPEF equals the sign-off's parasitics of the same corner (build/signoff/baobab_rake/parasitics) line for line
+but for the date, by ``diff`` at slow and fast; the typical one also differs in writing its unit as ``1.0 PF``
+against ``1 PF``, as views-2 found.
 
 ``make handoff-check`` then repeated the views-1 comparison on the hand-off files alone (netlist, SPEF and SDC
 of each mode and corner, the kit's Liberty) in standalone sta with the derates, 874 arcs in each func view and
