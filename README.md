@@ -17,7 +17,8 @@ doc/layout_placed.png.
 ## Status
 
 Release 1.1 was built from commit 1daa5fa on a fresh clone with an empty build folder, by `make signoff`,
-`make handoff` and a sign-off run with `--release` on that build (run release-1.1). Both the whole sign-off of `make signoff` and the `--release` run give **SIGNOFF PASS** (29 checks passed;
+`make handoff` and a sign-off run with `--release` on that build (run release-1.1; to fit the session, the
+`--release` run started as soon as the layout existed and ended before `make signoff` began its own). Both the whole sign-off of `make signoff` and the `--release` run give **SIGNOFF PASS** (29 checks passed;
 lock, frozen, rebuilt, levels and faults not applicable).
 Two of the project's own checks stay open, listed in `signoff/pending`: the share of non-leaf clock wire on
 Metal4 and Metal5 at double width is 99.99% (13.7 um off the rule) against 100%, and the port registers'
@@ -96,12 +97,16 @@ Weaknesses found and listed, not fixed:
 
 - The core reset's removal at the fast corner fell from 0.732 ns to 0.610 ns with the faster tree
   (reset-1); it is met.
-- The fast-corner hold margin is 0.129 ns on scan hops, the smallest of the block.
 - Surviving mutants 0, 5 and 92 need inputs that the interface leaves undefined (mutants-2, mutants-3).
   The clock-gate watch that catches 11 and 17 is a second bench of the idle run, which a sign-off release run
   does not count (86.7% by the main bench alone, still above the 85% bar).
-- Sign-off's typical-corner setup reads 24 ps apart from the independent timer on the hand-off files at one
-  `sym_ready` endpoint, from how the input delay's reference pin is timed (views-2); slow and fast agree.
+- The worst setup path (0.313 ns) is the power iteration's complex multiply, where the launch register's
+  leaf of the gated tree is 0.316 ns later than the capture register's (release-1.1).
+- The trunk figure moves from layout to layout with the router's pin tapers (5.4 um on the trunk work alone,
+  13.7 um integrated, with the same flow; trunk-3).
+- On release 1.0's layout, sign-off's typical-corner setup read 24 ps apart from the independent timer on the
+  hand-off files at one `sym_ready` endpoint, from how the input delay's reference pin is timed (views-2);
+  slow and fast agreed. It was not looked at again on release 1.1.
 
 Checks skipped or not run, with the reason:
 
@@ -110,7 +115,7 @@ Checks skipped or not run, with the reason:
 - The kit's density rules were not checked, because the block carries no metal fill; fill belongs to the chip.
 - Magic's full DRC rules were not run.
 - The sign-off's lock check has nothing to compare in a clone outside the project's workspace; run in the
-  project's own checkout at the release commit it passes (release-1.1).
+  project's own checkout, with the release commit's files, it passes (release-1.1).
 - The stricter antenna deck for hardened blocks was not run; the sign-off's antenna check passed.
 - No chip-level router or timer has read the hand-off views beyond the read-back and the independent timer,
   and the supply netlist has not been through LVS.
