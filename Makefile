@@ -55,7 +55,7 @@ $(eval $(call layout_stage,6_grid,flow/power_grid.tcl,$(FLOW)/5_scan.odb))
 $(eval $(call layout_stage,7_regions,flow/regions.tcl,$(FLOW)/6_grid.odb))
 $(eval $(call layout_stage,8_global,flow/global_place.tcl,$(FLOW)/7_regions.odb))
 $(eval $(call layout_stage,9_stitch,flow/scan_stitch.tcl,$(FLOW)/8_global.odb,flow/stitch.tcl))
-$(eval $(call layout_stage,10_detail,flow/detail_place.tcl,$(FLOW)/9_stitch.odb,flow/stack_repeaters.tcl flow/reset_tree.tcl))
+$(eval $(call layout_stage,10_detail,flow/detail_place.tcl,$(FLOW)/9_stitch.odb,flow/stack_repeaters.tcl flow/reset_tree.tcl flow/spares.tcl flow/port_registers.tcl))
 
 floorplan: $(FLOW)/7_regions.odb
 place: $(FLOW)/10_detail.odb

@@ -929,6 +929,11 @@ by a non-default rule applied at clock tree synthesis. The tree is built to
 0.2 ns transition at the slow corner and core skew within 0.6 ns, with the tree
 below each gate balanced against the ungated branches. The ``ant_`` and
 ``sym_`` port registers are balanced as one group within 0.2 ns of their mean.
+Every register that an ``ant_`` port reaches through buffers alone is placed
+within 100 um of its port, so that all antenna registers share the leaves of
+the tree at the west edge: placed by the sample writer's control logic, 960 um
+from their ports, the registers of ``ant_frame`` and ``ant_valid`` were
+clocked 0.2 ns after the others.
 
 The timing set-up applies the end-of-life grade from the installed kit: at the
 slow corner a late cell derate of 1.05 times 1.06 (1.113) and an early derate
@@ -936,6 +941,113 @@ of 0.95, 5% on nets both ways, maximum transition of 0.5 ns on data and
 0.25 ns on clock nets, and 0.05 ns hold uncertainty. Placed timing at the slow
 corner must be within about 5% of the period before routing starts.
 
+
+Spare cells
+===========
+
+The base layers are built for metal-only fixes: every cell's place, the base
+layers, the pins and the outline stay, and a fix rewires spare cells with the
+metal and via layers alone. The spares come from the flow; the RTL has none.
+
+Clusters. A cluster stands on each point of a checkerboard lattice that falls
+on standard-cell rows: rows of points 120 um apart, points 240 um apart along
+each row, and every other row offset by 120 um. On such a lattice every point
+of the plane lies within 120 um of a lattice point in Manhattan distance. One
+more cluster stands at the middle (the median cell) of each unit: the sample
+writer, the three lanes, the finger table, the accumulator, the covariance
+unit, the power iteration, the combiner, the registers (``u_regs``) and the bus
+slave (``u_ahb``). More are added wherever a row site is still further than
+120 um and a row from every cluster, which happens beside the SRAMs, whose
+lattice points fall inside them (cluster centres sit on row middles, hence the
+row). Row sites under the SRAMs' halos take no cell and are left out. The bar
+is 130 um from any standard-cell row site to the nearest spare of each type,
+which leaves a few microns for the spread of a cluster and its legalization.
+
+Why 130 um. A fix is a few gates of control logic: a sticky status bit, a
+counter bit, a compare, a bit into the register read multiplexer or a gating
+term. Its wire, not its logic, is what 8.68 ns at the slow corner can hardly
+afford: a size-1 NOR2, AOI21 or XOR2 reaches the 0.5 ns transition limit at
+about 39 fF there. A spare within 130 um of the logic that it joins drives at
+most about 130 um of wire back to it, 25 fF at the slow corner's 0.19 fF/um on
+Metal2 and Metal3, and two gate pins, about 6 fF, which leaves about a fifth
+of the limit for a detour. Such a stage takes about 0.45 ns, so a fix of three
+spare levels adds about 1.5 ns to a control path, whose slack is several
+nanoseconds; the datapaths' few tenths are not where such fixes land. A
+longer run takes the cluster's strong buffer.
+
+.. list-table:: One cluster
+   :header-rows: 1
+   :widths: 24 8 12 56
+
+   * - cell
+     - count
+     - area (um2)
+     - use
+   * - sg13g2_sdfrbp_1
+     - 1
+     - 68.95
+     - a register bit: sticky status, counter bit, a delayed term; the scan
+       twin of the design's flip-flop with reset
+   * - sg13g2_nand2_1, sg13g2_nor2_1
+     - 1, 1
+     - 7.26 each
+     - gating terms, a set or clear of a sticky bit
+   * - sg13g2_inv_1
+     - 2
+     - 5.44 each
+     - polarity
+   * - sg13g2_a21oi_1, sg13g2_o21ai_1
+     - 1, 1
+     - 9.07 each
+     - a term into a read multiplexer or an enable, hold-or-set of a bit
+   * - sg13g2_xor2_1
+     - 1
+     - 14.52
+     - a compare bit, a counter bit's toggle
+   * - sg13g2_mux2_1
+     - 1
+     - 18.14
+     - a select in a read multiplexer or a register's next value
+   * - sg13g2_buf_8
+     - 1
+     - 23.59
+     - a strong driver for a run beyond the bar
+   * - sg13g2_tielo
+     - 3
+     - 7.26 each
+     - the ties of the cluster's 22 inputs, at most eight pins each
+
+A cluster is 190.5 um2. The count of clusters, the count by type and the area
+of a build are in the spare report of ``make reports`` (build/reports/
+spares.rpt); release 1.2 lists them. At the planned 212 clusters the spares
+take about 40,400 um2, about 2% of the standard-cell area.
+
+Ties and protection. Every input is tied low through the cluster's own tie
+cells, every output is left open, and the spares are dont_touch, so that no
+repair, resizing or removal reaches them. They are placed at their cluster
+after global placement and legalized with the other cells; a cluster inside a
+placement region joins its group. The spare flip-flops hold ``RESET_B`` low,
+so they sit in reset with ``Q`` low.
+
+Clock of a spare flip-flop. Each is clocked from the start: on the core clock
+tree, or on the hclk tree in the bus slave's cluster. The tree builder takes
+them as sinks, so a flip-flop taken into use already has a balanced clock
+whose arrival the clock checks of every build report; a fix connects its
+``D`` and ``RESET_B`` (to the nearest leaf of its reset tree) and its ``Q``,
+and leaves its clock alone. The flip-flops are marked dont_touch once the
+tree is built, because the tree builder cannot clock a dont_touch cell.
+
+Scan. The spares are on no scan chain: their ``SCD`` and ``SCE`` are tied low
+like the other inputs. A flip-flop taken into use and left off the chains is
+neither controllable nor observable in test, so the stuck-at faults of its
+input cone that only it observes, and those of its output cone that only it
+controls, are lost: for a fix of a few gates, some tens of faults. The fix can
+keep the coverage by putting the flip-flop on the nearest chain of its clock
+domain with metal alone: cut one link (``Q`` of one chain flip-flop to
+``SCD`` of the next), join the first to the spare's ``SCD`` and the spare's
+``Q`` to the second, and move its ``SCE`` from the tie to ``scan_en``. That
+chain then shifts one bit more, which the chain length in the scan test and
+the hand-off's scan description must follow.
 
 Verification
 ============

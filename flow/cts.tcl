@@ -122,6 +122,16 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 \
   -apply_ndr none \
   {*}[tool_options cts]
 
+# The spare flip-flops are sinks of the tree now, and are kept from every later change like the other spares.
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "cts: $spare_flops spare flip-flops kept from change"
+
 # Each root buffer sits in the row along its clock pin's edge, with the track of its input pin that the via stack
 # takes straight over the pin, so that the port net is one vertical run on the pin's own layer. It is kept there
 # through every later legalization.

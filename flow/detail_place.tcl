@@ -1,6 +1,12 @@
 source flow/open.tcl
 set block [ord::get_db_block]
 
+# antenna port registers beside their ports, then the spare cells for metal-only fixes, placed at their
+# clusters; both are legalized with the rest below
+source [file join [file dirname [info script]] port_registers.tcl]
+move_port_registers $block ant_* 100.0
+source [file join [file dirname [info script]] spares.tcl]
+
 # supplies of the cells added since the grid
 global_connect
 

@@ -5,7 +5,7 @@ read_constraints
 # Constant inputs take their own tie cells. Placement and the tree hung buffer chains behind the tie cells,
 # which the timer of sign-off reads as slow edges (1.48 ns at the reset pins). Each load gets the tie of
 # its constant from a cell shared with at most seven others within 20 um, and the chains go. A tree that
-# reaches a port stays as it is.
+# reaches a port stays as it is, and so do the spare cells' ties.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$db getDbuPerMicron]
@@ -17,7 +17,7 @@ set groups [dict create]
 set moved 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {$master ni {sg13g2_tiehi sg13g2_tielo}} {
+  if {$master ni {sg13g2_tiehi sg13g2_tielo} || [$inst isDoNotTouch]} {
     continue
   }
   set value [expr {$master eq "sg13g2_tiehi"}]

@@ -84,8 +84,8 @@ proc stack_repeaters {buffer_cell halo prefix} {
   set nets 0
   set repeaters 0
   foreach net [$block getNets] {
-    # clock nets belong to the tree
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"
+    # clock nets belong to the tree, and dont_touch nets (the spare cells' ties) stay as they are
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL" || [$net isDoNotTouch]
         || [string match clknet* [$net getName]] || [string match *clock* [$net getName]]} continue
     set driver ""
     set loads {}
