@@ -114,6 +114,68 @@ if {$spread > 0.2} {
   incr failed
 }
 
+# The spare flip-flops are sinks of the tree from the start, so the core skew above holds them. One taken into
+# use near the antenna or symbol ports would join the port registers: those within the spare-cell bar of a port
+# register are held to the port registers' bar about the same mean. The hclk ones are given against the hclk
+# registers.
+set spare_core {}
+set spare_bus {}
+set bus_arrivals {}
+foreach pin [get_pins [all_registers -clock_pins -clock hclk]] {
+  if {[string match spare_* [get_full_name $pin]]} {
+    lappend spare_bus [arrival $pin]
+  } else {
+    lappend bus_arrivals [arrival $pin]
+  }
+}
+foreach pin [get_pins [all_registers -clock_pins -clock clk_core]] {
+  if {[string match spare_* [get_full_name $pin]]} {
+    lappend spare_core [list [arrival $pin] [sta::sta_to_db_inst [get_cells -of_objects $pin]]]
+  }
+}
+if {[llength $spare_core] == 0} {
+  error "no spare flip-flop on clk_core"
+}
+set port_places {}
+foreach name [lsort -unique $port_pins] {
+  set box [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]] getBBox]
+  lappend port_places [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set reach [ord::microns_to_dbu $::env(SPARE_DISTANCE)]
+set near {}
+foreach entry $spare_core {
+  lassign $entry value inst
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach place $port_places {
+    if {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1]) <= $reach} {
+      lappend near $value
+      break
+    }
+  }
+}
+set core_values [lmap entry $spare_core {lindex $entry 0}]
+puts [format "spare flip-flops: %d on clk_core, clock %.3f to %.3f ns (core sinks %.3f to %.3f)" [llength $core_values] \
+  [tcl::mathfunc::min {*}$core_values] [tcl::mathfunc::max {*}$core_values] [lindex $early 0] [lindex $late 0]]
+if {[llength $near]} {
+  set near_spread [tcl::mathfunc::max {*}[lmap value $near {expr {abs($value - $mean)}}]]
+  puts [format "spare flip-flops near port registers: %d within %.3f ns of the port registers' mean %.3f ns, limit 0.2" \
+    [llength $near] $near_spread $mean]
+  if {$near_spread > 0.2} {
+    incr failed
+  }
+} else {
+  puts "spare flip-flops near port registers: none within $::env(SPARE_DISTANCE) um"
+  incr failed
+}
+if {[llength $spare_bus] == 0 || [llength $bus_arrivals] == 0} {
+  error "no spare flip-flop or no register on hclk"
+}
+puts [format "spare flip-flops: %d on hclk, clock %.3f to %.3f ns (hclk registers %.3f to %.3f)" [llength $spare_bus] \
+  [tcl::mathfunc::min {*}$spare_bus] [tcl::mathfunc::max {*}$spare_bus] \
+  [tcl::mathfunc::min {*}$bus_arrivals] [tcl::mathfunc::max {*}$bus_arrivals]]
+
 # clock arrival at each interface's port registers, which the chip's own timing budgets
 set groups {
   antenna in {ant_*}

@@ -11,7 +11,7 @@ CELL_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
            $(foreach macro,$(MACRO_NAMES),$(SRAM_DIR)/gds/$(macro).gds)
 
 .PHONY: cts route extract eco gds layout-picture backend-checks timing-report clock-trunk clock-skew \
-        utilization power-ratio reset-x scan-shift
+        utilization power-ratio reset-x scan-shift spares spares-probe
 
 # clock tree, routing and the ECO round, each from the checkpoint before it
 # $(1) name, $(2) script, $(3) input checkpoint, $(4) output prefix, $(5) more inputs
@@ -56,7 +56,7 @@ doc/layout.png: $(FINAL).odb flow/layout_picture.tcl
 
 # figures that the sign-off command does not measure, on the routed design
 CHECK_ENV = FINAL_DEF=$(FINAL).def CHECK_DIR=$(CHECKS)
-backend-checks: timing-report clock-trunk clock-skew utilization power-ratio reset-x scan-shift
+backend-checks: timing-report clock-trunk clock-skew utilization power-ratio reset-x scan-shift spares
 
 timing-report: $(FINAL).odb
 	@mkdir -p $(CHECKS)
@@ -77,8 +77,31 @@ clock-skew: $(FINAL).odb
 	for corner in slow fast; do \
 	  $(CHECK_ENV) MODE_SDC=constraints/func.sdc CORNER=$$corner $(PINNED) \
 	    openroad -no_init -exit checks/clock_skew.tcl > $(CHECKS)/skew_$$corner.log 2>&1 || status=1; \
-	  grep -h "skew\|sram \|port registers\|FAIL\|Error" $(CHECKS)/skew_$$corner.log || status=1; \
+	  grep -h "skew\|sram \|port registers\|spare\|FAIL\|Error" $(CHECKS)/skew_$$corner.log || status=1; \
 	done; exit $$status
+
+# the spare cells against their plan, read from the database, which alone keeps their dont_touch marks
+SPARE_PLAN = $(FLOW)/10_detail.spares
+spares: $(FINAL).odb checks/spares.tcl checks/spares.py
+	@mkdir -p $(CHECKS)
+	FINAL_ODB=$(FINAL).odb SPARE_TABLE=$(CHECKS)/spares.txt $(PINNED) $(PNR) $(PNR_FLAGS) -log $(CHECKS)/spares_table.log \
+	  checks/spares.tcl > /dev/null
+	python3 checks/spares.py $(CHECKS)/spares.txt $(SPARE_PLAN) | tee $(CHECKS)/spares.log
+
+# the spare check on two faulty copies of the database, one spare input left open and one spare removed: it must
+# fail on both
+spares-probe: $(FINAL).odb checks/spares.tcl checks/spares.py checks/spares_probe.tcl
+	@mkdir -p $(CHECKS)/probe
+	for probe in open removed; do \
+	  FINAL_ODB=$(FINAL).odb PROBE=$$probe PROBE_ODB=$(CHECKS)/probe/$$probe.odb $(PINNED) $(PNR) $(PNR_FLAGS) \
+	    -log $(CHECKS)/probe/$$probe.log checks/spares_probe.tcl | grep "^probe:"; \
+	  FINAL_ODB=$(CHECKS)/probe/$$probe.odb SPARE_TABLE=$(CHECKS)/probe/$$probe.txt $(PINNED) $(PNR) $(PNR_FLAGS) \
+	    -log $(CHECKS)/probe/$${probe}_table.log checks/spares.tcl > /dev/null; \
+	  if python3 checks/spares.py $(CHECKS)/probe/$$probe.txt $(SPARE_PLAN) > $(CHECKS)/probe/$$probe.check 2>&1; then \
+	    echo "spare check passed a database with a spare $$probe" >&2; exit 1; fi; \
+	  expect=$$(if [ $$probe = open ]; then echo "is not tied by"; else echo "planned spares missing"; fi); \
+	  grep "^FAIL: .*$$expect" $(CHECKS)/probe/$$probe.check; \
+	done
 
 utilization: $(FINAL).odb
 	python3 checks/utilization.py $(FINAL).def $(FLOW)/5_scan.def $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)

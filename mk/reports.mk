@@ -6,7 +6,8 @@ RELEASE_TOOL = $(PINNED) openroad -no_init -exit -threads 4
 WRITE_REPORT = python3 scripts/write_report.py --design $(DESIGN_NAME) --layout $(FINAL).def
 
 .PHONY: reports reset-timing
-reports: $(RELEASE)/timing.rpt $(RELEASE)/reset_timing.rpt $(RELEASE)/clock_trunk.rpt $(RELEASE)/power_ratio.rpt
+reports: $(RELEASE)/timing.rpt $(RELEASE)/reset_timing.rpt $(RELEASE)/clock_trunk.rpt $(RELEASE)/power_ratio.rpt \
+         $(RELEASE)/spares.rpt
 reset-timing: $(RELEASE)/reset_timing.rpt
 
 # A run that misses its limit still exits non-zero, so each run's status is left to the report writer, which
@@ -34,6 +35,13 @@ $(RELEASE)/clock_trunk.rpt: $(FINAL).odb checks/clock_trunk.py scripts/write_rep
 	@mkdir -p $(RELEASE_DETAIL)
 	python3 checks/clock_trunk.py $(FINAL).def $(TECH_LEF) > $(RELEASE_DETAIL)/clock_trunk.log 2>&1 || true
 	$(WRITE_REPORT) clock-trunk --lef $(TECH_LEF) --log $(RELEASE_DETAIL)/clock_trunk.log --out $@
+
+$(RELEASE)/spares.rpt: $(FINAL).odb checks/spares.tcl checks/spares.py scripts/write_report.py
+	@mkdir -p $(RELEASE_DETAIL)
+	FINAL_ODB=$(FINAL).odb SPARE_TABLE=$(RELEASE_DETAIL)/spares.txt $(PINNED) $(PNR) $(PNR_FLAGS) \
+	  -log $(RELEASE_DETAIL)/spares_table.log checks/spares.tcl > /dev/null
+	python3 checks/spares.py $(RELEASE_DETAIL)/spares.txt $(SPARE_PLAN) > $(RELEASE_DETAIL)/spares.log 2>&1 || true
+	$(WRITE_REPORT) spares --log $(RELEASE_DETAIL)/spares.log --database $(FINAL).odb --plan $(SPARE_PLAN) --out $@
 
 $(RELEASE)/power_ratio.rpt: $(CHECKS)/idle.vcd $(CHECKS)/workload.vcd checks/power_ratio.tcl checks/load_routed.tcl \
                             scripts/write_report.py

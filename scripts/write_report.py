@@ -113,6 +113,26 @@ def clock_trunk(args):
     write(args.out, lines)
 
 
+def spares(args):
+    lines = header("spare cells of the routed database", args.design, args.layout)
+    log = read(args.log)
+    verdict = re.search(r"^(SPARES PASS|FAIL: \d+ spare-cell misses)$", log, re.M)
+    if not verdict or not re.search(r"^spares: \d+ planned cells in \d+ clusters", log, re.M):
+        fail(f"no spare inventory or verdict in {args.log}")
+    lines += [
+        f"database    {args.database}",
+        f"plan        {args.plan}",
+        "",
+        "Every spare cell that the spare-cell stage planned is looked up in the routed database: its master, its",
+        "placement, its dont_touch mark, each input tied by the tie cell (the clock pin driven by the tree), each",
+        "output open. The distance is the Manhattan distance from the centre of every standard-cell row site to",
+        "the centre of the nearest spare of each type.",
+        "",
+    ]
+    lines += log.rstrip("\n").split("\n") + [""]
+    write(args.out, lines)
+
+
 def power_ratio(args):
     lines = header("idle-to-full standard-cell power ratio", args.design, args.layout)
     log = read(args.log)
@@ -225,12 +245,16 @@ def main():
     parser.add_argument("--layout", required=True)
     commands = parser.add_subparsers(dest="report", required=True)
     for name, function in (("timing", timing), ("clock-trunk", clock_trunk), ("power-ratio", power_ratio),
-                           ("reset", reset)):
+                           ("reset", reset), ("spares", spares)):
         command = commands.add_parser(name)
         command.set_defaults(function=function)
         command.add_argument("--out", required=True)
         if name in ("timing", "reset"):
             command.add_argument("--runs", required=True)
+        elif name == "spares":
+            command.add_argument("--log", required=True)
+            command.add_argument("--database", required=True)
+            command.add_argument("--plan", required=True)
         elif name == "clock-trunk":
             command.add_argument("--log", required=True)
             command.add_argument("--lef", required=True)
