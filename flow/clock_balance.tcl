@@ -130,10 +130,10 @@ proc clock_balance {cell} {
   set values [lmap pin $pins {balance_arrival $pin}]
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   set spread [tcl::mathfunc::max {*}[lmap value $values {expr {abs($value - $mean)}}]]
-  if {$spread > 0.18} {
+  if {$spread > 0.15} {
     set early {}
     foreach pin $pins value $values {
-      if {$value < $mean - 0.12} {
+      if {$value < $mean - 0.08} {
         lappend early $pin
       }
     }

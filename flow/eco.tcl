@@ -31,12 +31,7 @@ if {$setup < 0.3e-9 || $hold < 0.1e-9 || $slow_edges > 0} {
   # the trunk and needs its rule.
   # Their wires were drawn for a leaf net, at the default width on any layer, so they are routed again.
   source [file join [file dirname [info script]] trunk_rule.tcl]
-  set new_trunk [assign_trunk_rule [ord::get_db_block]]
-  foreach net $new_trunk {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
+  set new_trunk [retrunk [ord::get_db_block]]
   set_clock_uncertainty -hold 0.1 $sram_clock_pins
   repair_design
   repair_timing -setup -setup_margin 0.3 {*}[tool_options repair_setup]

@@ -70,6 +70,13 @@ if {[dict size $drivers]} {
     set drivers [slow_drivers]
     puts "touch-up: round $round leaves [dict size $drivers] drivers of nets over $limit ns"
   }
+
+  # A tree buffer that grew moves every sink below it: one on the lane 2 chip buffer's branch put that SRAM
+  # 0.17 ns ahead of its capture registers. The balance of the ECO round is done again on the resized tree.
+  source [file join [file dirname [info script]] clock_balance.tcl]
+  clock_balance sg13g2_buf_4
+  source [file join [file dirname [info script]] trunk_rule.tcl]
+  set new_trunk [retrunk [ord::get_db_block]]
   detailed_placement
   global_connect
   global_route -end_incremental
@@ -77,6 +84,8 @@ if {[dict size $drivers]} {
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement
+  source [file join [file dirname [info script]] trunk_stacks.tcl]
+  place_trunk_stacks [ord::get_db_block] $new_trunk
   detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
     -output_drc [file join $report_dir touchup_drc.rpt] {*}[tool_options detailed_route]
   check_antennas -report_file [file join $report_dir touchup_antenna.rpt]

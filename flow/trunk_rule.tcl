@@ -44,3 +44,14 @@ proc assign_trunk_rule {block} {
   puts "trunk rule: clock_trunk on [llength $trunk_nets] nets above the leaf level, [llength $new_nets] of them new"
   return $new_nets
 }
+
+# the rule on nets that joined the trunk since it was last given, with their leaf wires taken up for routing again
+proc retrunk {block} {
+  set nets [assign_trunk_rule $block]
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return $nets
+}
