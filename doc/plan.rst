@@ -1035,7 +1035,11 @@ them as sinks, so a flip-flop taken into use already has a balanced clock
 whose arrival the clock checks of every build report; a fix connects its
 ``D`` and ``RESET_B`` (to the nearest leaf of its reset tree) and its ``Q``,
 and leaves its clock alone. The flip-flops are marked dont_touch once the
-tree is built, because the tree builder cannot clock a dont_touch cell.
+tree is built, because the tree builder cannot clock a dont_touch cell. Where
+the tree builder draws a branch that clocks spares alone, its drivers above the
+leaf level are sg13g2_buf_4 at least, because the router leaves an
+sg13g2_buf_2 output with a stub off the trunk rule, and the spares must add no
+trunk wire off the rule.
 
 Scan. The spares are on no scan chain: their ``SCD`` and ``SCE`` are tied low
 like the other inputs. A flip-flop taken into use and left off the chains is

@@ -174,6 +174,10 @@ assign_trunk_rule $block
 # the tree evened out again with the trunk rule in place
 run_hook clock_tree_built
 
+# stronger drivers on the branches that clock spares alone
+source [file join [file dirname [info script]] spare_branches.tcl]
+strengthen_spare_branches $block
+
 # The tree clocks each SRAM early, for its read path. Delay cells on the SRAM clock pin bring it to within
 # 0.08 ns ahead of its latest capture register, inside the 0.15 ns that the read path allows.
 estimate_parasitics -placement

@@ -23,7 +23,7 @@ $(4).odb: $(STAMPS)/$(1).sum
 	  $(PINNED) $(PNR) $(PNR_FLAGS) -log $(LOGS)/$(1).log $(2)
 endef
 
-$(eval $(call backend_stage,11_cts,flow/cts.tcl,$(FLOW)/10_detail.odb,$(FLOW)/11_cts,flow/stitch.tcl flow/trunk_rule.tcl))
+$(eval $(call backend_stage,11_cts,flow/cts.tcl,$(FLOW)/10_detail.odb,$(FLOW)/11_cts,flow/stitch.tcl flow/trunk_rule.tcl flow/spare_branches.tcl))
 $(eval $(call backend_stage,12_route,flow/route.tcl,$(FLOW)/11_cts.odb,$(FLOW)/12_route,flow/trunk_stacks.tcl))
 $(eval $(call backend_stage,13_eco,flow/eco.tcl,$(FLOW)/12_route.odb,$(FLOW)/13_eco,$(FLOW)/12_route.slow.spef flow/clock_balance.tcl flow/trunk_rule.tcl flow/trunk_stacks.tcl))
 $(eval $(call backend_stage,14_touchup,flow/touchup.tcl,$(FLOW)/13_eco.odb,$(FINAL),$(FLOW)/13_eco.slow.spef flow/clock_balance.tcl flow/trunk_rule.tcl flow/trunk_stacks.tcl))

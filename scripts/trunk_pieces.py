@@ -28,6 +28,8 @@ def main():
     parser.add_argument("pieces")
     parser.add_argument("--lef", required=True)
     parser.add_argument("--list", action="store_true", help="print every piece with its group")
+    parser.add_argument("--serving", metavar="PREFIX",
+                        help="also count the pieces on nets whose clock sinks below all have names with this prefix")
     args = parser.parse_args()
 
     sizes = cell_sizes(args.lef)
@@ -42,6 +44,26 @@ def main():
     for match in re.finditer(r"^\s+- (\S+) ((?:\( \S+ \S+ \) ?\n?\s*)+)", nets, re.M):
         net_pins[match.group(1)] = re.findall(r"\( (\S+) (\S+) \)", match.group(2))
 
+    # clock sinks below each net, through the tree's buffers, inverters and clock gates
+    outputs = collections.defaultdict(list)
+    for net, pins in net_pins.items():
+        for inst, pin in pins:
+            if pin in ("X", "Y", "GCLK"):
+                outputs[inst].append(net)
+
+    def sinks_below(net, seen):
+        found = []
+        for inst, pin in net_pins.get(net, []):
+            if pin in ("CLK", "A_CLK"):
+                found.append(inst)
+            elif pin in ("A", "GATE") and inst in outputs:
+                for below in outputs[inst]:
+                    if below not in seen:
+                        seen.add(below)
+                        found += sinks_below(below, seen)
+        return found
+
+    serving = [0, 0.0]
     groups = collections.defaultdict(lambda: [0, 0.0])
     with open(args.pieces) as listing:
         for piece in csv.DictReader(listing):
@@ -59,6 +81,11 @@ def main():
                            for px, py in ends):
                         group = "%s %s" % (master, pin)
                         break
+            if args.serving:
+                sinks = sinks_below(piece["net"], {piece["net"]})
+                if sinks and all(sink.startswith(args.serving) for sink in sinks):
+                    serving[0] += 1
+                    serving[1] += float(piece["length"])
             key = (group, piece["layer"])
             groups[key][0] += 1
             groups[key][1] += float(piece["length"])
@@ -70,6 +97,8 @@ def main():
     for (group, layer), (count, length) in sorted(groups.items(), key=lambda item: -item[1][1]):
         print("%-28s %-7s %6d %9.2f" % (group, layer, count, length))
     print("%-28s %-7s %6d %9.2f" % ("total", "", sum(count for count, _ in groups.values()), total))
+    if args.serving:
+        print("%-28s %-7s %6d %9.2f" % ("serving only %s*" % args.serving, "", serving[0], serving[1]))
 
 
 if __name__ == "__main__":
