@@ -371,3 +371,60 @@ clocks shift at 25 MHz.
    * - ``scan_en``, ``scan_mode``
      - held low
      - 10 ns on clk_core
+
+
+Spare cells and metal-only fixes
+================================
+
+The base layers carry spare cells for fixes in metal alone, 189 clusters of
+13 cells each with their tie cells, 2,457 cells and 36,007 um2 in all (1.9% of
+the standard-cell area). The specification, section Spare cells, gives the
+plan and its reason; ``build/reports/spares.rpt`` lists every type with its
+count and its largest distance from any row site.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - cell
+     - count
+     - state in the base layers
+   * - sg13g2_sdfrbp_1
+     - 189
+     - clocked by the tree (188 by clk_core, one by hclk in the bus
+       slave's cluster), ``RESET_B``, ``D``, ``SCD`` and ``SCE`` tied low,
+       outputs open, on no scan chain
+   * - sg13g2_nand2_1, sg13g2_nor2_1, sg13g2_a21oi_1, sg13g2_o21ai_1,
+       sg13g2_xor2_1, sg13g2_mux2_1, sg13g2_buf_8
+     - 189 each
+     - inputs tied low, output open
+   * - sg13g2_inv_1
+     - 378
+     - input tied low, output open
+   * - sg13g2_tielo
+     - 567
+     - three a cluster, each tying up to eight spare inputs
+
+A metal-only fix on these base layers follows these rules:
+
+* Every cell keeps its place, master and orientation, and the outline, the
+  pins and the layers below Metal1 stay as they are. Only Metal1 to Metal5 and
+  Via1 to Via4 wiring changes; TopMetal1 and TopMetal2 keep the grid.
+* A spare taken into use is disconnected from its tie cell on the pins that
+  the fix drives, and its unused inputs stay tied. A tie cell may be left with
+  no load. A fix adds no cell, and a new constant comes from another pin of a
+  cluster's tie cells.
+* Each spare stays dont_touch in the database, so that no repair resizes or
+  removes it. The fix routes only the nets that it changes, and every other
+  wire stays.
+* A spare flip-flop keeps its clock. Its ``RESET_B`` goes to the nearest leaf
+  net of the reset tree of its domain. Its place on a scan chain, if the fix
+  wants the coverage, is made as the specification's section Spare cells
+  says, and the chain length in the scan test then grows by one.
+* The nearest spare of each type lies within 140 um of every row site. A
+  size-1 NOR2, AOI21 or XOR2 reaches the 0.5 ns transition limit at about
+  39 fF at the slow corner, so a run longer than the bar takes the cluster's
+  buffer.
+* The fixed design goes through the whole sign-off again, with the base
+  database's placement frozen, and the hand-off views are written anew. The
+  LEF abstract does not change.
