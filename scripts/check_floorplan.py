@@ -302,8 +302,10 @@ def main():
                         todo.append(out)
         return found, ports
 
+    # The spare flip-flops are on no chain, with their scan pins tied like their other inputs, which the spare
+    # check holds them to.
     scan_flops = {name for name, c in components.items()
-                  if "SCD" in masters.get(c["master"], {}).get("pins", {})}
+                  if "SCD" in masters.get(c["master"], {}).get("pins", {}) and not name.startswith("spare_")}
     chained = collections.Counter()
     hclk = re.compile(r"u_ahb\.|u_rst_bus\.")
     for chain in range(8):
