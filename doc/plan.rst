@@ -959,17 +959,18 @@ unit, the power iteration, the combiner, the registers (``u_regs``) and the bus
 slave (``u_ahb``). More are added wherever a row site is still further than
 120 um and a row from every cluster, which happens beside the SRAMs, whose
 lattice points fall inside them (cluster centres sit on row middles, hence the
-row). Row sites under the SRAMs' halos take no cell and are left out. The bar
-is 130 um from any standard-cell row site to the nearest spare of each type,
-which leaves a few microns for the spread of a cluster and its legalization.
+row). Row sites that reach into the SRAMs' halos take no cell and are left
+out. The bar is 140 um from any standard-cell row site to the nearest spare of
+each type, which leaves about 16 um for the spread of a cluster, whose cells
+stand in four rows about its centre, and for legalization.
 
-Why 130 um. A fix is a few gates of control logic: a sticky status bit, a
+Why 140 um. A fix is a few gates of control logic: a sticky status bit, a
 counter bit, a compare, a bit into the register read multiplexer or a gating
 term. Its wire, not its logic, is what 8.68 ns at the slow corner can hardly
 afford: a size-1 NOR2, AOI21 or XOR2 reaches the 0.5 ns transition limit at
-about 39 fF there. A spare within 130 um of the logic that it joins drives at
-most about 130 um of wire back to it, 25 fF at the slow corner's 0.19 fF/um on
-Metal2 and Metal3, and two gate pins, about 6 fF, which leaves about a fifth
+about 39 fF there. A spare within 140 um of the logic that it joins drives at
+most about 140 um of wire back to it, 27 fF at the slow corner's 0.19 fF/um on
+Metal2 and Metal3, and two gate pins, about 6 fF, which leaves about a sixth
 of the limit for a detour. Such a stage takes about 0.45 ns, so a fix of three
 spare levels adds about 1.5 ns to a control path, whose slack is several
 nanoseconds; the datapaths' few tenths are not where such fixes land. A
@@ -1019,8 +1020,9 @@ longer run takes the cluster's strong buffer.
 
 A cluster is 190.5 um2. The count of clusters, the count by type and the area
 of a build are in the spare report of ``make reports`` (build/reports/
-spares.rpt); release 1.2 lists them. At the planned 212 clusters the spares
-take about 40,400 um2, about 2% of the standard-cell area.
+spares.rpt). Release 1.2 has 189 clusters: 161 on the lattice, 11 at the
+units and 17 beside the SRAMs, 2,457 cells and 36,007 um2, 1.9% of the
+standard-cell area.
 
 Ties and protection. Every input is tied low through the cluster's own tie
 cells, every output is left open, and the spares are dont_touch, so that no
@@ -1045,7 +1047,9 @@ Scan. The spares are on no scan chain: their ``SCD`` and ``SCE`` are tied low
 like the other inputs. A flip-flop taken into use and left off the chains is
 neither controllable nor observable in test, so the stuck-at faults of its
 input cone that only it observes, and those of its output cone that only it
-controls, are lost: for a fix of a few gates, some tens of faults. The fix can
+controls, are lost: for a flip-flop and three gates, about 30 stuck-at faults,
+uncollapsed, against the 835,000 or so of the 417,600 signal pins of release
+1.2's final netlist. The fix can
 keep the coverage by putting the flip-flop on the nearest chain of its clock
 domain with metal alone: cut one link (``Q`` of one chain flip-flop to
 ``SCD`` of the next), join the first to the spare's ``SCD`` and the spare's
