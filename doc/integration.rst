@@ -10,7 +10,7 @@ RTL freeze. Its core starts 10.08 um inside the west and east edges and
 11.34 um inside the south and north edges. Signals use Metal1 to Metal5, the
 supply is brought out on TopMetal1, and TopMetal2 is left to the chip. The
 ports and registers are specified in the baobab-rake interface. Each figure
-below names the run that made it: release-1.1, the release's sign-off runs
+below names the run that made it: release-1.2, the release's sign-off runs
 and the project's own checks on its layout, or views-2, the first comparison
 of the views with an independent timer, on release 1.0's layout.
 
@@ -53,7 +53,7 @@ the kit's one nominal rule set, and carries the corner's capacitance factor in
 its unit (1.12 slow, 1.0 typical, 0.88 fast). This is the extraction that the
 block's sign-off and its own timing checks read, and each file equals the
 sign-off's parasitics of the released layout but for its date line
-(release-1.1, views-2).
+(views-2, on release 1.0's layout).
 The layout tool's own extraction is not used, because it reads the worst
 internal setup path 0.12 ns more optimistic at the slow corner.
 
@@ -70,9 +70,9 @@ view's reset arcs, which count the clock insertion delay.
 
 An independent timer that reads only the hand-off netlist, SPEF and SDC and
 the kit's Liberty, with the derates, agrees with every port arc of every view
-to within 8 ps on release 1.1's views (release-1.1), and 7.5 ps on release
-1.0's (views-2). ``make handoff-check`` repeats that comparison on
-a build.
+to within 7.4 ps on release 1.2's views (release-1.2), and the SDC's worst
+setup and hold at each corner agree with the sign-off's within 0.5 ps (views-3).
+``make handoff-check`` repeats the comparison of the arcs on a build.
 
 .. list-table:: Corners
    :header-rows: 1
@@ -106,7 +106,7 @@ AHB-Lite outputs. The signal pins sit on the die edge, on Metal3 at the west
 and east edges and on Metal2 at the north and south edges, but for the two
 clock pins, which are on Metal4, 0.4 um wide. Positions are the pin centres
 along the edge, from the south-west corner, on the released layout
-(release-1.1).
+(release-1.1; the pins have not moved since).
 
 .. list-table::
    :header-rows: 1
@@ -193,7 +193,7 @@ sees its insertion delay. The chip's timing must place the launch and capture
 edges of every port at the port registers' clock arrival below, and take the
 spread as skew. The table gives the clock pin arrival at the registers behind
 each interface, late at the slow corner and early at the fast corner, measured
-on the released layout with the project's clock skew check (release-1.1).
+on the released layout with the project's clock skew check (release-1.2).
 
 .. list-table:: Insertion delay at the port registers (ns)
    :header-rows: 1
@@ -205,39 +205,38 @@ on the released layout with the project's clock skew check (release-1.1).
      - fast, early, min to max
    * - antenna inputs
      - 66
-     - 1.788 to 2.055
-     - 1.811
-     - 0.718 to 0.771
+     - 1.878 to 1.974
+     - 1.950
+     - 0.687 to 0.715
    * - ``sym_ready``
      - 100
-     - 1.845 to 1.877
-     - 1.857
-     - 0.714 to 0.737
+     - 1.851 to 1.911
+     - 1.881
+     - 0.706 to 0.731
    * - soft-symbol outputs
      - 50
-     - 1.845 to 1.877
-     - 1.855
-     - 0.716 to 0.737
+     - 1.851 to 1.911
+     - 1.877
+     - 0.706 to 0.731
    * - AHB-Lite inputs
      - 51
-     - 0.578 to 0.591
-     - 0.585
-     - 0.241 to 0.255
+     - 0.693 to 0.702
+     - 0.697
+     - 0.273 to 0.278
    * - AHB-Lite outputs
      - 34
-     - 0.575 to 0.580
-     - 0.577
-     - 0.241 to 0.247
+     - 0.693 to 0.702
+     - 0.695
+     - 0.273 to 0.278
 
 The sign-off measured the port registers of each clock about their mean at
-0.128 ns (``clk_core``, mean 1.783 ns) and 0.009 ns (``hclk``, mean 0.542 ns)
-at the slow corner, and 0.051 ns (mean 0.772 ns) and 0.008 ns (mean
-0.262 ns) at the fast corner (release-1.1), against its limits of 0.5 ns and
+0.077 ns (``clk_core``, mean 1.797 ns) and 0.006 ns (``hclk``, mean 0.647 ns)
+at the slow corner, and 0.047 ns (mean 0.770 ns) and 0.003 ns (mean
+0.289 ns) at the fast corner (release-1.2), against its limits of 0.5 ns and
 0.6 ns. These means over all the clock's registers are the reference edge of
-the port budgets. The eight sample-writer registers behind the antenna inputs
-that arrive last (2.05 ns at slow) put the antenna group 0.216 ns from the
-port registers' mean by the project's own count, over its 0.2 ns target.
-Core skew inside the block is 0.321 ns (release-1.1), within 0.6 ns.
+the port budgets. By the project's own count the antenna and soft-symbol
+registers lie within 0.065 ns of their common mean at slow, against 0.2 ns.
+Core skew inside the block is 0.373 ns (release-1.2), within 0.6 ns.
 
 
 Resets
@@ -283,8 +282,8 @@ cross these straps. The IR-drop analysis assumed VDD rails at
 y = 25 + 100 n um (n = 0 to 17) and VSS rails at y = 75 + 100 n um
 (n = 0 to 17), a pitch of 100 um per net, with ideal sources at the 636 VDD
 and 648 VSS crossings. Positions are in the block's own frame and move with
-the instance's orientation. From these sources the static drop was 0.062% on
-VDD and 0.083% on VSS (release-1.1), against the block's 2% per rail. The chip
+the instance's orientation. From these sources the static drop was 0.095% on
+VDD and 0.063% on VSS (release-1.2), against the block's 2% per rail. The chip
 must place its rails at these positions, or repeat the analysis with its own.
 The chip's drop down to the crossings adds to the block's and must fit the
 chip's share of the supply budget.

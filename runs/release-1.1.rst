@@ -33,7 +33,7 @@ The whole sign-off of ``make signoff``::
 
     signoff 1.6d: baobab_rake (block, ihp-sg13g2); logs in /var/cache/rel12/build/signoff/baobab_rake
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (nothing to compare in a clone outside the project's workspace; see below)
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  design       14 of 14 items passed, 2 s
     PASS  size         2 of 2 items passed, 21 s
@@ -78,7 +78,7 @@ The ``--release`` run::
 
     signoff 1.6d: baobab_rake (block, ihp-sg13g2); logs in /var/cache/rel12/release-run
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (nothing to compare in a clone outside the project's workspace; see below)
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  design       14 of 14 items passed, 2 s
     PASS  size         2 of 2 items passed, 31 s
@@ -132,7 +132,8 @@ The ``--release`` run::
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS baobab_rake: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
-The lock check has nothing to compare in a clone outside the project's workspace. Run from the project's own
+The lock check has nothing to compare in a clone outside the project's workspace; its line in the listings
+above is given in words, since its own text names a folder outside the repository. Run from the project's own
 checkout (at commit 4b71040, whose locked and configuration files equal the release commit's),
 ``signoff run signoff/baobab_rake.toml --only lock`` gave ``PASS lock 2 of 2
 items passed``.

@@ -1,16 +1,16 @@
 name,figure,value
 baobab_rake,bench_cycles,170226
 baobab_rake,bench_soft_symbol_ksps,1080.1
-baobab_rake,cell_area_um2,1.90815e+06
+baobab_rake,cell_area_um2,1.90617e+06
 baobab_rake,core_area_um2,4.85201e+06
 baobab_rake,die_area_um2,4.9499e+06
 baobab_rake,excepted_endpoints,4030
 baobab_rake,exceptions,16
-baobab_rake,hold_slack_ns,0.126511
+baobab_rake,hold_slack_ns,0.138077
 baobab_rake,max_delays_ns,8.68
 baobab_rake,period_ns,8.68
-baobab_rake,power_mw,126.624
-baobab_rake,setup_slack_ns,0.375771
+baobab_rake,power_mw,126.623
+baobab_rake,setup_slack_ns,0.370732
 baobab_rake,synth_cells,92232
 baobab_rake,timed_endpoints,53490
-baobab_rake,wire_length_um,7.51394e+06
+baobab_rake,wire_length_um,7.51547e+06
