@@ -25,8 +25,8 @@ the same GDS overlapped it, and the second ran the own checks, the reports and t
 One of the project's own checks stays open, listed in `signoff/pending`: the share of non-leaf clock wire on
 Metal4 and Metal5 at double width is 99.99% (20.1 um off the rule) against 100%. Because an own check is
 open, the design is **not signed off in full**; everything the sign-off judges is closed. The commits after
-9489076 change documents and records only, and CI's floorplan check (29b618e), which is no input of the build
-or of the sign-off; CI passes at 29b618e.
+9489076 change documents, records and the views-3 measurement script, and CI's floorplan check (29b618e),
+none of them an input of the build or of the sign-off; CI passes at 29b618e.
 
 Release 1.2 respins the base layers with the RTL and the outline as frozen, for metal-only fixes to come:
 
