@@ -97,4 +97,4 @@ clean:
 	rm -rf $(FLOW)
 
 # model cases, clock tree, routing, the checks on the routed design, the reports, the sign-off and the hand-off
--include mk/model.mk mk/backend.mk mk/reports.mk mk/signoff.mk mk/handoff.mk
+-include mk/model.mk mk/backend.mk mk/reports.mk mk/signoff.mk mk/handoff.mk mk/eco.mk
