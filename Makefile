@@ -96,5 +96,6 @@ test-early: $(FLOW)/10_detail.odb
 clean:
 	rm -rf $(FLOW)
 
-# model cases, clock tree, routing, the checks on the routed design, the reports, the sign-off and the hand-off
--include mk/model.mk mk/backend.mk mk/reports.mk mk/signoff.mk mk/handoff.mk mk/eco.mk
+# model cases, clock tree, routing, the checks on the routed design, the reports, the sign-off, the hand-off,
+# and revision 1.3 with its base check
+-include mk/model.mk mk/backend.mk mk/reports.mk mk/signoff.mk mk/handoff.mk mk/eco.mk mk/base_check.mk
