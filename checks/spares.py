@@ -1,6 +1,6 @@
 """Spare cells of the routed database against the plan of the spare-cell stage.
 
-Usage: spares.py TABLE PLAN
+Usage: spares.py TABLE PLAN [USED]
 
 TABLE is written by checks/spares.tcl from the routed database, PLAN by the spare-cell stage (flow/spares.tcl).
 The mix, tie cell and distance bar come from SPARE_MIX, SPARE_TIE and SPARE_DISTANCE (flow/config.mk).
@@ -8,6 +8,10 @@ Checks that every planned spare is present with its master, placed, protected (d
 clock tied by a tie cell, the clock pin driven, every output open; and that every standard-cell row site lies
 within the bar of the nearest spare of each type, in Manhattan distance between site and cell centres; sites
 that reach into a hard placement blockage (the SRAMs' halos), where no cell can stand, are left out.
+USED, written by a metal-only patch, names the spares that it took: each must still be present, placed and
+dont_touch, its clock driven, every input tied or driven and at least one output loaded. The distance figures are
+then those of the spares left, reported as the remaining coverage: the farthest site and the share of sites within the
+bar, which no longer fails the check.
 Exits 1 on any miss, and on a table or plan that cannot be read.
 """
 import os
@@ -76,9 +80,27 @@ def read_table(path):
     return cells, rows, blockages, dbu, core, cell_area
 
 
+def read_used(path, plan):
+    used = {}
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            fields = line.split()
+            if len(fields) != 2:
+                fail(f"unparsed used-spare line: {line.strip()}")
+            name, master = fields
+            if plan.get(name) != master:
+                fail(f"used spare {name} ({master}) is not a planned {master}")
+            used[name] = master
+    if not used:
+        fail(f"{path} names no spare")
+    return used
+
+
 def main():
-    if len(sys.argv) != 3:
-        fail("usage: spares.py TABLE PLAN")
+    if len(sys.argv) not in (3, 4):
+        fail("usage: spares.py TABLE PLAN [USED]")
     for variable in ("SPARE_MIX", "SPARE_TIE", "SPARE_DISTANCE"):
         if not os.environ.get(variable):
             fail(f"{variable} is not set")
@@ -88,6 +110,7 @@ def main():
     bar = float(os.environ["SPARE_DISTANCE"])
     plan, clusters = read_plan(sys.argv[2])
     cells, rows, blockages, dbu, core, cell_area = read_table(sys.argv[1])
+    used = read_used(sys.argv[3], plan) if len(sys.argv) == 4 else {}
     misses = []
 
     # the plan itself against the mix
@@ -118,6 +141,16 @@ def main():
             misses.append(f"{name} lies outside the core")
         if not cell["protect"]:
             misses.append(f"{name} is not dont_touch")
+        if name in used:
+            loaded = False
+            for pin, direction, net, drivers, loads in cell["pins"]:
+                if direction == "out":
+                    loaded |= net != "-" and int(loads) > 0
+                elif net == "-" or drivers == "-":
+                    misses.append(f"used spare {name}/{pin} is neither tied nor driven ({net})")
+            if not loaded:
+                misses.append(f"used spare {name} drives nothing")
+            continue
         for pin, direction, net, drivers, loads in cell["pins"]:
             if cell["master"] == tie_cell:
                 if direction == "out" and (net == "-" or int(loads) == 0):
@@ -154,7 +187,7 @@ def main():
     sites_y = sites_y[free]
     by_type = defaultdict(list)
     for name, cell in cells.items():
-        if name in plan:
+        if name in plan and name not in used:
             by_type[cell["master"]].append((cell["x"], cell["y"]))
     distances = {}
     for master in list(mix) + [tie_cell]:
@@ -164,16 +197,19 @@ def main():
             continue
         worst = 0.0
         where = None
+        within = 0
         for start in range(0, len(sites_x), 20000):
             sx = sites_x[start:start + 20000, None]
             sy = sites_y[start:start + 20000, None]
             nearest = (np.abs(sx - points[None, :, 0]) + np.abs(sy - points[None, :, 1])).min(axis=1)
+            within += int((nearest <= bar * dbu).sum())
             k = int(nearest.argmax())
             if nearest[k] > worst:
                 worst = float(nearest[k])
                 where = (sites_x[start + k] / dbu, sites_y[start + k] / dbu)
-        distances[master] = (worst / dbu, where)
-        if worst / dbu > bar:
+        distances[master] = (worst / dbu, where, 100.0 * within / len(sites_x))
+        # once a patch has taken spares, the sites around them lose their nearest spare: that is reported
+        if worst / dbu > bar and not used:
             misses.append(f"a row site at ({where[0]:.1f}, {where[1]:.1f}) um is {worst / dbu:.1f} um from the nearest {master}")
 
     area = sum(cell["area"] for name, cell in cells.items() if name in plan) / dbu / dbu
@@ -182,11 +218,15 @@ def main():
           f"{area:.1f} um2, {100 * area * dbu * dbu / cell_area:.2f}% of the standard-cell area "
           f"({cell_area / dbu / dbu:.0f} um2 without fill); {len(sites_x)} row sites, "
           f"{blocked_sites} more that reach into hard placement blockages left out")
+    taken = Counter(used.values())
     for master in sorted(counts):
-        print(f"spares: {counts[master]:5d} {master}")
-    for master, (distance, where) in sorted(distances.items()):
-        print(f"spares: farthest row site from a {master}: {distance:.1f} um at ({where[0]:.1f}, {where[1]:.1f}), "
-              f"limit {bar:g}")
+        print(f"spares: {counts[master]:5d} {master}" + (f", {taken[master]} used" if used else ""))
+    if used:
+        print(f"spares: {len(used)} used by the patch, {len(plan) - len(used)} left")
+    left = "left " if used else ""
+    for master, (distance, where, share) in sorted(distances.items()):
+        print(f"spares: farthest row site from a {left}{master}: {distance:.1f} um at ({where[0]:.1f}, {where[1]:.1f}), "
+              f"limit {bar:g}; {share:.2f}% of row sites within it")
     for message in misses[:20]:
         print(f"FAIL: {message}")
     if misses:

@@ -1,9 +1,12 @@
+# The hand-off is of revision 1.3, the release 1.2 base with its metal-only patch; HANDOFF_LAYOUT=$(FINAL) gives
+# the base's views.
+HANDOFF_LAYOUT ?= $(ECO_FINAL)
 HANDOFF = build/handoff
 HANDOFF_WORK = $(FLOW)/handoff
 HANDOFF_VIEW = $(HANDOFF)/$(DESIGN_NAME)
 HANDOFF_MODES = func scan_shift
 HANDOFF_CORNERS = slow typ fast
-HANDOFF_SESSION = FINAL_ODB=$(FINAL).odb $(PINNED) $(PNR) $(PNR_FLAGS)
+HANDOFF_SESSION = FINAL_ODB=$(HANDOFF_LAYOUT).odb $(PINNED) $(PNR) $(PNR_FLAGS)
 HANDOFF_VIEWS = $(HANDOFF_VIEW).gds $(HANDOFF_VIEW).lef $(HANDOFF_VIEW).v $(HANDOFF_VIEW).pg.v \
                 $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(corner))) \
                 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
@@ -15,20 +18,20 @@ handoff_spef = $(HANDOFF_VIEW).$(1).spef
 handoff: $(HANDOFF)/MANIFEST
 
 # layout as the flow wrote it
-$(HANDOFF_VIEW).gds: $(FINAL).gds
+$(HANDOFF_VIEW).gds: $(HANDOFF_LAYOUT).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
 # Parasitics are extracted again in openroad from the routed DEF, because the layout tool's own extraction reads
 # the worst setup path 0.12 ns more optimistic than sign-off's at slow. One extraction gives every corner.
-$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(corner))) &: $(FINAL).odb flow/handoff/parasitics.tcl \
+$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(corner))) &: $(HANDOFF_LAYOUT).odb flow/handoff/parasitics.tcl \
     flow/handoff/kit_lefs.tcl flow/corner_spef.tcl flow/config.mk
 	@mkdir -p $(@D) $(HANDOFF_WORK)/logs
-	FINAL_DEF=$(FINAL).def CORNERS="$(HANDOFF_CORNERS)" SPEF_PREFIX=$(HANDOFF_VIEW) \
+	FINAL_DEF=$(HANDOFF_LAYOUT).def CORNERS="$(HANDOFF_CORNERS)" SPEF_PREFIX=$(HANDOFF_VIEW) \
 	  $(PINNED) openroad -no_init -no_splash -exit -threads 4 -log $(HANDOFF_WORK)/logs/parasitics.log flow/handoff/parasitics.tcl
 
 # abstract
-$(HANDOFF_WORK)/abstract.lef: $(FINAL).odb flow/handoff/abstract.tcl
+$(HANDOFF_WORK)/abstract.lef: $(HANDOFF_LAYOUT).odb flow/handoff/abstract.tcl
 	@mkdir -p $(@D)/logs
 	ABSTRACT_OUTPUT=$@ $(HANDOFF_SESSION) -log $(HANDOFF_WORK)/logs/abstract.log flow/handoff/abstract.tcl
 
@@ -37,7 +40,7 @@ $(HANDOFF_VIEW).lef: $(HANDOFF_WORK)/abstract.lef flow/handoff/obstruct.py flow/
 	python3 flow/handoff/obstruct.py --tech $(TECH_LEF) $< $@
 
 # netlists, without filler cells
-$(HANDOFF_VIEW).v $(HANDOFF_VIEW).pg.v &: $(FINAL).odb flow/handoff/netlist.tcl flow/handoff/corner.tcl
+$(HANDOFF_VIEW).v $(HANDOFF_VIEW).pg.v &: $(HANDOFF_LAYOUT).odb flow/handoff/netlist.tcl flow/handoff/corner.tcl
 	@mkdir -p $(@D) $(HANDOFF_WORK)/logs
 	CORNER=slow NETLIST_OUTPUT=$(HANDOFF_VIEW).v SUPPLY_NETLIST_OUTPUT=$(HANDOFF_VIEW).pg.v \
 	  $(HANDOFF_SESSION) -log $(HANDOFF_WORK)/logs/netlist.log flow/handoff/netlist.tcl
@@ -45,7 +48,7 @@ $(HANDOFF_VIEW).v $(HANDOFF_VIEW).pg.v &: $(FINAL).odb flow/handoff/netlist.tcl 
 # constraints and timing model of one mode at one corner, each in a session of its own
 # $(1) mode, $(2) corner
 define handoff_timing
-$(HANDOFF_VIEW).$(1).$(2).sdc: $(FINAL).odb $(call handoff_spef,$(2)) $(SETUP) \
+$(HANDOFF_VIEW).$(1).$(2).sdc: $(HANDOFF_LAYOUT).odb $(call handoff_spef,$(2)) $(SETUP) \
     flow/handoff/constraints.tcl flow/handoff/figures.tcl flow/handoff/corner.tcl
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/logs
 	MODE=$(1) CORNER=$(2) MODE_SDC=constraints/$(1).sdc SPEF=$(call handoff_spef,$(2)) SDC_OUTPUT=$$@ \
@@ -56,7 +59,7 @@ $(HANDOFF_VIEW).$(1).$(2).sdc: $(FINAL).odb $(call handoff_spef,$(2)) $(SETUP) \
 $(HANDOFF_WORK)/model.$(1).$(2).sdc: $(HANDOFF_VIEW).$(1).$(2).sdc flow/handoff/sdc_filter.py
 	python3 flow/handoff/sdc_filter.py --drop set_driving_cell $$< $$@
 
-$(HANDOFF_WORK)/model.$(1).$(2).lib: $(HANDOFF_WORK)/model.$(1).$(2).sdc $(FINAL).odb $(call handoff_spef,$(2)) \
+$(HANDOFF_WORK)/model.$(1).$(2).lib: $(HANDOFF_WORK)/model.$(1).$(2).sdc $(HANDOFF_LAYOUT).odb $(call handoff_spef,$(2)) \
     flow/handoff/model.tcl flow/handoff/corner.tcl
 	MODE=$(1) CORNER=$(2) MODEL_SDC=$$< SPEF=$(call handoff_spef,$(2)) MODEL_OUTPUT=$$@ \
 	  $(HANDOFF_SESSION) -log $(HANDOFF_WORK)/logs/model.$(1).$(2).log flow/handoff/model.tcl
@@ -67,7 +70,7 @@ $(HANDOFF_WORK)/model.$(1).$(2).lib: $(HANDOFF_WORK)/model.$(1).$(2).sdc $(FINAL
 $(HANDOFF_WORK)/grid.$(1).$(2).txt: $(HANDOFF_WORK)/model.$(1).$(2).lib flow/handoff/output_arcs.py flow/handoff/liberty.py
 	python3 flow/handoff/output_arcs.py grid $$< $$@
 
-$(HANDOFF_WORK)/timed.$(1).$(2).txt: $(HANDOFF_WORK)/grid.$(1).$(2).txt $(HANDOFF_WORK)/model.$(1).$(2).sdc $(FINAL).odb \
+$(HANDOFF_WORK)/timed.$(1).$(2).txt: $(HANDOFF_WORK)/grid.$(1).$(2).txt $(HANDOFF_WORK)/model.$(1).$(2).sdc $(HANDOFF_LAYOUT).odb \
     $(call handoff_spef,$(2)) flow/handoff/output_arcs.tcl flow/handoff/corner.tcl
 	MODE=$(1) CORNER=$(2) MODEL_SDC=$(HANDOFF_WORK)/model.$(1).$(2).sdc SPEF=$(call handoff_spef,$(2)) GRID=$$< TIMED_OUTPUT=$$@ \
 	  $(HANDOFF_SESSION) -log $(HANDOFF_WORK)/logs/outputs.$(1).$(2).log flow/handoff/output_arcs.tcl
@@ -80,9 +83,9 @@ endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_timing,$(mode),$(corner)))))
 
 # each view read back by its consumer
-$(HANDOFF_WORK)/readback.pass: $(HANDOFF_VIEWS) $(FINAL).def $(wildcard flow/handoff/*.tcl flow/handoff/*.py flow/handoff/*.sh) $(LOG_CHECK)
+$(HANDOFF_WORK)/readback.pass: $(HANDOFF_VIEWS) $(HANDOFF_LAYOUT).def $(wildcard flow/handoff/*.tcl flow/handoff/*.py flow/handoff/*.sh) $(LOG_CHECK)
 	@rm -f $@
-	HANDOFF=$(HANDOFF) WORK=$(HANDOFF_WORK) MODES="$(HANDOFF_MODES)" CORNERS="$(HANDOFF_CORNERS)" FINAL_DEF=$(FINAL).def \
+	HANDOFF=$(HANDOFF) WORK=$(HANDOFF_WORK) MODES="$(HANDOFF_MODES)" CORNERS="$(HANDOFF_CORNERS)" FINAL_DEF=$(HANDOFF_LAYOUT).def \
 	  LAYER_MAP=$(dir $(KLAYOUT_TECH))sg13g2.map PNR="$(PINNED) $(PNR) $(PNR_FLAGS)" KLAYOUT="$(PINNED) klayout" LOG_CHECK=$(LOG_CHECK) \
 	  flow/handoff/readback.sh
 	touch $@
