@@ -10,13 +10,15 @@ ECO_NETLIST = $(ECO)/synth/$(DESIGN_NAME).v
 
 .PHONY: eco-sources eco-synth
 
-# the patched copy, made afresh whenever a source or a patch changes
+# the patched copy, made afresh whenever a source or a patch changes, with the model's cases written again by the
+# patched model
 eco-sources: $(ECO)/design.json
 $(STAMPS)/eco_sources.sum: $(RTL_FILES) $(wildcard tb/* model/*.py) $(ECO_PATCHES) design.json scripts/eco_design.py
 $(ECO)/design.json: $(STAMPS)/eco_sources.sum
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r $(ECO_COPIED) $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -p0 -s -d $(ECO_SRC) --no-backup-if-mismatch < $$patch; done
+	cd $(ECO_SRC) && python3 model/cases.py --out tests/cases $(LANES_OPTION) $(CASE_NAMES) > /dev/null
 	python3 scripts/eco_design.py design.json $(ECO_SRC) $@
 
 # the patched RTL synthesized, which the equivalence check proves the patched layout against

@@ -15,9 +15,10 @@ gds = "build/eco/final/baobab_rake.gds"
 
 [[extra_bench]]
 top = "baobab_rake_tb"
-files = ["build/eco/src/tb/baobab_rake_tb.sv", "build/eco/src/tb/clock_gate_watch.sv"]
+files = ["build/eco/src/tb/baobab_rake_tb.sv", "build/eco/src/tb/clock_gate_watch.sv",
+         "build/eco/src/tb/frame_slip_watch.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=idle +gate_watch"]
+plusargs = ["+test=idle +gate_watch", "+test=frame_slip +slip_watch"]
 
 # a metal-only change: the rebuilt release 1.2 layout is the start, and only Metal1 to Metal5 and Via1 to Via4 may
 # differ
