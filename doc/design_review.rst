@@ -8,7 +8,8 @@ recomputed its budgets from the kit's Liberty, LEF and datasheet files. The
 first review found nine faults, and the plan was corrected for each. A second
 review of the corrected plan, working through the arithmetic and the finger
 control, found five more cases, whose fixes are part of the specification.
-Runs named ``test=NAME`` are testbench runs on the case of that name.
+Revision 1.3 had a review of its own, given in the last section. Runs named
+``test=NAME`` are testbench runs on the case of that name.
 
 First review
 ============
@@ -195,3 +196,87 @@ Second review
        sample 64 offset + 2 j - d, so a later path has a smaller d.
      - ``test=limits`` (look-backs 0 and 383) and every case, whose expected
        symbols come from the reference model's addressing
+
+
+Review of revision 1.3
+======================
+
+The plan of revision 1.3 (the baobab-rake specification, section Revision 1.3)
+was reviewed once before design work by one reader, who had the requirements,
+the plan, and the RTL, interface and sign-off configuration of the released
+design. The reader looked for faults in normal operation, at the limits and
+mode changes, and against the budgets, and found five. The plan was corrected
+for each. The findings are numbered V1 to V5 so that they cannot be taken for
+the rows of the two reviews above. The cases named in the last column are
+cases of the ``test=frame_slip`` run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - case
+     - failing case
+     - severity
+     - fix in the specification
+     - covering test or run
+   * - V1
+     - The revision's sign-off judged the patched netlist against the
+       release 1.2 RTL and testbench. Its configuration used the base's design
+       file, which names the 1.2 sources, so the RTL check failed on the new
+       STATUS write decode and read bit, the gate-level run of the 1.2
+       testbench failed where it expects ERROR for a STATUS write, and no
+       frame-slip case ever ran.
+     - high
+     - The revision's configuration names a design file that ``make`` writes
+       for the patched copy's RTL and testbench.
+     - the revision's whole sign-off, whose bench and gate-level items name
+       the cases of ``test=frame_slip``, and the base's configuration run on
+       the rebuilt base, which must still pass
+   * - V2
+     - Nothing judged the wires outside the change. The frozen list covered
+       cells, places, clock tree, pins and outline only, so a layout patch
+       that ripped up lane-result nets, or touched a TopMetal1 strap on its
+       way across the die, would still have met every goal.
+     - medium
+     - The frozen layers name TopMetal1, TopVia1, TopMetal2 and TopVia2, and
+       a goal holds the rerouted nets to those that the layout patch lists.
+     - the revision's frozen check and goals, with their figures in the
+       release 1.3 record
+   * - V3
+     - Software could not tell a 1.3 die from a 1.2 die. STATUS bit 2 reads 0
+       on release 1.2, so a 1.3 driver on a 1.2 die missed every slip, and its
+       only probe, a STATUS write, drew ERROR there.
+     - low
+     - ID bits [11:8] hold a metal revision, 1 on revision 1.3 and 0 on
+       release 1.2.
+     - case ``id_revision`` on the patched RTL and on the patched netlist
+   * - V4
+     - A slip between the host's read and its clearing write was lost. The
+       host read bit 2 as 1 and restarted its fingers, a second mark off the
+       boundary set the bit again, and the host's late clearing write erased
+       it.
+     - low
+     - The interface gives the host's order: clear the bit as soon as it
+       reads 1, then disable and enable the fingers.
+     - case ``slip_during_recovery`` (bit 2 reads 1 after the host's
+       sequence)
+   * - V5
+     - A "zero detect of the sample index" could be built on ``write_index``,
+       which is 0 in every cycle that carries a mark, so a mark at sample
+       5,000 never set the bit.
+     - low
+     - The set term is written out on ``next_index``, the index that the
+       sample would have had without its mark.
+     - cases ``slip_at_5000``, ``mark_on_boundary``, ``marks_back_to_back``
+       and ``mark_without_valid``
+
+The review also checked, and found to hold, the set term against the sample
+writer's index logic for a mark on the boundary, the first mark after a core
+reset, marks on two consecutive samples, a mark without ``ant_valid`` and each
+reset, the read path through the register read data and the maximum delay of
+the bus crossing, and the change of a STATUS write from ERROR to OKAY with
+unaligned writes still refused. It found the spare flip-flops clocked from the
+ungated core net, no term in need of a constant 1, and the base database
+rebuilt exactly with the flow's four threads. By its estimate from the
+slow-corner Liberty, made without a routed database, a set path across the die
+through two of the clusters' buffers fits the derated period.

@@ -414,10 +414,12 @@ A metal-only fix on these base layers follows these rules:
   no load. A fix adds no cell, and a new constant comes from another pin of a
   cluster's tie cells.
 * Each spare stays dont_touch in the database, so that no repair resizes or
-  removes it. The fix routes only the nets that it changes, and every other
-  wire stays.
+  removes it. The fix routes only the nets that it changes. The router may
+  move short pieces of the wires beside them to keep spacing, and the fix
+  lists each such net with the patch net beside it. Every other wire stays.
 * A spare flip-flop keeps its clock. Its ``RESET_B`` goes to the nearest leaf
-  net of the reset tree of its domain. Its place on a scan chain, if the fix
+  net of the reset tree of its domain that drives fewer than eight loads, the
+  kit's fanout limit. Its place on a scan chain, if the fix
   wants the coverage, is made as the specification's section Spare cells
   says, and the chain length in the scan test then grows by one.
 * The nearest spare of each type lies within 140 um of every row site. A
@@ -427,3 +429,45 @@ A metal-only fix on these base layers follows these rules:
 * The fixed design goes through the whole sign-off again, with the base
   database's placement frozen, and the hand-off views are written anew. The
   LEF abstract does not change.
+
+Revision 1.3
+============
+
+Revision 1.3 is the first metal-only change on these base layers. It adds
+STATUS bit 2, ``frame_slip``, and the metal revision in ID bits [11:8]
+(the baobab-rake interface, section Registers and section Frame slip).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - register
+     - release 1.2
+     - revision 1.3
+   * - ID (0x000)
+     - 0xBA0B_0003
+     - 0xBA0B_0103, bits [11:8] the metal revision
+   * - STATUS (0x008), bit 2
+     - reads 0
+     - ``frame_slip``, sticky, set by a frame mark off the frame boundary
+   * - STATUS write, aligned
+     - ERROR
+     - OKAY, clears bit 2 whatever the data
+   * - STATUS write, unaligned
+     - ERROR
+     - ERROR
+
+The change takes 33 spares of six clusters: one sg13g2_sdfrbp_1, five
+sg13g2_buf_8, six sg13g2_mux2_1, five sg13g2_nor2_1, four each of
+sg13g2_nand2_1, sg13g2_a21oi_1 and sg13g2_o21ai_1, and three sg13g2_inv_1.
+Three clusters beside the sample writer's index registers form the set term,
+and three beside the register block hold the flip-flop, the STATUS write
+decode and the read terms. 2,424 spares are left. Around the used clusters the
+nearest spare of a type lies up to 242 um from a row site, so 97.4 to 100% of
+the row sites keep a spare of each type within 140 um (``make eco-spares``).
+
+Every cell, the outline, the pins and the layers below Metal1 are those of
+release 1.2, and TopMetal1, TopVia1, TopMetal2 and TopVia2 are unchanged. The
+masks that change are Metal1 to Metal5 and Via1 to Via4, nine in all. The
+hand-off views are written anew from the revised layout.
+

@@ -142,13 +142,14 @@ The input registers capture ``ant_valid``, ``ant_frame`` and ``ant_sample`` in
 every cycle. The first sample with ``ant_frame`` after a core reset starts the
 block (STATUS.frame_seen). Each later ``ant_frame`` restarts the sample index
 at 0, and otherwise the index wraps after 76,800 samples by itself, so a frame
-mark every 76,800 samples changes nothing. A frame mark at any other point
-resynchronizes the segment timing. Fingers that are active across such a mark
-keep their code phase and partial sums, so their results are undefined until
-their user's next frame start, and the host disables every finger (or resets
-the core) before it moves the frame timing. Samples must arrive exactly every
-15 cycles. Any other spacing gives undefined results but never locks the block
-up.
+mark every 76,800 samples changes nothing. A frame mark off that boundary
+resynchronizes the segment timing. Every finger that is active across such a
+mark keeps its code phase and partial sums, so its results are undefined until
+its user's next frame start, and the host disables every finger (or resets the
+core) before it moves the frame timing on purpose. On revision 1.3 a mark off
+the boundary also sets STATUS bit 2 (section Frame slip). A mark without
+``ant_valid`` is ignored. Samples must arrive exactly every 15 cycles. Any
+other spacing gives undefined results but never locks the block up.
 
 
 Soft-symbol output
@@ -188,7 +189,8 @@ A transfer gets ERROR for any of these reasons:
 
 * ``hsize`` other than 2, or an address with ``haddr[1:0]`` not zero,
 * an unmapped address, or a finger register of a finger n >= ``NF``,
-* a write to a read-only register other than the counters,
+* a write to a read-only register other than the counters (STATUS is
+  read-only on release 1.2 and writable on revision 1.3),
 * a configuration write while the finger's ``en_req`` or ``busy`` is set,
 * a configuration write with a field out of range: the spreading-factor code 3
   in CFG_LO, or an offset of 1,200 or more or a look-back of 384 or more in
@@ -214,8 +216,8 @@ Registers are 32-bit words at byte addresses ``haddr[11:0]``.
    * - 0x000
      - ID
      - RO
-     - 0xBA0B_0000 + ``LANES``
-     -
+     - 0xBA0B_0000 + ``LANES`` on 1.2, 0xBA0B_0100 + ``LANES`` on 1.3
+     - [11:8] metal revision, [3:0] ``LANES``
    * - 0x004
      - CTRL
      - RW
@@ -223,9 +225,10 @@ Registers are 32-bit words at byte addresses ``haddr[11:0]``.
      - [2:0] forget shift m, [20:16] out_shift
    * - 0x008
      - STATUS
-     - RO
+     - RO on 1.2, RW on 1.3
      - 0
-     - [0] frame_seen, [1] any finger busy
+     - [0] frame_seen, [1] any finger busy, [2] frame_slip (1.3, sticky,
+       a write of any value clears it)
    * - 0x010
      - INVALID_COUNT
      - RO, write clears
@@ -277,14 +280,17 @@ Registers are 32-bit words at byte addresses ``haddr[11:0]``.
      - kept in SRAM
      - generator y register of finger n in [24:0]
 
-As built, ``LANES`` is 3, so ID reads 0xBA0B_0003 and ``NF`` is 72. CTRL bits
-outside its two fields read 0. A forget shift of 0 reads back as 0
-and acts as 1 (lambda = 1 - 2^-m). The out_shift scales the soft symbols, and
-its reset value of 16 suits a lightly loaded sector. ENABLE, BUSY and VALID
-bits of fingers at or beyond ``NF`` read 0, and writes to them are ignored.
-Writing any value to a counter clears it. Counters saturate at 65,535. A finger
-register of a finger that has never been configured reads whatever the SRAM
-holds.
+The table covers release 1.2 and revision 1.3, which differ only in ID and
+STATUS. ID bits [11:8] give the metal revision, 0 on release 1.2 and 1 on
+revision 1.3. As built, ``LANES`` is 3, so ID reads 0xBA0B_0003 on release 1.2
+and 0xBA0B_0103 on revision 1.3, and ``NF`` is 72. STATUS bits [31:3] read 0,
+and so does bit 2 on release 1.2. CTRL bits outside its two fields read 0. A
+forget shift of 0 reads back as 0 and acts as 1 (lambda = 1 - 2^-m). The
+out_shift scales the soft symbols, and its reset value of 16 suits a lightly
+loaded sector. ENABLE, BUSY and VALID bits of fingers at or beyond ``NF``
+read 0, and writes to them are ignored. Writing any value to a counter clears
+it. Counters saturate at 65,535. A finger register of a finger that has never
+been configured reads whatever the SRAM holds.
 
 .. list-table:: Finger configuration word
    :header-rows: 1
@@ -345,6 +351,28 @@ data symbol belongs to another user. The base 64 offset must lie at or after
 the user's latest path, so that every look-back is at most 383.
 
 
+Frame slip
+==========
+
+On revision 1.3, STATUS bit 2 (``frame_slip``) is set at the second
+``clk_core`` edge after a sample with ``ant_valid`` and ``ant_frame`` is
+presented off the 76,800-sample boundary, once the block has started. A mark
+on the boundary, the first mark after a core reset and a mark without
+``ant_valid`` do not set it. The bit stays set until a STATUS write of any
+value or a core reset clears it. A bus reset alone leaves it set.
+
+When a STATUS read returns bit 2 as 1, the host clears the bit with a STATUS
+write at once, before it disables or enables any finger. Only then does it
+disable every active finger and enable each again (section Finger control). A
+second slip during that recovery sets the bit again and is seen at the next
+read. A clearing write made after the recovery would erase it instead.
+
+Software tells a revision 1.3 die from a release 1.2 die by ID bits [11:8].
+It must not probe with a STATUS write, which a release 1.2 die answers with
+ERROR. On release 1.2 bit 2 always reads 0, and a frame mark off the boundary
+leaves no trace in the registers.
+
+
 Requests that meet
 ==================
 
@@ -374,6 +402,12 @@ Requests that meet
        every later one the new value
    * - counter write in the cycle of an increment
      - the order is free: the counter reads 0 or 1 afterwards
+   * - STATUS write in the cycle in which a mark off the boundary sets bit 2
+       (revision 1.3)
+     - the set wins: bit 2 reads 1 afterwards
+   * - STATUS read near a mark off the boundary (revision 1.3)
+     - the order is free: bit 2 reads 0 or 1, and every later read 1 until
+       it is cleared
    * - sample write and lane read of one chip buffer in one cycle
      - the write goes first and the lane's read waits one cycle; the slot
        still ends in time

@@ -94,9 +94,12 @@ A sample arrives every 15 cycles, two samples a chip. The sample that carries
 ``ant_frame`` has index 0, and every later sample increments the index, which
 wraps after 76,800 samples (one radio frame of 38,400 chips). Nothing
 downstream of the sample writer runs before the first ``ant_frame`` after a
-core reset. A later ``ant_frame`` restarts the index at 0. Samples with any
-other spacing than 15 cycles are outside this specification: the block does
-not lock up, but its results are undefined.
+core reset. A later ``ant_frame`` restarts the index at 0. A mark where the
+index would not have returned to 0 by itself resynchronizes the segment timing.
+Release 1.2 keeps no record of such a mark, and revision 1.3 sets STATUS bit 2
+for it (section Revision 1.3). Samples with any other spacing than 15 cycles
+are outside this specification: the block does not lock up, but its results
+are undefined.
 
 The unit of work is the segment: 32 chips, 64 samples, 960 cycles. When the
 sample with index s % 64 = 63 has been written, ``seg_start`` pulses with
@@ -789,15 +792,17 @@ cycles, enough to clear every pipeline and both sides of the handshake.
      - effect
    * - ``rst_core_n``
      - clears ``en_req``, ``active``, ``busy``, weight-valid flags,
-       exponents, convergence copies, counters, CTRL and the sample index,
-       and drops every symbol still inside the block. SRAM contents are kept,
+       exponents, convergence copies, counters, CTRL, the sample index and,
+       on revision 1.3, STATUS bit 2 (``frame_slip``), and drops every symbol
+       still inside the block. SRAM contents are kept,
        so configurations survive and the host may enable fingers again without
        rewriting them. The block waits for the next ``ant_frame``. While the
        core is in reset every bus transfer is answered ERROR.
    * - ``hresetn``
      - resets the bus slave. The core drops its acknowledge, ignores requests
        until the bus reset has been seen to end, and keeps running, so the
-       datapath and every register are undisturbed.
+       datapath and every register are undisturbed. On revision 1.3 this
+       includes STATUS bit 2, which keeps its value.
 
 The transfer rules around the reset edges are given in the baobab-rake
 interface, section Requests that meet.
@@ -1057,6 +1062,122 @@ domain with metal alone: cut one link (``Q`` of one chain flip-flop to
 chain then shifts one bit more, which the chain length in the scan test and
 the hand-off's scan description must follow.
 
+
+Revision 1.3
+============
+
+A frame mark off the frame boundary resynchronizes the segment timing, and
+every finger that is active across it gives undefined results until its
+user's next frame start, so the host has to disable those fingers and enable
+them again. Release 1.2 gives the host no sign that such a mark has arrived.
+Revision 1.3 adds a sticky status bit for it and a metal revision field in ID.
+It is made in metal alone on the base layers of release 1.2.
+
+Function
+--------
+
+STATUS bit 2, ``frame_slip``, is a register of the core domain in the
+register block. It is set by a sample that carries both ``ant_valid`` and
+``ant_frame`` once the block has started (``frame_seen`` high), when the
+sample index would not have returned to 0 by itself. In the sample writer's
+signals the set term is ``valid_q & frame_q & frame_seen & (next_index != 0)``,
+and the bit is set at the clock edge after the port registers hold the marked
+sample.
+
+``next_index`` is the index that the sample would have had without its mark,
+and once the block has started it is 0 only after sample 76,799. The index at which the
+sample is written, ``write_index``, is forced to 0 in every cycle that carries
+a mark, so it cannot tell a mark on the boundary from one off it. The wrap
+compare of ``write_index`` against 76,799 is false in every such cycle for the
+same reason. A mark on the boundary (``next_index`` is 0), the first mark after
+a core reset (``frame_seen`` is low) and a mark without ``ant_valid`` do not
+set the bit.
+
+A bus write of any value to STATUS clears the bit and completes with OKAY.
+A STATUS write with ``haddr[1:0]`` not zero still gets ERROR and changes
+nothing. The core reset clears the bit. ``hresetn`` alone leaves it as it is,
+because the bit lives in the core domain, which a bus reset does not disturb.
+When a set and a clear fall in the same cycle the bit stays set, so that a
+slip is never lost to a clear that meets it. STATUS bits [31:3] read 0.
+
+ID bits [11:8] hold the metal revision. Software tells a revision 1.3 die from
+a release 1.2 die by these bits, because its only other probe, a STATUS write,
+draws ERROR on release 1.2. The host's order of reading, clearing and
+recovery is given in the baobab-rake interface, section Frame slip.
+
+.. list-table:: Registers that differ
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - register or transfer
+     - release 1.2
+     - revision 1.3
+   * - ID
+     - 0xBA0B_0000 + ``LANES``, metal revision 0
+     - 0xBA0B_0100 + ``LANES``, metal revision 1
+   * - STATUS bit 2
+     - reads 0
+     - ``frame_slip``, sticky
+   * - aligned write to STATUS
+     - ERROR, nothing changes
+     - OKAY, clears bit 2 whatever the value written
+   * - unaligned write to STATUS
+     - ERROR
+     - ERROR, bit 2 kept
+
+Implementation
+--------------
+
+The change uses the spare cells of the base layers (section Spare cells) and
+keeps to the rules of the baobab-rake integration, section Spare cells and
+metal-only fixes. One spare flip-flop of the core domain holds the bit. It is
+already a sink of the clk_core tree, so the tree stays as built. Spare gates
+form the zero detect of the 17-bit ``next_index``, the set and clear terms, the
+decode that makes a STATUS write legal, bit 2 of the register read data and
+bit 8 of the ID read. Every term is formed without a constant 1, because the
+clusters carry tie-low cells only.
+
+The sample writer's port registers sit at the west edge beside their pins,
+and its index registers about 870 um in, where the base's buffers already
+bring ``valid_q`` and ``frame_q``. Three clusters beside the index registers
+form the set term. It reaches the flip-flop beside the register block, about
+250 um away, through a cluster buffer, and the other runs between clusters
+take a cluster buffer too, which holds the transition limit. Setup at the
+derated slow corner and hold at the fast corner are met without added delay.
+Every reset leaf beside the register block already drives eight loads, the
+kit's fanout limit, so the flip-flop takes a leaf of the core reset tree that
+drives one. No cell is added, removed, moved or resized, and only Metal1 to
+Metal5 and Via1 to Via4 change. The spares taken, the masks that change and
+the timing of the new paths are given in the release 1.3 record.
+
+The RTL, constraints and flow of release 1.2 stay as they are, so ``make``
+rebuilds the release 1.2 routed database, and the change starts from that
+database. The change itself is kept in ``eco/``: patches to the RTL and the
+testbench, which ``make`` applies to a copy of the sources in the build
+folder, and a layout patch script that runs on the rebuilt base. The layout
+patch names each spare that it takes, each pin that it reconnects and the
+logic that the cells form.
+
+Sign-off
+--------
+
+The revision has its own sign-off configuration with the same limits as the
+base. Its design file is written by ``make`` for the patched copy, so that the
+RTL, bench, gate-level, coverage and mutant checks judge the revision's RTL
+and testbench and not those of release 1.2. Its synthesized netlist is the
+patched RTL synthesized again, and the equivalence check proves the patched
+layout against it.
+
+A frozen table takes the rebuilt base as its start. It keeps the base's
+ports, clock tree, base layers, pins, pin order and outline, and its frozen
+layers name TopMetal1, TopVia1, TopMetal2 and TopVia2, which must be
+unchanged. The revision's goals hold the cells added, removed, moved and
+resized at zero, and the rerouted nets to the nets that the layout patch
+lists. Any other net that the router has to move is added to that list by
+name with its reason. The base's configuration stays as it is and judges the
+rebuilt base.
+
+
 Verification
 ============
 
@@ -1104,11 +1225,80 @@ compares every soft symbol and counter with the case files.
    * - ``reset_sweep``
      - both resets alone and together, asserted in every cycle of a transfer
        between the clocks, from a random start state
+   * - ``frame_slip``
+     - revision 1.3 only: the frame-slip bit and the metal revision, in the
+       cases below
 
 Every run also checks that ``sym_valid`` falls and ``hreadyout`` falls within
 0.02 ns of their reset's assertion, before any clock edge (the resets act
 asynchronously), and that a disabled finger has cleared BUSY and VALID five
 segments after the write that disabled it.
+
+The ``frame_slip`` run belongs to the revision's patched testbench and runs on
+the patched RTL and on the patched netlist. The sign-off takes twelve runs at
+most, which the base uses up, so the revision's testbench runs the
+``reset_both`` case inside the ``reset_bus`` run. The ``set_with_clear`` case
+needs the cycle in which a STATUS write clears the bit, which only the
+register block knows. A second bench repeats the run with a watcher bound on
+the register block, which counts the cycles in which a set meets a clear and
+requires at least one, so the case is exact on the RTL. On a netlist the case
+sweeps the mark's offset against the write and checks that the bit is never
+lost.
+
+.. list-table:: Cases of the frame_slip run
+   :header-rows: 1
+   :widths: 26 74
+
+   * - case
+     - stimulus and expected result
+   * - ``slip_at_5000``
+     - a mark at sample 5,000 of a frame after the block has started sets
+       bit 2
+   * - ``mark_on_boundary``
+     - a mark 76,800 samples after the last one, on sample 0 of the next
+       frame, leaves bit 2 clear
+   * - ``first_mark``
+     - the first mark after a core reset starts the block (``frame_seen``)
+       and leaves bit 2 clear
+   * - ``marks_back_to_back``
+     - marks on two consecutive samples, the first on the boundary: the first
+       leaves bit 2 clear and the second sets it
+   * - ``mark_index_bits``
+     - for each sample-index bit b from 1 to 12, the first mark after a core
+       reset and a second one 2^b samples later, whose index has bit b alone
+       set: the second mark sets bit 2 (bits 13 to 16 alone would each cost most of a frame, and are
+       left to the equivalence proof of the netlist)
+   * - ``mark_without_valid``
+     - ``ant_frame`` high off the boundary in a cycle without ``ant_valid``
+       leaves bit 2 clear and the sample index running on
+   * - ``status_write_clears``
+     - after a slip, a STATUS write of 0, and after another one a write of
+       all ones, each clear bit 2
+   * - ``set_with_clear``
+     - a STATUS write whose clear falls in the cycle in which a mark sets the
+       bit leaves bit 2 set
+   * - ``core_reset_clears``
+     - ``rst_core_n`` asserted with bit 2 set clears it
+   * - ``bus_reset_keeps``
+     - ``hresetn`` asserted alone with bit 2 set leaves it set
+   * - ``status_write_okay``
+     - a STATUS write gets OKAY, and one with bit 2 clear changes nothing
+   * - ``unaligned_status_write``
+     - a write to STATUS with ``haddr[1:0]`` not zero gets ERROR and leaves
+       bit 2 set
+   * - ``slip_during_recovery``
+     - the host's sequence of the baobab-rake interface, section Frame slip,
+       with a second mark off the boundary after the clearing write and
+       before the fingers are enabled again: bit 2 reads 1 once the sequence
+       ends
+   * - ``id_revision``
+     - ID reads 0xBA0B_0100 + ``LANES``, with the metal revision 1 in bits
+       [11:8]
+
+The register rules that the ``limits`` and ``reconfig`` runs check follow the
+table of section Revision 1.3: the revision's testbench takes a STATUS write
+as OKAY and ID bits [11:8] as 1, and the base's testbench takes them as ERROR
+and 0.
 
 The idle run is also repeated with ``+gate_watch`` as a second bench, whose
 watchers are bound on the kit's clock gate cells and on the sample writer.
