@@ -458,8 +458,8 @@ STATUS bit 2, ``frame_slip``, and the metal revision in ID bits [11:8]
      - ERROR
 
 The change takes 33 spares of six clusters: one sg13g2_sdfrbp_1, five
-sg13g2_buf_8, six sg13g2_mux2_1, five sg13g2_nor2_1, four each of
-sg13g2_nand2_1, sg13g2_a21oi_1 and sg13g2_o21ai_1, and three sg13g2_inv_1.
+sg13g2_buf_8, six sg13g2_mux2_1, five sg13g2_nor2_1, and four each of
+sg13g2_nand2_1, sg13g2_a21oi_1, sg13g2_o21ai_1 and sg13g2_inv_1.
 Three clusters beside the sample writer's index registers form the set term,
 and three beside the register block hold the flip-flop, the STATUS write
 decode and the read terms. 2,424 spares are left. Around the used clusters the

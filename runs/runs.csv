@@ -53,3 +53,4 @@ paths-3,14_touchup,0.356,0.000,0.068,0.097,0,1866210,covariance update region an
 release-1.1,14_touchup,0.313,0.000,0.129,,0,1867281,release run at 1daa5fa from a fresh clone: --release SIGNOFF PASS (29 passed); own checks pass but the trunk share (99.99 %, 13.7 um) and the port-register spread (0.216 ns); views within 8 ps of sta; first attempt at 946f8cf failed electrical and record
 views-3,handoff,,,,,,,hand-off SDC reads the parasitics before the constraints (reference pin as sign-off picks it): func worst setup and hold and the sym_ready endpoint within 0.5 ps of sign-off at slow typical and fast (5.0 ps at typical on release 1.1's files)
 release-1.2,14_touchup,0.371,0.000,0.138,,0,1906165,release run at 9489076 from a fresh clone: make signoff (second run; the first was killed for memory) and --release SIGNOFF PASS (29 passed); 189 spare clusters 2457 cells 36007 um2; port registers 0.065 ns at slow; trunk 99.99 % (20.1 um) open; extra DRC rules no marker; Magic DRC not finished
+release-1.3,eco,3.380,0.000,0.191,,0,1906165,revision 1.3 at 7563393 from a fresh clone: metal-only patch of 33 spares on the rebuilt release 1.2 base (base identity PASS); base and revision whole sign-offs and --release SIGNOFF PASS (29 and 30 passed); frozen: no cell changed, top metals unchanged, 340 nets rerouted (264 neighbours); new paths setup +3.380 slow hold +0.191 fast; trunk 20.1 um open

@@ -10,45 +10,63 @@ whose first synthesis lies nearest the planned 32,000 cells (see the specificati
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed design of release 1.2 (west: three chip buffers with their lanes; east: the stack of
+The picture is the routed design of release 1.2, whose cells and places revision 1.3 keeps (west: three chip buffers with their lanes; east: the stack of
 accumulator, covariance, weight and finger-table SRAMs; the datapaths between them). The placed design is in
 doc/layout_placed.png.
 
 ## Status
 
-Release 1.2 was built from commit 9489076 on a fresh clone with an empty build folder, by `make signoff`,
-`make handoff`, `make handoff-check` and a sign-off run with `--release` on that build (run release-1.2).
-The whole sign-off of `make signoff` and the `--release` run, which began after `make signoff` had ended, both
-give **SIGNOFF PASS** (29 checks passed; lock, frozen, rebuilt, levels and faults not applicable). `make
-signoff` ran twice on the build: the kernel stopped its first whole sign-off for memory while two DRC runs on
-the same GDS overlapped it, and the second ran the own checks, the reports and the whole sign-off again.
-One of the project's own checks stays open, listed in `signoff/pending`: the share of non-leaf clock wire on
-Metal4 and Metal5 at double width is 99.99% (20.1 um off the rule) against 100%. Because an own check is
-open, the design is **not signed off in full**; everything the sign-off judges is closed. The commits after
-9489076 change documents, records and the views-3 measurement script, and CI's floorplan check (29b618e),
-none of them an input of the build or of the sign-off; CI passes at 29b618e.
+Release 1.3 is release 1.2's base layers with a metal-only revision, built from commit 7563393 on a fresh clone
+with an empty build folder by `make signoff`, `make handoff`, `make handoff-check` and a sign-off run of the
+revision with `--release` after `make signoff` had ended (run release-1.3). `make signoff` rebuilt release
+1.2's routed database from the unchanged RTL, constraints and flow, found it equal to the record of the release
+1.2 build (`make base-check`: every instance and every layer below Metal1; the DEF is byte for byte release
+1.2's), ran the layout patch on it, and ran the own checks and the whole sign-off of both. The base's sign-off
+gives **SIGNOFF PASS** (29 checks passed), and the revision's sign-off and its `--release` run give **SIGNOFF
+PASS** (30 checks passed, with its frozen table and goals). One own check stays open on both layouts, listed in
+`signoff/pending`: the share of non-leaf clock wire on Metal4 and Metal5 at double width is 99.99% (20.1 um off
+the rule) against 100%; the clock tree is frozen, so the revision keeps release 1.2's figure. Because an own
+check is open, the design is **not signed off in full**; everything the sign-off judges is closed. The commits
+after 7563393 change documents and records only.
 
-Release 1.2 respins the base layers with the RTL and the outline as frozen, for metal-only fixes to come:
+What revision 1.3 changes (specification, section Revision 1.3; integration notes, section Revision 1.3):
 
-- 189 clusters of spare cells (2,457 cells, 36,007 um2, 1.9% of the standard-cell area) lie within 140 um of
-  every row site, tied, open and dont_touch; `make reports` and `make signoff` check them on the routed
-  database (specification, section Spare cells; integration notes, section Spare cells and metal-only fixes).
-- The registers of `ant_frame` and `ant_valid` are placed beside their ports, so the port registers lie
-  within 0.065 ns of their mean at the slow corner (0.216 ns on release 1.1), against 0.2 ns.
-- The touch-up round balances the clock again after it grows a tree buffer, and the hand-off SDC takes its
-  port budgets' reference pin as sign-off does, which removed the typical-corner difference with an
-  independent timer (views-3).
-- The kit's main and extra DRC rules (862) ran on the release GDS and found no marker.
+- STATUS bit 2, `frame_slip`, is set by a frame mark off the 76,800-sample boundary once the block has started,
+  and cleared by a STATUS write of any value, which now gets OKAY, or by the core reset. ID reads 0xBA0B_0103:
+  bits [11:8] carry the metal revision.
+- The RTL, bench and model changes are patches in `eco/` that make applies to a copy in the build folder; the
+  base's `rtl/`, `tb/`, constraints and flow scripts are release 1.2's. `eco/frame_slip.tcl` takes 33 spares of
+  six clusters by name and routes only the 77 nets that it creates or reconnects; the router moved 264
+  neighbours beside them by short jogs, which `eco/rerouted.txt` lists with the patch wire beside each.
+- No cell is added, removed, moved or resized, the clock tree, pins and outline are kept, and TopMetal1,
+  TopVia1, TopMetal2 and TopVia2 are unchanged (the sign-off's frozen check). The masks that change are Metal1
+  to Metal5 and Via1 to Via4. The LEF abstract of the hand-off is unchanged.
+- The new paths have +3.380 ns of setup slack at the slow corner and +0.191 ns of hold at the fast corner, and
+  their transition is 0.441 ns at most (`make eco-paths`).
+- 2,424 spares are left; around the used clusters the nearest spare of a type lies up to 242 um away, so
+  97.4 to 100% of the row sites keep a spare of each type within 140 um.
 
 The RTL was frozen at commit c03a54a, and so is the outline: 2,716.8 x 1,821.96 um, a die of 4,949,901 um2,
 drawn for 53% utilization at 3:2 and given to the flow as fixed numbers. One change followed, for a reason
 from a sign-off report: the output FIFO keeps `sym_ready` at its port registers (commit e7b3a74, listed in the
 specification, section Floorplan and clock tree).
 
-Every figure comes from release-1.2 (commit 9489076) unless its row names another run.
+Each row names the run that made its figure: release-1.3 (commit 7563393) for the revision, release-1.2 (commit
+9489076) for the base layers, which the revision keeps; on the revised layout, setup, hold, skew, the port
+registers and the trunk read the same, and power 128.600 mW against 128.596 mW (release-1.3, own checks).
 
 | target | limit | measured | run |
 |---|---|---|---|
+| revision 1.3: whole sign-off of the revised layout, and its --release run | SIGNOFF PASS | SIGNOFF PASS (30 passed) | release-1.3 |
+| revision 1.3: whole sign-off of the rebuilt base | SIGNOFF PASS | SIGNOFF PASS (29 passed) | release-1.3 |
+| revision 1.3: rebuilt base against the release 1.2 record (instances, layers below Metal1) | same | BASE IDENTITY PASS | release-1.3 |
+| revision 1.3: cells added, removed, moved, resized; top metals and their vias | 0; unchanged | 0; unchanged | release-1.3 |
+| revision 1.3: nets rerouted, against the patch's list | 341 at most | 340 (77 of the patch, 264 neighbours, one tie net's wire removed) | release-1.3 |
+| revision 1.3: new paths, setup at slow / hold at fast / transition | >= 0 / >= 0 / 0.5 ns | +3.380 ns / +0.191 ns / 0.441 ns | release-1.3 |
+| revision 1.3: frame_slip run on the RTL, the resynthesized and the revised netlist | BENCH PASS | pass (14 cases) | release-1.3 |
+| revision 1.3: coverage and mutants of the patched RTL, main bench alone | 90%; 85% / 70% | 99.0% / 97.3%; 86.7% / 95% | release-1.3 |
+| revision 1.3: spares used and left; row sites within 140 um of each type | reported | 33 and 2,424; 97.4 to 100% | release-1.3 |
+| revision 1.3: hand-off views' port arcs against an independent timer | within 10 ps | within 7.4 ps | release-1.3 |
 | setup slack, slow corner, OCV, end-of-life derate, 0.26 ns uncertainty | >= 0 in both modes | +0.371 ns (func), +2.902 ns (scan_shift) | release-1.2 |
 | hold slack, every corner | >= 0 in both modes | +0.138 ns (fast) | release-1.2 |
 | own derated timing report on the routed database | same as above | +0.371 ns setup (func slow), +0.138 ns hold (fast) | release-1.2 |
@@ -85,7 +103,8 @@ the testbench on the RTL and on both netlists, the constraints by mode, the whol
 cells, ECO and touch-up stages, timing in both modes at every corner, slew, DRC with the kit's main and extra
 rules, LVS, power and IR drop, the reset trees, the port registers' spread, the deliverable reports (`make
 reports`) and the hand-off views (`make handoff`), each read back by the program that consumes it and compared
-with an independent timer (`make handoff-check`).
+with an independent timer (`make handoff-check`); and revision 1.3 as a metal-only patch on the rebuilt base,
+with its own sign-off, frozen table and goals.
 
 What is open, in `signoff/pending`:
 
@@ -98,6 +117,15 @@ What is open, in `signoff/pending`:
   add 0.04 um.
 
 Weaknesses found and listed, not fixed:
+
+- Three of revision 1.3's fourteen new cases (mark_without_valid, mark_on_boundary, first_mark) pass on the
+  unpatched RTL as well, because the bit never sets on release 1.2; each was seen to fail only on a scratch
+  variant of the patched RTL with that term of the set logic removed (release-1.3). set_with_clear is exact
+  only in the second bench, which binds a watcher on the register block; on a netlist it cannot tell a clear
+  that wins by one cycle. mark_index_bits sets index bits 1 to 12 alone; 13 to 16 rest on the equivalence proof.
+- The router moved 264 neighbours of the patch's nets by short jogs; they are listed by name, not held in
+  place. The revision's status flip-flop is off the scan chains, and its reset comes from a leaf 270 um away,
+  because every nearer leaf drives the kit's fanout limit of eight.
 
 - The spare flip-flops are clocked from the start, which puts them and the tree's branches to them on the
   ungated clock: idle power rose from 5.3 mW to 7.9 mW (6.2% of full load, against 15%), and full load
@@ -120,13 +148,12 @@ Checks skipped or not run, with the reason:
   release's sign-off runs was not at risk.
 - The kit's density rules were not checked, because the block carries no metal fill; fill belongs to the chip.
 - The sign-off's lock check has nothing to compare in a clone outside the project's workspace; run in the
-  project's own checkout at 29b618e, whose locked and configuration files equal the release commit's, it
-  passes.
+  project's own checkout, whose locked files equal the release commit's, it passes.
 - The stricter antenna deck for hardened blocks was not run; the sign-off's antenna check passed.
 - No chip-level router or timer has read the hand-off views beyond the read-back and the independent timer,
   and the supply netlist has not been through LVS.
-- No metal-only fix has yet been routed on this base; the spare flip-flops' clock and port figures are
-  those of the flip-flops as they stand.
+- The kit's extra DRC rules on the release 1.3 GDS ran after the `--release` run; their result is in
+  release-1.3 (the main rules pass in every sign-off run).
 - The equivalence check of the RTL against the final netlist rests on random simulation for part of the
   combiner's products, as the sign-off's rtl check notes; the placed netlist's equivalence check passes.
 
@@ -143,6 +170,7 @@ Checks skipped or not run, with the reason:
 | `scripts/`, `checks/` | the project's own checks on the placed and routed design |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review |
+| `eco/` | revision 1.3: RTL, bench and model patches that make applies to a copy, the layout patch on the rebuilt base, the list of nets that it reroutes, and the record of the release 1.2 base |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, place-and-route, simulation and equivalence tools |
 
@@ -152,18 +180,27 @@ The project needs the installed `signoff` command (the sign-off), the four tools
 `tools/README.rst`, OpenROAD and KLayout, and the IHP SG13G2 kit under `$PDK_ROOT`. Make `build/` a link to a
 folder outside the checkout first.
 
-    make -k test        # the test command of CI: lock, design, bench, coverage and mutants, the flow through
-                        # placement, equivalence, the early sign-off and the floorplan check
+    make -k test        # the test command of CI: lock, design, bench, coverage and mutants, the revision's
+                        # bench on its patched RTL, the flow through placement, equivalence, the early
+                        # sign-off and the floorplan check
     make place report   # synthesis and layout through detailed placement, with placed timing
-    make signoff        # everything to GDS, the project's own checks and the whole sign-off run
+    make signoff        # the base and revision 1.3 to GDS, the project's own checks on both layouts, the base
+                        # identity check, and the whole sign-off of the base and then of the revision
+    make eco-layout     # revision 1.3's layout patch on the rebuilt base (build/eco/final)
+    make base-check     # the rebuilt base against the record of the release 1.2 build
+    make base-check-probe  # the same on a copy with one cell moved, which it must fail
+    make eco-checks     # the own checks on the revised layout, the new paths, the rerouted nets and used spares
+    make eco-spares-probe  # the used-spare check on a list with a spare that drives nothing, which it must fail
     make reports        # the timing, reset, clock-trunk, power-ratio and spare-cell reports of the routed design,
                         # in build/reports
     make spares-probe   # the spare check on two faulty copies of the routed database, which it must fail
-    make handoff        # the views for chip integration in build/handoff, each read back by its consumer
+    make handoff        # the views of the revised layout for chip integration in build/handoff, each read back
+                        # by its consumer (HANDOFF_LAYOUT=build/flow/final/baobab_rake gives the base's)
     make handoff-check  # every port arc of the views against standalone sta on the hand-off files
     make cases          # regenerate tests/cases from the model
 
-`signoff run signoff/baobab_rake.toml` is the sign-off; only SIGNOFF PASS counts as signed off. `make signoff`
+`signoff run signoff/baobab_rake.toml` is the sign-off of the base and `signoff run
+signoff/baobab_rake_frame_slip.toml` that of revision 1.3; only SIGNOFF PASS counts as signed off. `make signoff`
 exits with an error while any own check misses its target, as the trunk share does now, after the sign-off has
 run in full. The kit's extra DRC rules run with
 `signoff run signoff/baobab_rake.toml --only drc -D decks=extra --out build/signoff/drc-extra`.
