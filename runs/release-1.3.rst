@@ -10,7 +10,7 @@ fresh clone with an empty build folder, at the flow's fixed thread count of four
     make handoff                       08:53:44 to 08:57:10 UTC, of the revised layout
     make handoff-check                 08:57:10 to 09:07:27 UTC, beside the --release run
     signoff run ... --release          08:53:44 to 09:18:09 UTC, after make signoff had ended, its own output folder
-    signoff --only drc -D decks=extra  from 09:18:09 UTC, after the --release run, its own output folder
+    signoff --only drc -D decks=extra  09:18:09 to 10:24:48 UTC, after the --release run, its own output folder
 
 ``make signoff`` rebuilt release 1.2's routed database from the unchanged sources, checked it against the
 record of the release 1.2 build, ran the own checks and reports of the base, applied the patches of ``eco/``
@@ -305,9 +305,14 @@ The LEF abstract is byte for byte release 1.2's: the change moves no pin, obstru
 DRC
 ---
 
-The kit's main rules (590) passed in both whole sign-offs and in the ``--release`` run. The run with the
-kit's extra rules on the release 1.3 GDS (sha256 91175f76) began at 09:18 UTC after the ``--release`` run and
-had not ended when this record was written; its result follows below when it does.
+The kit's main rules (590) passed in both whole sign-offs and in the ``--release`` run. The kit's main and
+extra rules (862) ran on the release 1.3 GDS (sha256 91175f76) from 09:18 to 10:24 UTC, after the ``--release``
+run and overlapping no sign-off::
+
+    PASS  drc          3 of 3 items passed, 3994 s
+            note: density was not checked
+
+No marker.
 
 
 Before and after
@@ -316,6 +321,7 @@ Before and after
 =================================================== =================== ===================
 figure                                              release 1.2         revision 1.3
 =================================================== =================== ===================
+DRC, main and extra rules                           no marker           no marker
 ID                                                  0xBA0B_0003         0xBA0B_0103
 STATUS write, aligned                               ERROR               OKAY, clears bit 2
 cells, place, masters, base layers                  the base            the same

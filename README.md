@@ -67,6 +67,7 @@ registers and the trunk read the same, and power 128.600 mW against 128.596 mW (
 | revision 1.3: coverage and mutants of the patched RTL, main bench alone | 90%; 85% / 70% | 99.0% / 97.3%; 86.7% / 95% | release-1.3 |
 | revision 1.3: spares used and left; row sites within 140 um of each type | reported | 33 and 2,424; 97.4 to 100% | release-1.3 |
 | revision 1.3: hand-off views' port arcs against an independent timer | within 10 ps | within 7.4 ps | release-1.3 |
+| revision 1.3: DRC, the kit's main and extra rules (862), on the release 1.3 GDS | no marker | none | release-1.3 |
 | setup slack, slow corner, OCV, end-of-life derate, 0.26 ns uncertainty | >= 0 in both modes | +0.371 ns (func), +2.902 ns (scan_shift) | release-1.2 |
 | hold slack, every corner | >= 0 in both modes | +0.138 ns (fast) | release-1.2 |
 | own derated timing report on the routed database | same as above | +0.371 ns setup (func slow), +0.138 ns hold (fast) | release-1.2 |
@@ -152,8 +153,6 @@ Checks skipped or not run, with the reason:
 - The stricter antenna deck for hardened blocks was not run; the sign-off's antenna check passed.
 - No chip-level router or timer has read the hand-off views beyond the read-back and the independent timer,
   and the supply netlist has not been through LVS.
-- The kit's extra DRC rules on the release 1.3 GDS ran after the `--release` run; their result is in
-  release-1.3 (the main rules pass in every sign-off run).
 - The equivalence check of the RTL against the final netlist rests on random simulation for part of the
   combiner's products, as the sign-off's rtl check notes; the placed netlist's equivalence check passes.
 
