@@ -86,19 +86,15 @@ check: $(FLOW)/10_detail.odb
 
 # the test command of CI; run it as make -k test so that every step reports
 SIGNOFF_CONFIG = signoff/baobab_rake.toml
-.PHONY: test test-bench test-eco-bench test-early
-test: test-bench test-eco-bench place equivalence test-early check
+.PHONY: test test-bench test-early
+test: test-bench place equivalence test-early check
 test-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
-# the bench of revision 1.3 on its patched RTL
-test-eco-bench: build/eco/design.json
-	signoff run signoff/baobab_rake_frame_slip.toml --only lock,design,bench --out build/signoff/eco-bench
 test-early: $(FLOW)/10_detail.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/10_detail.def --out build/signoff/early
 
 clean:
 	rm -rf $(FLOW)
 
-# model cases, clock tree, routing, the checks on the routed design, the reports, the sign-off, the hand-off,
-# and revision 1.3 with its base check
--include mk/model.mk mk/backend.mk mk/reports.mk mk/eco.mk mk/base_check.mk mk/signoff.mk mk/handoff.mk
+# model cases, clock tree, routing, the checks on the routed design, the reports, the sign-off and the hand-off
+-include mk/model.mk mk/backend.mk mk/reports.mk mk/signoff.mk mk/handoff.mk

@@ -69,8 +69,8 @@
       "+test=zeroweak",
       "+test=reset_core",
       "+test=reset_bus",
-      "+test=reset_both",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=frame_slip"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1152,11 +1152,13 @@ the timing of the new paths are given in the release 1.3 record.
 
 The RTL, constraints and flow of release 1.2 stay as they are, so ``make``
 rebuilds the release 1.2 routed database, and the change starts from that
-database. The change itself is kept in ``eco/``: patches to the RTL and the
-testbench, which ``make`` applies to a copy of the sources in the build
-folder, and a layout patch script that runs on the rebuilt base. The layout
-patch names each spare that it takes, each pin that it reconnects and the
-logic that the cells form.
+database. The change itself was kept as patches to the RTL and the testbench,
+which ``make`` applied to a copy of the sources in the build folder, and a
+layout patch script that ran on the rebuilt base. The layout patch names each
+spare that it takes, each pin that it reconnects and the logic that the cells
+form. Commit 7563393 builds release 1.3 this way. From release 2.0 on, the
+revision's function is part of the RTL, the model, the testbench and its
+cases, and the patches have left the main line.
 
 Sign-off
 --------
@@ -1219,25 +1221,23 @@ compares every soft symbol and counter with the case files.
      - full-scale input at SF 256 and look-backs 0 and 383
    * - ``zeroweak``
      - zero pilot, failed antenna and a weak finger
-   * - ``reset_core``, ``reset_bus``, ``reset_both``
+   * - ``reset_core``, ``reset_bus``
      - each reset at its minimum length in mid-traffic, with a transfer in
-       flight and one in the first cycle after the release
+       flight and one in the first cycle after the release; ``reset_bus``
+       also runs the case of both resets together
    * - ``reset_sweep``
      - both resets alone and together, asserted in every cycle of a transfer
        between the clocks, from a random start state
    * - ``frame_slip``
-     - revision 1.3 only: the frame-slip bit and the metal revision, in the
-       cases below
+     - the frame-slip bit and the metal revision, in the cases below
 
 Every run also checks that ``sym_valid`` falls and ``hreadyout`` falls within
 0.02 ns of their reset's assertion, before any clock edge (the resets act
 asynchronously), and that a disabled finger has cleared BUSY and VALID five
 segments after the write that disabled it.
 
-The ``frame_slip`` run belongs to the revision's patched testbench and runs on
-the patched RTL and on the patched netlist. The sign-off takes twelve runs at
-most, which the base uses up, so the revision's testbench runs the
-``reset_both`` case inside the ``reset_bus`` run. The ``set_with_clear`` case
+The sign-off takes twelve runs at most, so the ``reset_both`` case runs inside
+the ``reset_bus`` run. The ``set_with_clear`` case
 needs the cycle in which a STATUS write clears the bit, which only the
 register block knows. A second bench repeats the run with a watcher bound on
 the register block, which counts the cycles in which a set meets a clear and

@@ -1,6 +1,4 @@
-# The hand-off is of revision 1.3, the release 1.2 base with its metal-only patch; HANDOFF_LAYOUT=$(FINAL) gives
-# the base's views.
-HANDOFF_LAYOUT ?= $(ECO_FINAL)
+HANDOFF_LAYOUT ?= $(FINAL)
 HANDOFF = build/handoff
 HANDOFF_WORK = $(FLOW)/handoff
 HANDOFF_VIEW = $(HANDOFF)/$(DESIGN_NAME)

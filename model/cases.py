@@ -369,7 +369,7 @@ def reconfig():
         "one to finger 47 in each of the two segments of its drain and one to fingers 11 and 19 in the second",
         "(ERROR), out-of-range sf, offset and look-back (ERROR), a finger beyond the last one, read-only",
         "registers, the generator state word and an unmapped address (ERROR), ENABLE bits beyond the last",
-        "finger, a forget shift change and counter clears at quiet times (OKAY).",
+        "finger, a STATUS write, a forget shift change and counter clears at quiet times (OKAY).",
     ], length=SEGMENT_SAMPLES * 104)
     case.epoch(0)
     sf_codes = [0, 0, 1, 0, 0, 1, 0, 0, 1, 0, 0, 0]
@@ -397,7 +397,9 @@ def reconfig():
     index = case.write(index, cfg_address(49, 1), 384 << 12, expect="ERROR")
     index = case.write(index, cfg_address(finger_count(), 0), 5, expect="ERROR")
     index = case.write(index, cfg_address(3, 2), 0, expect="ERROR")
-    for address in (0x000, 0x008, 0x030, 0x040, 0x100, 0x7FC):
+    index = case.write(index, 0x000, 0x1234, expect="ERROR")
+    index = case.write(index, 0x008, 0x1234)
+    for address in (0x030, 0x040, 0x100, 0x7FC):
         index = case.write(index, address, 0x1234, expect="ERROR")
     for word in sorted({finger_count() // 32, 3}):
         beyond = [n % 32 for n in range(32 * word, 32 * word + 32) if n >= finger_count()]

@@ -536,6 +536,9 @@ class Receiver:
             if (old >> 16) != (self.ctrl >> 16):
                 changes["out_shift"] = True
             return "OKAY"
+        if address == 0x008:
+            # the write clears frame_slip, a status bit that the model does not keep
+            return "OKAY"
         if address in (0x010, 0x014, 0x018):
             name = {0x010: "invalid", 0x014: "drop", 0x018: "zero_norm"}[address]
             setattr(self, name + "_count", 0)

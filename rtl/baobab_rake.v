@@ -67,6 +67,7 @@ module baobab_rake #(
     wire        seg_start;
     wire [10:0] seg_index;
     wire        frame_seen;
+    wire        frame_slip_set;
 
     rake_sample_writer #(
         .LANES (LANES)
@@ -81,7 +82,8 @@ module baobab_rake #(
         .buf_wdata  (buf_wdata),
         .seg_start  (seg_start),
         .seg_index  (seg_index),
-        .frame_seen (frame_seen)
+        .frame_seen (frame_seen),
+        .frame_slip_set (frame_slip_set)
     );
 
     // finger control
@@ -584,6 +586,7 @@ module baobab_rake #(
         .ft_rdata         (bus_ft_rdata),
         .seg_start        (seg_start),
         .frame_seen       (frame_seen),
+        .frame_slip_set   (frame_slip_set),
         .act_set          (act_set),
         .act_clr          (act_clr),
         .act_finger       (act_finger),

@@ -24,6 +24,7 @@ module rake_regs #(
 
     input  wire                  seg_start,
     input  wire                  frame_seen,
+    input  wire                  frame_slip_set,
     input  wire [LANES-1:0]      act_set,
     input  wire [LANES-1:0]      act_clr,
     input  wire [LANES*7-1:0]    act_finger,
@@ -44,7 +45,8 @@ module rake_regs #(
 );
 
     localparam NF = 24 * LANES;
-    localparam [31:0] ID_VALUE = 32'hBA0B_0000 + LANES;
+    // bits [11:8] are the metal revision: 1 on revision 1.3
+    localparam [31:0] ID_VALUE = 32'hBA0B_0100 + LANES;
 
     localparam [1:0] P_IDLE    = 2'd0;
     localparam [1:0] P_FT_REQ  = 2'd1;
@@ -132,6 +134,9 @@ module rake_regs #(
     assign hit_busy = ~is_table & (word[8:2] == 7'd3);
     assign hit_valid = ~is_table & (word[8:2] == 7'd4);
 
+    // sticky frame-slip status (revision 1.3)
+    reg frame_slip_q;
+
     // register read data
     reg [31:0] reg_rdata;
 
@@ -140,7 +145,7 @@ module rake_regs #(
         case (1'b1)
             hit_id:        reg_rdata = ID_VALUE;
             hit_ctrl:      reg_rdata = {11'd0, out_shift_q, 13'd0, forget_q};
-            hit_status:    reg_rdata = {30'd0, |busy_w, frame_seen};
+            hit_status:    reg_rdata = {29'd0, frame_slip_q, |busy_w, frame_seen};
             hit_invalid:   reg_rdata = {16'd0, invalid_count_q};
             hit_drop:      reg_rdata = {16'd0, drop_count_q};
             hit_zero_norm: reg_rdata = {16'd0, zero_norm_count_q};
@@ -161,7 +166,7 @@ module rake_regs #(
     wire reg_bad;
 
     assign reg_mapped = hit_id | hit_ctrl | hit_status | hit_invalid | hit_drop | hit_zero_norm | hit_enable | hit_busy | hit_valid;
-    assign reg_writable = hit_ctrl | hit_invalid | hit_drop | hit_zero_norm | hit_enable;
+    assign reg_writable = hit_ctrl | hit_status | hit_invalid | hit_drop | hit_zero_norm | hit_enable;
     assign reg_bad = ~aligned | ~reg_mapped | (bus_write & ~reg_writable);
 
     assign finger_locked = en_req_wide[finger] | busy_wide[finger];
@@ -302,6 +307,22 @@ module rake_regs #(
             end else if (zero_norm_inc & ~&zero_norm_count_q) begin
                 zero_norm_count_q <= zero_norm_count_q + 16'd1;
             end
+        end
+    end
+
+    // STATUS bit 2: set by a frame mark off the frame boundary, cleared by a write of any value to STATUS; a set
+    // and a clear in the same cycle leave it set
+    wire write_status;
+
+    assign write_status = reg_write & hit_status;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_slip_q <= 1'b0;
+        end else if (frame_slip_set) begin
+            frame_slip_q <= 1'b1;
+        end else if (write_status) begin
+            frame_slip_q <= 1'b0;
         end
     end
 

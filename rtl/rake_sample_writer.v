@@ -11,7 +11,8 @@ module rake_sample_writer #(
     output wire [63:0] buf_wdata,
     output reg         seg_start,
     output wire [10:0] seg_index,
-    output reg         frame_seen
+    output reg         frame_seen,
+    output wire        frame_slip_set
 );
 
     // port registers
@@ -70,6 +71,10 @@ module rake_sample_writer #(
             end
         end
     end
+
+    // a frame mark off the frame boundary, once the block has started: the index would not have returned to 0
+    // by itself (revision 1.3)
+    assign frame_slip_set = valid_q & frame_q & frame_seen & (next_index != 17'd0);
 
     // chip buffer write
     assign buf_we = valid_q;

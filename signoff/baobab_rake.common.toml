@@ -1,67 +1,0 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "scan_shift"
-sdc = ["constraints/scan_shift.sdc"]
-
-# budgets of the ports in the mode where the specification gives none: the functional ports keep theirs while the
-# chains shift, and the idle scan pins get a small one on their chain's clock in the functional mode
-[[timing.port]]
-name = ["ant_*"]
-modes = ["scan_shift"]
-input_ns = [0.0, 3.9]
-
-[[timing.port]]
-name = ["sym_*"]
-modes = ["scan_shift"]
-input_ns = [0.0, 3.5]
-output_ns = [0.0, 3.5]
-
-[[timing.port]]
-name = ["hsel", "haddr", "htrans", "hwrite", "hsize", "hwdata", "hready", "hreadyout", "hrdata", "hresp"]
-modes = ["scan_shift"]
-input_ns = [0.0, 9.0]
-output_ns = [0.0, 9.0]
-load_ff = 30.0
-
-[[timing.port]]
-name = ["scan_in*", "scan_out*"]
-modes = ["func"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan chains are stitched after the first global placement"
-
-# clock-domain crossings of the bus handshake
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "hresetn"]
-modes = ["func"]
-reason = "each reset asserts asynchronously and is released through its own two-flop synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ahb.req_q", "u_regs.ack_q", "u_rst_core.stage2_q", "u_rst_bus.stage2_q"]
-reason = "handshake request and acknowledge, and each domain's reset state, pass through two flops"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ahb.addr_q", "u_ahb.write_q", "u_ahb.wdata_q", "u_regs.rdata_q", "u_regs.err_q"]
-reason = "transfer registers are loaded only while request and acknowledge are both low and read only after the synchronized handshake"
-
-[[allow]]
-what = "unread_input"
-names = ["htrans[0]"]
-reason = "htrans[0] tells SEQ from NONSEQ, and the slave serves both alike, so only htrans[1] is read"

@@ -16,33 +16,33 @@ doc/layout_placed.png.
 
 ## Status
 
+Release 2.0 is in work: a new all-layer tape-out of revision 1.3's function with the standard-cell area
+recovered (specification, section Release 2.0). Revision 1.3's frame-slip status bit and ID value
+(0xBA0B_0103) are now part of `rtl/`, the model, the testbench and `tests/cases/`, which equal the locked
+bench and cases of revision 1.3. Commit 7563393 is the one that builds release 1.3 and release 1.2's base:
+its `eco/` patches, layout patch, base record and the revision's sign-off configuration left the main line
+after it. The figures below are release 1.3's and release 1.2's until release 2.0's runs replace them.
+
 Release 1.3 is release 1.2's base layers with a metal-only revision, built from commit 7563393 on a fresh clone
-with an empty build folder by `make signoff`, `make handoff`, `make handoff-check` and a sign-off run of the
-revision with `--release` after `make signoff` had ended (run release-1.3). `make signoff` rebuilt release
-1.2's routed database from the unchanged RTL, constraints and flow, found it equal to the record of the release
-1.2 build (`make base-check`: every instance and every layer below Metal1; the DEF is byte for byte release
-1.2's), ran the layout patch on it, and ran the own checks and the whole sign-off of both. The base's sign-off
-gives **SIGNOFF PASS** (29 checks passed), and the revision's sign-off and its `--release` run give **SIGNOFF
-PASS** (30 checks passed, with its frozen table and goals). One own check stays open on both layouts, listed in
-`signoff/pending`: the share of non-leaf clock wire on Metal4 and Metal5 at double width is 99.99% (20.1 um off
-the rule) against 100%; the clock tree is frozen, so the revision keeps release 1.2's figure. Because an own
-check is open, the design is **not signed off in full**; everything the sign-off judges is closed. The commits
-after 7563393 change documents and records only.
+with an empty build folder (run release-1.3). Its base's sign-off gives **SIGNOFF PASS** (29 checks passed),
+and the revision's sign-off and its `--release` run give **SIGNOFF PASS** (30 checks passed, with its frozen
+table and goals). The own trunk check stays open on both layouts (99.99% against 100%), so the design is
+**not signed off in full**.
 
 What revision 1.3 changes (specification, section Revision 1.3; integration notes, section Revision 1.3):
 
 - STATUS bit 2, `frame_slip`, is set by a frame mark off the 76,800-sample boundary once the block has started,
   and cleared by a STATUS write of any value, which now gets OKAY, or by the core reset. ID reads 0xBA0B_0103:
   bits [11:8] carry the metal revision.
-- The RTL, bench and model changes are patches in `eco/` that make applies to a copy in the build folder; the
-  base's `rtl/`, `tb/`, constraints and flow scripts are release 1.2's. `eco/frame_slip.tcl` takes 33 spares of
-  six clusters by name and routes only the 77 nets that it creates or reconnects; the router moved 264
-  neighbours beside them by short jogs, which `eco/rerouted.txt` lists with the patch wire beside each.
+- At commit 7563393 the RTL, bench and model changes are patches that make applies to a copy in the build
+  folder, and the layout patch takes 33 spares of six clusters by name and routes only the 77 nets that it
+  creates or reconnects; the router moved 264 neighbours beside them by short jogs, each listed with the patch
+  wire beside it.
 - No cell is added, removed, moved or resized, the clock tree, pins and outline are kept, and TopMetal1,
   TopVia1, TopMetal2 and TopVia2 are unchanged (the sign-off's frozen check). The masks that change are Metal1
   to Metal5 and Via1 to Via4. The LEF abstract of the hand-off is unchanged.
 - The new paths have +3.380 ns of setup slack at the slow corner and +0.191 ns of hold at the fast corner, and
-  their transition is 0.441 ns at most (`make eco-paths`).
+  their transition is 0.441 ns at most.
 - 2,424 spares are left; around the used clusters the nearest spare of a type lies up to 242 um away, so
   97.4 to 100% of the row sites keep a spare of each type within 140 um.
 
@@ -107,7 +107,7 @@ reports`) and the hand-off views (`make handoff`), each read back by the program
 with an independent timer (`make handoff-check`); and revision 1.3 as a metal-only patch on the rebuilt base,
 with its own sign-off, frozen table and goals.
 
-What is open, in `signoff/pending`:
+What is open, in `tb/pending`:
 
 - The trunk check reads 99.99% against 100%. The 20.1 um left are tapers of 0.02 to 0.63 um that the router
   writes where it leaves `sg13g2_buf_2` outputs (18.4 um at 69 pins) and clock-gate CLK pins and at wire
@@ -161,15 +161,14 @@ Checks skipped or not run, with the reason:
 | folder | contents |
 |---|---|
 | `rtl/` | Verilog, one module per file; wrappers for SRAMs, clock gates and synchronizers |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking top-level testbench, its watchers, and the pending list of open items |
 | `model/` | the bit-exact reference model and the case generator (`make cases`) |
 | `tests/cases/` | stimulus and expected outputs written by the model |
 | `constraints/` | SDC by mode (`func`, `scan_shift`) |
 | `flow/` | set-up and stage scripts of the layout flow, one per stage |
 | `scripts/`, `checks/` | the project's own checks on the placed and routed design |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configuration and locked limits |
 | `doc/` | specification, interface, integration notes, design review |
-| `eco/` | revision 1.3: RTL, bench and model patches that make applies to a copy, the layout patch on the rebuilt base, the list of nets that it reroutes, and the record of the release 1.2 base |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, place-and-route, simulation and equivalence tools |
 
@@ -179,27 +178,18 @@ The project needs the installed `signoff` command (the sign-off), the four tools
 `tools/README.rst`, OpenROAD and KLayout, and the IHP SG13G2 kit under `$PDK_ROOT`. Make `build/` a link to a
 folder outside the checkout first.
 
-    make -k test        # the test command of CI: lock, design, bench, coverage and mutants, the revision's
-                        # bench on its patched RTL, the flow through placement, equivalence, the early
-                        # sign-off and the floorplan check
+    make -k test        # the test command of CI: lock, design, bench, coverage and mutants, the flow through
+                        # placement, equivalence, the early sign-off and the floorplan check
     make place report   # synthesis and layout through detailed placement, with placed timing
-    make signoff        # the base and revision 1.3 to GDS, the project's own checks on both layouts, the base
-                        # identity check, and the whole sign-off of the base and then of the revision
-    make eco-layout     # revision 1.3's layout patch on the rebuilt base (build/eco/final)
-    make base-check     # the rebuilt base against the record of the release 1.2 build
-    make base-check-probe  # the same on a copy with one cell moved, which it must fail
-    make eco-checks     # the own checks on the revised layout, the new paths, the rerouted nets and used spares
-    make eco-spares-probe  # the used-spare check on a list with a spare that drives nothing, which it must fail
+    make signoff        # the layout to GDS, the project's own checks, and the whole sign-off
     make reports        # the timing, reset, clock-trunk, power-ratio and spare-cell reports of the routed design,
                         # in build/reports
     make spares-probe   # the spare check on two faulty copies of the routed database, which it must fail
-    make handoff        # the views of the revised layout for chip integration in build/handoff, each read back
-                        # by its consumer (HANDOFF_LAYOUT=build/flow/final/baobab_rake gives the base's)
+    make handoff        # the views for chip integration in build/handoff, each read back by its consumer
     make handoff-check  # every port arc of the views against standalone sta on the hand-off files
     make cases          # regenerate tests/cases from the model
 
-`signoff run signoff/baobab_rake.toml` is the sign-off of the base and `signoff run
-signoff/baobab_rake_frame_slip.toml` that of revision 1.3; only SIGNOFF PASS counts as signed off. `make signoff`
+`signoff run signoff/baobab_rake.toml` is the sign-off; only SIGNOFF PASS counts as signed off. `make signoff`
 exits with an error while any own check misses its target, as the trunk share does now, after the sign-off has
 run in full. The kit's extra DRC rules run with
 `signoff run signoff/baobab_rake.toml --only drc -D decks=extra --out build/signoff/drc-extra`.
