@@ -26,6 +26,11 @@ set_design_rules -same_polarity
 # placement region
 set_keep_hierarchy rake_lane
 
+# the area inventory keeps every module, so that each unit's cells can be counted
+if {[info exists ::env(SYNTH_KEEP_ALL)] && $::env(SYNTH_KEEP_ALL)} {
+  set_keep_hierarchy -all
+}
+
 read_rtl -top $::env(DESIGN_NAME) -parameter LANES=$lanes {*}$::env(RTL_FILES)
 
 # the constraints read the long-life set-up from the flow folder
