@@ -15,7 +15,7 @@ NETLIST = $(FLOW)/synth/$(DESIGN_NAME).v
 SETUP = constraints/func.sdc constraints/scan_shift.sdc flow/setup.tcl flow/config.mk
 STAGE_INPUTS = flow/open.tcl $(SETUP) tools/tools.mk
 
-.PHONY: all synth lanes floorplan place report picture equivalence check clean FORCE
+.PHONY: all synth lanes area floorplan place report picture equivalence check clean FORCE
 all: report
 
 # a stamp holds the digest of a step's inputs and is rewritten only when that changes
@@ -36,6 +36,12 @@ lanes: $(foreach count,3 4 5,$(FLOW)/lanes/$(count)/$(DESIGN_NAME).v)
 $(FLOW)/lanes/%/$(DESIGN_NAME).v: $(STAMPS)/synth.sum
 	@mkdir -p $(@D) $(LOGS)
 	$(SYNTH) $(SYNTH_SCRIPT) $(@D) $* > $(LOGS)/lanes_$*.log 2>&1
+
+# every module kept, for the area of each unit
+area: $(FLOW)/area/$(DESIGN_NAME).v
+$(FLOW)/area/$(DESIGN_NAME).v: $(STAMPS)/synth.sum
+	@mkdir -p $(@D) $(LOGS)
+	SYNTH_KEEP_ALL=1 $(SYNTH) $(SYNTH_SCRIPT) $(@D) $(LANES) > $(LOGS)/area.log 2>&1
 
 # layout stages, each from the checkpoint before it
 # $(1) number and name, $(2) script, $(3) input checkpoint

@@ -181,6 +181,7 @@ folder outside the checkout first.
     make -k test        # the test command of CI: lock, design, bench, coverage and mutants, the flow through
                         # placement, equivalence, the early sign-off and the floorplan check
     make place report   # synthesis and layout through detailed placement, with placed timing
+    make area           # synthesis with every module kept, for each unit's area (scripts/area_table.py)
     make signoff        # the layout to GDS, the project's own checks, and the whole sign-off
     make reports        # the timing, reset, clock-trunk, power-ratio and spare-cell reports of the routed design,
                         # in build/reports
