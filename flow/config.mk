@@ -22,7 +22,7 @@ export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
 export SDC_FILE = constraints/func.sdc
 
 # synthesis
-export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_* sg13g2_sdf* \
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdf* \
                         sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 \
                         sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp
 export TIEHI_CELL_AND_PORT = sg13g2_tiehi L_HI
@@ -37,7 +37,7 @@ export CORE_AREA = 10.08 11.34 2706.72 1810.62
 export CORE_UTILIZATION = 53
 export CORE_ASPECT_RATIO = 0.666667
 export PLACE_SITE = CoreSite
-export SCAN_FLOP_MAP = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+export SCAN_FLOP_MAP = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
 
 # macros
 export WEST_CORRIDOR = 40
