@@ -464,10 +464,20 @@ Three clusters beside the sample writer's index registers form the set term,
 and three beside the register block hold the flip-flop, the STATUS write
 decode and the read terms. 2,424 spares are left. Around the used clusters the
 nearest spare of a type lies up to 242 um from a row site, so 97.4 to 100% of
-the row sites keep a spare of each type within 140 um (``make eco-spares``).
+the row sites keep a spare of each type within 140 um (spare check of the
+release 1.3 build).
 
 Every cell, the outline, the pins and the layers below Metal1 are those of
 release 1.2, and TopMetal1, TopVia1, TopMetal2 and TopVia2 are unchanged. The
 masks that change are Metal1 to Metal5 and Via1 to Via4, nine in all. The
 hand-off views are written anew from the revised layout.
 
+Release 2.0
+===========
+
+Release 2.0 is a new tape-out of all layers with revision 1.3's function and
+a smaller standard-cell area. Its registers, bus behaviour and ID value
+(0xBA0B_0103 at three lanes) equal revision 1.3's, so software cannot tell a
+2.0 die from a 1.3 die, and does not need to. The outline, the macro places,
+the pins' positions along their edges and the hand-off views are new; the
+pins' names, sides and budgets, the clocks, resets and modes are unchanged.
