@@ -92,10 +92,18 @@ check: $(FLOW)/10_detail.odb
 
 # the test command of CI; run it as make -k test so that every step reports
 SIGNOFF_CONFIG = signoff/baobab_rake.toml
-.PHONY: test test-bench test-early
-test: test-bench place equivalence test-early check
+.PHONY: test test-bench test-line test-early
+test: test-bench test-line place equivalence test-early check
 test-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
+
+# the combiner's event line at each accepted lane count, across the frame wrap, which the locked bench does not reach
+test-line:
+	@mkdir -p $(LOGS)
+	for count in 3 4 5; do \
+	  $(call unit_sim,rake_comb_delay_tb,LANES=$$count,tb/rake_comb_delay_tb.v rtl/rake_comb_delay.v) > $(LOGS)/line_$$count.log 2>&1 || exit 1; \
+	  tail -n 2 $(LOGS)/line_$$count.log; \
+	done
 test-early: $(FLOW)/10_detail.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/10_detail.def --out build/signoff/early
 

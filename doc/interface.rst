@@ -417,10 +417,11 @@ Requests that meet
        the data two cycles after it
    * - power iteration and combiner on ``u_wgt``
      - the power iteration goes first; the combiner waits for its grant
-   * - lanes and a bus transfer on ``u_ftab``
-     - lanes first, lower lane number first, then the bus; the lanes leave at
-       least 25 of every 40 cycles free, so a bus access waits only a few
-       cycles and ``hreadyout`` stays low meanwhile
+   * - combiner, lanes and a bus transfer on ``u_ftab``
+     - the combiner first, then the lanes, lower lane number first, then the
+       bus; the combiner and the lanes leave at least 20 of every 40 cycles
+       free, so a bus access waits only a few cycles and ``hreadyout`` stays
+       low meanwhile
    * - a new symbol and a full output FIFO
      - the new symbol is dropped and DROP_COUNT counts it
    * - a transfer while the core is in reset and the handshake is idle

@@ -54,7 +54,8 @@ handshake.
      - long scrambling code of the finger being served, inside the lane
    * - finger table
      - ``rake_finger_table``
-     - arbitrates ``u_ftab`` between the lanes and the register block
+     - arbitrates ``u_ftab`` between the combiner, the lanes and the register
+       block
    * - accumulator
      - ``rake_accumulator``
      - adds segment sums into ``u_acc_cch`` and ``u_acc_dch``, reports
@@ -718,16 +719,16 @@ segment period in that segment.
      - 576
      - 720
    * - ``u_ftab``
-     - 2 reads, 1 write
+     - 2 lane reads, 1 lane write, 1 combiner read
      - 144 / 192 / 240
-     - 216
      - 288
-     - 360
+     - 384
+     - 480
 
 At the built three lanes each chip buffer is busy in 832 and ``u_cov`` in 576
 of the 960 cycles, and every other port in at most 432. A convergence adds two
 ``u_wgt`` writes, at most four every two segments, and the bus uses ``u_ftab``
-in the cycles the lanes leave.
+in the cycles the lanes and the combiner leave (section Combiner event line).
 The covariance pipeline is still built for five lanes, where a pilot segment
 fills the ``u_cov`` port with one finger every eight cycles, so it never stalls
 and overlaps one finger's writes with the next finger's reads.
@@ -1178,6 +1179,264 @@ resized at zero, and the rerouted nets to the nets that the layout patch
 lists. Any other net that the router has to move is added to that list by
 name with its reason. The base's configuration stays as it is and judges the
 rebuilt base.
+
+
+Release 2.0
+===========
+
+Combiner event line
+-------------------
+
+The combiner must take each completed data symbol 640 cycles or more after the
+accumulator reports it (section Latency). The event line
+(``rake_comb_delay``) gives that lag. It keeps only the finger and the parity
+of the segment of each event. The user, the data symbol index and the user
+boundary are formed again as the event leaves, from the finger's configuration
+word in ``u_ftab`` and a table of the two latest segments. The combiner
+therefore sees the same events, in the same order and in the same cycles, as
+in release 1.3, where the line carried all of these fields.
+
+Line. The line has ``STAGES`` stages and moves once every ``TICK`` cycles:
+
+* ``TICK`` = floor(40 / ``LANES``), the shortest spacing of lane results,
+* ``STAGES`` = ceil(638 / ``TICK``) + 1.
+
+A stage holds one event at most, because events come at most one per lane slot.
+An event enters stage 0 in the cycle after it is reported and leaves the last
+stage at the ``STAGES``-th move after that, between (``STAGES`` - 1) ``TICK``
++ 1 and ``STAGES`` ``TICK`` cycles after it arrived. Each stage holds a 7-bit
+tag (finger + 1, 0 for an empty stage) and the parity of the event's segment
+(``dat_seg[0]``).
+
+Segment table. Two 11-bit registers hold a segment of each parity. Every
+arriving event writes its segment into the register of its parity.
+
+Configuration read. In the cycle after an event moves into the last stage, the
+line asks ``u_ftab`` for the finger's configuration word (word 2n). The finger
+table grants the request in that cycle, and the word is captured at the macro
+and returned two cycles later. The line keeps its user, spreading factor and
+offset fields until the event leaves, one tick after the move.
+
+Leaving. As the event leaves, the line reads the segment k from the table entry
+of its parity and forms the fields as the lane and the line of release 1.3
+did:
+
+* u = k - offset, plus 1,200 when the difference is negative,
+* the data symbol index, u >> 3 when sf[1] is set, else u >> 2 when sf[0] is
+  set, else u >> 1,
+* first, which is set for the first event after a core reset and for an event
+  whose user or segment differs from those of the event that left before it.
+
+The finger, first, user and data symbol index then enter the four-entry skid
+buffer in front of the combiner's fetch stage, as before. The accumulator still
+reports user and data symbol index with each event, but only the simulation
+checks below read them, so synthesis removes those fields from the lanes and
+the accumulator.
+
+Why the rebuilt fields are the event's own
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Segments. An event's segment is the ``seg_index`` at which its lane prepared
+the slot, and it reaches the line a fixed number of cycles later. Because
+samples arrive every 15 cycles, ``seg_index`` holds each value for exactly
+960 cycles, and the next value of the same parity after k is k + 2 modulo
+1,200. The modulus is even, so parity alternates across the frame wrap too.
+An event of segment k + 2 therefore arrives at least 961 cycles after any event
+of segment k. An event stays in the line at most ``STAGES`` ``TICK`` cycles,
+663 at most (table below). All events in the line at one time thus arrived
+within 663 cycles of each other and belong to at most two consecutive
+segments, one of each parity. When an event of segment k leaves, every later
+arrival of its parity has carried k again, because the next other segment of
+that parity comes 961 cycles or more after it. The table entry still holds k.
+
+A frame mark off the boundary restarts ``seg_index`` and breaks this rule.
+Events in the line then can find their entry overwritten. Their fingers'
+results are undefined in that case anyway (baobab-rake interface, section
+Antenna input), so the line needs no protection against it.
+
+Configuration. Let b be the first cycle of the slot that produced the event.
+The lane read the configuration word during its previous slot, at about
+b - 37, and the event arrives 44 cycles after b, so the line reads the word at
+most 44 + 663 cycles after b. The bus can write the word only while the
+finger has neither ``en_req`` nor ``busy`` set. The lane found ``en_req`` set
+when it read the word and again at b - 1, when it took the slot. From b + 2 the
+finger is active and so busy. Its stop comes no earlier than the lane's next
+visit, at b + 960, and ``busy`` lasts from the stop to the second segment
+start after it, at least 961 more cycles. No write lands from b + 2 to
+b + 1,921, which covers the line's read with more than 1,200 cycles to spare.
+A write from b - 1 to b + 1 would have to follow the ENABLE write that cleared
+the bit within three cycles, but successive bus transfers reach the core at
+least 6 cycles apart, because each crosses the two-flop synchronizers of the
+handshake four times. A write between the lane's read and b - 1 needs the host
+to clear ENABLE, write the word and set ENABLE again within 37 cycles. A
+transfer takes 10 or 11 hclk cycles (testbench sweep), so the last two of those
+transfers alone take about 46 cycles. Were it done faster, the lane would run
+the finger's first segment with the old word and its later segments with the
+new one, in release 1.3 as well, so the line adds no hazard of its own there.
+
+Cycle budget
+~~~~~~~~~~~~
+
+The cycles count from the move that brings an event into the last stage. The
+request goes out one cycle later, the word comes back three cycles after the
+move and is usable from the fourth, and the event leaves ``TICK`` cycles after
+the move.
+
+.. list-table:: Event line timing
+   :header-rows: 1
+   :widths: 16 14 14 22 16 18
+
+   * - ``LANES``
+     - ``TICK``
+     - ``STAGES``
+     - cycles in the line
+     - word usable
+     - cycles to spare
+   * - 3
+     - 13
+     - 51
+     - 651 to 663
+     - 4
+     - 9
+   * - 4
+     - 10
+     - 65
+     - 641 to 650
+     - 4
+     - 6
+   * - 5
+     - 8
+     - 81
+     - 641 to 648
+     - 4
+     - 4
+
+The line's length and tick are those of release 1.3, so every event leaves in
+the same cycle as before. The combiner's weight-valid check and weight reads
+stay 640 cycles or more after the event's arrival, and well inside the 960
+cycles in which the symbol stays readable in ``u_acc_dch``.
+
+``u_ftab`` port schedule
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The finger table serves the combiner first, then the lanes in lane order, then
+the bus. The combiner goes first because its word must come back within one
+tick, while a lane's fetch has most of its slot to spare. Lane l makes its
+generator state write, configuration read and state read in phases 1 to 3 of
+its slot, and it starts its slots floor(40 l / ``LANES``) cycles after lane 0.
+Successive lanes are therefore at least 8 cycles apart and never meet one
+another. The combiner reads at most once a tick, for one event of each lane
+slot. The worst segment period is one in which every
+finger completes a data symbol.
+
+.. list-table:: ``u_ftab`` accesses in the worst segment period (960 cycles)
+   :header-rows: 1
+   :widths: 22 26 13 13 13 13
+
+   * - requester
+     - accesses
+     - 3 lanes
+     - 4 lanes
+     - 5 lanes
+     - longest wait
+   * - combiner
+     - one read per data symbol event
+     - 72
+     - 96
+     - 120
+     - none
+   * - lanes
+     - one write and two reads per finger
+     - 216
+     - 288
+     - 360
+     - 1 cycle
+   * - all requesters but the bus
+     -
+     - 288
+     - 384
+     - 480
+     -
+   * - bus
+     - one access per transfer, in the cycles left
+     - 672
+     - 576
+     - 480
+     - 4 cycles
+
+A lane waits at most one cycle for a combiner read, because combiner reads are
+at least 8 cycles apart. Its state word then comes back by phase 6 against the
+phase 38 by which the slot needs it. A bus access waits at most for one lane's
+three accesses and one combiner read. In any 40 cycles the lanes and the
+combiner use at most 4 ``LANES`` cycles, 20 at five lanes, so at least half of
+the port stays free for the bus. After a lane's clock is opened its slot timing
+can be off until its next sample write, 15 cycles at most, so it may meet
+another lane once. The combiner never waits, and the lanes and the bus wait a
+few cycles longer.
+
+Sizes
+~~~~~
+
+.. list-table:: Event line registers
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - registers
+     - 3 lanes
+     - 4 lanes
+     - 5 lanes
+   * - line, 25 bits a stage (release 1.3)
+     - 1,275
+     - 1,625
+     - 2,025
+   * - line, 8 bits a stage
+     - 408
+     - 520
+     - 648
+   * - tick 4, segment table 22, request 8, configuration fields 20, user
+       boundary 19, skid buffer 107
+     - 180
+     - 180
+     - 180
+   * - all, release 1.3 (without the segment table, request and fields)
+     - 1,405
+     - 1,755
+     - 2,155
+   * - all
+     - 588
+     - 700
+     - 828
+
+The finger table gains two registers for the combiner's read owner. At
+about 73 um2 a register with its share of multiplexing, which is what release
+1.3's line takes at three lanes (102,650 um2 for 1,405 registers), the line
+comes to about 43,000 um2 at three lanes. Synthesis at three lanes gives these
+588 registers in 44,965 um2, against 1,405 registers and 102,651 um2 before
+(run line-1).
+
+Checks
+~~~~~~
+
+The RTL carries simulation checks on the line, active in every testbench run:
+
+* every event that leaves carries the first flag, user, data symbol index and
+  segment it arrived with, except the events in the line when an event arrives
+  out of segment order (a frame mark off the boundary), and that event itself,
+* an arriving event does not replace the segment of its parity by the next one
+  of that parity while an event of that parity is in the line,
+* the configuration word of an event is back before the event leaves, and no
+  second word comes back before it leaves,
+* two events never fall within one tick, and the skid buffer never overflows.
+
+No run of the locked testbench has an event whose segment lies before its
+finger's offset, so none takes the branch that adds 1,200. A testbench of the
+line alone (``tb/rake_comb_delay_tb.v``, ``make test-line``) covers it at
+three, four and five lanes. It sends events at random spacings of ``TICK`` to
+3 ``TICK`` - 1 cycles over 40 segments from segment 1,190 across the frame
+wrap, with random offsets, spreading factors and users, answers the
+configuration reads two cycles after each request as the finger table does,
+takes three events in four at the output, and compares every event that
+leaves with the one it sent.
 
 
 Verification

@@ -233,11 +233,25 @@ module baobab_rake #(
     wire [63:0] ftab_bm;
     wire [63:0] ftab_dout;
 
+    wire        comb_ft_req;
+    wire        comb_ft_req_open;
+    wire [7:0]  comb_ft_addr;
+    wire        comb_ft_rvalid;
+    wire [63:0] comb_ft_rdata;
+    wire        comb_clk_en;
+
+    // the combiner's request is masked like a lane's while its clock is stopped
+    assign comb_ft_req_open = comb_ft_req & comb_clk_en;
+
     rake_finger_table #(
         .LANES (LANES)
     ) u_ftab_ctl (
         .clk         (clk_core),
         .rst_n       (core_rst_n),
+        .comb_req    (comb_ft_req_open),
+        .comb_addr   (comb_ft_addr),
+        .comb_rvalid (comb_ft_rvalid),
+        .comb_rdata  (comb_ft_rdata),
         .lane_req    (lane_ft_req_open),
         .lane_we     (lane_ft_we),
         .lane_addr   (lane_ft_addr),
@@ -510,7 +524,6 @@ module baobab_rake #(
 
     // combiner
     wire comb_clk;
-    wire comb_clk_en;
 
     // the output queue keeps its clock while it holds a symbol, or a stopped queue would repeat its head
     assign comb_clk_en = back_clk_en | sym_valid;
@@ -534,6 +547,10 @@ module baobab_rake #(
         .dat_sym       (dat_sym),
         .dat_seg       (dat_seg),
         .wvalid        (wvalid),
+        .ft_req        (comb_ft_req),
+        .ft_addr       (comb_ft_addr),
+        .ft_rvalid     (comb_ft_rvalid),
+        .ft_rdata      (comb_ft_rdata),
         .comb_rd_req   (comb_rd_req),
         .comb_rd_addr  (comb_rd_addr),
         .comb_rd_gnt   (comb_rd_gnt),

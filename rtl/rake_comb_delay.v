@@ -8,6 +8,10 @@ module rake_comb_delay #(
     input [6:0] in_user,
     input [9:0] in_sym,
     input [10:0] in_seg,
+    output reg ft_req,
+    output [7:0] ft_addr,
+    input ft_rvalid,
+    input [63:0] ft_rdata,
     input out_take,
     output out_valid,
     output out_first,
@@ -23,7 +27,6 @@ module rake_comb_delay #(
     localparam TICK = 40 / LANES;
     localparam STAGES = (638 + TICK - 1) / TICK + 1;
     localparam SKID = 4;
-    localparam WIDTH = 18;
     localparam LAST_PHASE = TICK - 1;
 
     integer i;
@@ -42,30 +45,19 @@ module rake_comb_delay #(
         end
     end
 
-    // user boundary
-    reg have_last;
-    reg [6:0] last_user;
-    reg [10:0] last_seg;
-    wire in_first = ~have_last | (in_user != last_user) | (in_seg != last_seg);
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            have_last <= 1'b0;
-        end else if (in_valid) begin
-            have_last <= 1'b1;
-        end
-    end
+    // segment of each parity, written by every arriving event
+    reg [10:0] seg_table [0:1];
+    wire table_index = in_seg[0];
 
     always @(posedge clk) begin
         if (in_valid) begin
-            last_user <= in_user;
-            last_seg <= in_seg;
+            seg_table[table_index] <= in_seg;
         end
     end
 
     // delay line, one tag a stage: finger + 1, or zero for an empty stage
     reg [6:0] stage_tag [0:STAGES-1];
-    reg [WIDTH-1:0] stage_data [0:STAGES-1];
+    reg stage_parity [0:STAGES-1];
     wire [6:0] in_tag = in_finger + 7'd1;
 
     always @(posedge clk or negedge rst_n) begin
@@ -89,22 +81,85 @@ module rake_comb_delay #(
 
     always @(posedge clk) begin
         if (in_valid) begin
-            stage_data[0] <= {in_first, in_user, in_sym};
+            stage_parity[0] <= in_seg[0];
         end
         if (shift) begin
             for (i = 1; i < STAGES; i = i + 1) begin
-                stage_data[i] <= stage_data[i-1];
+                stage_parity[i] <= stage_parity[i-1];
             end
         end
     end
 
+    // configuration read as the event enters the last stage
+    // The finger table serves this request first, so the word is back three
+    // cycles later, well inside the tick before the event leaves.
+    reg [6:0] read_finger;
+    wire entering_last = shift & (stage_tag[STAGES-2] != 7'd0);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ft_req <= 1'b0;
+        end else begin
+            ft_req <= entering_last;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (entering_last) begin
+            read_finger <= stage_tag[STAGES-2] - 7'd1;
+        end
+    end
+
+    assign ft_addr = {read_finger, 1'b0};
+
+    reg [6:0] cfg_user;
+    reg [1:0] cfg_sf;
+    reg [10:0] cfg_offset;
+
+    always @(posedge clk) begin
+        if (ft_rvalid) begin
+            cfg_user <= ft_rdata[62:56];
+            cfg_sf <= ft_rdata[25:24];
+            cfg_offset <= ft_rdata[42:32];
+        end
+    end
+
+    // user segment and data symbol index, formed as the lane forms them
+    wire leaving_parity = stage_parity[STAGES-1];
+    wire [10:0] leaving_seg = seg_table[leaving_parity];
+    wire [11:0] u_diff = {1'b0, leaving_seg} - {1'b0, cfg_offset};
+    wire [10:0] u_wrapped = u_diff[10:0] + 11'd1200;
+    wire [10:0] u = u_diff[11] ? u_wrapped : u_diff[10:0];
+    wire [9:0] leaving_sym = cfg_sf[1] ? {2'd0, u[10:3]} : cfg_sf[0] ? {1'b0, u[10:2]} : u[10:1];
+
+    // user boundary, in the order the events leave
+    reg have_last;
+    reg [6:0] last_user;
+    reg [10:0] last_seg;
+    wire leaving_first = ~have_last | (cfg_user != last_user) | (leaving_seg != last_seg);
+
     // skid buffer
-    reg [WIDTH+6:0] skid_data [0:SKID-1];
+    reg [24:0] skid_data [0:SKID-1];
     reg [1:0] skid_write;
     reg [1:0] skid_read;
     reg [2:0] skid_count;
     wire skid_push = shift & (stage_tag[STAGES-1] != 7'd0);
     wire skid_pop = out_take;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            have_last <= 1'b0;
+        end else if (skid_push) begin
+            have_last <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (skid_push) begin
+            last_user <= cfg_user;
+            last_seg <= leaving_seg;
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -128,7 +183,7 @@ module rake_comb_delay #(
 
     always @(posedge clk) begin
         if (skid_push) begin
-            skid_data[skid_write] <= {stage_tag[STAGES-1] - 7'd1, stage_data[STAGES-1]};
+            skid_data[skid_write] <= {stage_tag[STAGES-1] - 7'd1, leaving_first, cfg_user, leaving_sym};
         end
     end
 
@@ -136,6 +191,101 @@ module rake_comb_delay #(
     assign {out_finger, out_first, out_user, out_sym} = skid_data[skid_read];
 
 `ifndef SYNTHESIS
+    // Each arriving event's own fields are queued here and compared with the
+    // rebuilt ones as it leaves. A frame mark off the boundary leaves the
+    // events in the line undefined, so an arrival out of segment order exempts
+    // them and itself.
+    reg [28:0] arrived [0:127];
+    reg [6:0] arrived_write;
+    reg [6:0] arrived_read;
+    reg [7:0] exempt;
+    reg [7:0] held_even;
+    reg [7:0] held_odd;
+    reg have_arrival;
+    reg [6:0] arrival_user;
+    reg [10:0] arrival_seg;
+    reg configured;
+
+    wire [7:0] remaining = {1'b0, arrived_write - arrived_read};
+    wire [28:0] head = arrived[arrived_read];
+    wire [28:0] rebuilt = {leaving_first, cfg_user, leaving_sym, leaving_seg};
+    wire [10:0] arrival_next = (arrival_seg == 11'd1199) ? 11'd0 : arrival_seg + 11'd1;
+    wire in_order = ~have_arrival | (in_seg == arrival_seg) | (in_seg == arrival_next);
+    wire arrival_first = ~have_arrival | (in_user != arrival_user) | (in_seg != arrival_seg);
+    wire leave_checked = skid_push & (remaining != 8'd0) & (exempt == 8'd0);
+    wire [7:0] left_even = {7'd0, leave_checked & ~head[0]};
+    wire [7:0] left_odd = {7'd0, leave_checked & head[0]};
+    wire [7:0] came_even = {7'd0, in_valid & in_order & ~in_seg[0]};
+    wire [7:0] came_odd = {7'd0, in_valid & in_order & in_seg[0]};
+    wire [7:0] still_even = held_even - left_even;
+    wire [7:0] still_odd = held_odd - left_odd;
+    wire [7:0] still_held = table_index ? still_odd : still_even;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            arrived_write <= 7'd0;
+            arrived_read <= 7'd0;
+            exempt <= 8'd0;
+            held_even <= 8'd0;
+            held_odd <= 8'd0;
+            have_arrival <= 1'b0;
+            configured <= 1'b0;
+        end else begin
+            if (skid_push) begin
+                arrived_read <= arrived_read + 7'd1;
+            end
+            if (in_valid) begin
+                arrived_write <= arrived_write + 7'd1;
+                have_arrival <= 1'b1;
+            end
+            if (in_valid & ~in_order) begin
+                exempt <= remaining - {7'd0, skid_push} + 8'd1;
+                held_even <= 8'd0;
+                held_odd <= 8'd0;
+            end else begin
+                if (skid_push & (exempt != 8'd0)) begin
+                    exempt <= exempt - 8'd1;
+                end
+                held_even <= still_even + came_even;
+                held_odd <= still_odd + came_odd;
+            end
+            if (ft_rvalid) begin
+                configured <= 1'b1;
+            end else if (skid_push) begin
+                configured <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (in_valid) begin
+            arrived[arrived_write] <= {arrival_first, in_user, in_sym, in_seg};
+            arrival_user <= in_user;
+            arrival_seg <= in_seg;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_n & skid_push & (remaining == 8'd0)) begin
+            $error("rake_comb_delay: an event left that never arrived");
+        end
+        if (rst_n & leave_checked & (head != rebuilt)) begin
+            $error("rake_comb_delay: finger %0d left as first %b user %0d sym %0d segment %0d, arrived as first %b user %0d sym %0d segment %0d",
+                   stage_tag[STAGES-1] - 7'd1, leaving_first, cfg_user, leaving_sym, leaving_seg,
+                   head[28], head[27:21], head[20:11], head[10:0]);
+        end
+        if (rst_n & in_valid & in_order & (still_held != 8'd0) & (seg_table[table_index] != in_seg)) begin
+            $error("rake_comb_delay: segment %0d replaced by %0d while an event of that parity is in the line",
+                   seg_table[table_index], in_seg);
+        end
+        if (rst_n & ft_rvalid & configured) begin
+            $error("rake_comb_delay: configuration read again before its event left");
+        end
+        if (rst_n & skid_push & ~configured) begin
+            $error("rake_comb_delay: event left before its configuration was read");
+        end
+    end
+
     always @(posedge clk) begin
         if (rst_n & in_valid & (stage_tag[0] != 7'd0) & ~shift) begin
             $error("rake_comb_delay: two events within one tick");

@@ -4,6 +4,11 @@ module rake_finger_table #(
     input  wire                  clk,
     input  wire                  rst_n,
 
+    input  wire                  comb_req,
+    input  wire [7:0]            comb_addr,
+    output wire                  comb_rvalid,
+    output wire [63:0]           comb_rdata,
+
     input  wire [LANES-1:0]      lane_req,
     input  wire [LANES-1:0]      lane_we,
     input  wire [LANES*8-1:0]    lane_addr,
@@ -30,7 +35,9 @@ module rake_finger_table #(
     input  wire [63:0]           ram_dout
 );
 
-    // fixed priority, lane 0 first, bus last
+    // fixed priority: combiner, lanes from lane 0, bus last
+    // The combiner goes before the lanes because its read must come back
+    // within one tick of its event line, and a lane's fetch can wait a cycle.
     wire [LANES:0]          lower_req;
     wire [LANES-1:0]        lane_grant;
     wire                    lane_any;
@@ -39,9 +46,9 @@ module rake_finger_table #(
     wire [(LANES+1)*8-1:0]  addr_chain;
     wire [(LANES+1)*64-1:0] wdata_chain;
 
-    assign lower_req[0] = 1'b0;
-    assign lane_any = lower_req[LANES];
-    assign bus_grant = bus_req & ~lane_any;
+    assign lower_req[0] = comb_req;
+    assign lane_any = lower_req[LANES] & ~comb_req;
+    assign bus_grant = bus_req & ~lower_req[LANES];
 
     // one-hot lane select through an and-or tree
     assign we_chain[0] = 1'b0;
@@ -63,25 +70,25 @@ module rake_finger_table #(
     assign bus_gnt = bus_grant;
 
     // macro port
-    // the bus side stays selected while no lane asks, so a reset that drops the bus request
-    // mid-cycle moves only the enables and leaves the address and data of its write in place
-    assign ram_men = lane_any | bus_req;
-    assign ram_wen = lane_any ? we_chain[LANES] : (bus_req & bus_we);
+    // the bus side stays selected while no lane or the combiner asks, so a reset that drops the bus
+    // request mid-cycle moves only the enables and leaves the address and data of its write in place
+    assign ram_men = lower_req[LANES] | bus_req;
+    assign ram_wen = comb_req ? 1'b0 : lane_any ? we_chain[LANES] : (bus_req & bus_we);
     assign ram_ren = ram_men & ~ram_wen;
-    assign ram_addr = lane_any ? addr_chain[LANES*8 +: 8] : bus_addr;
+    assign ram_addr = comb_req ? comb_addr : lane_any ? addr_chain[LANES*8 +: 8] : bus_addr;
     assign ram_din = lane_any ? wdata_chain[LANES*64 +: 64] : bus_wdata;
     assign ram_bm = lane_any ? {64{1'b1}} : bus_bm;
 
     // read owner pipeline
-    reg [LANES:0] read_owner_d1;
-    reg [LANES:0] read_owner_d2;
+    reg [LANES+1:0] read_owner_d1;
+    reg [LANES+1:0] read_owner_d2;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_owner_d1 <= {(LANES+1){1'b0}};
-            read_owner_d2 <= {(LANES+1){1'b0}};
+            read_owner_d1 <= {(LANES+2){1'b0}};
+            read_owner_d2 <= {(LANES+2){1'b0}};
         end else begin
-            read_owner_d1 <= {bus_grant, lane_grant} & {(LANES+1){ram_ren}};
+            read_owner_d1 <= {bus_grant, lane_grant, comb_req} & {(LANES+2){ram_ren}};
             read_owner_d2 <= read_owner_d1;
         end
     end
@@ -93,8 +100,10 @@ module rake_finger_table #(
         rdata_q <= ram_dout;
     end
 
-    assign lane_rvalid = read_owner_d2[LANES-1:0];
-    assign bus_rvalid = read_owner_d2[LANES];
+    assign comb_rvalid = read_owner_d2[0];
+    assign lane_rvalid = read_owner_d2[LANES:1];
+    assign bus_rvalid = read_owner_d2[LANES+1];
+    assign comb_rdata = rdata_q;
     assign lane_rdata = rdata_q;
     assign bus_rdata = rdata_q;
 
