@@ -1180,6 +1180,240 @@ name with its reason. The base's configuration stays as it is and judges the
 rebuilt base.
 
 
+Release 2.0
+===========
+
+Release 2.0 is the function of revision 1.3, bit-exact to the reference
+model, with less standard-cell area. Ports, memories and their roles, the lane
+schedule, the finger life cycle and every bound of the sections above stay as
+they are. The units that change are described here.
+
+Power iteration
+---------------
+
+The step arithmetic, the alternating tracking and convergence slots and the
+``u_wgt`` schedule are those of section Power iteration and of the tracking
+step budget. The convergence copies no longer hold y.
+
+*Where y is needed.* Each step forms h = w^H y, but only the sixteenth step of
+a convergence and the tracking steps write it. The first fifteen steps of a
+convergence keep w in the copy and drop h. A copy therefore holds R, w, the
+finger, the step count, the tag and the pilot bit p of the handed-over symbol
+(``cov_sign``, passed by the covariance unit with each hand-over), and the
+sixteenth step reads y again from ``u_acc_cch``. That step removes the pilot
+modulation exactly as the covariance unit does (every 16-bit value negated
+for p = -1), so its y equals the y that was handed over. Tracking steps still
+latch y from ``cov_y``.
+
+*Read of y.* The sixteenth step of a copy, issued in cycle i, requests words
+2n and 2n+1 of its finger n during its stages 1 and 2, in that order, and
+stores them in one of two 128-bit buffers. The buffers are used in turn by
+successive sixteenth steps.
+
+.. list-table:: Sixteenth step of a convergence
+   :header-rows: 1
+   :widths: 22 78
+
+   * - cycle
+     - action
+   * - i
+     - issue in the copy's convergence slot
+   * - i + 4
+     - finger, buffer and pilot bit are loaded into the fetch registers
+   * - i + 5 to i + 12
+     - word 2n, then word 2n+1, requested from the accumulator's port; each
+       request waits for a cycle that the accumulator and the covariance unit
+       leave free
+   * - grant + 2
+     - the word arrives from the capture register at the macro, is
+       demodulated and written into the step's buffer
+   * - i + 15 to i + 18
+     - h reads the buffer, one antenna a cycle
+   * - i + 21 and i + 22
+     - weight words 2n and 2n+1 with h are written into ``u_wgt``
+
+Convergence slots come every eight cycles, so the next sixteenth step that
+uses the same buffer is issued at i + 16 at the earliest and writes it from
+i + 23 on, after the weight write at i + 22.
+
+The accumulator serves ``u_acc_cch`` in a fixed order: its own reads and
+writes, then the covariance unit's reads, then the power iteration. A lane
+result at cycle r takes the port in r + 1 and r + 2 (reads, none on a first
+segment) and r + 4 and r + 5 (writes), and the covariance unit reads the two
+words of a completed pilot symbol in the first free cycles from r + 8 on.
+Results come every 40 / ``LANES`` cycles, so at five lanes every eight
+consecutive cycles hold two cycles that nobody else uses, and at three and
+four lanes more. The eight-cycle request window therefore always gets both
+words, and word 2n is granted by i + 12, in time for i + 15.
+
+*Why the symbol is still there.* A pilot symbol completes with the
+accumulator's last-segment write at cycle C and is overwritten by the
+finger's next first-segment write at C + 960. The covariance unit's first
+``u_cov`` read F for that symbol follows within 80 cycles of C, because at
+most six fingers (three queued and three fetched) are ahead of it and each
+takes one eight-cycle launch. The sixteenth step reads y by F + 7 + 29 +
+15 x 32 + 12 = F + 528 as built, and by F + 590 even at the 600-cycle bound,
+so before C + 670, with 290 cycles to spare. A finger that is stopped during
+its convergence releases its copy, and the step in flight writes nothing.
+
+*Convergence time.* Each copy must issue its steps at most 35 cycles apart,
+counted from the hand-over with the wait for its first slot and the latency
+of its last step, so that sixteen steps fit the 600 cycles (20 chips) from
+the first covariance read.
+
+.. list-table:: Convergence time from the first covariance read F
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - part
+     - budget (cycles)
+     - built (cycles)
+   * - covariance read to hand-over
+     - 7
+     - 7
+   * - hand-over to the first step's issue
+     - 35
+     - 29
+   * - steps 2 to 16, issue to issue
+     - 15 x 35
+     - 15 x 32
+   * - sixteenth step, issue to the last weight write
+     - 24
+     - 22
+   * - total
+     - 591
+     - 538
+
+An assertion in the RTL checks in every testbench run that the second weight
+word of the sixteenth step is written within 593 cycles of the hand-over that
+took the copy, that is within 600 cycles of F. Two more check every
+sixteenth step: its words are granted by the end of stage 2, and its buffer
+equals the y of the hand-over. The newfinger and allfingers runs of the
+testbench see 515 to 531 cycles from the hand-over.
+
+*Step rate.* Tracking hand-overs come on the covariance unit's eight-cycle
+grid, one per finger and pilot symbol, and every hand-over sets the issue
+grid so that its tracking step issues in the next cycle. The demand on the
+step pipeline in a pilot segment is the tracking hand-over rate plus four
+copies at one step every 35 cycles.
+
+.. list-table:: Step rate in a pilot segment
+   :header-rows: 1
+   :widths: 10 12 18 18 14 14 14
+
+   * - ``LANES``
+     - fingers
+     - tracking (steps a cycle)
+     - convergence (steps a cycle)
+     - demand
+     - one step every 5 cycles
+     - one step every 4 cycles (built)
+   * - 3
+     - 72
+     - 0.075
+     - 0.114
+     - 0.189
+     - 0.200
+     - 0.250
+   * - 4
+     - 96
+     - 0.100
+     - 0.114
+     - 0.214
+     - too slow
+     - 0.250
+   * - 5
+     - 120
+     - 0.125
+     - 0.114
+     - 0.239
+     - too slow
+     - 0.250
+
+A five-cycle issue would serve three lanes only, with 5% margin, so the unit
+issues every four cycles at every lane count. Tracking and convergence each
+get a slot every eight cycles: at most one tracking hand-over falls in eight
+cycles, and each copy gets a slot every 32 cycles.
+
+*Port schedule of* ``u_acc_cch``. The table gives the accesses of the worst
+segment period, in which every finger completes a pilot symbol. A convergence
+holds its copy for at least 15 x 32 + 22 = 502 cycles after its first step,
+so each of the four copies ends at most twice in 960 cycles, and the power
+iteration reads at most 16 words a period.
+
+.. list-table:: Accesses of u_acc_cch per segment period
+   :header-rows: 1
+   :widths: 46 18 12 12 12
+
+   * - requester
+     - per
+     - 3 lanes
+     - 4 lanes
+     - 5 lanes
+   * - accumulator, 2 reads and 2 writes
+     - finger
+     - 288
+     - 384
+     - 480
+   * - covariance unit, 2 reads
+     - pilot symbol
+     - 144
+     - 192
+     - 240
+   * - power iteration, 2 reads
+     - sixteenth step
+     - 16
+     - 16
+     - 16
+   * - total of 960 cycles
+     -
+     - 448
+     - 592
+     - 736
+
+*Pipeline registers.* The other registers of the datapath stay. The names
+``r_source``, ``v_shift_*``, ``v_norm``, ``v_*_base`` and ``shared_product``
+are combinational and hold no flip-flop. Each antenna of vn is needed from
+its normalisation to its scaling, 9 to 12 cycles, so with a step every four
+cycles at least 11 words of 32 bits are held at once, which is what ``vn``
+(128 bits) and ``vn_delay`` (224 bits) hold. The operand registers before
+the R w multipliers and the y registers before the h multipliers end paths
+that use most of the derated period, and the weight delay line (96 bits)
+holds each weight from its scaling until h is complete.
+
+*Size.* Synthesis at three lanes with every module kept gives the unit's
+registers and area before and after the change:
+
+.. list-table:: Registers and area of rake_power_iter
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - group
+     - revision 1.3
+     - release 2.0
+   * - y of the convergence copies (bits)
+     - 512
+     - 0
+   * - y buffers of sixteenth steps (bits)
+     - 0
+     - 256
+   * - pilot bits, fetch and arrival registers (bits)
+     - 0
+     - 22
+   * - all registers of the unit
+     - 3,809
+     - 3,575
+   * - cells
+     - 38,714
+     - 37,904
+   * - standard-cell area (um2)
+     - 526,423
+     - 510,340
+
+The accumulator gains 421 um2 for its third requester and the covariance
+unit 235 um2 for the pilot bit, so the block saves 16,280 um2.
+
+
 Verification
 ============
 

@@ -292,6 +292,11 @@ module baobab_rake #(
     wire        cov_rd_gnt;
     wire        cov_rd_valid;
     wire [63:0] cov_rd_data;
+    wire        iter_rd_req;
+    wire [7:0]  iter_rd_addr;
+    wire        iter_rd_gnt;
+    wire        iter_rd_valid;
+    wire [63:0] iter_rd_data;
     wire        comb_rd_req;
     wire [7:0]  comb_rd_addr;
     wire        comb_rd_gnt;
@@ -349,6 +354,11 @@ module baobab_rake #(
         .cov_rd_gnt    (cov_rd_gnt),
         .cov_rd_valid  (cov_rd_valid),
         .cov_rd_data   (cov_rd_data),
+        .iter_rd_req   (iter_rd_req),
+        .iter_rd_addr  (iter_rd_addr),
+        .iter_rd_gnt   (iter_rd_gnt),
+        .iter_rd_valid (iter_rd_valid),
+        .iter_rd_data  (iter_rd_data),
         .comb_rd_req   (comb_rd_req),
         .comb_rd_addr  (comb_rd_addr),
         .comb_rd_gnt   (comb_rd_gnt),
@@ -398,6 +408,7 @@ module baobab_rake #(
     wire         cov_valid;
     wire [6:0]   cov_finger;
     wire [10:0]  cov_seg;
+    wire         cov_sign;
     wire [255:0] cov_r;
     wire [127:0] cov_y;
 
@@ -434,6 +445,7 @@ module baobab_rake #(
         .cov_valid        (cov_valid),
         .cov_finger       (cov_finger),
         .cov_seg          (cov_seg),
+        .cov_sign         (cov_sign),
         .cov_r            (cov_r),
         .cov_y            (cov_y)
     );
@@ -478,6 +490,7 @@ module baobab_rake #(
         .cov_valid        (cov_valid),
         .cov_finger       (cov_finger),
         .cov_seg          (cov_seg),
+        .cov_sign         (cov_sign),
         .cov_r            (cov_r),
         .cov_y            (cov_y),
         .fin_clear        (fin_clear),
@@ -493,6 +506,11 @@ module baobab_rake #(
         .wgt_rd_gnt       (wgt_rd_gnt),
         .wgt_rd_valid     (wgt_rd_valid),
         .wgt_rd_data      (wgt_rd_data),
+        .acc_rd_req       (iter_rd_req),
+        .acc_rd_addr      (iter_rd_addr),
+        .acc_rd_gnt       (iter_rd_gnt),
+        .acc_rd_valid     (iter_rd_valid),
+        .acc_rd_data      (iter_rd_data),
         .wvalid           (wvalid),
         .zero_norm_inc    (zero_norm_inc)
     );

@@ -38,6 +38,12 @@ module rake_accumulator #(
     output reg                  cov_rd_valid,
     output wire [63:0]          cov_rd_data,
 
+    input  wire                 iter_rd_req,
+    input  wire [7:0]           iter_rd_addr,
+    output wire                 iter_rd_gnt,
+    output reg                  iter_rd_valid,
+    output wire [63:0]          iter_rd_data,
+
     input  wire                 comb_rd_req,
     input  wire [7:0]           comb_rd_addr,
     output wire                 comb_rd_gnt,
@@ -209,7 +215,7 @@ module rake_accumulator #(
         end
     end
 
-    // macro ports, own accesses first
+    // macro ports, own accesses first, then the covariance unit, then the power iteration
     wire       word;
     wire [7:0] own_addr;
     wire       cch_own_read;
@@ -227,12 +233,13 @@ module rake_accumulator #(
     assign dch_own = dch_own_read | own_write;
 
     assign cov_rd_gnt = cov_rd_req & ~cch_own;
+    assign iter_rd_gnt = iter_rd_req & ~cch_own & ~cov_rd_req;
     assign comb_rd_gnt = comb_rd_req & ~dch_own;
 
-    assign cch_men = cch_own | cov_rd_req;
+    assign cch_men = cch_own | cov_rd_req | iter_rd_req;
     assign cch_wen = own_write;
-    assign cch_ren = cch_own_read | cov_rd_gnt;
-    assign cch_addr = cch_own ? own_addr : cov_rd_addr;
+    assign cch_ren = cch_own_read | cov_rd_gnt | iter_rd_gnt;
+    assign cch_addr = cch_own ? own_addr : cov_rd_req ? cov_rd_addr : iter_rd_addr;
     assign cch_din = din_cch;
 
     assign dch_men = dch_own | comb_rd_req;
@@ -243,23 +250,29 @@ module rake_accumulator #(
 
     // lent read ports
     reg cov_grant_d1;
+    reg iter_grant_d1;
     reg comb_grant_d1;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             cov_grant_d1 <= 1'b0;
+            iter_grant_d1 <= 1'b0;
             comb_grant_d1 <= 1'b0;
             cov_rd_valid <= 1'b0;
+            iter_rd_valid <= 1'b0;
             comb_rd_valid <= 1'b0;
         end else begin
             cov_grant_d1 <= cov_rd_gnt;
+            iter_grant_d1 <= iter_rd_gnt;
             comb_grant_d1 <= comb_rd_gnt;
             cov_rd_valid <= cov_grant_d1;
+            iter_rd_valid <= iter_grant_d1;
             comb_rd_valid <= comb_grant_d1;
         end
     end
 
     assign cov_rd_data = capture_cch;
+    assign iter_rd_data = capture_cch;
     assign comb_rd_data = capture_dch;
 
     // completed symbols

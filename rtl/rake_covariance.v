@@ -24,6 +24,7 @@ module rake_covariance #(
     output cov_valid,
     output [6:0] cov_finger,
     output [10:0] cov_seg,
+    output cov_sign,
     output [255:0] cov_r,
     output [127:0] cov_y
 );
@@ -106,6 +107,7 @@ reg fill_free;
 reg arrival_sign;
 reg launch_ready;
 reg [6:0] next_finger;
+reg next_sign;
 reg [10:0] next_seg;
 reg [127:0] y_launch;
 reg [127:0] y_round;
@@ -117,6 +119,7 @@ always @* begin
     arrival_sign = 1'b0;
     launch_ready = 1'b0;
     next_finger = 7'd0;
+    next_sign = 1'b0;
     next_seg = 11'd0;
     y_launch = 128'd0;
     y_round = 128'd0;
@@ -128,6 +131,7 @@ always @* begin
         if (launch_index == i[1:0]) begin
             launch_ready = (buffer_state[i] == BUFFER_READY);
             next_finger = buffer_finger[i];
+            next_sign = buffer_sign[i];
             next_seg = buffer_seg[i];
         end
         if (launch_buffer == i[1:0])
@@ -181,6 +185,7 @@ wire [2:0] forget = (forget_shift == 3'd0) ? 3'd1 : forget_shift;
 reg [4:0] next_exp;
 reg launch_active;
 reg [6:0] launch_finger;
+reg launch_sign;
 reg [10:0] launch_seg;
 reg launch_init;
 reg [4:0] launch_exp;
@@ -198,6 +203,7 @@ always @(posedge clk)
     if (phase == 3'd0) begin
         launch_buffer <= launch_index;
         launch_finger <= next_finger;
+        launch_sign <= next_sign;
         launch_seg <= next_seg;
         launch_init <= init_padded[next_finger];
         launch_exp <= next_exp;
@@ -208,6 +214,7 @@ always @(posedge clk)
 // read round (phases 0-7 after the launch round) and write round after it
 reg round_active;
 reg [6:0] round_finger;
+reg round_sign;
 reg [10:0] round_seg;
 reg round_init;
 reg [4:0] round_exp;
@@ -237,6 +244,7 @@ always @(posedge clk)
     if (phase == 3'd7) begin
         round_buffer <= launch_buffer;
         round_finger <= launch_finger;
+        round_sign <= launch_sign;
         round_seg <= launch_seg;
         round_init <= launch_init;
         round_exp <= launch_exp;
@@ -475,6 +483,7 @@ always @(posedge clk)
 
 assign cov_valid = handover;
 assign cov_finger = round_finger;
+assign cov_sign = round_sign;
 assign cov_seg = round_seg;
 assign cov_r = mantissa_new;
 assign cov_y = y_out;

@@ -6,6 +6,7 @@ module rake_power_iter #(
     input cov_valid,
     input [6:0] cov_finger,
     input [10:0] cov_seg,
+    input cov_sign,
     input [255:0] cov_r,
     input [127:0] cov_y,
     input fin_clear,
@@ -21,6 +22,11 @@ module rake_power_iter #(
     output wgt_rd_gnt,
     output wgt_rd_valid,
     output [63:0] wgt_rd_data,
+    output acc_rd_req,
+    output [7:0] acc_rd_addr,
+    input acc_rd_gnt,
+    input acc_rd_valid,
+    input [63:0] acc_rd_data,
     output [24*LANES-1:0] wvalid,
     output zero_norm_inc
 );
@@ -30,6 +36,7 @@ localparam NF = 24 * LANES;
 // the covariance unit hands a finger over this many cycles after its first u_cov read
 localparam HANDOVER_DELAY = 7;
 localparam STEP_LATENCY_BOUND = 32;
+localparam CONVERGE_BOUND = 593;
 
 integer i;
 integer c;
@@ -94,8 +101,8 @@ wire y_zero = (y_magnitude == 15'd0);
 
 // convergence copies
 reg [255:0] copy_r [0:3];
-reg [127:0] copy_y [0:3];
 reg [95:0] copy_w [0:3];
+reg [3:0] copy_sign;
 reg [6:0] copy_finger [0:3];
 reg [10:0] copy_tag [0:3];
 reg [3:0] copy_count [0:3];
@@ -195,22 +202,27 @@ reg [5:0] stage_last;
 reg [5:0] stage_zero;
 reg [1:0] next_copy;
 reg track_entry;
+reg last_entry;
 reg norm_zero;
 
 wire issue_track = (phase == 3'd7) & track_pending;
 wire issue_converge = (phase == 3'd3) & copy_busy[next_copy];
+wire issue_last = issue_converge & (copy_count[next_copy] == 4'd15);
 
 always @(posedge clk or negedge rst_n)
     if (!rst_n) begin
         stage_valid <= 6'd0;
         next_copy <= 2'd0;
         track_entry <= 1'b0;
+        last_entry <= 1'b0;
     end else if (sub == 2'd3) begin
         stage_valid <= {stage_valid[4:0], issue_track | issue_converge};
         if (phase == 3'd3)
             next_copy <= next_copy + 2'd1;
         if (issue_track)
             track_entry <= ~track_entry;
+        if (issue_last)
+            last_entry <= ~last_entry;
     end
 
 always @(posedge clk)
@@ -228,7 +240,7 @@ always @(posedge clk)
         stage_converge[0] <= ~issue_track;
         stage_copy[0] <= next_copy;
         stage_finger[0] <= issue_track ? track_finger : copy_finger[next_copy];
-        stage_entry[0] <= track_entry;
+        stage_entry[0] <= issue_track ? track_entry : last_entry;
         stage_last[0] <= (copy_count[next_copy] == 4'd15);
     end
 
@@ -256,7 +268,7 @@ end
 always @(posedge clk)
     for (c = 0; c < 4; c = c + 1) begin
         if (take && take_copy == c[1:0]) begin
-            copy_y[c] <= cov_y;
+            copy_sign[c] <= cov_sign;
             copy_finger[c] <= cov_finger;
             copy_tag[c] <= cov_seg;
         end
@@ -697,13 +709,73 @@ end
 always @(posedge clk)
     w_scaled <= {sat_q, sat_i};
 
+// y of a sixteenth step, read again from u_acc_cch
+// only the sixteenth step of a convergence writes h, so the copies keep no y.
+// the request has the lowest priority at the port, which leaves two free
+// cycles in every eight, so stages 1 and 2 always get both words.
+reg [127:0] last_y [0:1];
+reg fetch_request;
+reg fetch_word;
+reg [6:0] fetch_finger;
+reg fetch_entry;
+reg fetch_sign;
+reg [1:0] arrival_word;
+reg [1:0] arrival_entry;
+reg [1:0] arrival_sign;
+reg [63:0] fetch_y;
+wire fetch_begin = (sub == 2'd3) & stage_valid[0] & stage_converge[0] & stage_last[0];
+
+always @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+        fetch_request <= 1'b0;
+        fetch_word <= 1'b0;
+    end else if (fetch_begin) begin
+        fetch_request <= 1'b1;
+        fetch_word <= 1'b0;
+    end else if (acc_rd_gnt) begin
+        fetch_word <= 1'b1;
+        if (fetch_word)
+            fetch_request <= 1'b0;
+    end
+
+always @(posedge clk)
+    if (fetch_begin) begin
+        fetch_finger <= stage_finger[0];
+        fetch_entry <= stage_entry[0];
+        fetch_sign <= copy_sign[stage_copy[0]];
+    end
+
+assign acc_rd_req = fetch_request;
+assign acc_rd_addr = {fetch_finger, fetch_word};
+
+// pilot modulation removal on arrival, as in the covariance unit
+always @(posedge clk) begin
+    arrival_word <= {arrival_word[0], fetch_word};
+    arrival_entry <= {arrival_entry[0], fetch_entry};
+    arrival_sign <= {arrival_sign[0], fetch_sign};
+end
+
+always @*
+    for (i = 0; i < 4; i = i + 1)
+        if (arrival_sign[1])
+            fetch_y[16*i +: 16] = -acc_rd_data[16*i +: 16];
+        else
+            fetch_y[16*i +: 16] = acc_rd_data[16*i +: 16];
+
+always @(posedge clk)
+    if (acc_rd_valid) begin
+        if (arrival_word[1])
+            last_y[arrival_entry[1]][127:64] <= fetch_y;
+        else
+            last_y[arrival_entry[1]][63:0] <= fetch_y;
+    end
+
 // y for h, one antenna a cycle
 // a tracking step's y is latched one cycle after issue, the last cycle in
 // which cov_y still holds it
 reg [127:0] track_y [0:1];
 reg [127:0] y_source;
 reg h_converge;
-reg [1:0] h_copy;
 reg h_entry;
 reg signed [15:0] y_i;
 reg signed [15:0] y_q;
@@ -716,15 +788,13 @@ always @(posedge clk)
 always @* begin
     if (sub[1]) begin
         h_converge = stage_converge[3];
-        h_copy = stage_copy[3];
         h_entry = stage_entry[3];
     end else begin
         h_converge = stage_converge[4];
-        h_copy = stage_copy[4];
         h_entry = stage_entry[4];
     end
     if (h_converge)
-        y_source = copy_y[h_copy];
+        y_source = last_y[h_entry];
     else
         y_source = track_y[h_entry];
 end
@@ -846,5 +916,36 @@ always @(posedge clk) begin
     if (end_cycle && !stage_converge[5] && !stage_zero[5])
         assert (step_age + HANDOVER_DELAY <= STEP_LATENCY_BOUND);
 end
+
+`ifndef SYNTHESIS
+// convergence time check
+// from the hand-over that takes a copy to the second word of its sixteenth
+// weight write, so 600 cycles from the first covariance read
+reg [15:0] copy_handover [0:3];
+
+always @(posedge clk)
+    if (take)
+        copy_handover[take_copy] <= cycle_count;
+
+always @(posedge clk)
+    if (end_release && !stage_zero[5])
+        assert (cycle_count - copy_handover[stage_copy[5]] <= CONVERGE_BOUND);
+
+// y read again for a sixteenth step
+// its words must be granted by the end of stage 2 and equal the y handed over
+reg [127:0] handed_y [0:3];
+wire fetch_end = (sub == 2'd3) & stage_valid[2] & stage_converge[2] & stage_last[2];
+
+always @(posedge clk)
+    if (take)
+        handed_y[take_copy] <= cov_y;
+
+always @(posedge clk) begin
+    if (fetch_end)
+        assert (!fetch_request || (acc_rd_gnt && fetch_word));
+    if (end_release && !stage_zero[5])
+        assert (last_y[stage_entry[5]] == handed_y[stage_copy[5]]);
+end
+`endif
 
 endmodule
