@@ -280,3 +280,180 @@ ungated core net, no term in need of a constant 1, and the base database
 rebuilt exactly with the flow's four threads. By its estimate from the
 slow-corner Liberty, made without a routed database, a set path across the die
 through two of the clusters' buffers fits the derated period.
+
+
+Review of release 2.0
+=====================
+
+The plan of release 2.0 (the baobab-rake specification, section Release 2.0)
+was reviewed twice. The first reading, before design work, had the
+requirements, the plan, and the released design's specification, RTL, run
+records and sign-off configuration. It worked the budgets at three, four and
+five lanes, the rules of the locked files and the clock trunk's history, and
+found five faults, A1 to A5. The second reading had only the requirements and
+the specification with the new sections on the power iteration and the
+combiner's event line, and worked cases through them without the RTL. Its
+findings are B1 to B8. The plan was corrected for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - case
+     - failing case
+     - severity
+     - fix in the specification
+     - covering test or run
+   * - A1
+     - A convergence copy that stepped once every 36 cycles missed the
+       20-chip deadline: first covariance read at F, hand-over at F + 7, first
+       step by F + 43, sixteenth issued at F + 583 and written at F + 607,
+       against F + 600. At four lanes an issue every five cycles (0.200 steps
+       a cycle) is below the demand (0.214), and nothing caught a late
+       convergence before it passed the combiner's 640-cycle lag.
+     - medium
+     - A copy's steps are at most 35 cycles apart, counted from the hand-over
+       with the wait for the first slot and the last step's latency included
+       (591 cycles from the first read), one step every four cycles at four
+       and five lanes, hand-overs on the covariance unit's eight-cycle grid.
+     - the power iteration's assertion that the sixteenth weight write of
+       every convergence comes within 593 cycles of its hand-over, in every
+       bench run; the rate table of section Power iteration (release 2.0)
+   * - A2
+     - Two of the first four area levers gave nothing. The covariance unit
+       already updates one word of four values a cycle, and two a cycle
+       delays the block exponent so that the tracking step grows to 37
+       cycles or more. Every SG13G2 flip-flop has a reset pin, so removing
+       resets saves nothing. R and w of the copies cannot move to ``u_cov``,
+       which is full at five lanes. The rest covered about half of a 20%
+       target.
+     - medium
+     - Levers: the event line rebuilt from the schedule and the finger
+       table, Q-only scan flip-flops, y of the copies read again, staging
+       registers; the target is 12% (about 180,000 um2), with an inventory
+       before any RTL change.
+     - run area-1, with each unit's area and each lever's estimate, and the
+       synthesis figures before and after each change
+   * - A3
+     - The mutant bar could not be held with the testbench locked. Release
+       1.3 catches 26 of 30 mutants with no margin, rewritten units draw new
+       mutants, one more survivor gives 83.3% against 85%, and a better test
+       would change a locked file.
+     - high
+     - Killing cases are written by someone other than the RTL's author, as
+       additions to the testbench kept in a patch beside it and listed in
+       ``tb/pending`` while a bar fails; the locked testbench is renewed with
+       them before closure.
+     - the mutant check on the recovered RTL (run area-2)
+   * - A4
+     - The lock did not hold what the testbench judges. Every expected symbol
+       and counter comes from ``tests/cases``, which the model writes, so a
+       unit that rounded differently would pass once the model and the cases
+       were changed with it. The list of runs in the design file was not
+       locked either.
+     - high
+     - The cases of revision 1.3 are locked with the testbench, and the
+       design file's runs stay revision 1.3's twelve.
+     - the lock check in every CI run; the release record lists the design
+       file's runs
+   * - A5
+     - A fourth clock trunk attempt by driving trunk nets with
+       ``sg13g2_buf_4`` repeated an earlier step that moved the tapers to
+       other outputs and raised the port registers' spread to 0.246 ns, and
+       sizing cannot reach 100%, because 1.05 um lie at the clock gates' CLK
+       pins and the kit has no larger scan clock gate.
+     - medium
+     - The share stays open after three attempts. A further attempt must
+       attack the taper at the pin itself and is kept only if the port and
+       SRAM spreads still hold.
+     - the trunk figure of the first full pass on the new layout (run
+       first-2.0)
+   * - B1
+     - The power iteration's section derived the storage of vn from lifetimes
+       of 9 to 12 cycles an antenna and got 11 words of 32 bits. With steps
+       issued four cycles apart, three steps hold 12 words at the peak, so
+       the derivation as written left one word short.
+     - medium
+     - The derivation is removed: ``vn`` and ``vn_delay`` are revision 1.3's
+       registers, unchanged, and carry each antenna from its normalisation
+       to its scaling.
+     - every bench run, which compares every soft symbol bit-exactly, with
+       allfingers issuing tracking and convergence steps back to back
+   * - B2
+     - The deadline of the sixteenth step's read of y was given as "by the
+       end of stage 2", while the cycle table lets grants come at i + 11 and
+       i + 12. Read with stage 1 starting at the issue, the deadline would
+       fire in legal operation at five lanes.
+     - low
+     - The deadline is stated in cycles: both words granted by i + 12, the
+       data by i + 14, before the first read of the buffer at i + 15.
+     - the RTL check on every sixteenth step's grants, in every bench run
+   * - B3
+     - The step-rate table said that one step every five cycles would serve
+       three lanes with 5% margin. With tracking and convergence slots
+       alternating, each copy would then step every 40 cycles, and a
+       convergence would take 671 cycles against 600.
+     - low
+     - The table says that a five-cycle issue meets the demand only with
+       freely shared slots, and that the unit issues every four cycles at
+       every lane count.
+     - none needed: the built unit issues every four cycles
+   * - B4
+     - Text made false by the change was left: the memory table still gave
+       ``u_acc_cch`` 432, 576 and 720 accesses, and the interface's list of
+       requests that meet did not name the power iteration as a reader of
+       ``u_acc_cch``.
+     - low
+     - The table gives 448, 592 and 736, and the interface gives the order
+       accumulator, covariance unit, power iteration.
+     - the RTL check on the sixteenth step's grants
+   * - B5
+     - The 593-cycle assertion does not cover the deadline that matters. A
+       new finger's first data symbol completes with its first pilot symbol
+       at C and reaches the combiner's weight check about C + 642; with the
+       read F up to C + 80 and the weights up to F + 600, they could come at
+       C + 680 and the symbol would be counted invalid.
+     - low
+     - The section states that F - C must stay under 42 cycles for that
+       symbol; as built the weights come 24 cycles before the combiner reads
+       them. No further assertion.
+     - newfinger, which checks that every finger of a new user contributes
+       to its first combined symbol
+   * - B6
+     - The ``u_ftab`` schedule said that the lanes and the combiner use at
+       most 4 ``LANES`` cycles in any 40. At three lanes four combiner reads
+       can fall in one window of 40 cycles, 13 accesses against 12.
+     - low
+     - The section gives 13, 16 and 20 accesses in any 40 cycles.
+     - none needed: 27 cycles stay free and a bus access waits at most 4
+   * - B7
+     - Both new sections rely on the lanes' fixed slot offsets, but a lane
+       whose clock has just opened starts its slots from the next sample
+       write, up to 15 cycles off, and the lane schedule did not say so.
+     - low
+     - The lane schedule states the exception and why it is harmless: only
+       a starting finger's segment 0 is affected, which completes no symbol
+       and sends no event.
+     - the event line's check that no two events fall in one tick, in every
+       bench run
+   * - B8
+     - No run of the locked testbench has an event whose segment lies
+       before its finger's offset, so the user segment's wrap at 1,200 in
+       the event line is never reached there, and a mutant in that branch
+       would survive the mutant check.
+     - low
+     - None in the design. The line has its own testbench across the frame
+       wrap at three, four and five lanes.
+     - ``make test-line``, in CI; a survivor there is listed
+
+The second reading also recomputed, and found to hold, the step-rate demand at
+three, four and five lanes against one step every four cycles, the
+convergence time of 538 cycles built against 591 budgeted, that the pilot
+symbol read again is still stored (290 cycles to spare), the ``u_acc_cch``
+schedule cycle by cycle at each lane count, the tracking step within its 32
+cycles, the event line's stage counts and times in the line (651 to 663, 641
+to 650 and 641 to 648 cycles at three, four and five lanes), the segment
+table's safety across the frame wrap, a core reset and samples that stop,
+that a finger's configuration cannot change while an event of it is in the
+line, the rebuilt user, symbol index and user boundary, the ``u_ftab``
+schedule, and the register counts of both units.

@@ -411,9 +411,10 @@ Requests that meet
    * - sample write and lane read of one chip buffer in one cycle
      - the write goes first and the lane's read waits one cycle; the slot
        still ends in time
-   * - accumulator access and a covariance or combiner read of ``u_acc_cch``
-       or ``u_acc_dch``
-     - the accumulator goes first; the reader waits for its grant and gets
+   * - accumulator access and a covariance, combiner or power-iteration
+       read of ``u_acc_cch`` or ``u_acc_dch``
+     - the accumulator goes first, then the covariance unit, then the power
+       iteration (``u_acc_cch`` only); the reader waits for its grant and gets
        the data two cycles after it
    * - power iteration and combiner on ``u_wgt``
      - the power iteration goes first; the combiner waits for its grant

@@ -152,6 +152,13 @@ cycles. The configuration and generator state of the next finger are read from
 the finger table during the current slot, and the generator state is written
 back at the end of the slot.
 
+A lane whose clock gate has just opened starts its slots from the next sample
+write, so until then its slot timing can be off these offsets by up to 15
+cycles. The gate opens only when all of the lane's fingers are idle, so the
+first slot of a starting finger is the only one affected, and it serves the
+finger's segment 0, a first segment on both channels, which completes no
+symbol.
+
 Finger life cycle
 -----------------
 
@@ -695,11 +702,12 @@ segment period in that segment.
      - 832
      - 832
    * - ``u_acc_cch``
-     - 2 reads, 2 writes, 2 covariance reads
+     - 2 reads, 2 writes, 2 covariance reads, and 2 power-iteration reads
+       a convergence
      - 144 / 192 / 240
-     - 432
-     - 576
-     - 720
+     - 448
+     - 592
+     - 736
    * - ``u_acc_dch``
      - 2 reads, 2 writes, 2 combiner reads
      - 144 / 192 / 240
@@ -726,7 +734,7 @@ segment period in that segment.
      - 480
 
 At the built three lanes each chip buffer is busy in 832 and ``u_cov`` in 576
-of the 960 cycles, and every other port in at most 432. A convergence adds two
+of the 960 cycles, and every other port in at most 448. A convergence adds two
 ``u_wgt`` writes, at most four every two segments, and the bus uses ``u_ftab``
 in the cycles the lanes and the combiner leave (section Combiner event line).
 The covariance pipeline is still built for five lanes, where a pilot segment
@@ -1209,6 +1217,73 @@ RESET_B pins, and the scan stitch uses Q alone. Where logic used the inverted
 output, synthesis adds an inverter. The spare flip-flops stay
 ``sg13g2_sdfrbp_1``.
 
+Outline and floorplan
+---------------------
+
+The outline is drawn again from the last synthesis before the freeze (section
+Release 2.0, RTL freeze): 1,289,979 um2 of standard cells as synthesized,
+1,452,912 um2 with every flip-flop at its scan twin's area, and 973,132 um2 of
+macros, at 53% and 3:2 (``scripts/outline.py`` on the synthesis cell report).
+The core is 5,474 sites of 0.48 um by 461 rows of 3.78 um, 2,627.52 um by
+1,742.58 um (52.99%), and the margins of 10.08 um and 11.34 um give a die of
+2,647.68 um by 1,765.26 um, 4,673,844 um2, 94.4% of release 1.2's. The flow's
+settings give the die and core as these numbers.
+
+The floorplan keeps its columns (section Floorplan and clock tree), and the
+scripts place everything from the core box and the instance names, so the
+new die gets its places from the same rules:
+
+.. list-table:: Macro places on the release 2.0 die (lower left corner, um)
+   :header-rows: 1
+   :widths: 34 14 18 18
+
+   * - macro
+     - pins
+     - x
+     - y
+   * - ``u_cbuf[0]``
+     - up
+     - 49.92
+     - 11.34
+   * - ``u_cbuf[1]``
+     - down
+     - 49.92
+     - 960.12
+   * - ``u_cbuf[2]``
+     - up
+     - 49.92
+     - 1,175.58
+   * - ``u_acc_dch``
+     - up
+     - 1,852.80
+     - 11.34
+   * - ``u_acc_cch``
+     - down
+     - 1,852.80
+     - 472.50
+   * - ``u_cov``
+     - up
+     - 1,852.80
+     - 616.14
+   * - ``u_wgt``
+     - down
+     - 1,852.80
+     - 1,149.12
+   * - ``u_ftab``
+     - up
+     - 1,852.80
+     - 1,292.76
+
+The lane regions are 378.7 um (lanes 0 and 1) and 387.0 um (lane 2) high
+beside their buffers, the middle column is 1,018.4 um wide, and the
+covariance update's region lies in the channel between ``u_cov`` and
+``u_wgt``. The pins keep their sides (66 west, 51 east, 88 north, 20 south)
+and their order. The spare cells form 185 clusters of 13 cells (2,405 cells,
+35,245 um2, 2.1% of the placed standard-cell area), and every row site lies
+within 120.5 um of a cluster. The power grid keeps its pitches. Placed at the
+slow corner with scan flip-flops, clock gates, OCV, the end-of-life derate
+and uncertainty, the design meets setup with 0.117 ns to spare.
+
 Power iteration
 ---------------
 
@@ -1308,8 +1383,13 @@ the first covariance read.
 An assertion in the RTL checks in every testbench run that the second weight
 word of the sixteenth step is written within 593 cycles of the hand-over that
 took the copy, that is within 600 cycles of F. Two more check every
-sixteenth step: its words are granted by the end of stage 2, and its buffer
-equals the y of the hand-over. The newfinger and allfingers runs of the
+sixteenth step: both its words are granted by i + 12, and its buffer equals
+the y of the hand-over. The combiner reads a new finger's weights for the data
+symbol that completed with its first pilot symbol about 642 cycles after C,
+so F - C must stay below 42 cycles for that symbol to count. As built, F
+comes within 80 cycles of C and the weights within 538 cycles of F, 24 cycles
+before the combiner's read. The newfinger run checks that all fingers of a new
+user contribute to its first combined symbol. The newfinger and allfingers runs of the
 testbench see 515 to 531 cycles from the hand-over.
 
 *Step rate.* Tracking hand-overs come on the covariance unit's eight-cycle
@@ -1351,7 +1431,9 @@ copies at one step every 35 cycles.
      - too slow
      - 0.250
 
-A five-cycle issue would serve three lanes only, with 5% margin, so the unit
+A five-cycle issue would meet the demand at three lanes only if tracking and
+convergence shared its slots freely. With the slots alternating as built,
+each copy would step every 40 cycles, past the 35-cycle bound, so the unit
 issues every four cycles at every lane count. Tracking and convergence each
 get a slot every eight cycles: at most one tracking hand-over falls in eight
 cycles, and each copy gets a slot every 32 cycles.
@@ -1394,10 +1476,9 @@ iteration reads at most 16 words a period.
 
 *Pipeline registers.* The other registers of the datapath stay. The names
 ``r_source``, ``v_shift_*``, ``v_norm``, ``v_*_base`` and ``shared_product``
-are combinational and hold no flip-flop. Each antenna of vn is needed from
-its normalisation to its scaling, 9 to 12 cycles, so with a step every four
-cycles at least 11 words of 32 bits are held at once, which is what ``vn``
-(128 bits) and ``vn_delay`` (224 bits) hold. The operand registers before
+are combinational and hold no flip-flop. ``vn`` (128 bits) and ``vn_delay``
+(224 bits) carry each antenna of vn from its normalisation to its scaling, as
+in revision 1.3. The operand registers before
 the R w multipliers and the y registers before the h multipliers end paths
 that use most of the derated period, and the weight delay line (96 bits)
 holds each weight from its scaling until h is complete.
@@ -1618,11 +1699,14 @@ A lane waits at most one cycle for a combiner read, because combiner reads are
 at least 8 cycles apart. Its state word then comes back by phase 6 against the
 phase 38 by which the slot needs it. A bus access waits at most for one lane's
 three accesses and one combiner read. In any 40 cycles the lanes and the
-combiner use at most 4 ``LANES`` cycles, 20 at five lanes, so at least half of
-the port stays free for the bus. After a lane's clock is opened its slot timing
-can be off until its next sample write, 15 cycles at most, so it may meet
-another lane once. The combiner never waits, and the lanes and the bus wait a
-few cycles longer.
+combiner use at most 13 cycles at three lanes (four combiner reads can fall in
+one window of 40 cycles there), 16 at four and 20 at five lanes, so at least
+half of the port stays free for the bus. After a lane's clock is opened its
+slot timing can be off until its next sample write, 15 cycles at most, so it
+may meet another lane once. Such a slot serves a starting finger's segment 0,
+a first segment on both channels, which reports no data or pilot symbol and
+sends no event into the line. The combiner never waits, and the lanes and the
+bus wait a few cycles longer.
 
 Sizes
 ~~~~~
