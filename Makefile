@@ -15,7 +15,7 @@ NETLIST = $(FLOW)/synth/$(DESIGN_NAME).v
 SETUP = constraints/func.sdc constraints/scan_shift.sdc flow/setup.tcl flow/config.mk
 STAGE_INPUTS = flow/open.tcl $(SETUP) tools/tools.mk
 
-.PHONY: all synth lanes area floorplan place report picture equivalence check clean FORCE
+.PHONY: all synth lanes area outline floorplan place report picture equivalence check clean FORCE
 all: report
 
 # a stamp holds the digest of a step's inputs and is rewritten only when that changes
@@ -42,6 +42,11 @@ area: $(FLOW)/area/$(DESIGN_NAME).v
 $(FLOW)/area/$(DESIGN_NAME).v: $(STAMPS)/synth.sum
 	@mkdir -p $(@D) $(LOGS)
 	SYNTH_KEEP_ALL=1 $(SYNTH) $(SYNTH_SCRIPT) $(@D) $(LANES) > $(LOGS)/area.log 2>&1
+
+# the outline that the synthesized netlist asks for, as the flow settings DIE_AREA and CORE_AREA
+outline: $(NETLIST)
+	python3 scripts/outline.py $(FLOW)/synth/cells.txt $(firstword $(SLOW_LIB_FILES)) --scan-map $(SCAN_FLOP_MAP) \
+	  --utilization $(CORE_UTILIZATION)
 
 # layout stages, each from the checkpoint before it
 # $(1) number and name, $(2) script, $(3) input checkpoint
