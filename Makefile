@@ -93,7 +93,7 @@ check: $(FLOW)/10_detail.odb
 # the test command of CI; run it as make -k test so that every step reports
 SIGNOFF_CONFIG = signoff/baobab_rake.toml
 .PHONY: test test-bench test-line test-early
-test: test-bench test-line place equivalence test-early check
+test: test-bench test-line issue-grid issue-grid-probe place equivalence test-early check
 test-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
@@ -104,6 +104,30 @@ test-line:
 	  $(call unit_sim,rake_comb_delay_tb,LANES=$$count,tb/rake_comb_delay_tb.v rtl/rake_comb_delay.v) > $(LOGS)/line_$$count.log 2>&1 || exit 1; \
 	  tail -n 2 $(LOGS)/line_$$count.log; \
 	done
+
+# a pending tracking step always finds the issue grid in its tracking phase, proved from reset for any input
+PROOF = $(FLOW)/proof
+.PHONY: issue-grid issue-grid-probe
+issue-grid:
+	sby -f -d $(PROOF)/issue_grid checks/issue_grid.sby | tail -n 3
+
+# the same proof on a copy whose hand-over sets phase 6, which it must refuse with a trace from reset. The copy
+# also leaves reset with every weight-valid flag set, so that a tracking hand-over can come in the first cycles
+# instead of after a whole convergence.
+issue-grid-probe:
+	rm -rf $(PROOF)/probe
+	mkdir -p $(PROOF)/probe/rtl $(PROOF)/probe/checks
+	cp rtl/rake_bit_length.v rtl/rake_power_iter.v $(PROOF)/probe/rtl
+	cp checks/issue_grid.sby checks/issue_grid_check.sv $(PROOF)/probe/checks
+	sed -i "s/phase <= 3'd7;/phase <= 3'd6;/" $(PROOF)/probe/rtl/rake_power_iter.v
+	sed -i "s/valid_flags <= {NF{1'b0}};/valid_flags <= {NF{1'b1}};/" $(PROOF)/probe/rtl/rake_power_iter.v
+	grep -q "phase <= 3'd6;" $(PROOF)/probe/rtl/rake_power_iter.v
+	grep -q "valid_flags <= {NF{1'b1}};" $(PROOF)/probe/rtl/rake_power_iter.v
+	if (cd $(PROOF)/probe && sby -f -d run checks/issue_grid.sby > sby.log 2>&1); then \
+	  echo "the proof passed a grid that a hand-over sets to phase 6" >&2; exit 1; fi
+	grep "basecase.*Assert failed" $(PROOF)/probe/sby.log
+	grep "DONE (FAIL" $(PROOF)/probe/sby.log
+
 test-early: $(FLOW)/10_detail.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/10_detail.def --out build/signoff/early
 

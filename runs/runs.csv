@@ -55,3 +55,4 @@ views-3,handoff,,,,,,,hand-off SDC reads the parasitics before the constraints (
 release-1.2,14_touchup,0.371,0.000,0.138,,0,1906165,release run at 9489076 from a fresh clone: make signoff (second run; the first was killed for memory) and --release SIGNOFF PASS (29 passed); 189 spare clusters 2457 cells 36007 um2; port registers 0.065 ns at slow; trunk 99.99 % (20.1 um) open; extra DRC rules no marker; Magic DRC not finished
 release-1.3,eco,3.380,0.000,0.191,,0,1906165,revision 1.3 at 7563393 from a fresh clone: metal-only patch of 33 spares on the rebuilt release 1.2 base (base identity PASS); base and revision whole sign-offs and --release SIGNOFF PASS (29 and 30 passed); frozen: no cell changed, top metals unchanged, 340 nets rerouted (264 neighbours); new paths setup +3.380 slow hold +0.191 fast; trunk 20.1 um open
 fold-1,rtl,,,,,,,revision 1.3 folded into rtl tb model and cases at 89b6b9a: lock design bench 16 of 16 coverage 99.0/97.3 mutants 86.7/95 (survivors 0 5 92) 1080.1 ksps
+mutants-4,rtl,,,,,,,mutants at e2a3bb8: 96.7/90 (main bench 90.0/90.0); survivor 107 proved equivalent by make issue-grid (track_pending implies phase 7); 6 and 92 need undefined inputs
