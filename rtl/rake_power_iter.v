@@ -42,10 +42,10 @@ integer i;
 integer c;
 
 // issue grid
-// phases 0-3 carry tracking steps, phases 4-7 convergence steps, and sub is
+// tracking steps issue in phase 7, convergence steps in phase 3, and sub is
 // the cycle within a four-cycle stage. every hand-over sets the grid to phase
-// 6, so its tracking step issues in phase 0 whatever the covariance unit's
-// own grid and clock gating did since reset. hand-overs come on an
+// 7, so its tracking step issues in the next cycle whatever the covariance
+// unit's own grid and clock gating did since reset. hand-overs come on an
 // eight-cycle grid, so this never moves the grid under steps in flight.
 reg [2:0] phase;
 wire [1:0] sub = phase[1:0];
