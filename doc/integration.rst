@@ -481,3 +481,8 @@ a smaller standard-cell area. Its registers, bus behaviour and ID value
 2.0 die from a 1.3 die, and does not need to. The outline, the macro places,
 the pins' positions along their edges and the hand-off views are new; the
 pins' names, sides and budgets, the clocks, resets and modes are unchanged.
+The release 2.0 die is 2,647.68 um by 1,765.26 um (4,673,844 um2), with its
+core 10.08 um and 11.34 um inside the edges as before (the baobab-rake
+specification, section Release 2.0). The other figures of these notes, the
+stacking pitch among them, are release 1.3's until release 2.0's hand-off
+views replace them.

@@ -868,16 +868,18 @@ about 2.14 mm by 1.43 mm (2.25 mm by 1.5 mm with the nine macros of four lanes,
 2.33 mm by 1.56 mm at five lanes). The 1.48 mm2 of cells of the first
 synthesis at three lanes would give about 2.64 mm by 1.76 mm.
 
-The RTL is frozen, and with it the outline: a die of 2,716.8 um by 1,822.0 um
-(4,949,901 um2), whose core holds the frozen RTL's cells, counted at their scan
-flip-flops' area, and the eight macros at 53.0%. The core is 2,696.64 um by
+Release 1.2's RTL was frozen, and with it the outline: a die of 2,716.8 um by
+1,822.0 um (4,949,901 um2), whose core holds the frozen RTL's cells, counted at
+their scan flip-flops' area, and the eight macros at 53.0%. Release 2.0 draws
+the outline again by the same rule (section Release 2.0, Outline and
+floorplan). The core is 2,696.64 um by
 1,799.28 um, a whole number of 0.48 um sites and 3.78 um rows, with margins
 of 10.08 um and 11.34 um, the 10 um rounded up to the routing grid. The
 flow's settings give the die and core boxes as these numbers, and the
 floorplan stage only reports the utilization that a netlist reaches in them. A later change of the RTL
-needs a reason from a sign-off report, a review or a failing test.
+needed a reason from a sign-off report, a review or a failing test.
 
-Changes since the freeze:
+Changes of release 1.2 after its freeze:
 
 * The output FIFO's words now pass a staging register and a skid register
   beside the output register (13 + 3 words, 16 in all as before), so that
@@ -1283,6 +1285,24 @@ and their order. The spare cells form 185 clusters of 13 cells (2,405 cells,
 within 120.5 um of a cluster. The power grid keeps its pitches. Placed at the
 slow corner with scan flip-flops, clock gates, OCV, the end-of-life derate
 and uncertainty, the design meets setup with 0.117 ns to spare.
+
+RTL freeze
+----------
+
+The RTL of release 2.0 is frozen at commit e2a3bb8, and with it the outline of
+section Outline and floorplan: a die of 2,647.68 um by 1,765.26 um
+(4,673,844 um2), 53.0% used at the floorplan. A later change of the RTL needs
+a reason from a sign-off report, a review or a failing test. Changes since the
+freeze:
+
+* A comment of the power iteration's issue grid named the wrong phases (it
+  gave phase 6 and an issue in phase 0; the grid is set to phase 7 and the
+  tracking step issues in it). Reason: a review of the RTL for the mutant
+  record mutants-4. The synthesized netlist is unchanged.
+
+The first full pass on the new die (run first-2.0) met setup and hold in both
+modes at every corner and passed DRC and LVS; what it left open is listed with
+the open items.
 
 Power iteration
 ---------------

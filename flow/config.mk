@@ -29,9 +29,9 @@ export TIEHI_CELL_AND_PORT = sg13g2_tiehi L_HI
 export TIELO_CELL_AND_PORT = sg13g2_tielo L_LO
 
 # floorplan
-# The outline is fixed at RTL freeze (the specification's section Floorplan and clock tree): the core holds
-# the frozen netlist's cells, at their scan twins' area, and the eight macros at 53% in 3:2, in whole sites
-# (0.48 um) and rows (3.78 um), with margins of 10 um rounded up to the routing grid.
+# The outline is fixed at RTL freeze (the specification's section Release 2.0, Outline and floorplan): the core
+# holds the frozen netlist's cells, at their scan twins' area, and the eight macros at 53% in a 3:2 die, in whole
+# sites (0.48 um) and rows (3.78 um), with margins of 10 um rounded up to the routing grid (make outline).
 export DIE_AREA = 0 0 2647.68 1765.26
 export CORE_AREA = 10.08 11.34 2637.60 1753.92
 export CORE_UTILIZATION = 53
