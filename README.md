@@ -10,151 +10,113 @@ whose first synthesis lies nearest the planned 32,000 cells (see the specificati
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed design of release 1.2, whose cells and places revision 1.3 keeps (west: three chip buffers with their lanes; east: the stack of
-accumulator, covariance, weight and finger-table SRAMs; the datapaths between them). The placed design is in
-doc/layout_placed.png.
+The picture is the routed design of release 2.0's first full pass (run first-2.0; west: three chip buffers with
+their lanes; east: the stack of accumulator, covariance, weight and finger-table SRAMs; the datapaths between
+them). The placed design is in doc/layout_placed.png.
 
 ## Status
 
-Release 2.0 is in work: a new all-layer tape-out of revision 1.3's function with the standard-cell area
-recovered (specification, section Release 2.0). Revision 1.3's frame-slip status bit and ID value
-(0xBA0B_0103) are now part of `rtl/`, the model, the testbench and `tests/cases/`, which equal the locked
-bench and cases of revision 1.3. Commit 7563393 is the one that builds release 1.3 and release 1.2's base:
-its `eco/` patches, layout patch, base record and the revision's sign-off configuration left the main line
-after it. The figures below are release 1.3's and release 1.2's until release 2.0's runs replace them.
+Release 2.0 is a new all-layer tape-out of revision 1.3's function with less standard-cell area (specification,
+section Release 2.0). Its first part is done: revision 1.3 is folded into the main line, the area levers are
+built, the outline is drawn again, a first full pass has run on the new layout, and the RTL is frozen. Closure
+to SIGNOFF PASS and the release follow, once the locked limits carry the new outline. **Release 2.0 is not
+signed off.**
 
-Release 1.3 is release 1.2's base layers with a metal-only revision, built from commit 7563393 on a fresh clone
-with an empty build folder (run release-1.3). Its base's sign-off gives **SIGNOFF PASS** (29 checks passed),
-and the revision's sign-off and its `--release` run give **SIGNOFF PASS** (30 checks passed, with its frozen
-table and goals). The own trunk check stays open on both layouts (99.99% against 100%), so the design is
-**not signed off in full**.
+Commit 7563393 builds release 1.3 (release 1.2's base layers with its metal-only revision, SIGNOFF PASS for
+both, run release-1.3); its patches, layout patch, base record and the revision's sign-off configuration left
+the main line after it. Revision 1.3's frame-slip status bit and ID value (0xBA0B_0103) are now part of `rtl/`,
+the model, the testbench and `tests/cases/`, which equal the locked bench and cases of revision 1.3.
 
-What revision 1.3 changes (specification, section Revision 1.3; integration notes, section Revision 1.3):
+RTL freeze. The RTL is frozen at commit e2a3bb8 (a comment of the power iteration was corrected afterwards),
+and with it the outline: 2,647.68 um by 1,765.26 um, a die of 4,673,844 um2, drawn for 53% at 3:2 from the
+last synthesis (53.0% at the floorplan, 59.1% routed), and given to the flow as fixed numbers (`make outline`
+derives them). Later RTL changes need a reason from a report, a review or a failing test.
 
-- STATUS bit 2, `frame_slip`, is set by a frame mark off the 76,800-sample boundary once the block has started,
-  and cleared by a STATUS write of any value, which now gets OKAY, or by the core reset. ID reads 0xBA0B_0103:
-  bits [11:8] carry the metal revision.
-- At commit 7563393 the RTL, bench and model changes are patches that make applies to a copy in the build
-  folder, and the layout patch takes 33 spares of six clusters by name and routes only the 77 nets that it
-  creates or reconnects; the router moved 264 neighbours beside them by short jogs, each listed with the patch
-  wire beside it.
-- No cell is added, removed, moved or resized, the clock tree, pins and outline are kept, and TopMetal1,
-  TopVia1, TopMetal2 and TopVia2 are unchanged (the sign-off's frozen check). The masks that change are Metal1
-  to Metal5 and Via1 to Via4. The LEF abstract of the hand-off is unchanged.
-- The new paths have +3.380 ns of setup slack at the slow corner and +0.191 ns of hold at the fast corner, and
-  their transition is 0.441 ns at most.
-- 2,424 spares are left; around the used clusters the nearest spare of a type lies up to 242 um away, so
-  97.4 to 100% of the row sites keep a spare of each type within 140 um.
+Area. The RTL rebuilds the combiner's events from the finger table instead of storing them, reads the
+convergence copies' y again from the DPCCH accumulator, and synthesis now uses the Q-only flip-flop. At
+synthesis the standard-cell area is 1,289,979 um2 in 90,401 cells, 7.5% below release 1.2's 1,394,175 um2 in
+92,240 cells (8.9% with registers at their scan twins' area), against a target of 12%: open (run area-1).
 
-The RTL was frozen at commit c03a54a, and so is the outline: 2,716.8 x 1,821.96 um, a die of 4,949,901 um2,
-drawn for 53% utilization at 3:2 and given to the flow as fixed numbers. One change followed, for a reason
-from a sign-off report: the output FIFO keeps `sym_ready` at its port registers (commit e7b3a74, listed in the
-specification, section Floorplan and clock tree).
-
-Each row names the run that made its figure: release-1.3 (commit 7563393) for the revision, release-1.2 (commit
-9489076) for the base layers, which the revision keeps; on the revised layout, setup, hold, skew, the port
-registers and the trunk read the same, and power 128.600 mW against 128.596 mW (release-1.3, own checks).
+The first full pass (run first-2.0, the RTL of e2a3bb8 with the outline of fe535fb) ends in **SIGNOFF FAIL**,
+27 checks passed: electrical (one pin at 0.51 ns against 0.5 ns; `haddr[7]` and `haddr[9]` without a port
+buffer), the die-area goal (the locked limit is release 1.2's outline) and the record (the figures moved with
+the new die, and were recorded again on this layout). Every other check passes, timing, DRC and LVS among them.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| revision 1.3: whole sign-off of the revised layout, and its --release run | SIGNOFF PASS | SIGNOFF PASS (30 passed) | release-1.3 |
-| revision 1.3: whole sign-off of the rebuilt base | SIGNOFF PASS | SIGNOFF PASS (29 passed) | release-1.3 |
-| revision 1.3: rebuilt base against the release 1.2 record (instances, layers below Metal1) | same | BASE IDENTITY PASS | release-1.3 |
-| revision 1.3: cells added, removed, moved, resized; top metals and their vias | 0; unchanged | 0; unchanged | release-1.3 |
-| revision 1.3: nets rerouted, against the patch's list | 341 at most | 340 (77 of the patch, 264 neighbours, one tie net's wire removed) | release-1.3 |
-| revision 1.3: new paths, setup at slow / hold at fast / transition | >= 0 / >= 0 / 0.5 ns | +3.380 ns / +0.191 ns / 0.441 ns | release-1.3 |
-| revision 1.3: frame_slip run on the RTL, the resynthesized and the revised netlist | BENCH PASS | pass (14 cases) | release-1.3 |
-| revision 1.3: coverage and mutants of the patched RTL, main bench alone | 90%; 85% / 70% | 99.0% / 97.3%; 86.7% / 95% | release-1.3 |
-| revision 1.3: spares used and left; row sites within 140 um of each type | reported | 33 and 2,424; 97.4 to 100% | release-1.3 |
-| revision 1.3: hand-off views' port arcs against an independent timer | within 10 ps | within 7.4 ps | release-1.3 |
-| revision 1.3: DRC, the kit's main and extra rules (862), on the release 1.3 GDS | no marker | none | release-1.3 |
-| setup slack, slow corner, OCV, end-of-life derate, 0.26 ns uncertainty | >= 0 in both modes | +0.371 ns (func), +2.902 ns (scan_shift) | release-1.2 |
-| hold slack, every corner | >= 0 in both modes | +0.138 ns (fast) | release-1.2 |
-| own derated timing report on the routed database | same as above | +0.371 ns setup (func slow), +0.138 ns hold (fast) | release-1.2 |
-| reset recovery, core reset from its synchronizer, slow corner | >= 0 | +5.455 ns; scan-mode bound +6.036 ns | release-1.2 |
-| reset removal, every group | >= 0 | +0.409 ns at least (hresetn, fast); core reset +0.594 ns | release-1.2 |
-| soft-symbol rate, full load (18 users of four fingers at SF 64) | 1,080 ksps at three lanes | 1,080.1 ksps | release-1.2 |
-| die area, fixed at RTL freeze | 4,949,800 to 4,950,000 um2 | 4,949,901 um2 | release-1.2 |
-| testbench, twelve runs on the RTL, and the idle run with the clock-gate watch | BENCH PASS | 16 of 16 | release-1.2 |
-| testbench on the synthesized and the final netlist, four starts each | BENCH PASS | 24 of 24 | release-1.2 |
-| coverage, lines and branches, by the main bench alone | 90% | 98.9% / 97.1% | release-1.2 |
-| mutants, all modules / control logic, by the main bench alone (what a release counts) | 85% / 70% | 86.7% / 95% | release-1.2 |
-| core clock skew (sign-off's, registers); clock pin slew at the typical corner | 0.6 ns; 150 ps | 0.373 ns; 107.6 ps | release-1.2 |
-| core skew with SRAM clock pins (own); each SRAM to its capture registers | 0.6 ns; 0.15 ns | 0.398 ns; 0.129 ns at most | release-1.2 |
-| port registers about their mean, slow corner | 0.2 ns (sign-off 0.5 ns) | 0.065 ns (own), 0.077 ns (sign-off) | release-1.2 |
-| spare flip-flops near the port registers, about the port registers' mean, slow corner | 0.2 ns | 0.102 ns (8 flip-flops) | release-1.2 |
-| clock insertion at the port registers, slow corner (for the chip's budget) | reported | clk_core 1.80 ns, hclk 0.65 ns (sign-off's means) | release-1.2 |
-| non-leaf clock wire on Metal4 and Metal5 at double width | 100% | 99.99% (20.1 um elsewhere, 0.04 um of it on branches that clock spares alone; open) | release-1.2 |
-| spare cells: every one present, placed, tied, open, dont_touch; farthest row site from each type | 140 um | SPARES PASS; 135.8 um (sg13g2_sdfrbp_1) at most | release-1.2 |
-| idle over full-load standard-cell power | 15% | 6.2% (7.9 / 128.6 mW) | release-1.2 |
-| power on the full-load workload, typical corner | reported | 126.6 mW | release-1.2 |
-| static IR drop per rail, sources at the chip's TopMetal2 rail crossings | 2% | 0.095% VDD, 0.063% VSS | release-1.2 |
-| outline | 3:2 at 53% | 1.499:1, 52.9% at the floorplan, 59.3% routed | release-1.2 |
-| synthesized cells | 32,000 planned, 64,000 set, 96,000 at most | 92,232 | release-1.2 |
-| DRC, the kit's main rules (590) | no marker | none | release-1.2 |
-| DRC, the kit's main and extra rules (862) | no marker | none | release-1.2 |
-| LVS, routing, antennas, equivalence, RTL match, crossings, record | pass | pass | release-1.2 |
-| reset: no control output unknown after the minimum reset; scan shift through every chain | pass | pass | release-1.2 |
-| hand-off views, each read back by its consumer | pass | pass (read-back record in build/handoff) | release-1.2 |
-| hand-off views' port arcs against an independent timer with derates, every mode and corner | within 10 ps | within 7.4 ps (AHB hold at slow) | release-1.2 |
-| hand-off SDC's worst setup and hold against sign-off's, every corner | reported | within 0.5 ps (5.0 ps at typical on release 1.1's files) | views-3 |
+| whole sign-off of the first release 2.0 layout | SIGNOFF PASS | SIGNOFF FAIL (27 passed; electrical, goals, record failed) | first-2.0 |
+| standard-cell area at synthesis, against release 1.2's 1,394,175 um2 | 12% less | 7.5% less (1,289,979 um2), 8.9% with scan twins | area-1 |
+| synthesized cells at three / four / five lanes | 32,000 planned, 96,000 at most | 90,401 / 96,921 / 103,678 | area-1 |
+| die area, fixed at RTL freeze | 4,949,800 to 4,950,000 um2 (release 1.2's outline, to be restated) | 4,673,844 um2 | first-2.0 |
+| outline | 3:2 at 53% | 1.500:1, 53.0% at the floorplan, 59.1% routed | first-2.0 |
+| placed setup slack, slow corner, scan flip-flops, clock gates, OCV, derate, uncertainty | within 5% of the period | +0.117 ns | place-2.0 |
+| setup slack, slow corner, OCV, end-of-life derate, 0.26 ns uncertainty | >= 0 in both modes | +0.399 ns (func), +2.944 ns (scan_shift) | first-2.0 |
+| hold slack, every corner | >= 0 in both modes | +0.116 ns (fast) | first-2.0 |
+| transition on data nets | 0.5 ns | 0.51 ns at one pin | first-2.0 |
+| soft-symbol rate, full load (18 users of four fingers at SF 64) | 1,080 ksps at three lanes | 1,080.1 ksps | first-2.0 |
+| testbench, twelve runs on the RTL and two watcher runs | BENCH PASS | 16 of 16 | first-2.0 |
+| testbench on the synthesized and the final netlist, four starts each | BENCH PASS | 24 of 24 | first-2.0 |
+| coverage, lines and branches, by the main bench alone | 90% | 99.1% / 97.4% | first-2.0 |
+| mutants, all modules / control logic, by the main bench alone | 85% / 70% | 90.0% / 90.0% | first-2.0 |
+| convergence: sixteenth weight write after the hand-over (RTL assertion) | 593 cycles | 515 to 531 cycles | first-2.0 |
+| core clock skew (sign-off's); clock pin slew at the typical corner | 0.6 ns; 150 ps | 0.355 ns; 136.9 ps | first-2.0 |
+| core skew with SRAM clock pins (own); each SRAM to its capture registers | 0.6 ns; 0.15 ns | 0.381 ns; 0.106 ns at most | first-2.0 |
+| port registers about their mean, slow corner | 0.2 ns (sign-off 0.5 ns) | 0.063 ns (own), 0.117 ns (sign-off) | first-2.0 |
+| non-leaf clock wire on Metal4 and Metal5 at double width | 100% | 99.98% (31.8 um elsewhere; open) | first-2.0 |
+| spare cells: farthest row site from each kind | 140 um | 131 to 195 um; 99.86 to 100% of sites within (open) | first-2.0 |
+| idle over full-load standard-cell power | 15% | 6.6% (7.5 / 114.4 mW) | first-2.0 |
+| power on the full-load workload, typical corner | reported | 115.4 mW | first-2.0 |
+| static IR drop per rail, sources at the chip's TopMetal2 rail crossings | 2% | 0.053% | first-2.0 |
+| DRC, the kit's main rules (590) | no marker | none | first-2.0 |
+| LVS, routing, antennas, equivalence, RTL match, crossings | pass | pass | first-2.0 |
+| reset: no control output unknown after the minimum reset; scan shift through every chain | pass | pass | first-2.0 |
 
-What is closed: the specification and its review, the reference model and its cases, the RTL at full size,
-the testbench on the RTL and on both netlists, the constraints by mode, the whole flow to GDS with its spare
-cells, ECO and touch-up stages, timing in both modes at every corner, slew, DRC with the kit's main and extra
-rules, LVS, power and IR drop, the reset trees, the port registers' spread, the deliverable reports (`make
-reports`) and the hand-off views (`make handoff`), each read back by the program that consumes it and compared
-with an independent timer (`make handoff-check`); and revision 1.3 as a metal-only patch on the rebuilt base,
-with its own sign-off, frozen table and goals.
+Release 1.3's figures, its hand-off views and their comparison with an independent timer, and its DRC with the
+kit's extra rules are in runs/release-1.3.rst and runs/release-1.2.rst; they belong to commit 7563393.
+
+What is closed for release 2.0: the fold-in under the locked bench and cases, the area inventory and its three
+levers, the specification of the changed units and its review (design review, section Review of release 2.0),
+the RTL with both step assertions holding in every bench run, the bench, coverage and mutant bars on it, the new
+outline and floorplan, placed timing, and a first full pass to GDS with the own checks and a whole sign-off.
 
 What is open, in `tb/pending`:
 
-- The trunk check reads 99.99% against 100%. The 20.1 um left are tapers of 0.02 to 0.63 um that the router
-  writes where it leaves `sg13g2_buf_2` outputs (18.4 um at 69 pins) and clock-gate CLK pins and at wire
-  ends. Three distinct attempts (route-6, route-7, trunk-3) took the figure from 181.3 um to 13.7 um on
-  release 1.1; with the spares the tree has 465 nets above the leaf level instead of 386, and more
-  `sg13g2_buf_2` outputs among them. The branches that clock spares alone have stronger drivers, which took
-  their share from 5.7 um to 0.04 um (two 20 nm pieces at the edge of the u_cov SRAM), so the spares still
-  add 0.04 um.
+- The area target: 7.5% against 12% (area-1). The three levers gave less than estimated, and the staging
+  registers named as a fourth were not registers. What remains is the arithmetic of the power iteration and the
+  covariance unit, which the step schedule sets, the lanes' accumulators and the output FIFO's fixed depth.
+- The locked die-area goal is release 1.2's outline until it is restated from the new one.
+- One pin over the 0.5 ns transition limit at 0.51 ns, and two AHB address inputs whose port buffers the clock
+  tree stage's timing repair removed (first-2.0).
+- The trunk check reads 99.98% against 100%: 31.8 um of tapers at tree buffer outputs, clock-gate CLK pins and
+  wire ends (20.1 um on release 1.2). It stays open after three attempts; a further attempt is made only at the
+  taper itself (design review, A5).
+- The spare-cell lattice leaves a hole at the west edge beside the lane 1 region, where the farthest row sites
+  are up to 195 um from a spare of some kinds (first-2.0).
 
 Weaknesses found and listed, not fixed:
 
-- Three of revision 1.3's fourteen new cases (mark_without_valid, mark_on_boundary, first_mark) pass on the
-  unpatched RTL as well, because the bit never sets on release 1.2; each was seen to fail only on a scratch
-  variant of the patched RTL with that term of the set logic removed (release-1.3). set_with_clear is exact
-  only in the second bench, which binds a watcher on the register block; on a netlist it cannot tell a clear
-  that wins by one cycle. mark_index_bits sets index bits 1 to 12 alone; 13 to 16 rest on the equivalence proof.
-- The router moved 264 neighbours of the patch's nets by short jogs; they are listed by name, not held in
-  place. The revision's status flip-flop is off the scan chains, and its reset comes from a leaf 270 um away,
-  because every nearer leaf drives the kit's fanout limit of eight.
-
-- The spare flip-flops are clocked from the start, which puts them and the tree's branches to them on the
-  ungated clock: idle power rose from 5.3 mW to 7.9 mW (6.2% of full load, against 15%), and full load
-  from 125.9 mW to 128.6 mW of standard-cell power.
-- The core reset's removal at the fast corner is 0.594 ns (0.732 ns on release 1.0, 0.610 ns on 1.1); it is
-  met.
-- Surviving mutants 0, 5 and 92 need inputs that the interface leaves undefined (mutants-2, mutants-3).
-  The clock-gate watch that catches 11 and 17 is a second bench of the idle run, which a sign-off release run
-  does not count (86.7% by the main bench alone, still above the 85% bar).
-- The worst setup path (0.371 ns) is the power iteration's `phase` register to `norm2`, 42 levels, where the
-  launch register's clock is 0.306 ns later than the capture register's.
-- The trunk figure moves from layout to layout with the router's pin tapers (5.4 um on the trunk work alone,
-  13.7 um integrated on release 1.1, 20.1 um with the spares, with the same method).
+- Surviving mutants: 6 and 92 need inputs that the interface leaves undefined (mutants-2, mutants-3, mutants-4),
+  and 107 is equivalent, as `make issue-grid` proves (mutants-4). No bench additions were written.
+- The event line's branch for a user segment that wraps at the frame end is not reached by the locked bench; its
+  own testbench (`make test-line`) covers it at three, four and five lanes, and a mutant there would survive the
+  sign-off's mutant check (design review, B8).
+- The bound that the covariance unit's first read of a pilot symbol follows its completion within 80 cycles,
+  on which the power iteration's read of y again rests, is derived from queue depths, not measured; the
+  five-lane port schedule of that read was checked on a scratch bench, not by the locked bench, which runs 72
+  fingers.
+- A host that disables, rewrites and enables a finger again within 37 cycles could change the configuration
+  word under the event line; the bus's transfer time makes it impossible in practice, but it is not proved.
+- The equivalence check of the RTL against the final netlist rests on random simulation for part of the
+  combiner's products, as the sign-off's rtl check notes.
 
 Checks skipped or not run, with the reason:
 
-- Magic's full DRC rules (`signoff/decks_magic.toml`) could not run at this size: on release 1.1's GDS the
-  sign-off's run ended in its time-out after 120 minutes, with Magic still reading the flattened layout, and
-  on release 1.2's GDS it was stopped by hand after 62 minutes at the same step, so that the memory of the
-  release's sign-off runs was not at risk.
+- On the release 2.0 layout: the kit's extra DRC rules, the hand-off views and their comparison with an
+  independent timer; they belong to the closure.
+- Magic's full DRC rules could not run at this size: on release 1.1's GDS the sign-off's run ended in its
+  time-out after 120 minutes, and on release 1.2's it was stopped by hand after 62 minutes.
 - The kit's density rules were not checked, because the block carries no metal fill; fill belongs to the chip.
-- The sign-off's lock check has nothing to compare in a clone outside the project's workspace; run in the
-  project's own checkout, whose locked files equal the release commit's, it passes.
 - The stricter antenna deck for hardened blocks was not run; the sign-off's antenna check passed.
-- No chip-level router or timer has read the hand-off views beyond the read-back and the independent timer,
-  and the supply netlist has not been through LVS.
-- The equivalence check of the RTL against the final netlist rests on random simulation for part of the
-  combiner's products, as the sign-off's rtl check notes; the placed netlist's equivalence check passes.
 
 ## Layout of the repository
 
@@ -178,10 +140,15 @@ The project needs the installed `signoff` command (the sign-off), the four tools
 `tools/README.rst`, OpenROAD and KLayout, and the IHP SG13G2 kit under `$PDK_ROOT`. Make `build/` a link to a
 folder outside the checkout first.
 
-    make -k test        # the test command of CI: lock, design, bench, coverage and mutants, the flow through
-                        # placement, equivalence, the early sign-off and the floorplan check
+    make -k test        # the test command of CI: lock, design, bench, coverage and mutants, the event line's
+                        # own bench, the issue-grid proof and its probe, the flow through placement,
+                        # equivalence, the early sign-off and the floorplan check
     make place report   # synthesis and layout through detailed placement, with placed timing
     make area           # synthesis with every module kept, for each unit's area (scripts/area_table.py)
+    make outline        # the die and core that the synthesized netlist asks for, at 53% and 3:2
+    make test-line      # the combiner's event line alone at three, four and five lanes
+    make issue-grid     # the proof that a pending tracking step finds the issue grid in its phase
+    make issue-grid-probe  # the same proof on a broken copy, which it must refuse
     make signoff        # the layout to GDS, the project's own checks, and the whole sign-off
     make reports        # the timing, reset, clock-trunk, power-ratio and spare-cell reports of the routed design,
                         # in build/reports
