@@ -88,6 +88,10 @@ standard-cell area, as synthesized (um2)    1,394,175   1,289,979   -7.5%
 with registers at scan twins' area (um2)    1,595,487   1,452,912   -8.9%
 ==========================================  ==========  ==========  ============
 
+``make lanes`` on the same commit elaborates and synthesizes the other accepted lane counts (cells, registers,
+area with the macros): 96,921, 12,156 and 2,513,965 um2 at four lanes, 103,678, 13,103 and 2,764,640 um2 at
+five lanes.
+
 By unit, with every module kept (same commit and settings):
 
 ========================  ================  ================
