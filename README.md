@@ -41,6 +41,7 @@ The first full pass (run first-2.0, the RTL of e2a3bb8 with the outline of fe535
 27 checks passed: electrical (one pin at 0.51 ns against 0.5 ns; `haddr[7]` and `haddr[9]` without a port
 buffer), the die-area goal (the locked limit is release 1.2's outline) and the record (the figures moved with
 the new die, and were recorded again on this layout). Every other check passes, timing, DRC and LVS among them.
+CI's `.ci/run` on a clean clone of commit 55f3df9 with an empty HOME passed in 877 s.
 
 | target | limit | measured | run |
 |---|---|---|---|
