@@ -80,8 +80,8 @@ load_ff = 20.0
 figure = "bench_soft_symbol_ksps"
 min = 1080
 
-# outline fixed at RTL freeze: 2,716.8 um by 1,821.96 um, 3:2 at 53% starting utilization
+# outline fixed at the release 2.0 RTL freeze: 2,647.68 um by 1,765.26 um, 3:2 at 53% starting utilization
 [[goal]]
 figure = "die_area_um2"
-min = 4949800
-max = 4950000
+min = 4673750
+max = 4673950

@@ -48,7 +48,7 @@ CI's `.ci/run` on a clean clone of commit 55f3df9 with an empty HOME passed in 8
 | whole sign-off of the first release 2.0 layout | SIGNOFF PASS | SIGNOFF FAIL (27 passed; electrical, goals, record failed) | first-2.0 |
 | standard-cell area at synthesis, against release 1.2's 1,394,175 um2 | 12% less | 7.5% less (1,289,979 um2), 8.9% with scan twins | area-1 |
 | synthesized cells at three / four / five lanes | 32,000 planned, 96,000 at most | 90,401 / 96,921 / 103,678 | area-1 |
-| die area, fixed at RTL freeze | 4,949,800 to 4,950,000 um2 (release 1.2's outline, to be restated) | 4,673,844 um2 | first-2.0 |
+| die area, fixed at RTL freeze | 4,673,750 to 4,673,950 um2 | 4,673,844 um2 | first-2.0 |
 | outline | 3:2 at 53% | 1.500:1, 53.0% at the floorplan, 59.1% routed | first-2.0 |
 | placed setup slack, slow corner, scan flip-flops, clock gates, OCV, derate, uncertainty | within 5% of the period | +0.117 ns | place-2.0 |
 | setup slack, slow corner, OCV, end-of-life derate, 0.26 ns uncertainty | >= 0 in both modes | +0.399 ns (func), +2.944 ns (scan_shift) | first-2.0 |
@@ -85,7 +85,6 @@ What is open, in `tb/pending`:
 - The area target: 7.5% against 12% (area-1). The three levers gave less than estimated, and the staging
   registers named as a fourth were not registers. What remains is the arithmetic of the power iteration and the
   covariance unit, which the step schedule sets, the lanes' accumulators and the output FIFO's fixed depth.
-- The locked die-area goal is release 1.2's outline until it is restated from the new one.
 - One pin over the 0.5 ns transition limit at 0.51 ns, and two AHB address inputs whose port buffers the clock
   tree stage's timing repair removed (first-2.0).
 - The trunk check reads 99.98% against 100%: 31.8 um of tapers at tree buffer outputs, clock-gate CLK pins and
