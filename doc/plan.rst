@@ -980,6 +980,16 @@ out. The bar is 140 um from any standard-cell row site to the nearest spare of
 each type, which leaves about 16 um for the spread of a cluster, whose cells
 stand in four rows about its centre, and for legalization.
 
+A cluster stands only on a free stretch of row at least 100 um long. The 30 um
+corridor between the west edge and each chip buffer holds the antenna port
+registers, and a cluster placed there was pushed 100 to 140 um along it by
+legalization: on the first release 2.0 layout that left row sites beside
+``u_cbuf[1]`` up to 195 um from a spare. A lattice point, a unit's middle or a
+covering cluster that falls on a shorter stretch moves to the nearest row
+point of a long one, which for the corridor is the row just outside the SRAM's
+halo. The corridor itself is then covered from both ends, since the chip
+buffers are 191 um high.
+
 Why 140 um. A fix is a few gates of control logic: a sticky status bit, a
 counter bit, a compare, a bit into the register read multiplexer or a gating
 term. Its wire, not its logic, is what 8.68 ns at the slow corner can hardly

@@ -63,14 +63,15 @@ export PLACE_DENSITY = 0.62
 export PNR_THREADS = 4
 
 # spare cells (the specification, section Spare cells)
-# The mix of one cluster, the tie cell of its inputs, the lattice pitch and the bar on the Manhattan distance from
-# any row site to the nearest spare of each type, in um. Units in SPARE_UNITS get a cluster at their middle;
+# The mix of one cluster, the tie cell of its inputs, the lattice pitch, the bar on the Manhattan distance from
+# any row site to the nearest spare of each type, and the shortest free row stretch that takes a cluster, in um. Units in SPARE_UNITS get a cluster at their middle;
 # those in SPARE_HCLK_UNITS clock the cluster's flip-flop by hclk.
 export SPARE_MIX = sg13g2_sdfrbp_1 1 sg13g2_nand2_1 1 sg13g2_nor2_1 1 sg13g2_inv_1 2 sg13g2_a21oi_1 1 \
                    sg13g2_o21ai_1 1 sg13g2_xor2_1 1 sg13g2_mux2_1 1 sg13g2_buf_8 1
 export SPARE_TIE = sg13g2_tielo L_LO
 export SPARE_PITCH = 120
 export SPARE_DISTANCE = 140
+export SPARE_SPAN = 100
 export SPARE_UNITS = u_sample_writer gen_lane[0].u_lane gen_lane[1].u_lane gen_lane[2].u_lane u_ftab_ctl \
                      u_accumulator u_covariance u_power_iter u_combiner u_regs u_ahb
 export SPARE_HCLK_UNITS = u_ahb

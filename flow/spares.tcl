@@ -41,27 +41,43 @@ foreach blockage [$block getBlockages] {
     lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
-proc blocked {x row_y0 row_y1} {
-  global blockages
+
+# the free stretches of each row between the hard blockages
+set stretches {}
+foreach row $rows {
+  lassign $row x0 y0 x1 y1
+  set cuts {}
   foreach box $blockages {
-    lassign $box x0 y0 x1 y1
-    if {$x >= $x0 && $x < $x1 && $row_y1 > $y0 && $row_y0 < $y1} {
-      return 1
+    lassign $box bx0 by0 bx1 by1
+    if {$y1 > $by0 && $y0 < $by1 && $bx1 > $x0 && $bx0 < $x1} {
+      lappend cuts [list [expr {max($bx0, $x0)}] [expr {min($bx1, $x1)}]]
     }
   }
-  return 0
+  set start $x0
+  foreach cut [lsort -integer -index 0 $cuts] {
+    lassign $cut cx0 cx1
+    if {$cx0 > $start} {
+      lappend stretches [list $start $y0 $cx0 $y1]
+    }
+    set start [expr {max($start, $cx1)}]
+  }
+  if {$start < $x1} {
+    lappend stretches [list $start $y0 $x1 $y1]
+  }
 }
 
-# the free row point nearest to a point
-proc nearest_row_point {x y} {
-  global rows
+# The free row point nearest to a point, on a stretch at least span long. A cluster in the corridor between an
+# SRAM and the west edge is pushed 100 um or more along it by legalization, because the antenna port registers
+# fill that corridor, so clusters keep to stretches of SPARE_SPAN.
+proc nearest_row_point {x y {span 0}} {
+  global stretches
   set best {}
   set best_distance inf
-  foreach row $rows {
-    lassign $row x0 y0 x1 y1
+  foreach stretch $stretches {
+    lassign $stretch x0 y0 x1 y1
+    if {$x1 - $x0 < $span} continue
     set px [expr {min(max($x, $x0), $x1 - 1)}]
     set py [expr {($y0 + $y1) / 2}]
-    if {[blocked $px $y0 $y1]} continue
     set distance [expr {abs($px - $x) + abs($py - $y)}]
     if {$distance < $best_distance} {
       set best_distance $distance
@@ -70,6 +86,7 @@ proc nearest_row_point {x y} {
   }
   return $best
 }
+set span [expr {round($::env(SPARE_SPAN) * $dbu)}]
 
 # cluster centres: the lattice, clamped into the core, each moved to its nearest row point; a point deep inside
 # an SRAM is left to the covering step below
@@ -83,6 +100,7 @@ for {set j 0} {[$core yMin] + ($j - 1) * $pitch < [$core yMax]} {incr j} {
     set y [expr {min([$core yMin] + $j * $pitch, [$core yMax] - 1)}]
     set point [nearest_row_point $x $y]
     if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) > $pitch / 2} continue
+    set point [nearest_row_point {*}$point $span]
     lappend centres $point
     lappend origins lattice
   }
@@ -108,7 +126,7 @@ foreach unit $::env(SPARE_UNITS) {
   }
   set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
   set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
-  lappend centres [nearest_row_point $x $y]
+  lappend centres [nearest_row_point $x $y $span]
   lappend origins $unit
 }
 
@@ -176,6 +194,11 @@ while {1} {
     }
   }
   if {$worst <= $pitch + $row_height} break
+  # a cover cluster keeps to a long stretch too, where one lies near enough to help
+  set point [nearest_row_point {*}$worst_point $span]
+  if {abs([lindex $point 0] - [lindex $worst_point 0]) + abs([lindex $point 1] - [lindex $worst_point 1]) < $pitch / 2} {
+    set worst_point $point
+  }
   lappend centres $worst_point
   lappend origins fill
   dict lappend bins [bin_of {*}$worst_point] $worst_point
