@@ -91,9 +91,10 @@ $(FLOW)/equivalence/pass: $(STAMPS)/equivalence.sum
 	touch $@
 
 # floorplan and scan targets
+FLOORPLAN_CHECK = python3 scripts/check_floorplan.py --netlist $(NETLIST) --config flow/config.mk \
+  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --sdc constraints/func.sdc constraints/scan_shift.sdc
 check: $(FLOW)/10_detail.odb
-	python3 scripts/check_floorplan.py --def $(FLOW)/10_detail.def --netlist $(NETLIST) --config flow/config.mk \
-	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+	$(FLOORPLAN_CHECK) --def $(FLOW)/10_detail.def
 
 # the test command of CI; run it as make -k test so that every step reports
 SIGNOFF_CONFIG = signoff/baobab_rake.toml
@@ -141,3 +142,9 @@ clean:
 
 # model cases, clock tree, routing, the checks on the routed design, the reports, the sign-off and the hand-off
 -include mk/model.mk mk/backend.mk mk/reports.mk mk/signoff.mk mk/handoff.mk
+
+# the floorplan check's port buffers again on the routed layout, which the own checks of make signoff include
+.PHONY: check-routed
+check-routed: $(FINAL).odb
+	$(FLOORPLAN_CHECK) --routed --def $(FINAL).def
+backend-checks: check-routed

@@ -21,9 +21,28 @@ detailed_placement
 # reset trees, before repair so that it leaves them alone
 source [file join [file dirname [info script]] reset_tree.tcl]
 detailed_placement
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Every port net that ends on its port buffer alone is kept from change, so that no later repair takes the buffer
+# out: on the first release 2.0 layout the repair after the clock tree removed two, on inputs with slack to spare.
+# The buffers can still be resized. It comes after the electrical repair, which buffers the long port nets of the
+# scan chains, whose end buffers stand beside their first and last flip-flops.
+set kept 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  set cells [$net getITerms]
+  if {[llength $cells] != 1} continue
+  set master [[[lindex $cells 0] getInst] getMaster]
+  if {![string match sg13g2_buf_* [$master getName]]} continue
+  $net setDoNotTouch 1
+  incr kept
+}
+puts "detail_place: $kept port nets kept from change"
+
 optimize_mirroring
 check_placement -verbose
 

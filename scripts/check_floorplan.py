@@ -108,7 +108,9 @@ def read_def(path):
     nets = {}
     for body in re.split(r"\n\s*- ", section(text, "NETS", path))[1:]:
         name = body.split()[0]
-        nets[name] = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", body)]
+        # the connections come before the net's first property, its routing among them
+        connections = re.split(r"\s\+ ", body, maxsplit=1)[0]
+        nets[name] = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\( (\S+) (\S+) \)", connections)]
     layout["nets"] = nets
     return layout
 
@@ -178,6 +180,8 @@ def main():
     parser.add_argument("--netlist", required=True, help="the synthesized netlist that sized the outline")
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--sdc", nargs="+", required=True, help="every mode's constraints")
+    parser.add_argument("--routed", action="store_true", help="a layout with its clock tree")
     args = parser.parse_args()
 
     try:
@@ -186,6 +190,7 @@ def main():
         layout = read_def(args.layout)
         twins = dict(zip(*[iter(settings["SCAN_FLOP_MAP"].split())] * 2))
         cells, macros = netlist_area(args.netlist, masters, twins)
+        modes = [read(path) for path in args.sdc]
     except Unreadable as error:
         print(f"FAIL  cannot check: {error}")
         return 2
@@ -279,6 +284,42 @@ def main():
     for net, terminals in nets.items():
         for terminal in terminals:
             net_of[terminal] = net
+    # A buffer at every port that switches, and at no port a gate of the logic, on the placed layout and again on
+    # the routed one, where repair may have taken a buffer out. Antenna diodes on a port net are no load. A port whose net ends only on a
+    # tie cell holds a constant, and one under case analysis in every mode switches in none. Clock ports meet
+    # their root buffers once the tree is built.
+    held = set.intersection(*[set(re.findall(r"set_case_analysis \S+ \[get_ports (\S+)\]", text)) for text in modes])
+    clocks = set().union(*[set(re.findall(r"create_clock .*\[get_ports (\S+)\]", text)) for text in modes])
+    if not clocks:
+        print("FAIL  cannot check: the constraints create no clock on a port")
+        return 2
+    unbuffered, constant, open_ports, skipped = [], [], [], []
+    for name, pin in layout["pins"].items():
+        if pin["use"] != "SIGNAL":
+            continue
+        net = net_of.get(("PIN", name))
+        cells = [inst for inst, _ in nets.get(net, [])
+                 if inst != "PIN" and not re.match(r"sg13g2_antenna", components.get(inst, {}).get("master", ""))]
+        if not cells:
+            open_ports.append(name)
+        elif all(re.match(r"sg13g2_tie", components.get(inst, {}).get("master", "")) for inst in cells):
+            constant.append(name)
+        elif name in held or (name in clocks and not args.routed):
+            skipped.append(name)
+        elif not all(re.match(r"sg13g2_(buf_|dlygate|inv_)", components.get(inst, {}).get("master", "")) for inst in cells):
+            unbuffered.append(name)
+    switching = len([p for p in layout["pins"].values() if p["use"] == "SIGNAL"]) - len(constant) - len(open_ports) - len(skipped)
+    report.check(switching > 0 and not unbuffered,
+                 f"{switching} switching ports meet only buffers, delay cells or inverters ({len(constant)} constant, {len(open_ports)} open "
+                 f"{sorted(open_ports)[:3]}, {len(skipped)} held or before the tree {sorted(skipped)}); "
+                 f"{len(unbuffered)} meet logic {sorted(unbuffered)[:6]}")
+
+    if args.routed:
+        # repair puts inverter pairs on the chains, which the scan shift check runs on the final netlist
+        print("      scan chains are traced on the placed layout only")
+        print(f"{report.failures} failed")
+        return 1 if report.failures else 0
+
     def is_buffer(inst):
         master = components.get(inst, {}).get("master", "")
         return re.match(r"sg13g2_(buf|dlygate)", master) is not None
