@@ -170,6 +170,8 @@ def main():
     parser.add_argument("--touchup-log", help="touch-up log, whose resized drivers get a table of their own")
     parser.add_argument("--data-limit", type=float, default=0.5, help="data transition limit, ns")
     parser.add_argument("--clock-limit", type=float, default=0.25, help="clock transition limit, ns")
+    parser.add_argument("--clock-floor", type=float, default=0.15, help="clock pins at or over this, in ns, "
+                        "under either, for the clock spread")
     arguments = parser.parse_args()
 
     runs = []
@@ -249,6 +251,12 @@ def main():
             print(f"{run['label']}: worst {kind} transition {worst[1][3]:.4f} ns at {worst[0]} ({worst[1][0]}), "
                   f"margin {(limit - worst[1][3]) * 1e3:.1f} ps to {limit} ns, {over} pins over")
     clocks = sorted((pin for pin in compared["pins"].items() if pin[1][2]), key=lambda pin: pin[1][3], reverse=True)
+    clock_ratios = sorted((slew / reference["pins"][name][3], name) for name, (_, _, _, slew) in clocks
+                          if max(slew, reference["pins"][name][3]) >= arguments.clock_floor)
+    if clock_ratios:
+        print(f"ratio {labels}, {len(clock_ratios)} clock pins at {arguments.clock_floor} ns or more: "
+              f"largest {clock_ratios[-1][0]:.4f} at {clock_ratios[-1][1]}, "
+              f"smallest {clock_ratios[0][0]:.4f} at {clock_ratios[0][1]}")
     print(f"worst clock pins, {reference['label']} and {compared['label']}, ns:")
     for name, (net, _, _, slew) in clocks[:8]:
         print(f"  {name} ({net}) {reference['pins'][name][3]:.4f} {slew:.4f}")
