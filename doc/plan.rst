@@ -1792,6 +1792,61 @@ configuration reads two cycles after each request as the finger table does,
 takes three events in four at the output, and compares every event that
 leaves with the one it sent.
 
+Transition target of the touch-up
+---------------------------------
+
+The touch-up round gives the next size up to the driver of every net whose
+transition reads over its target on the flow's extraction of the ECO round's
+layout, and then places and routes again what that moves. Sign-off reads the
+routed result. A net that the touch-up leaves under the target therefore
+reads in sign-off at most the target times the spread, which is the largest
+ratio of sign-off's transition to the touch-up's last reading of the same
+pin. The spread was measured on the first full pass of release 2.0 (run
+extract-2) in three parts:
+
+.. list-table:: Spread between the touch-up's reading and sign-off, slow corner
+   :header-rows: 1
+   :widths: 56 22 22
+
+   * - part
+     - pins compared
+     - largest ratio
+   * - extraction (the flow's against sign-off's, on the final layout)
+     - 395,650
+     - 1.000
+   * - timer (openroad against the router's, on the same files)
+     - 40
+     - 1.003
+   * - layout (sign-off against the touch-up's last reading)
+     - 350
+     - 1.183
+
+The flow's extraction and sign-off's give the same SPEF. The layout part
+comes from the touch-up's own placement and routing after the resizes, which
+changed the capacitance of 628 nets by more than 5%. Its 99th percentile is
+1.081, and its largest ratio lies on a net that the touch-up routed again
+without resizing it.
+
+With a margin of 25 ps, 5% of the 0.5 ns limit, the target is
+(0.5 - 0.025) / (1.000 x 1.003 x 1.183) = 0.400 ns. The touch-up's target
+is 0.40 ns, and a net that it leaves under the target reads at most 0.475 ns
+in sign-off. Clock pins moved by 0.985 to 1.025 between the two readings, so
+the same margin on the 0.25 ns clock limit gives a clock target of
+(0.25 - 0.0125) / (1.003 x 1.025) = 0.231 ns. The touch-up checks clock pins
+against the 0.25 ns limit itself.
+
+The target holds only for a net whose driver reaches it by sizing. A driver
+at the largest size, or of a cell with one size such as the hold delay cell,
+stays over it. On the first full pass ``load_slew36247`` reached
+``sg13g2_buf_16`` and its net still read 0.512 ns after the last round, over
+1,039 um of wire for a pin span of 152 um, and sign-off read 0.510 ns. Such a
+net needs a repeater or a shorter route, and the touch-up must report it
+rather than end normally. The clock net ``clknet_leaf_2_clk_core`` is of this
+kind as well (``sg13g2_buf_16``, 2,225 um on Metal4 and Metal5, 0.2595 ns at
+sign-off). The spread must be measured again with ``scripts/slew_spread.tcl``
+and ``scripts/slew_spread.py`` whenever the touch-up's placement or routing
+changes.
+
 
 Verification
 ============

@@ -116,7 +116,8 @@ clock pin (slow corner)            touch-up ns  sign-off ns  margin to 0.25
 ``clkbuf_5_33__f_clk_core/A``      0.2434       0.2434       +6.6 ps
 =================================  ===========  ===========  ==============
 
-The worst register clock pins read 0.221 ns (``clknet_leaf_428__001042_``). The router's timer puts the SDC's
+On the 887 clock pins at 0.15 ns or more, sign-off reads 0.985 to 1.025 times the touch-up's reading. The
+worst register clock pins read 0.221 ns (``clknet_leaf_428__001042_``). The router's timer puts the SDC's
 ``-clock_path`` limit of 0.25 ns on these pins (``touchup_in.rpt`` lists them against 0.250). openroad, which
 sign-off's timing sessions run, reports the 0.5 ns design limit at every one of the 397,910 pins of its
 ``report_check_types -max_slew`` list, clock pins included. So sign-off passed the three clock pins over
