@@ -56,6 +56,6 @@ release-1.2,14_touchup,0.371,0.000,0.138,,0,1906165,release run at 9489076 from 
 release-1.3,eco,3.380,0.000,0.191,,0,1906165,revision 1.3 at 7563393 from a fresh clone: metal-only patch of 33 spares on the rebuilt release 1.2 base (base identity PASS); base and revision whole sign-offs and --release SIGNOFF PASS (29 and 30 passed); frozen: no cell changed, top metals unchanged, 340 nets rerouted (264 neighbours); new paths setup +3.380 slow hold +0.191 fast; trunk 20.1 um open
 fold-1,rtl,,,,,,,revision 1.3 folded into rtl tb model and cases at 89b6b9a: lock design bench 16 of 16 coverage 99.0/97.3 mutants 86.7/95 (survivors 0 5 92) 1080.1 ksps
 area-1,synth,,,,,,1289979,release 2.0 RTL at e2a3bb8 with Q-only flops: 90401 cells 11225 registers; standard-cell area at synthesis 7.5% below release 1.2 (1394175 um2) and 8.9% with scan twins against the 12% target; release 1.2 settings exactly 1311439 um2 (5.9%)
-place-2.0,10_detail,0.117,0.000,-0.673,0,,1674967,release 2.0 outline 2647.68 x 1765.26 um (4673844 um2) at 53.0%: placed slow corner with scan OCV derate and uncertainty; 113639 cells 57.8% placed; no crowded routing cells at trial global route
+place-2.0,10_detail,0.117,0.000,-0.673,0 crowded gcells (trial),,1674967,release 2.0 outline 2647.68 x 1765.26 um (4673844 um2) at 53.0%: placed slow corner with scan OCV derate and uncertainty; 113639 cells 57.8% placed; no crowded routing cells at trial global route
 mutants-4,rtl,,,,,,,mutants at e2a3bb8: 96.7/90 (main bench 90.0/90.0); survivor 107 proved equivalent by make issue-grid (track_pending implies phase 7); 6 and 92 need undefined inputs
 first-2.0,14_touchup,0.399,0.000,0.116,,0,1734828,release 2.0 first full pass at e2a3bb8 with the outline of fe535fb: die 4673844 um2; SIGNOFF FAIL 27 passed (electrical: one pin 0.51 ns and haddr[7] haddr[9] without port buffers; die-area goal is release 1.2's; record moved and taken again); own checks: trunk 99.98 % (31.8 um) and spares up to 195 um fail; power 114.4 mW idle ratio 6.6 %
