@@ -478,11 +478,275 @@ Release 2.0
 Release 2.0 is a new tape-out of all layers with revision 1.3's function and
 a smaller standard-cell area. Its registers, bus behaviour and ID value
 (0xBA0B_0103 at three lanes) equal revision 1.3's, so software cannot tell a
-2.0 die from a 1.3 die, and does not need to. The outline, the macro places,
-the pins' positions along their edges and the hand-off views are new; the
-pins' names, sides and budgets, the clocks, resets and modes are unchanged.
-The release 2.0 die is 2,647.68 um by 1,765.26 um (4,673,844 um2), with its
-core 10.08 um and 11.34 um inside the edges as before (the baobab-rake
-specification, section Release 2.0). The other figures of these notes, the
-stacking pitch among them, are release 1.3's until release 2.0's hand-off
-views replace them.
+2.0 die from a 1.3 die, and does not need to. The pins' names, edges, layers
+and budgets, the clocks, resets and modes are unchanged. The outline, the
+macro places, the pins' positions along their edges, the scan chain lengths
+and the hand-off views are new. This section gives what changes for the
+chip against release 1.2 and revision 1.3, which share their outline, pins
+and supply straps. Its layout figures are those of the first release 2.0
+layout (first-2.0), whose floorplan, pin placement and grid follow from the
+frozen netlist and outline. Figures that wait for the closing layout are
+marked *closing layout*.
+
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - release 1.2 and 1.3
+     - release 2.0
+   * - width x height (um)
+     - 2,716.80 x 1,821.96
+     - 2,647.68 x 1,765.26
+   * - area (um2)
+     - 4,949,901
+     - 4,673,844
+   * - core box (um)
+     - 10.08, 11.34 to 2,706.72, 1,810.62
+     - 10.08, 11.34 to 2,637.60, 1,753.92
+   * - origin
+     - lower left corner, ``FOREIGN baobab_rake 0 0``
+     - the same
+
+The LEF abstract and the GDS give the same box, from (0, 0) to the width and
+height, and the abstract still has nothing on TopMetal2.
+
+
+Pins
+----
+
+Every signal pin keeps its edge, layer and shape: Metal3 pins of 0.72 um by
+0.2 um on the west and east edges, Metal2 pins of 0.2 um by 0.72 um on the
+north and south edges, and the clock pins on Metal4, 0.4 um by 2.0 um. The
+positions are not a scaled copy of release 1.3's. Each interface is placed
+on its layer's pitch (4.2 um on Metal3, 4.32 um on Metal2) inside a window
+that the floorplan takes from the macros, so each group moved with its
+window:
+
+* North. The window runs from the east SRAM column to the core's east edge,
+  which both moved west by the change in width. Every north pin moved by
+  exactly -69.12 um in x and keeps its order.
+* East. The window lies between ``u_cov`` and ``u_wgt``, and every group
+  moved by -21.0 um in y in the same order. Within ``sym_i`` eight bits
+  changed places.
+* West. The window is centred between ``u_cbuf[1]`` and ``u_cbuf[2]`` and
+  moved down by 37.8 um. The antenna pins were placed again in another bit
+  order on one unbroken 4.2 um pitch, with ``ant_frame`` now in the middle of
+  the group and ``ant_valid`` at its top.
+* South. ``scan_in[1:0]`` stay where they were, ``scan_in[7:2]`` moved by
+  -69.12 um with the east column, ``clk_core`` stays at the middle of the
+  middle column, and ``scan_en``, ``scan_mode``, ``rst_core_n`` and
+  ``scan_out[7:0]`` now form one group west of ``clk_core``.
+
+The chip must therefore take every pin's position from the release 2.0 LEF
+abstract. Positions below are pin centres along the edge, from the
+south-west corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 7 20 20 9
+
+   * - edge
+     - ports
+     - count
+     - release 1.3 (um)
+     - release 2.0 (um)
+     - pitch (um)
+   * - west
+     - ``ant_sample[63:0]``, ``ant_valid``, ``ant_frame``
+     - 66
+     - y 1,051.68 to 1,349.88
+     - y 1,013.88 to 1,286.88
+     - 4.2
+   * - east
+     - ``sym_i``, ``sym_q``, ``sym_ready``, ``sym_symbol``, ``sym_user``,
+       ``sym_valid``, in that order
+     - 51
+     - y 829.08 to 1,039.08
+     - y 808.08 to 1,018.08
+     - 4.2
+   * - east
+     - ``sym_ready``
+     - 1
+     - y 963.48
+     - y 942.48
+     -
+   * - north
+     - ``haddr``, ``hclk``, ``hrdata``, ``hready``, ``hreadyout``,
+       ``hresetn``, ``hresp``, ``hsel``, ``hsize``, ``htrans[1]``,
+       ``hwdata``, ``hwrite``, in that order
+     - 87
+     - x 1,924.32 to 2,295.84
+     - x 1,855.20 to 2,226.72
+     - 4.32
+   * - north
+     - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
+     - 34
+     - x 1,980.48 to 2,131.68
+     - x 1,911.36 to 2,062.56
+     - 4.32
+   * - north
+     - ``hclk``, ``hresetn``
+     - 2
+     - x 1,976.16 and 2,127.36
+     - x 1,907.04 and 2,058.24
+     -
+   * - north
+     - ``htrans[0]``, not read
+     - 1
+     - x 2,693.28
+     - x 2,624.16
+     -
+   * - south
+     - ``scan_in[0]``, ``scan_in[1]``
+     - 2
+     - x 848.64 and 852.96
+     - x 848.64 and 852.96
+     - 4.32
+   * - south
+     - ``scan_en``, ``scan_mode``, ``rst_core_n``, ``scan_out[7:0]``
+     - 11
+     - x 1,319.52 to 1,349.76 (``scan_out``) and 1,794.72 to 1,820.64
+     - x 1,246.08 to 1,297.92
+     - 4.32
+   * - south
+     - ``clk_core``
+     - 1
+     - x 1,378.08
+     - x 1,343.52
+     -
+   * - south
+     - ``scan_in[7:2]``
+     - 6
+     - x 1,889.76 to 1,911.36
+     - x 1,820.64 to 1,842.24
+     - 4.32
+
+On the east and north edges the later rows pick ports out of the first
+row's range. On release 1.3 the west group had one gap of 29.4 um, between
+the samples and ``ant_valid``. On release 2.0 the south group of eleven has
+one gap of 12.96 um, after ``scan_en``.
+
+
+Power pins
+----------
+
+The supply pins are the TopMetal1 straps, 4.0 um wide, on the same pitch and
+x positions as before. They run the full height of the new die, from y = 0
+to 1,765.26 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - net
+     - release 1.2 and 1.3
+     - release 2.0
+   * - VDD
+     - x = 66.78 + 75.6 n um (n = 0 to 34), and three short pieces at
+       x = 19.88 um
+     - x = 66.78 + 75.6 n um (n = 0 to 34), and three short pieces at
+       x = 19.88 um, y 11.12 to 212.31, 951.93 to 1,157.31 and 1,171.17 to
+       1,376.55 um
+   * - VSS
+     - x = 28.98 + 75.6 n um (n = 0 to 35)
+     - x = 28.98 + 75.6 n um (n = 0 to 34), one strap fewer, because the
+       strap at 2,674.98 um lies past the new east edge
+   * - chip rail crossings used for IR drop
+     - 636 VDD, 648 VSS
+     - 636 VDD, 595 VSS
+
+The chip's TopMetal2 rails keep the positions of section Power, VDD at
+y = 25 + 100 n um and VSS at y = 75 + 100 n um. On the lower die they are
+18 VDD rails (n = 0 to 17) and 17 VSS rails (n = 0 to 16). From those
+crossings the static drop of the first layout was 0.053% on VDD and 0.051%
+on VSS (first-2.0), against 2% per rail.
+
+Instances stacked in one column at the same orientation must still be
+offset by a whole number of 100 um rail pitches in y. For the height of
+1,765.26 um the smallest such pitch is 1,800 um, which leaves 34.74 um
+between instances for the chip's wiring to the north and south pins, and
+1,900 um leaves 134.74 um.
+
+
+Scan and spare cells
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.2
+     - release 2.0
+   * - chain 0 (``hclk``), flip-flops
+     - 90
+     - 90
+   * - chains 1 to 7 (``clk_core``), flip-flops
+     - 1,747 to 1,750
+     - 1,590 to 1,594
+   * - scan flip-flops
+     - 12,328
+     - 11,225
+   * - spare clusters, cells
+     - 189, 2,457
+     - 185, 2,405
+
+The spare flip-flops are on no chain in either release. The rules of section
+Spare cells and metal-only fixes apply unchanged.
+
+
+Timing model
+------------
+
+The port budgets, loads, drivers, clocks and the long-life set-up of the
+views are unchanged (sections Pins and budgets, Clocks and Long-life
+set-up). The Liberty figures below are those of the func view at the slow
+corner. For release 1.3 they are read from release 1.2's views, since
+revision 1.3 kept every cell and clock and its own views were not kept for
+this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure (ns)
+     - release 1.3
+     - release 2.0
+   * - ``clk_core`` mean insertion at its registers, slow / fast
+     - 1.797 / 0.770
+     - *closing layout*
+   * - ``hclk`` mean insertion at its registers, slow / fast
+     - 0.647 / 0.289
+     - *closing layout*
+   * - ``ant_*`` setup / hold, worst pin
+     - -0.291 / 1.154
+     - *closing layout*
+   * - ``sym_ready`` setup / hold
+     - 1.198 / 0.678
+     - *closing layout*
+   * - AHB-Lite inputs setup / hold, worst pin
+     - 2.457 / 0.046
+     - *closing layout*
+   * - ``sym_*`` clock-to-output, max / min
+     - 4.086 / 2.806
+     - *closing layout*
+   * - AHB-Lite outputs clock-to-output, max / min
+     - 2.706 / 1.414
+     - *closing layout*
+   * - ``scan_out`` clock-to-output, max / min
+     - 3.809 / 1.958
+     - *closing layout*
+   * - worst setup / hold slack of the SDC as written
+     - 0.371 / 0.350
+     - *closing layout*
+
+The release 2.0 views must be built from a layout that puts a buffer on
+every input port. On the first layout ``haddr[7]`` and ``haddr[9]`` had
+none, and the setup arcs of ``hsel``, ``hready``, ``hsize`` and
+``htrans[1]``, whose paths pass gates that those inputs also drive, read up
+to 46 ps above the netlist's timing (views-4).
