@@ -475,6 +475,63 @@ module baobab_rake #(
         .dout (cov_dout)
     );
 
+`ifndef SYNTHESIS
+    // pilot read bound
+    // The first u_cov read F of a pilot symbol must come within 80 cycles of the u_acc_cch write of its second
+    // word (C). The power iteration reads y again up to F + 590 and relies on this, because the finger's next
+    // segment overwrites y at C + 960.
+    localparam PILOT_READ_BOUND = 80;
+
+    reg [31:0] bound_cycle;
+    reg [31:0] word_written [0:NF-1];
+    reg [31:0] completed [0:NF-1];
+    reg [NF-1:0] pending;
+    reg [NF-1:0] late;
+    reg [NF-1:0] first_read;
+    reg [31:0] largest;
+    integer f;
+
+    initial largest = 32'd0;
+
+    always @* begin
+        late = {NF{1'b0}};
+        first_read = {NF{1'b0}};
+        for (f = 0; f < NF; f = f + 1) begin
+            late[f] = pending[f] & (bound_cycle - completed[f] > PILOT_READ_BOUND);
+            first_read[f] = pending[f] & cov_men & cov_ren & (cov_addr[8:2] == f[6:0]);
+        end
+    end
+
+    always @(posedge cov_clk or negedge core_rst_n)
+        if (!core_rst_n) begin
+            bound_cycle <= 32'd0;
+            pending <= {NF{1'b0}};
+        end else begin
+            bound_cycle <= bound_cycle + 32'd1;
+            pending <= pending & ~first_read & ~late;
+            if (pil_valid)
+                pending[pil_finger] <= 1'b1;
+        end
+
+    always @(posedge cov_clk) begin
+        if (cch_men && cch_wen && cch_addr[0])
+            word_written[cch_addr[7:1]] <= bound_cycle;
+        if (pil_valid)
+            completed[pil_finger] <= word_written[pil_finger];
+    end
+
+    always @(posedge cov_clk)
+        for (f = 0; f < NF; f = f + 1) begin
+            if (late[f])
+                $error("pilot read bound: finger %0d not read from u_cov within %0d cycles of its symbol's completion at cycle %0d",
+                       f, PILOT_READ_BOUND, completed[f]);
+            if (first_read[f] && bound_cycle - completed[f] > largest) begin
+                largest = bound_cycle - completed[f];
+                $display("pilot read bound: largest F - C = %0d cycles (finger %0d)", largest, f);
+            end
+        end
+`endif
+
     // power iteration
     wire        pi_clk;
     wire        wgt_men;
