@@ -1299,6 +1299,11 @@ freeze:
   gave phase 6 and an issue in phase 0; the grid is set to phase 7 and the
   tracking step issues in it). Reason: a review of the RTL for the mutant
   record mutants-4. The synthesized netlist is unchanged.
+* A simulation-only assertion in the top checks that every pilot symbol's
+  first ``u_cov`` read comes within 80 cycles of its completion (section
+  Release 2.0, Power iteration). Reason: the design review asked for the
+  derived bound to be checked in simulation. The synthesized netlist is
+  unchanged (run bound-1).
 
 The first full pass on the new die (run first-2.0) met setup and hold in both
 modes at every corner and passed DRC and LVS; what it left open is listed with
@@ -1367,7 +1372,13 @@ accumulator's last-segment write at cycle C and is overwritten by the
 finger's next first-segment write at C + 960. The covariance unit's first
 ``u_cov`` read F for that symbol follows within 80 cycles of C, because at
 most six fingers (three queued and three fetched) are ahead of it and each
-takes one eight-cycle launch. The sixteenth step reads y by F + 7 + 29 +
+takes one eight-cycle launch. An assertion in the RTL checks this bound in
+every testbench run, for every completed pilot symbol, with C taken at the
+write of the symbol's second ``u_acc_cch`` word and F at the first ``u_cov``
+read of the same finger after it. The largest F - C seen is 22 cycles, in
+the allfingers run among others. The figures spread from 15 to 22 cycles,
+which is the wait for the eight-cycle launch grid, so at three lanes no pilot
+symbol waited behind another. The sixteenth step reads y by F + 7 + 29 +
 15 x 32 + 12 = F + 528 as built, and by F + 590 even at the 600-cycle bound,
 so before C + 670, with 290 cycles to spare. A finger that is stopped during
 its convergence releases its copy, and the step in flight writes nothing.
