@@ -181,6 +181,52 @@ report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -di
 report_checks -path_delay min -group_path_count 10 -fields {slew cap} -digits 3 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 
+# Worst transition on clock pins against the constraints' clock limit, and on every other pin against the
+# design's. Both limits are read back from the set-up in force, because sign-off holds every pin to the design
+# limit alone.
+set limits [dict create]
+foreach line $applied {
+  if {[regexp {^set_max_transition\s.*-clock_path} $line] && [regexp {\s([0-9.]+)\s} $line -> value]} {
+    dict set limits clock $value
+  } elseif {[regexp {^set_max_transition\s+([0-9.]+)\s+\[current_design\]} $line -> value]} {
+    dict set limits data $value
+  }
+}
+foreach kind {data clock} {
+  if {![dict exists $limits $kind]} {
+    error "no $kind transition limit in the set-up in force"
+  }
+}
+set worst [dict create data {0 ""} clock {0 ""}]
+set counted 0
+foreach net [get_nets *] {
+  if {[[sta::sta_to_db_net $net] getSigType] in {POWER GROUND}} continue
+  foreach pin [get_pins -quiet -of_objects $net] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    set kind [expr {[sta::is_clock $pin] ? "clock" : "data"}]
+    if {$slew > [lindex [dict get $worst $kind] 0]} {
+      dict set worst $kind [list $slew [get_full_name $pin]]
+    }
+    incr counted
+  }
+}
+set transitions {}
+set over 0
+foreach kind {data clock} {
+  lassign [dict get $worst $kind] slew pin
+  set limit [dict get $limits $kind]
+  lappend transitions [format "%s %.4f ns at %s (limit %s, margin %.1f ps)" $kind $slew $pin $limit \
+    [expr {($limit - $slew) * 1e3}]]
+  if {$slew > $limit} {
+    set over 1
+  }
+}
+set line "timing $mode $corner transition on $counted pins: [join $transitions {; }]"
+puts $line
+set out [open $report a]
+puts $out $line
+close $out
+
 set line [format "timing %s %s: setup %.3f ns, tns %.3f ns, hold %.3f ns, hold tns %.3f ns" $mode $corner \
   [expr {$setup * 1e9}] [expr {$tns * 1e9}] [expr {$hold * 1e9}] [expr {$hold_tns * 1e9}]]
 puts $line
@@ -189,5 +235,9 @@ puts $summary $line
 close $summary
 if {$setup < 0 || $hold < 0} {
   puts "FAIL: $mode at $corner misses timing"
+  exit 1
+}
+if {$over} {
+  puts "FAIL: $mode at $corner has a pin over its transition limit"
   exit 1
 }
