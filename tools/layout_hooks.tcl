@@ -20,3 +20,9 @@ proc hook_clock_tree_built {} {
   repair_clock_tree -max_slew 0.2 -max_skew 0.15
 }
 
+# The router's check warns of metal inside a non-default rule's spacing (DRT-9801) but stores no marker for it.
+proc hook_rule_spacing_places {log} {
+  set places 0
+  regexp {DRT-9801\] Metal lies inside the spacing of a non-default rule at (\d+) place} $log -> places
+  return $places
+}
