@@ -62,3 +62,4 @@ first-2.0,14_touchup,0.399,0.000,0.116,,0,1734828,release 2.0 first full pass at
 extract-2,14_touchup,,,,,,,transition spread on the first-2.0 layout: the flow extraction of the final DEF equals the sign-off SPEF; sign-off over the touch-up reading largest 1.183 and 99th percentile 1.081 on 350 pins; load_slew36834/A 0.512 ns touch-up and 0.510 ns sign-off with its driver at buf_16 on 1039 um for a 152 um span; clock pins up to 0.2595 ns against 0.25 ns
 views-4,handoff,,,,,,,hand-off views of the first release 2.0 layout (first-2.0 DEF b3063f04): LEF GDS SDC netlists and SPEF read back; black box and make handoff-check fail on 72 setup arcs of hready hsel hsize htrans[1] (up to 46 ps pessimistic) because haddr[7] and haddr[9] have no port buffer; hand-off SDC in sta within 0.5 ps of sign-off at every corner in both modes
 bound-1,rtl,,,,,,,pilot read bound at 9324588: first u_cov read 15 to 22 cycles after each pilot symbol's completion in all 14 bench runs against the asserted 80; probe at 21 fails; synthesized netlist identical to 0a21560's (sha256 6bbc2c28)
+trunk-4,14_touchup,0.399,0.000,0.093,,0,,router tapers on trunk Metal4 and Metal5 drawn again at the rule width after detailed routing on the first-2.0 final database: off-rule trunk wire 31.8 to 15.3 um (99.99 %); 8 nets put back by the design rule check; skew and SRAM and port spreads unchanged
