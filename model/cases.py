@@ -576,6 +576,51 @@ def longrun():
     return case
 
 
+def framewrap():
+    after = 20
+    case = Case("framewrap", [
+        "Two users start shortly before the frame wrap: user 0 at SF 64 with three fingers (fingers 0 to 2) at",
+        "offset 1190, whose first pilot symbol completes in segment 1197, and user 1 at SF 128 with one finger",
+        "(finger 3) at offset 1196, whose first pilot symbol completes in segment 3 of the next frame. The",
+        "fingers are enabled at once and wait for their users' frame starts. The run goes on for "
+        f"{after} segments",
+        "of the next frame, in which every event has its segment before its finger's offset, so its user",
+        "segment is the difference plus 1,200. Only the first sample carries ant_frame, and the sample index",
+        "wraps by itself.",
+    ], length=SEGMENT_SAMPLES * (FRAME_SEGMENTS + after))
+    case.epoch(0)
+    users = [case.user(0, FRAME_SEGMENTS - 10, case.spread_lookbacks(3), [80, 56, 40]),
+             case.user(1, FRAME_SEGMENTS - 4, [90], [80], sf_code=1)]
+    index = case.write(8, CTRL, 0x000A_0004)
+    index = case.configure_users(index, 0, users)
+    case.enable_words(index + 10, range(4))
+
+    def segment(symbol):
+        user = users[symbol[0]]
+        length = 2 << user.sf_code
+        return (user.offset + length * symbol[1] + length - 1) % FRAME_SEGMENTS
+
+    def describe(model):
+        starts = {n: k for kind, n, k in model.history if kind == "start"}
+        valid = {n: k for kind, n, k in model.history if kind == "valid"}
+        symbols = [symbol for symbol in model.symbols if isinstance(symbol, tuple)]
+        lines = []
+        for user, fingers in zip(users, ([0, 1, 2], [3])):
+            own = [symbol for symbol in symbols if symbol[0] == user.number]
+            wrapped = [symbol for symbol in own if segment(symbol) < user.offset]
+            if any(starts.get(n) != user.offset for n in fingers) or len(wrapped) < 4:
+                raise AssertionError(f"framewrap: user {user.number} starts {starts}, {len(wrapped)} symbols "
+                                     "after the wrap")
+            named = f"finger {fingers[0]}" if len(fingers) == 1 else f"fingers {fingers[0]} to {fingers[-1]}"
+            lines.append(f"User {user.number} ({named}) starts at segment {user.offset} and is valid from segment "
+                         f"{max(valid[n] for n in fingers)}. Data symbols {own[0][1]} to {own[-1][1]} are combined,")
+            lines.append(f"and {wrapped[0][1]} to {wrapped[-1][1]} of them complete in segments {segment(wrapped[0])} "
+                         f"to {segment(wrapped[-1])} of the next frame.")
+        return lines
+    case.describe = describe
+    return case
+
+
 def reset_traffic(case):
     users = standard_users(case, 8, 12, 2, 120)
     users[0].paths.append(Path(300, users[0].paths[0].gains))
@@ -677,6 +722,7 @@ CASES = {
     "restart": restart,
     "copies": copies,
     "longrun": longrun,
+    "framewrap": framewrap,
 }
 
 
