@@ -444,7 +444,10 @@ findings are B1 to B8. The plan was corrected for each.
      - low
      - None in the design. The line has its own testbench across the frame
        wrap at three, four and five lanes.
-     - ``make test-line``, in CI; a survivor there is listed
+     - ``make test-line``, in CI; a survivor there is listed. In the whole
+       block, the ``framewrap`` case in the ``zeroweak`` run
+       (``tb/additions.patch``, run wrap-1), which waits for the renewal of
+       the testbench's lock
 
 The second reading also recomputed, and found to hold, the step-rate demand at
 three, four and five lanes against one step every four cycles, the

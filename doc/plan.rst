@@ -1833,7 +1833,11 @@ compares every soft symbol and counter with the case files.
    * - ``limits``
      - full-scale input at SF 256 and look-backs 0 and 383
    * - ``zeroweak``
-     - zero pilot, failed antenna and a weak finger
+     - zero pilot, failed antenna and a weak finger; then, after both
+       resets and once the testbench is renewed, the ``framewrap`` case:
+       two users start in the last ten segments of a frame, so every event
+       of theirs in the next frame has its segment before its finger's
+       offset and takes the wrap of section Combiner event line
    * - ``reset_core``, ``reset_bus``
      - each reset at its minimum length in mid-traffic, with a transfer in
        flight and one in the first cycle after the release; ``reset_bus``
@@ -1850,7 +1854,15 @@ asynchronously), and that a disabled finger has cleared BUSY and VALID five
 segments after the write that disabled it.
 
 The sign-off takes twelve runs at most, so the ``reset_both`` case runs inside
-the ``reset_bus`` run. The ``set_with_clear`` case
+the ``reset_bus`` run, and the ``framewrap`` case is to run inside the
+``zeroweak`` run. Its case set is written with the others, but the locked
+testbench does not know its name, so the change that adds it
+(``tb/additions.patch``) waits for the renewal of the lock. The case needs
+1,220 segments, because a finger starts only at its user's frame start and the
+segment index wraps only after a whole frame. The ``zeroweak`` run then takes
+about 1.29 million cycles, fewer than the ``frame_slip`` run.
+
+The ``set_with_clear`` case
 needs the cycle in which a STATUS write clears the bit, which only the
 register block knows. A second bench repeats the run with a watcher bound on
 the register block, which counts the cycles in which a set meets a clear and
