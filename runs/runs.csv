@@ -59,3 +59,4 @@ area-1,synth,,,,,,1289979,release 2.0 RTL at e2a3bb8 with Q-only flops: 90401 ce
 place-2.0,10_detail,0.117,0.000,-0.673,0,,1674967,release 2.0 outline 2647.68 x 1765.26 um (4673844 um2) at 53.0%: placed slow corner with scan OCV derate and uncertainty; 113639 cells 57.8% placed; no crowded routing cells at trial global route
 mutants-4,rtl,,,,,,,mutants at e2a3bb8: 96.7/90 (main bench 90.0/90.0); survivor 107 proved equivalent by make issue-grid (track_pending implies phase 7); 6 and 92 need undefined inputs
 first-2.0,14_touchup,0.399,0.000,0.116,,0,1734828,release 2.0 first full pass at e2a3bb8 with the outline of fe535fb: die 4673844 um2; SIGNOFF FAIL 27 passed (electrical: one pin 0.51 ns and haddr[7] haddr[9] without port buffers; die-area goal is release 1.2's; record moved and taken again); own checks: trunk 99.98 % (31.8 um) and spares up to 195 um fail; power 114.4 mW idle ratio 6.6 %
+wrap-1,rtl,,,,,,,framewrap case set at 753164f with tb/additions.patch: patched bench 16 of 16 (lock fails on the bench file only); zeroweak run 1288081 cycles; wrap constant 1201 and wrap select at 0 fail it and pass the locked bench; mutants 90.0/90.0 (survivors 6 92 107) with no wrap mutant drawn
