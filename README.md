@@ -96,10 +96,12 @@ What is open, in `tb/pending`:
 Weaknesses found and listed, not fixed:
 
 - Surviving mutants: 6 and 92 need inputs that the interface leaves undefined (mutants-2, mutants-3, mutants-4),
-  and 107 is equivalent, as `make issue-grid` proves (mutants-4). No bench additions were written.
+  and 107 is equivalent, as `make issue-grid` proves (mutants-4). No bench additions were written for them.
 - The event line's branch for a user segment that wraps at the frame end is not reached by the locked bench; its
   own testbench (`make test-line`) covers it at three, four and five lanes, and a mutant there would survive the
-  sign-off's mutant check (design review, B8).
+  sign-off's mutant check (design review, B8). The `framewrap` case set reaches it in the whole block, and
+  `tb/additions.patch` adds it to the zeroweak run once the bench's lock is renewed. On a patched copy every
+  run passes, and two mutants of the branch fail the zeroweak run that the locked bench passes (wrap-1).
 - The bound that the covariance unit's first read of a pilot symbol follows its completion within 80 cycles,
   on which the power iteration's read of y again rests, is derived from queue depths, not measured; the
   five-lane port schedule of that read was checked on a scratch bench, not by the locked bench, which runs 72
