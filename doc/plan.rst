@@ -1852,22 +1852,28 @@ With a margin of 25 ps, 5% of the 0.5 ns limit, the target is
 (0.5 - 0.025) / (1.000 x 1.003 x 1.183) = 0.400 ns. The touch-up's target
 is 0.40 ns, and a net that it leaves under the target reads at most 0.475 ns
 in sign-off. Clock pins moved by 0.985 to 1.025 between the two readings, so
-the same margin on the 0.25 ns clock limit gives a clock target of
-(0.25 - 0.0125) / (1.003 x 1.025) = 0.231 ns. The touch-up checks clock pins
-against the 0.25 ns limit itself.
+the constraints' 0.25 ns clock limit, which the touch-up also applies, holds
+with 0.0125 ns of margin for a clock pin under 0.231 ns.
 
 The target holds only for a net whose driver reaches it by sizing. A driver
 at the largest size, or of a cell with one size such as the hold delay cell,
 stays over it. On the first full pass ``load_slew36247`` reached
 ``sg13g2_buf_16`` and its net still read 0.512 ns after the last round, over
-1,039 um of wire for a pin span of 152 um, and sign-off read 0.510 ns. Such a
-net needs a repeater or a shorter route, and the touch-up must report it
-rather than end normally. The clock net ``clknet_leaf_2_clk_core`` is of this
-kind as well (``sg13g2_buf_16``, 2,225 um on Metal4 and Metal5, 0.2595 ns at
-sign-off). The spread must be measured again with ``scripts/slew_spread.tcl``
-and ``scripts/slew_spread.py`` whenever the touch-up's placement or routing
-changes.
+1,039 um of wire for a pin span of 152 um, and sign-off read 0.510 ns. The
+touch-up therefore gives the slow loads of such a driver a repeater
+(``sg13g2_buf_8``) halfway between the driver and the loads, and judges that
+net no more in the session. The layout part of the spread comes from the
+touch-up's own routing, so the touch-up runs twice: the second pass judges
+the first pass's result on its own extraction, and stops with an error if
+any driver is still over the target after four rounds. The spread must be
+measured again with
+``scripts/slew_spread.tcl`` and ``scripts/slew_spread.py`` whenever the
+touch-up's placement or routing changes.
 
+Sign-off holds every pin, clock pins too, to the design's 0.5 ns. The
+project's timing report (``make timing-report``) therefore gives the worst
+data and the worst clock transition at each mode and corner against the
+constraints' two limits, with their margins, and fails over either.
 
 Verification
 ============

@@ -4,15 +4,19 @@ read_constraints
 foreach corner {slow fast} {
   read_spef -corner $corner [file rootname $::env(STAGE_INPUT)].$corner.spef
 }
-report_stage touchup_in
 
-# A last round on the ECO round's extracted wires. Sign-off reads the slowest edges of the routed design up to
-# 1.15 times slower than this tool (0.574 ns there for 0.508 ns here at the end of one net after the ECO round
-# of signoff-4), so the driver of each net whose edge this tool reads over 0.4 ns gets the next size up, and
-# only what that moves is placed and routed again. A design with no such net passes unchanged.
+# Two passes: the second judges again on the extraction of the first's result, because the first pass routes
+# again what it changes, and the new routes can read over the target where the old ones did not.
+set pass [expr {[file rootname [file tail $::env(STAGE_INPUT)]] eq "13_eco" ? "touchup" : "retouch"}]
+report_stage ${pass}_in
+
+# A last round on the ECO round's extracted wires, against a target derived in the specification (section
+# Release 2.0, Transition target of the touch-up). The driver of each net that reads over 0.4 ns gets the next
+# size up, for up to three sizes, while the wires stay as they are; only what that moves is placed and routed
+# again. A design with no such net passes unchanged.
 set limit 0.4
 set_max_transition $limit [current_design]
-proc slow_drivers {} {
+proc slow_drivers {skip} {
   with_output_to_variable report {report_check_types -max_slew -violators -digits 3}
   set drivers [dict create]
   foreach line [split $report "\n"] {
@@ -26,11 +30,18 @@ proc slow_drivers {} {
     if {[llength $driver] != 1} {
       error "touch-up: net [get_full_name $net] has no single driver"
     }
-    dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    set cell [get_full_name [get_cells -of_objects $driver]]
+    if {$cell in $skip} continue
+    if {[get_property $pin direction] eq "input"} {
+      dict lappend drivers $cell $name
+    } else {
+      dict set drivers $cell {}
+    }
   }
   return $drivers
 }
-set drivers [slow_drivers]
+set repeated {}
+set drivers [slow_drivers $repeated]
 
 # the next drive strength of the same function
 proc next_size {master} {
@@ -48,27 +59,68 @@ proc next_size {master} {
   return [lindex $best 1]
 }
 
-puts "touch-up: [dict size $drivers] drivers of nets over $limit ns"
+# centre of a pin in microns
+proc pin_centre {name} {
+  set block [ord::get_db_block]
+  lassign [split $name /] inst_name pin_name
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\[ \\\[ \] \\\]} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "touch-up: no instance $inst_name"
+  }
+  set box [[$inst findITerm $pin_name] getBBox]
+  list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+puts "touch-up: $pass pass, [dict size $drivers] drivers of nets over $limit ns"
 if {[dict size $drivers]} {
   remove_fillers
   set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
   global_route -start_incremental
-  # One size up left a long net at 0.558 ns in sign-off, so the wires stay as they are while the drivers still
-  # over the limit grow again, for up to three sizes.
-  for {set round 1} {$round <= 3 && [dict size $drivers]} {incr round} {
-    foreach name [dict keys $drivers] {
+  # A driver at its largest size, or of a cell with one size such as a hold delay cell, cannot reach the target
+  # by sizing: on the first release 2.0 layout one sg13g2_buf_16 still drove 0.51 ns over 1,039 um of a detour.
+  # Its slow loads get a repeater halfway from the driver, and the net is judged no more, because its old
+  # extracted wire no longer holds.
+  for {set round 1} {$round <= 4 && [dict size $drivers]} {incr round} {
+    dict for {name loads} $drivers {
       set cell [get_cells $name]
       set master [get_property $cell ref_name]
       set bigger [next_size $master]
-      if {$bigger eq ""} {
-        puts "touch-up: $name ($master) has no larger size"
+      if {$bigger ne ""} {
+        replace_cell $cell $bigger
+        puts "touch-up: $name from $master to $bigger"
         continue
       }
-      replace_cell $cell $bigger
-      puts "touch-up: $name from $master to $bigger"
+      if {![llength $loads]} {
+        error "touch-up: $name ($master) has no larger size and no load over the target"
+      }
+      set output [get_pins -of_objects $cell -filter "direction == output"]
+      lassign [pin_centre [get_full_name $output]] x y
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load $loads {
+        lassign [pin_centre $load] load_x load_y
+        set sum_x [expr {$sum_x + $load_x}]
+        set sum_y [expr {$sum_y + $load_y}]
+      }
+      set at [list [expr {($x + $sum_x / [llength $loads]) / 2}] [expr {($y + $sum_y / [llength $loads]) / 2}]]
+      set stem ${pass}_repeater_[llength $repeated]
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $loads] -location $at \
+        -buffer_name $stem -net_name ${stem}_net
+      lappend repeated $name
+      puts [format "touch-up: %s (%s) has no larger size; repeater %s at (%.1f, %.1f) for %d loads" \
+        $name $master $stem {*}$at [llength $loads]]
     }
-    set drivers [slow_drivers]
+    set drivers [slow_drivers $repeated]
     puts "touch-up: round $round leaves [dict size $drivers] drivers of nets over $limit ns"
+  }
+  if {[dict size $drivers] && $pass eq "retouch"} {
+    error "touch-up: [dict size $drivers] drivers still over $limit ns: [dict keys $drivers]"
+  } elseif {[dict size $drivers]} {
+    puts "touch-up: [dict size $drivers] drivers still over $limit ns, for the second pass: [dict keys $drivers]"
   }
 
   # A tree buffer that grew moves every sink below it: one on the lane 2 chip buffer's branch put that SRAM
@@ -87,8 +139,8 @@ if {[dict size $drivers]} {
   source [file join [file dirname [info script]] trunk_stacks.tcl]
   place_trunk_stacks [ord::get_db_block] $new_trunk
   detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
-    -output_drc [file join $report_dir touchup_drc.rpt] {*}[tool_options detailed_route]
-  check_antennas -report_file [file join $report_dir touchup_antenna.rpt]
+    -output_drc [file join $report_dir ${pass}_drc.rpt] {*}[tool_options detailed_route]
+  check_antennas -report_file [file join $report_dir ${pass}_antenna.rpt]
 }
 
 read_constraints

@@ -13,7 +13,7 @@ CELL_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 .PHONY: cts route extract eco gds layout-picture backend-checks timing-report clock-trunk clock-skew \
         utilization power-ratio reset-x scan-shift spares spares-probe
 
-# clock tree, routing and the ECO round, each from the checkpoint before it
+# clock tree, routing, the ECO round and the two touch-up passes, each from the checkpoint before it
 # $(1) name, $(2) script, $(3) input checkpoint, $(4) output prefix, $(5) more inputs
 define backend_stage
 $(STAMPS)/$(1).sum: $(3) $(2) $(BACKEND_INPUTS) $(5)
@@ -26,7 +26,8 @@ endef
 $(eval $(call backend_stage,11_cts,flow/cts.tcl,$(FLOW)/10_detail.odb,$(FLOW)/11_cts,flow/stitch.tcl flow/trunk_rule.tcl flow/spare_branches.tcl))
 $(eval $(call backend_stage,12_route,flow/route.tcl,$(FLOW)/11_cts.odb,$(FLOW)/12_route,flow/trunk_stacks.tcl))
 $(eval $(call backend_stage,13_eco,flow/eco.tcl,$(FLOW)/12_route.odb,$(FLOW)/13_eco,$(FLOW)/12_route.slow.spef flow/clock_balance.tcl flow/trunk_rule.tcl flow/trunk_stacks.tcl))
-$(eval $(call backend_stage,14_touchup,flow/touchup.tcl,$(FLOW)/13_eco.odb,$(FINAL),$(FLOW)/13_eco.slow.spef flow/clock_balance.tcl flow/trunk_rule.tcl flow/trunk_stacks.tcl))
+$(eval $(call backend_stage,14_touchup,flow/touchup.tcl,$(FLOW)/13_eco.odb,$(FLOW)/14_touchup,$(FLOW)/13_eco.slow.spef flow/clock_balance.tcl flow/trunk_rule.tcl flow/trunk_stacks.tcl))
+$(eval $(call backend_stage,15_retouch,flow/touchup.tcl,$(FLOW)/14_touchup.odb,$(FINAL),$(FLOW)/14_touchup.slow.spef flow/clock_balance.tcl flow/trunk_rule.tcl flow/trunk_stacks.tcl))
 
 # extraction at every corner, from a routed checkpoint
 # The ECO and touch-up rounds decide on the extraction that the own checks and sign-off read, from the routed
