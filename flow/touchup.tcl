@@ -143,6 +143,12 @@ if {[dict size $drivers]} {
   check_antennas -report_file [file join $report_dir ${pass}_antenna.rpt]
 }
 
+# the router's tapers on the trunk drawn again at the rule's width, once the last routing is done
+if {$pass eq "retouch"} {
+  source [file join [file dirname [info script]] trunk_tapers.tcl]
+  widen_trunk_tapers [ord::get_db_block] $report_dir
+}
+
 read_constraints
 save_stage
 write_sdc $::env(STAGE_OUTPUT).sdc
