@@ -81,6 +81,26 @@ proc port_clock_pins {ports direction} {
   return [dict values $found]
 }
 
+# whether a clock net reaches its root through buffers and inverters alone, with no clock gate on the way
+proc ungated {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $driver]} {
+      return 1
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[llength [get_pins -quiet -of_objects $cell -filter "name == GCLK"]]} {
+      return 0
+    }
+    set input [get_pins -quiet -of_objects $cell -filter "name == A"]
+    if {![llength $input]} {
+      return 0
+    }
+    set net [get_nets -of_objects $input]
+  }
+  return 0
+}
+
 proc clock_balance {cell} {
   set moved 0
 
@@ -162,6 +182,126 @@ proc clock_balance {cell} {
         $value $mean $name $master [expr {2 * $size}]]
     }
   }
+
+  # A spare flip-flop within the spare-cell bar of a port register would join the port registers once taken into
+  # use, so it is held to their bar about the same mean. The tree hangs it on whatever leaf is near: a late one
+  # moves to the ungated clock net of the nearest port register that drives fewer than eight pins, or of any
+  # register near that arrives near the mean, and failing both its leaf buffer grows; an early one gets a delay
+  # buffer. On the first closing layout one such spare was clocked 0.228 ns after the mean.
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu $::env(SPARE_DISTANCE)]
+  set places {}
+  foreach pin $pins {
+    set box [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getBBox]
+    lappend places [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $pin]
+  }
+  set early {}
+  foreach spare [get_pins [all_registers -clock_pins -clock clk_core]] {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $spare]]]
+    if {![string match spare_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest {}
+    foreach place [lsort -integer -index 0 [lmap place $places {
+        list [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}] [lindex $place 2]}]] {
+      lassign $place distance pin
+      if {$distance <= $reach} {
+        lappend nearest $pin
+      }
+    }
+    if {![llength $nearest]} continue
+    set value [balance_arrival $spare]
+    if {$value < $mean - 0.15} {
+      lappend early $spare
+    } elseif {$value > $mean + 0.15} {
+      set target ""
+      foreach pin $nearest {
+        set net [get_nets -of_objects $pin]
+        if {[llength [get_pins -of_objects $net -filter "direction == input"]] < 8 && [ungated $net]} {
+          set target $net
+          break
+        }
+      }
+      # with every port register leaf full, the nearest leaf within the bar that has room and arrives within
+      # 0.1 ns of the mean
+      if {$target eq ""} {
+        set best ""
+        foreach pin [get_pins [all_registers -clock_pins -clock clk_core]] {
+          set other [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+          if {[string match spare_* [$other getName]]} continue
+          set other_box [$other getBBox]
+          set distance [expr {abs(([$other_box xMin] + [$other_box xMax]) / 2 - $x) + \
+            abs(([$other_box yMin] + [$other_box yMax]) / 2 - $y)}]
+          if {$distance > $reach || ($best ne "" && $distance >= [lindex $best 0])} continue
+          if {abs([balance_arrival $pin] - $mean) > 0.1} continue
+          set net [get_nets -of_objects $pin]
+          if {[llength [get_pins -of_objects $net -filter "direction == input"]] < 8 && [ungated $net]} {
+            set best [list $distance $net]
+          }
+        }
+        set target [lindex $best 1]
+      }
+      # With none, a leaf buffer that clocks the spare alone is taken out and the spare moves up to the buffer's
+      # input net, if that has room; failing that the leaf buffer is made one size stronger, as for a late port
+      # register.
+      if {$target eq ""} {
+        set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $spare] -filter "direction == output"]]
+        set master [get_property $driver ref_name]
+        set driver_input [get_pins -quiet -of_objects $driver -filter "name == A"]
+        set alone [expr {[llength [get_pins -of_objects [get_nets -of_objects $spare] -filter "direction == input"]] == 1}]
+        if {$alone && [llength $driver_input] && [regexp {^sg13g2_buf_} $master]} {
+          set upper [$block findNet [get_full_name [get_nets -of_objects $driver_input]]]
+          set upper_loads [llength [get_pins -of_objects [get_nets -of_objects $driver_input] -filter "direction == input"]]
+          if {$upper ne "NULL" && $upper_loads < 8 && [ungated [get_nets -of_objects $driver_input]]} {
+            set driver_name [get_full_name $driver]
+            set buffer [$block findInst $driver_name]
+            set leaf [$block findNet [get_full_name [get_nets -of_objects $spare]]]
+            set clock_term [$inst findITerm CLK]
+            set kept [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $clock_term disconnect
+            $clock_term connect $upper
+            $inst setDoNotTouch $kept
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $leaf
+            incr moved
+            puts [format "clock balance: spare %s at %.3f ns against a mean of %.3f ns moves up to %s, its leaf buffer %s taken out" \
+              [$inst getName] $value $mean [$upper getName] $driver_name]
+            continue
+          }
+        }
+        if {[regexp {^sg13g2_buf_(1|2|4|8)$} $master -> size]} {
+          replace_cell $driver sg13g2_buf_[expr {2 * $size}]
+          incr moved
+          puts [format "clock balance: spare %s at %.3f ns against a mean of %.3f ns: %s from %s to sg13g2_buf_%d" \
+            [$inst getName] $value $mean [get_full_name $driver] $master [expr {2 * $size}]]
+        } else {
+          puts [format "clock balance: spare %s at %.3f ns has no leaf with room and %s no larger size" \
+            [$inst getName] $value [get_full_name $driver]]
+        }
+        continue
+      }
+      set target_net [$block findNet [get_full_name $target]]
+      if {$target_net eq "NULL"} {
+        error "clock balance: no net [get_full_name $target] in the database"
+      }
+      set clock_term [$inst findITerm CLK]
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $clock_term disconnect
+      $clock_term connect $target_net
+      $inst setDoNotTouch $kept
+      incr moved
+      puts [format "clock balance: spare %s at %.3f ns against a mean of %.3f ns moves to %s" [$inst getName] $value \
+        $mean [get_full_name $target]]
+    }
+  }
+  if {[llength $early]} {
+    incr moved [delay_clock_pins $early spare_clock_delay $cell]
+    puts "clock balance: [llength $early] early spare flip-flops near port registers delayed"
+  }
+
   puts "clock balance: $moved buffers"
   return $moved
 }
