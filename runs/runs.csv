@@ -64,3 +64,4 @@ views-4,handoff,,,,,,,hand-off views of the first release 2.0 layout (first-2.0 
 bound-1,rtl,,,,,,,pilot read bound at 9324588: first u_cov read 15 to 22 cycles after each pilot symbol's completion in all 14 bench runs against the asserted 80; probe at 21 fails; synthesized netlist identical to 0a21560's (sha256 6bbc2c28)
 trunk-4,14_touchup,0.399,0.000,0.093,,0,,router tapers on trunk Metal4 and Metal5 drawn again at the rule width after detailed routing on the first-2.0 final database: off-rule trunk wire 31.8 to 15.3 um (99.99 %); 8 nets put back by the design rule check; skew and SRAM and port spreads unchanged
 wrap-1,rtl,,,,,,,framewrap case set at 753164f with tb/additions.patch: patched bench 16 of 16 (lock fails on the bench file only); zeroweak run 1288081 cycles; wrap constant 1201 and wrap select at 0 fail it and pass the locked bench; mutants 90.0/90.0 (survivors 6 92 107) with no wrap mutant drawn
+views-5,handoff,,,,,,,hand-off views of the closing release 2.0 layout (DEF 8beaea94 at c323731): read-back PASS with every port group within 4.3 ps of the netlist; make handoff-check PASS (largest 9.0 ps); every input but scan_en and the unread htrans[0] on one buffer or delay cell; hand-off SDC in sta 5.4 ps at most from the sign-off figures which timed the development build's DEF 0018386f and within 0.1 ps on that build's own files
