@@ -485,8 +485,8 @@ and the hand-off views are new. This section gives what changes for the
 chip against release 1.2 and revision 1.3, which share their outline, pins
 and supply straps. Its layout figures are those of the first release 2.0
 layout (first-2.0), whose floorplan, pin placement and grid follow from the
-frozen netlist and outline. Figures that wait for the closing layout are
-marked *closing layout*.
+frozen netlist and outline. The spare cells and the timing model are those
+of the closing layout.
 
 
 Outline
@@ -694,7 +694,7 @@ Scan and spare cells
      - 11,225
    * - spare clusters, cells
      - 189, 2,457
-     - 185, 2,405
+     - 186, 2,418
 
 The spare flip-flops are on no chain in either release. The rules of section
 Spare cells and metal-only fixes apply unchanged.
@@ -706,9 +706,13 @@ Timing model
 The port budgets, loads, drivers, clocks and the long-life set-up of the
 views are unchanged (sections Pins and budgets, Clocks and Long-life
 set-up). The Liberty figures below are those of the func view at the slow
-corner. For release 1.3 they are read from release 1.2's views, since
-revision 1.3 kept every cell and clock and its own views were not kept for
-this table.
+corner, each the worst pin of its group at the port transitions that the
+timer finds with the SDC as written. For release 1.3 they are read from
+release 1.2's views, since revision 1.3 kept every cell and clock and its
+own views were not kept for this table. For release 2.0 they are read from
+the views of the closing layout (views-5). The mean insertion is taken over
+every register of the clock, halfway between its early and late arrival, as
+the sign-off gives it.
 
 .. list-table::
    :header-rows: 1
@@ -719,34 +723,37 @@ this table.
      - release 2.0
    * - ``clk_core`` mean insertion at its registers, slow / fast
      - 1.797 / 0.770
-     - *closing layout*
+     - 1.832 / 0.781
    * - ``hclk`` mean insertion at its registers, slow / fast
      - 0.647 / 0.289
-     - *closing layout*
+     - 0.479 / 0.223
    * - ``ant_*`` setup / hold, worst pin
      - -0.291 / 1.154
-     - *closing layout*
+     - -0.411 / 1.213
    * - ``sym_ready`` setup / hold
      - 1.198 / 0.678
-     - *closing layout*
+     - 1.266 / 0.808
    * - AHB-Lite inputs setup / hold, worst pin
      - 2.457 / 0.046
-     - *closing layout*
+     - 2.503 / -0.071
    * - ``sym_*`` clock-to-output, max / min
      - 4.086 / 2.806
-     - *closing layout*
+     - 4.130 / 2.853
    * - AHB-Lite outputs clock-to-output, max / min
      - 2.706 / 1.414
-     - *closing layout*
+     - 2.467 / 1.360
    * - ``scan_out`` clock-to-output, max / min
      - 3.809 / 1.958
-     - *closing layout*
+     - 4.096 / 1.763
    * - worst setup / hold slack of the SDC as written
      - 0.371 / 0.350
-     - *closing layout*
+     - 0.392 / 0.323
 
-The release 2.0 views must be built from a layout that puts a buffer on
-every input port. On the first layout ``haddr[7]`` and ``haddr[9]`` had
-none, and the setup arcs of ``hsel``, ``hready``, ``hsize`` and
-``htrans[1]``, whose paths pass gates that those inputs also drive, read up
-to 46 ps above the netlist's timing (views-4).
+On the closing layout every input port drives one buffer or hold delay
+cell, ``haddr[7]`` and ``haddr[9]`` included, but for ``scan_en``, which
+drives two inverters and is held by case analysis in func, and the unread
+``htrans[0]``. The first layout left ``haddr[7]`` and ``haddr[9]`` on logic
+gates, and the setup arcs of ``hsel``, ``hready``, ``hsize`` and
+``htrans[1]`` read up to 46 ps above the netlist's timing (views-4). On the
+closing layout's views they agree with it within 0.4 ps, and an independent
+timer agrees with every port arc of every view within 9.0 ps (views-5).
