@@ -90,9 +90,6 @@ What is open, in `tb/pending`:
 - The trunk check reads 99.98% against 100%: 31.8 um of tapers at tree buffer outputs, clock-gate CLK pins and
   wire ends (20.1 um on release 1.2). It stays open after three attempts; a further attempt is made only at the
   taper itself (design review, A5).
-- The hand-off views of the first layout fail their read-back and arc check on the setup arcs of `hready`,
-  `hsel`, `hsize` and `htrans[1]`, up to 46 ps pessimistic, because `haddr[7]` and `haddr[9]` have no port
-  buffer (views-4). The hand-off SDC agrees with the sign-off within 0.5 ps at every corner.
 - The spare-cell lattice leaves a hole at the west edge beside the lane 1 region, where the farthest row sites
   are up to 195 um from a spare of some kinds (first-2.0).
 
@@ -116,8 +113,9 @@ Weaknesses found and listed, not fixed:
 
 Checks skipped or not run, with the reason:
 
-- On the release 2.0 layout: the kit's extra DRC rules, which belong to the closure. The hand-off views were
-  built once from the first layout as a dry run (views-4), and are rebuilt and checked on the closing layout.
+- On the release 2.0 layout: the kit's extra DRC rules, which belong to the closure. The hand-off views of the
+  closing layout pass their read-back and arc check (views-5), but no sign-off has yet read that layout, so
+  their slack was compared with the sign-off of the build before it.
 - Magic's full DRC rules could not run at this size: on release 1.1's GDS the sign-off's run ended in its
   time-out after 120 minutes, and on release 1.2's it was stopped by hand after 62 minutes.
 - The kit's density rules were not checked, because the block carries no metal fill; fill belongs to the chip.
