@@ -5,7 +5,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow" / "handoff"))
-from liberty import Library, interpolate
+from liberty import Library, interpolate, port_group
 
 parser = argparse.ArgumentParser(description="worst port arc of each port group in the hand-off timing views")
 parser.add_argument("handoff", help="folder of the hand-off views")
@@ -22,18 +22,10 @@ clocks = ["clk_core", "hclk"]
 
 
 def group_of(port, direction):
-    base = port.split("[")[0]
-    if base in ("hresetn", "rst_core_n"):
-        return "resets (in)"
-    if base.startswith("scan_"):
-        return f"{base} ({direction})"
-    if base.startswith("ant_"):
-        return "ant_* (in)"
-    if base.startswith("sym_"):
-        return "sym_ready (in)" if direction == "in" else "sym_* (out)"
-    if base.startswith("h"):
-        return f"AHB ({direction})"
-    sys.exit(f"{port}: no port group")
+    group = port_group(port, direction)
+    if group not in groups:
+        sys.exit(f"{port}: no port group")
+    return group
 
 
 def read_transitions(path):

@@ -6,7 +6,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-from liberty import Library, interpolate
+from liberty import Library, interpolate, port_group
 
 parser = argparse.ArgumentParser(description="compare the port arcs of the hand-off timing views with standalone sta on the hand-off netlist, SPEF and SDC")
 parser.add_argument("handoff", help="folder of the hand-off views")
@@ -23,22 +23,6 @@ args = parser.parse_args()
 here = Path(__file__).resolve().parent
 work = Path(args.work)
 work.mkdir(parents=True, exist_ok=True)
-resets = {"hresetn", "rst_core_n"}
-
-
-def group_of(port, direction):
-    base = port.split("[")[0]
-    if base in resets:
-        return "resets (in)"
-    if base.startswith("scan_"):
-        return f"{base} ({direction})"
-    if base.startswith("ant_"):
-        return "ant_* (in)"
-    if base.startswith("sym_"):
-        return "sym_ready (in)" if direction == "in" else "sym_* (out)"
-    if base.startswith("h"):
-        return f"AHB ({direction})"
-    return f"{base} ({direction})"
 
 
 def sta(phase, environment, log):
@@ -208,7 +192,7 @@ for mode in args.modes.split():
                 failures.append(f"{label}: {name} {arc} {edge} against {clock_port}: view {tables[0]:.4f}, sta {value:.4f}")
             arc_name = {"max": "clock-to-output max", "min": "clock-to-output min"}.get(arc, arc)
             direction = "in" if arc in ("setup", "hold") else "out"
-            rows.setdefault((group_of(name, direction), arc_name), []).append((name, clock_port, tables[0], value, difference))
+            rows.setdefault((port_group(name, direction), arc_name), []).append((name, clock_port, tables[0], value, difference))
         for key in results:
             if key not in measured:
                 failures.append(f"{label}: {' '.join(key)}: in the view, not asked of sta")

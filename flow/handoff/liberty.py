@@ -107,3 +107,19 @@ def interpolate(axes, values, point):
         return values[row][left] + share * (values[row][right] - values[row][left])
 
     return at(lower) + weight * (at(upper) - at(lower))
+
+
+def port_group(port, direction):
+    """The port group of a block pin, as the integration notes give them."""
+    base = port.split("[")[0]
+    if base in ("hresetn", "rst_core_n"):
+        return "resets (in)"
+    if base.startswith("scan_"):
+        return f"{base} ({direction})"
+    if base.startswith("ant_"):
+        return "ant_* (in)"
+    if base.startswith("sym_"):
+        return "sym_ready (in)" if direction == "in" else "sym_* (out)"
+    if base.startswith("h"):
+        return f"AHB ({direction})"
+    return f"{base} ({direction})"
