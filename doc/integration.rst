@@ -729,16 +729,16 @@ the sign-off gives it.
      - 0.479 / 0.223
    * - ``ant_*`` setup / hold, worst pin
      - -0.291 / 1.154
-     - -0.411 / 1.213
+     - -0.430 / 1.215
    * - ``sym_ready`` setup / hold
      - 1.198 / 0.678
-     - 1.266 / 0.808
+     - 1.265 / 0.810
    * - AHB-Lite inputs setup / hold, worst pin
      - 2.457 / 0.046
      - 2.503 / -0.071
    * - ``sym_*`` clock-to-output, max / min
      - 4.086 / 2.806
-     - 4.130 / 2.853
+     - 4.131 / 2.854
    * - AHB-Lite outputs clock-to-output, max / min
      - 2.706 / 1.414
      - 2.467 / 1.360
@@ -747,7 +747,7 @@ the sign-off gives it.
      - 4.096 / 1.763
    * - worst setup / hold slack of the SDC as written
      - 0.371 / 0.350
-     - 0.392 / 0.323
+     - 0.392 / 0.322
 
 On the closing layout every input port drives one buffer or hold delay
 cell, ``haddr[7]`` and ``haddr[9]`` included, but for ``scan_en``, which
