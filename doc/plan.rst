@@ -1289,10 +1289,12 @@ new die gets its places from the same rules:
 The lane regions are 378.7 um (lanes 0 and 1) and 387.0 um (lane 2) high
 beside their buffers, the middle column is 1,018.4 um wide, and the
 covariance update's region lies in the channel between ``u_cov`` and
-``u_wgt``. The pins keep their sides (66 west, 51 east, 88 north, 20 south)
-and their order. The spare cells form 185 clusters of 13 cells (2,405 cells,
-35,245 um2, 2.1% of the placed standard-cell area), and every row site lies
-within 120.5 um of a cluster. The power grid keeps its pitches. Placed at the
+``u_wgt``. The pins keep their sides (66 west, 51 east, 88 north, 20 south),
+layers and shapes, and each interface is placed again inside the window that
+the floorplan takes from the macros (integration notes, section Pins). The
+spare cells form 186 clusters of 13 cells (2,418 cells, 35,435 um2, 2.1% of
+the placed standard-cell area), and every row site lies within 120.5 um of a
+cluster (section Spare cells). The power grid keeps its pitches. Placed at the
 slow corner with scan flip-flops, clock gates, OCV, the end-of-life derate
 and uncertainty, the design meets setup with 0.117 ns to spare.
 
