@@ -65,3 +65,5 @@ bound-1,rtl,,,,,,,pilot read bound at 9324588: first u_cov read 15 to 22 cycles 
 trunk-4,14_touchup,0.399,0.000,0.093,,0,,router tapers on trunk Metal4 and Metal5 drawn again at the rule width after detailed routing on the first-2.0 final database: off-rule trunk wire 31.8 to 15.3 um (99.99 %); 8 nets put back by the design rule check; skew and SRAM and port spreads unchanged
 wrap-1,rtl,,,,,,,framewrap case set at 753164f with tb/additions.patch: patched bench 16 of 16 (lock fails on the bench file only); zeroweak run 1288081 cycles; wrap constant 1201 and wrap select at 0 fail it and pass the locked bench; mutants 90.0/90.0 (survivors 6 92 107) with no wrap mutant drawn
 views-5,handoff,,,,,,,hand-off views of the closing release 2.0 layout (DEF 8beaea94 at c323731): read-back PASS with every port group within 4.3 ps of the netlist; make handoff-check PASS (largest 9.0 ps); every input but scan_en and the unread htrans[0] on one buffer or delay cell; hand-off SDC in sta 5.4 ps at most from the sign-off figures which timed the development build's DEF 0018386f and within 0.1 ps on that build's own files
+closure-1,15_retouch,0.392,0.000,0.130,,0,1731450,first-2.0 failures fixed at their causes: port nets kept (0 ports without buffer) spare clusters on 100 um stretches (farthest 135.1 um) touch-up repeaters and second pass (worst data 0.3976 ns) trunk tapers widened; spare near port registers moved up its branch (0.063 ns)
+candidate-1,15_retouch,0.392,0.000,0.131,,0,1731422,first release build of edf8663 from a fresh clone: SIGNOFF FAIL 28 passed; clocks: spare_106_sdfrbp_1_0/CLK 161.9 ps against 150 ps at typical; own checks pass but trunk (1.3 um); power 115.1 mW idle ratio 6.5 %

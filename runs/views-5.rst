@@ -140,3 +140,23 @@ Not checked
   0.521 ns by the project's skew check). They were not compared arc by arc. A chip flow that reads them for the
   block's insertion delay must take the figures of the integration notes' section Clocks.
 * Any check of the views in a chip-level integration.
+
+The release layout
+------------------
+
+The release build of commit edf8663 (candidate-1) gave another final DEF (sha256 6b16aaef), with the spare
+clock step of closure-1. Its views were built and checked in the same way, from a copy of that layout, in a clean
+checkout of commit 54a63b0 (manifest: "clean checkout")::
+
+    lef: PASS
+    gds: PASS
+    read-back: PASS
+    views against sta: PASS
+
+``scripts/liberty_arcs.py`` on these views gives the integration notes' release 2.0 column, slow corner: ``ant_*``
+setup -0.430 and hold 1.215 ns, ``sym_ready`` 1.265 and 0.810 ns, AHB-Lite inputs 2.503 and -0.071 ns,
+``sym_*`` clock-to-output 4.131 and 2.854 ns, AHB-Lite outputs 2.467 and 1.360 ns, ``scan_out`` 4.096 and
+1.763 ns, and the SDC as written 0.392 ns setup and 0.322 ns hold. The sign-off of that build reads setup
++0.392 ns at slow and hold +0.131 ns at fast. The agreement table above was not run again on these views, and
+the spare clock step that follows candidate-1 moves one clock buffer, so the release's own views are to be
+built and compared again.

@@ -10,112 +10,110 @@ whose first synthesis lies nearest the planned 32,000 cells (see the specificati
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed design of release 2.0's first full pass (run first-2.0; west: three chip buffers with
-their lanes; east: the stack of accumulator, covariance, weight and finger-table SRAMs; the datapaths between
-them). The placed design is in doc/layout_placed.png.
+The picture is release 2.0's routed design (run release-2.0; west: three chip buffers with their lanes; east:
+the stack of accumulator, covariance, weight and finger-table SRAMs; the datapaths between them). The placed
+design is in doc/layout_placed.png.
 
 ## Status
 
-Release 2.0 is a new all-layer tape-out of revision 1.3's function with less standard-cell area (specification,
-section Release 2.0). Its first part is done: revision 1.3 is folded into the main line, the area levers are
-built, the outline is drawn again, a first full pass has run on the new layout, and the RTL is frozen. Closure
-to SIGNOFF PASS and the release follow, once the locked limits carry the new outline. **Release 2.0 is not
-signed off.**
+Release 2.0 is a new all-layer tape-out of revision 1.3's function with less standard-cell area, on a smaller
+die (specification, section Release 2.0). **Release 2.0 is not signed off yet.** Its first release build, from a fresh clone of commit edf8663 with an
+empty build folder (run candidate-1), ended in SIGNOFF FAIL with 28 checks passed and one failed: one spare
+flip-flop's clock pin at 161.9 ps against 150 ps at the typical corner, left by the step that held the spares
+near port registers to the port registers' clock bar. That step has been replaced (closure-1), and
+`signoff run --release` waits for a build that passes. The figures below are candidate-1's.
 
 Commit 7563393 builds release 1.3 (release 1.2's base layers with its metal-only revision, SIGNOFF PASS for
-both, run release-1.3); its patches, layout patch, base record and the revision's sign-off configuration left
-the main line after it. Revision 1.3's frame-slip status bit and ID value (0xBA0B_0103) are now part of `rtl/`,
-the model, the testbench and `tests/cases/`, which equal the locked bench and cases of revision 1.3.
+both, run release-1.3). Revision 1.3's frame-slip status bit and ID value (0xBA0B_0103) are part of `rtl/`, the
+model, the testbench and `tests/cases/`, which equal the locked bench and cases of revision 1.3.
 
-RTL freeze. The RTL is frozen at commit e2a3bb8 (a comment of the power iteration was corrected afterwards),
-and with it the outline: 2,647.68 um by 1,765.26 um, a die of 4,673,844 um2, drawn for 53% at 3:2 from the
-last synthesis (53.0% at the floorplan, 59.1% routed), and given to the flow as fixed numbers (`make outline`
-derives them). Later RTL changes need a reason from a report, a review or a failing test.
-
-Area. The RTL rebuilds the combiner's events from the finger table instead of storing them, reads the
-convergence copies' y again from the DPCCH accumulator, and synthesis now uses the Q-only flip-flop. At
-synthesis the standard-cell area is 1,289,979 um2 in 90,401 cells, 7.5% below release 1.2's 1,394,175 um2 in
-92,240 cells (8.9% with registers at their scan twins' area), against a target of 12%: open (run area-1).
-
-The first full pass (run first-2.0, the RTL of e2a3bb8 with the outline of fe535fb) ends in **SIGNOFF FAIL**,
-27 checks passed: electrical (one pin at 0.51 ns against 0.5 ns; `haddr[7]` and `haddr[9]` without a port
-buffer), the die-area goal (the locked limit is release 1.2's outline) and the record (the figures moved with
-the new die, and were recorded again on this layout). Every other check passes, timing, DRC and LVS among them.
-CI's `.ci/run` on a clean clone of commit 55f3df9 with an empty HOME passed in 877 s.
-
-| target | limit | measured | run |
+| target | limit | release 2.0 | run |
 |---|---|---|---|
-| whole sign-off of the first release 2.0 layout | SIGNOFF PASS | SIGNOFF FAIL (27 passed; electrical, goals, record failed) | first-2.0 |
-| standard-cell area at synthesis, against release 1.2's 1,394,175 um2 | 12% less | 7.5% less (1,289,979 um2), 8.9% with scan twins | area-1 |
-| synthesized cells at three / four / five lanes | 32,000 planned, 96,000 at most | 90,401 / 96,921 / 103,678 | area-1 |
-| die area, fixed at RTL freeze | 4,673,750 to 4,673,950 um2 | 4,673,844 um2 | first-2.0 |
-| outline | 3:2 at 53% | 1.500:1, 53.0% at the floorplan, 59.1% routed | first-2.0 |
+| whole sign-off, fresh clone of edf8663 | SIGNOFF PASS | SIGNOFF FAIL: 28 passed; clocks failed on one spare clock pin (161.9 ps against 150 ps, typical) | candidate-1 |
+| standard-cell area at synthesis, against release 1.2's 1,394,175 um2 | 12% less | 7.5% less (1,289,979 um2), 8.9% with scan twins; open | area-1 |
+| synthesized cells at three / four / five lanes | 32,000 planned, 96,000 at most | 90,393 / 96,921 / 103,678 | candidate-1, area-1 |
+| die area, fixed at RTL freeze | 4,673,750 to 4,673,950 um2 | 4,673,844 um2 (2,647.68 x 1,765.26 um) | candidate-1 |
+| outline | 3:2 at 53% | 1.500:1, 53.0% at the floorplan, 59.1% routed | candidate-1 |
 | placed setup slack, slow corner, scan flip-flops, clock gates, OCV, derate, uncertainty | within 5% of the period | +0.117 ns | place-2.0 |
-| setup slack, slow corner, OCV, end-of-life derate, 0.26 ns uncertainty | >= 0 in both modes | +0.399 ns (func), +2.944 ns (scan_shift) | first-2.0 |
-| hold slack, every corner | >= 0 in both modes | +0.116 ns (fast) | first-2.0 |
-| transition on data nets | 0.5 ns | 0.51 ns at one pin | first-2.0 |
-| soft-symbol rate, full load (18 users of four fingers at SF 64) | 1,080 ksps at three lanes | 1,080.1 ksps | first-2.0 |
-| testbench, twelve runs on the RTL and two watcher runs | BENCH PASS | 16 of 16 | first-2.0 |
-| testbench on the synthesized and the final netlist, four starts each | BENCH PASS | 24 of 24 | first-2.0 |
-| coverage, lines and branches, by the main bench alone | 90% | 99.1% / 97.4% | first-2.0 |
-| mutants, all modules / control logic, by the main bench alone | 85% / 70% | 90.0% / 90.0% | first-2.0 |
+| setup slack, slow corner, OCV, end-of-life derate, 0.26 ns uncertainty | >= 0 in both modes | +0.392 ns (func), +3.023 ns (scan_shift) | candidate-1 |
+| hold slack, every corner | >= 0 in both modes | +0.131 ns (fast) | candidate-1 |
+| worst data transition, slow corner (own report) | 0.5 ns | 0.4074 ns, 92.6 ps margin | candidate-1 |
+| worst clock transition, slow corner (own report) | 0.25 ns | 0.2427 ns, 7.3 ps margin | candidate-1 |
+| a buffer at every switching port, routed (sign-off and own) | every port | 222 of 222 | candidate-1 |
+| soft-symbol rate, full load (18 users of four fingers at SF 64) | 1,080 ksps at three lanes | 1,080.1 ksps | candidate-1 |
+| testbench, twelve runs on the RTL and two watcher runs | BENCH PASS | 16 of 16 | candidate-1 |
+| testbench on the synthesized and the final netlist, four starts each | BENCH PASS | 24 of 24 | candidate-1 |
+| coverage, lines and branches, by the main bench alone | 90% | 99.1% / 97.5% | candidate-1 |
+| mutants, all modules / control logic, by the main bench alone | 85% / 70% | 90.0% / 90.0% (96.7% with the watcher runs) | candidate-1 |
 | convergence: sixteenth weight write after the hand-over (RTL assertion) | 593 cycles | 515 to 531 cycles | first-2.0 |
-| core clock skew (sign-off's); clock pin slew at the typical corner | 0.6 ns; 150 ps | 0.355 ns; 136.9 ps | first-2.0 |
-| core skew with SRAM clock pins (own); each SRAM to its capture registers | 0.6 ns; 0.15 ns | 0.381 ns; 0.106 ns at most | first-2.0 |
-| port registers about their mean, slow corner | 0.2 ns (sign-off 0.5 ns) | 0.063 ns (own), 0.117 ns (sign-off) | first-2.0 |
-| non-leaf clock wire on Metal4 and Metal5 at double width | 100% | 99.98% (31.8 um elsewhere; open) | first-2.0 |
-| spare cells: farthest row site from each kind | 140 um | 131 to 195 um; 99.86 to 100% of sites within (open) | first-2.0 |
-| idle over full-load standard-cell power | 15% | 6.6% (7.5 / 114.4 mW) | first-2.0 |
-| power on the full-load workload, typical corner | reported | 115.4 mW | first-2.0 |
-| static IR drop per rail, sources at the chip's TopMetal2 rail crossings | 2% | 0.053% | first-2.0 |
-| DRC, the kit's main rules (590) | no marker | none | first-2.0 |
-| LVS, routing, antennas, equivalence, RTL match, crossings | pass | pass | first-2.0 |
-| reset: no control output unknown after the minimum reset; scan shift through every chain | pass | pass | first-2.0 |
+| covariance unit's first pilot read after the symbol's completion (RTL assertion) | 80 cycles | 22 cycles at most | bound-1 |
+| core clock skew (sign-off's); clock pin slew at the typical corner | 0.6 ns; 150 ps | 0.391 ns; 161.9 ps at one spare (fail) | candidate-1 |
+| core skew with SRAM clock pins (own); each SRAM to its capture registers | 0.6 ns; 0.15 ns | 0.417 ns; 0.099 ns at most | candidate-1 |
+| port registers about their mean, slow corner | 0.2 ns (sign-off 0.5 ns) | 0.065 ns (own), 0.122 ns (sign-off) | candidate-1 |
+| spare flip-flops near port registers about the port registers' mean, slow | 0.2 ns | 0.063 ns | candidate-1 |
+| non-leaf clock wire on Metal4 and Metal5 at double width | 100% | 99.999% (1.3 um elsewhere; open) | candidate-1 |
+| spare cells: farthest row site from each kind | 140 um | 122.6 to 135.1 um | candidate-1 |
+| idle over full-load standard-cell power | 15% | 6.5% (7.4 / 114.1 mW) | candidate-1 |
+| power on the full-load workload, typical corner | reported | 115.1 mW | candidate-1 |
+| static IR drop per rail, sources at the chip's TopMetal2 rail crossings | 2% | 0.053% | candidate-1 |
+| DRC, the kit's main rules (590) | no marker | none | candidate-1 |
+| DRC, the kit's extra rules | no marker | running at landing | candidate-1 |
+| LVS, routing, antennas, equivalence, RTL match, crossings, record | pass | pass | candidate-1 |
+| reset: no control output unknown after the minimum reset; scan shift through every chain | pass | pass | candidate-1 |
+| hand-off views read back; every port arc against an independent timer | pass | pass, within 9.0 ps | views-5 |
 
-Release 1.3's figures, its hand-off views and their comparison with an independent timer, and its DRC with the
-kit's extra rules are in runs/release-1.3.rst and runs/release-1.2.rst; they belong to commit 7563393.
+Against release 1.2 (release-1.2): the die is 4,673,844 um2 against 4,949,901 um2, 1,731,422 um2 of standard cells against 1,906,165 um2 routed, 120,683 placed
+cells against 125,832, 11,225 scan flip-flops against 12,328, 115.1 mW against 126.6 mW at full load, 6.80 m of
+wire against 7.52 m, setup +0.392 ns against +0.371 ns and hold +0.131 ns against +0.138 ns (candidate-1).
 
-What is closed for release 2.0: the fold-in under the locked bench and cases, the area inventory and its three
-levers, the specification of the changed units and its review (design review, section Review of release 2.0),
-the RTL with both step assertions holding in every bench run, the bench, coverage and mutant bars on it, the new
-outline and floorplan, placed timing, and a first full pass to GDS with the own checks and a whole sign-off.
+What is closed for release 2.0: the fold-in of revision 1.3 under the locked bench and cases; the area levers,
+built and measured; the specification of the changed units and its review (design review, section Review of
+release 2.0); the RTL freeze at e2a3bb8 with the outline of 2,647.68 um by 1,765.26 um; the closure of the first
+pass's failures at their causes (closure-1): port buffers kept through every repair and counted on the routed
+layout, spare clusters kept out of the corridors beside the chip buffers, a touch-up target derived from the
+measured spread (extract-2) with repeaters and a second pass, the trunk tapers drawn again at the rule's width
+(trunk-4), and spare flip-flops near port registers held to the port registers' clock bar; the own timing report
+now gives the worst data and clock transitions; the 80-cycle bound of the covariance unit's first pilot read is
+asserted in every bench run (bound-1, largest 22 cycles); the hand-off views of the release layout and their
+checks (views-5); and CI's `.ci/run` on a clean clone of commit 54a63b0 with an empty HOME, which passed in 869 s.
 
 What is open, in `tb/pending`:
 
 - The area target: 7.5% against 12% (area-1). The three levers gave less than estimated, and the staging
   registers named as a fourth were not registers. What remains is the arithmetic of the power iteration and the
   covariance unit, which the step schedule sets, the lanes' accumulators and the output FIFO's fixed depth.
-- One pin over the 0.5 ns transition limit at 0.51 ns, and two AHB address inputs whose port buffers the clock
-  tree stage's timing repair removed (first-2.0).
-- The trunk check reads 99.98% against 100%: 31.8 um of tapers at tree buffer outputs, clock-gate CLK pins and
-  wire ends (20.1 um on release 1.2). It stays open after three attempts; a further attempt is made only at the
-  taper itself (design review, A5).
-- The spare-cell lattice leaves a hole at the west edge beside the lane 1 region, where the farthest row sites
-  are up to 195 um from a spare of some kinds (first-2.0).
+- The trunk check reads 99.999% against 100%: 1.3 um in eight pieces, 0.63 um at a scan clock gate's CLK pin and
+  0.68 um of Metal5 wire ends beside the grid, where the wider wire would break a design rule (trunk-4,
+  closure-1). It was 31.8 um on the first pass and 20.1 um on release 1.2. `make signoff` exits with an error
+  for this check alone, after the sign-off has run in full.
+- tool: the sign-off's electrical check holds clock pins to the design's 0.5 ns, not to the constraints' 0.25 ns
+  clock-path limit, so it passed a clock pin at 0.2595 ns on the first pass (extract-2). The own timing report
+  (`make timing-report`) checks clock pins against 0.25 ns and stands in; release 2.0 reads 0.2427 ns.
 
 Weaknesses found and listed, not fixed:
 
 - Surviving mutants: 6 and 92 need inputs that the interface leaves undefined (mutants-2, mutants-3, mutants-4),
   and 107 is equivalent, as `make issue-grid` proves (mutants-4). No bench additions were written for them.
-- The event line's branch for a user segment that wraps at the frame end is not reached by the locked bench; its
-  own testbench (`make test-line`) covers it at three, four and five lanes, and a mutant there would survive the
-  sign-off's mutant check (design review, B8). The `framewrap` case set reaches it in the whole block, and
-  `tb/additions.patch` adds it to the zeroweak run once the bench's lock is renewed. On a patched copy every
-  run passes, and two mutants of the branch fail the zeroweak run that the locked bench passes (wrap-1).
-- The bound that the covariance unit's first read of a pilot symbol follows its completion within 80 cycles,
-  on which the power iteration's read of y again rests, is derived from queue depths, not measured; the
-  five-lane port schedule of that read was checked on a scratch bench, not by the locked bench, which runs 72
-  fingers.
+- The event line's branch for a user segment that wraps at the frame end is not reached by the locked bench, so a
+  mutant there would survive the sign-off's mutant check (design review, B8). A new run cannot land: the locked
+  testbench takes only its own test names, and the design file already has the sign-off's twelve runs. The
+  `framewrap` case set reaches the branch in the whole block, and `tb/additions.patch` adds it to the zeroweak run
+  once the bench's lock is renewed. On a patched copy every run passes, and two mutants of the branch fail the
+  zeroweak run that the locked bench passes (wrap-1). Its own testbench (`make test-line`) covers it at three,
+  four and five lanes.
+- The 80-cycle bound is asserted, but the bench's largest figure is 22 cycles: the derived worst case of six
+  fingers ahead is never reached, and four and five lanes are not simulated (bound-1).
 - A host that disables, rewrites and enables a finger again within 37 cycles could change the configuration
   word under the event line; the bus's transfer time makes it impossible in practice, but it is not proved.
 - The equivalence check of the RTL against the final netlist rests on random simulation for part of the
   combiner's products, as the sign-off's rtl check notes.
+- The touch-up's second pass gave different results on a development build resumed from intermediate stages and
+  on a clean build of the same commit; the cause was not found (closure-1). Clean builds of the release commit
+  give the same layout.
+- The worst clock transition has 7.3 ps of margin at slow, at the branch buffer of `u_ftab`'s clock.
 
 Checks skipped or not run, with the reason:
 
-- On the release 2.0 layout: the kit's extra DRC rules, which belong to the closure. The hand-off views of the
-  closing layout pass their read-back and arc check (views-5), but no sign-off has yet read that layout, so
-  their slack was compared with the sign-off of the build before it.
 - Magic's full DRC rules could not run at this size: on release 1.1's GDS the sign-off's run ended in its
   time-out after 120 minutes, and on release 1.2's it was stopped by hand after 62 minutes.
 - The kit's density rules were not checked, because the block carries no metal fill; fill belongs to the chip.
@@ -156,6 +154,7 @@ folder outside the checkout first.
     make reports        # the timing, reset, clock-trunk, power-ratio and spare-cell reports of the routed design,
                         # in build/reports
     make spares-probe   # the spare check on two faulty copies of the routed database, which it must fail
+    make check-routed   # the floorplan check's count of port buffers on the routed database
     make handoff        # the views for chip integration in build/handoff, each read back by its consumer
     make handoff-check  # every port arc of the views against standalone sta on the hand-off files
     make cases          # regenerate tests/cases from the model
