@@ -242,32 +242,25 @@ proc clock_balance {cell} {
         }
         set target [lindex $best 1]
       }
-      # With none, a leaf buffer that clocks the spare alone is taken out and the spare moves up to the buffer's
-      # input net, if that has room; failing that the leaf buffer is made one size stronger, as for a late port
-      # register.
+      # With none, a leaf buffer that clocks the spare alone moves beside it, so that the trunk carries the clock
+      # there and the leaf wire is short. Moving the spare up to the buffer's input net instead met the bar, but
+      # left its clock pin at 161.9 ps at the typical corner, against 150 ps. Failing that, the leaf buffer is made
+      # one size stronger, as for a late port register.
       if {$target eq ""} {
         set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $spare] -filter "direction == output"]]
         set master [get_property $driver ref_name]
-        set driver_input [get_pins -quiet -of_objects $driver -filter "name == A"]
         set alone [expr {[llength [get_pins -of_objects [get_nets -of_objects $spare] -filter "direction == input"]] == 1}]
-        if {$alone && [llength $driver_input] && [regexp {^sg13g2_buf_} $master]} {
-          set upper [$block findNet [get_full_name [get_nets -of_objects $driver_input]]]
-          set upper_loads [llength [get_pins -of_objects [get_nets -of_objects $driver_input] -filter "direction == input"]]
-          if {$upper ne "NULL" && $upper_loads < 8 && [ungated [get_nets -of_objects $driver_input]]} {
-            set driver_name [get_full_name $driver]
-            set buffer [$block findInst $driver_name]
-            set leaf [$block findNet [get_full_name [get_nets -of_objects $spare]]]
-            set clock_term [$inst findITerm CLK]
-            set kept [$inst isDoNotTouch]
-            $inst setDoNotTouch 0
-            $clock_term disconnect
-            $clock_term connect $upper
-            $inst setDoNotTouch $kept
-            odb::dbInst_destroy $buffer
-            odb::dbNet_destroy $leaf
+        set buffer [$block findInst [get_full_name $driver]]
+        if {$alone && $buffer ne "NULL" && [regexp {^sg13g2_buf_} $master]} {
+          set buffer_box [$buffer getBBox]
+          set away [expr {abs(([$buffer_box xMin] + [$buffer_box xMax]) / 2 - $x) + \
+            abs(([$buffer_box yMin] + [$buffer_box yMax]) / 2 - $y)}]
+          if {$away > [ord::microns_to_dbu 20]} {
+            $buffer setLocation [$box xMin] [$box yMax]
+            $buffer setPlacementStatus PLACED
             incr moved
-            puts [format "clock balance: spare %s at %.3f ns against a mean of %.3f ns moves up to %s, its leaf buffer %s taken out" \
-              [$inst getName] $value $mean [$upper getName] $driver_name]
+            puts [format "clock balance: spare %s at %.3f ns against a mean of %.3f ns: its leaf buffer %s moves %.1f um to it" \
+              [$inst getName] $value $mean [get_full_name $driver] [ord::dbu_to_microns $away]]
             continue
           }
         }
