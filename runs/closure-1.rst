@@ -54,7 +54,8 @@ c2     touch-up repeaters, one pass              0.6612 ns      all
 c3     second touch-up pass                      0.4003 ns      all
 c4     trunk tapers widened after the last pass  0.3976 ns      all
 c5     late spare flip-flop near port registers
-       moved up its clock branch                 release-2.0    release-2.0 release-2.0   release-2.0
+       moved up its clock branch                 0.4074 ns      all         135.1 um      1.3 um
+c6     its leaf buffer moved beside it instead   (so-6: clocks only)
 =====  ========================================  =============  ==========  ============  =============
 
 At c1 five ``sg13g2_buf_16`` drivers were still over 0.4 ns in the touch-up's own reading, and the sign-off's
@@ -91,7 +92,12 @@ with room, or to any ungated leaf near the mean, or, failing both, up to its lea
 buffer taken out; an early one gets a delay buffer. Growing the leaf buffer from ``sg13g2_buf_2`` to ``buf_16``
 was tried first and left the spare at 0.212 ns. At c5 the spare moved up to ``clknet_5_25__f_clk_core``, and
 the nine spares near port registers lie within 0.063 ns of the mean at slow and 0.075 ns at fast. That make
-signoff was stopped by hand in its reports, and the release builds c5.
+signoff was stopped by hand in its reports. The release build of c5 (candidate-1) then failed the sign-off's
+clock slew at that spare, 161.9 ps against 150 ps at the typical corner, at the end of the trunk net. At c6 the
+spare keeps its own leaf buffer, which moves 121 um beside it and grows to ``sg13g2_buf_8`` in the touch-up
+passes: the sign-off's clocks check passes on the development build (run so-6: clock pin slew 125.8 ps, skew
+0.394 ns, port skew 0.122 ns), and the nine spares near port registers lie within 0.188 ns of the mean at slow
+and 0.159 ns at fast, 12 ps inside the bar. The whole sign-off of c6 has not run.
 
 The c4 layout of the development build and of that clean clone differ from the touch-up's second pass on:
 both passes before it gave the same DEF, and the second pass read two drivers over the target in one and three

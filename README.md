@@ -20,8 +20,10 @@ Release 2.0 is a new all-layer tape-out of revision 1.3's function with less sta
 die (specification, section Release 2.0). **Release 2.0 is not signed off yet.** Its first release build, from a fresh clone of commit edf8663 with an
 empty build folder (run candidate-1), ended in SIGNOFF FAIL with 28 checks passed and one failed: one spare
 flip-flop's clock pin at 161.9 ps against 150 ps at the typical corner, left by the step that held the spares
-near port registers to the port registers' clock bar. That step has been replaced (closure-1), and
-`signoff run --release` waits for a build that passes. The figures below are candidate-1's.
+near port registers to the port registers' clock bar. That step has been replaced in commit b5bc065 (closure-1, step c6):
+on a development build the sign-off's clocks check then passes (clock pin slew 125.8 ps); the whole sign-off of
+that layout, the release build from a fresh clone and `signoff run --release` have not run. The figures below
+are candidate-1's.
 
 Commit 7563393 builds release 1.3 (release 1.2's base layers with its metal-only revision, SIGNOFF PASS for
 both, run release-1.3). Revision 1.3's frame-slip status bit and ID value (0xBA0B_0103) are part of `rtl/`, the
