@@ -710,7 +710,8 @@ corner, each the worst pin of its group at the port transitions that the
 timer finds with the SDC as written. For release 1.3 they are read from
 release 1.2's views, since revision 1.3 kept every cell and clock and its
 own views were not kept for this table. For release 2.0 they are read from
-the views of the closing layout (views-5). The mean insertion is taken over
+the views of the release layout (views-5, section The release layout). The
+mean insertion is taken over
 every register of the clock, halfway between its early and late arrival, as
 the sign-off gives it.
 
@@ -729,16 +730,16 @@ the sign-off gives it.
      - 0.479 / 0.223
    * - ``ant_*`` setup / hold, worst pin
      - -0.291 / 1.154
-     - -0.430 / 1.215
+     - -0.410 / 1.213
    * - ``sym_ready`` setup / hold
      - 1.198 / 0.678
-     - 1.265 / 0.810
+     - 1.267 / 0.808
    * - AHB-Lite inputs setup / hold, worst pin
      - 2.457 / 0.046
      - 2.503 / -0.071
    * - ``sym_*`` clock-to-output, max / min
      - 4.086 / 2.806
-     - 4.131 / 2.854
+     - 4.129 / 2.852
    * - AHB-Lite outputs clock-to-output, max / min
      - 2.706 / 1.414
      - 2.467 / 1.360
@@ -747,7 +748,7 @@ the sign-off gives it.
      - 4.096 / 1.763
    * - worst setup / hold slack of the SDC as written
      - 0.371 / 0.350
-     - 0.392 / 0.322
+     - 0.392 / 0.325
 
 On the closing layout every input port drives one buffer or hold delay
 cell, ``haddr[7]`` and ``haddr[9]`` included, but for ``scan_en``, which

@@ -67,3 +67,4 @@ wrap-1,rtl,,,,,,,framewrap case set at 753164f with tb/additions.patch: patched 
 views-5,handoff,,,,,,,hand-off views of the closing release 2.0 layout (DEF 8beaea94 at c323731): read-back PASS with every port group within 4.3 ps of the netlist; make handoff-check PASS (largest 9.0 ps); every input but scan_en and the unread htrans[0] on one buffer or delay cell; hand-off SDC in sta 5.4 ps at most from the sign-off figures which timed the development build's DEF 0018386f and within 0.1 ps on that build's own files
 closure-1,15_retouch,0.392,0.000,0.130,,0,1731450,first-2.0 failures fixed at their causes: port nets kept (0 ports without buffer) spare clusters on 100 um stretches (farthest 135.1 um) touch-up repeaters and second pass (worst data 0.3976 ns) trunk tapers widened; spare near port registers moved up its branch (0.063 ns)
 candidate-1,15_retouch,0.392,0.000,0.131,,0,1731422,first release build of edf8663 from a fresh clone: SIGNOFF FAIL 28 passed; clocks: spare_106_sdfrbp_1_0/CLK 161.9 ps against 150 ps at typical; own checks pass but trunk (1.3 um); power 115.1 mW idle ratio 6.5 %
+release-2.0,15_retouch,0.392,0.000,0.132,,0,1731600,release 2.0 from a fresh clone of 1f79f85: signoff --release SIGNOFF PASS 29 passed; own checks pass but trunk (1.3 um); power 115.1 mW idle ratio 6.5 %; views pass

@@ -144,19 +144,21 @@ Not checked
 The release layout
 ------------------
 
-The release build of commit edf8663 (candidate-1) gave another final DEF (sha256 6b16aaef), with the spare
-clock step of closure-1. Its views were built and checked in the same way, from a copy of that layout, in a clean
-checkout of commit 54a63b0 (manifest: "clean checkout")::
+The release build of commit 1f79f85 (release-2.0) has the final DEF sha256 35325ffd, with the spare clock step
+c6 of closure-1. Its views were built and checked in the same way, from a copy of that layout, in a checkout of
+1f79f85 whose only change was one line of the README (the manifest says "checkout dirty (1 changed files)")::
 
     lef: PASS
     gds: PASS
     read-back: PASS
+    func.slow: 874 arcs compared, largest difference 0.0090 ns
+    scan_shift.slow: 878 arcs compared, largest difference 0.0090 ns
     views against sta: PASS
 
-``scripts/liberty_arcs.py`` on these views gives the integration notes' release 2.0 column, slow corner: ``ant_*``
-setup -0.430 and hold 1.215 ns, ``sym_ready`` 1.265 and 0.810 ns, AHB-Lite inputs 2.503 and -0.071 ns,
-``sym_*`` clock-to-output 4.131 and 2.854 ns, AHB-Lite outputs 2.467 and 1.360 ns, ``scan_out`` 4.096 and
-1.763 ns, and the SDC as written 0.392 ns setup and 0.322 ns hold. The sign-off of that build reads setup
-+0.392 ns at slow and hold +0.131 ns at fast. The agreement table above was not run again on these views, and
-the spare clock step that follows candidate-1 moves one clock buffer, so the release's own views are to be
-built and compared again.
+``scripts/liberty_arcs.py`` on these views gives the integration notes' release 2.0 column, slow corner:
+``ant_*`` setup -0.410 and hold 1.213 ns, ``sym_ready`` 1.267 and 0.808 ns, AHB-Lite inputs 2.503 and -0.071 ns,
+``sym_*`` clock-to-output 4.129 and 2.852 ns, AHB-Lite outputs 2.467 and 1.360 ns, ``scan_out`` 4.096 and
+1.763 ns, and the SDC as written 0.392 ns setup and 0.325 ns hold. The release run reads setup +0.392 ns at
+slow and hold +0.3254 ns at slow and +0.1319 ns at fast, and mean insertions of 1.832 / 0.781 ns (``clk_core``)
+and 0.479 / 0.223 ns (``hclk``) at slow / fast. The agreement table above (``scripts/handoff_slack.tcl``) was
+not run again on these views.

@@ -10,20 +10,20 @@ whose first synthesis lies nearest the planned 32,000 cells (see the specificati
 
 ![routed layout](doc/layout.png)
 
-The picture is release 2.0's routed design (run release-2.0; west: three chip buffers with their lanes; east:
-the stack of accumulator, covariance, weight and finger-table SRAMs; the datapaths between them). The placed
+The picture is release 2.0's routed design (run release-2.0; west: three chip buffers with their lanes; east: the
+stack of accumulator, covariance, weight and finger-table SRAMs; the datapaths between them). The placed
 design is in doc/layout_placed.png.
 
 ## Status
 
 Release 2.0 is a new all-layer tape-out of revision 1.3's function with less standard-cell area, on a smaller
-die (specification, section Release 2.0). **Release 2.0 is not signed off yet.** Its first release build, from a fresh clone of commit edf8663 with an
-empty build folder (run candidate-1), ended in SIGNOFF FAIL with 28 checks passed and one failed: one spare
-flip-flop's clock pin at 161.9 ps against 150 ps at the typical corner, left by the step that held the spares
-near port registers to the port registers' clock bar. That step has been replaced in commit b5bc065 (closure-1, step c6):
-on a development build the sign-off's clocks check then passes (clock pin slew 125.8 ps); the whole sign-off of
-that layout, the release build from a fresh clone and `signoff run --release` have not run. The figures below
-are candidate-1's.
+die (specification, section Release 2.0). **Release 2.0 is signed off: SIGNOFF PASS at the release bars**
+(`signoff run --release`, 29 checks passed), from a fresh clone of commit 1f79f85 with an empty build folder (run release-2.0), and every own check passes
+but the trunk share, which stays listed. The figures below come from that build; later commits change documents
+and records only. Its `make signoff` did not run through in one piece: the machine's disk filled during its own
+checks, which were then run again on the built layout beside the release run (release-2.0). The first release
+build, of commit edf8663 (candidate-1), had failed on one spare flip-flop's clock pin, which commit b5bc065
+fixed (closure-1).
 
 Commit 7563393 builds release 1.3 (release 1.2's base layers with its metal-only revision, SIGNOFF PASS for
 both, run release-1.3). Revision 1.3's frame-slip status bit and ID value (0xBA0B_0103) are part of `rtl/`, the
@@ -31,42 +31,43 @@ model, the testbench and `tests/cases/`, which equal the locked bench and cases 
 
 | target | limit | release 2.0 | run |
 |---|---|---|---|
-| whole sign-off, fresh clone of edf8663 | SIGNOFF PASS | SIGNOFF FAIL: 28 passed; clocks failed on one spare clock pin (161.9 ps against 150 ps, typical) | candidate-1 |
+| whole sign-off at the release bars, fresh clone of 1f79f85 | SIGNOFF PASS | SIGNOFF PASS, 29 passed | release-2.0 |
 | standard-cell area at synthesis, against release 1.2's 1,394,175 um2 | 12% less | 7.5% less (1,289,979 um2), 8.9% with scan twins; open | area-1 |
-| synthesized cells at three / four / five lanes | 32,000 planned, 96,000 at most | 90,393 / 96,921 / 103,678 | candidate-1, area-1 |
-| die area, fixed at RTL freeze | 4,673,750 to 4,673,950 um2 | 4,673,844 um2 (2,647.68 x 1,765.26 um) | candidate-1 |
-| outline | 3:2 at 53% | 1.500:1, 53.0% at the floorplan, 59.1% routed | candidate-1 |
+| synthesized cells at three / four / five lanes | 32,000 planned, 96,000 at most | 90,393 / 96,921 / 103,678 | release-2.0, area-1 |
+| die area, fixed at RTL freeze | 4,673,750 to 4,673,950 um2 | 4,673,844 um2 (2,647.68 x 1,765.26 um) | release-2.0 |
+| outline | 3:2 at 53% | 1.500:1, 53.0% at the floorplan, 59.1% routed | release-2.0 |
 | placed setup slack, slow corner, scan flip-flops, clock gates, OCV, derate, uncertainty | within 5% of the period | +0.117 ns | place-2.0 |
-| setup slack, slow corner, OCV, end-of-life derate, 0.26 ns uncertainty | >= 0 in both modes | +0.392 ns (func), +3.023 ns (scan_shift) | candidate-1 |
-| hold slack, every corner | >= 0 in both modes | +0.131 ns (fast) | candidate-1 |
-| worst data transition, slow corner (own report) | 0.5 ns | 0.4074 ns, 92.6 ps margin | candidate-1 |
-| worst clock transition, slow corner (own report) | 0.25 ns | 0.2427 ns, 7.3 ps margin | candidate-1 |
-| a buffer at every switching port, routed (sign-off and own) | every port | 222 of 222 | candidate-1 |
-| soft-symbol rate, full load (18 users of four fingers at SF 64) | 1,080 ksps at three lanes | 1,080.1 ksps | candidate-1 |
-| testbench, twelve runs on the RTL and two watcher runs | BENCH PASS | 16 of 16 | candidate-1 |
-| testbench on the synthesized and the final netlist, four starts each | BENCH PASS | 24 of 24 | candidate-1 |
-| coverage, lines and branches, by the main bench alone | 90% | 99.1% / 97.5% | candidate-1 |
-| mutants, all modules / control logic, by the main bench alone | 85% / 70% | 90.0% / 90.0% (96.7% with the watcher runs) | candidate-1 |
+| setup slack, slow corner, OCV, end-of-life derate, 0.26 ns uncertainty | >= 0 in both modes | +0.392 ns (func), +3.026 ns (scan_shift) | release-2.0 |
+| hold slack, every corner | >= 0 in both modes | +0.132 ns (fast), +0.239 ns (typical), +0.325 ns (slow) | release-2.0 |
+| worst data transition, slow corner (own report) | 0.5 ns | 0.3989 ns, 101.1 ps margin | release-2.0 |
+| worst clock transition, slow corner (own report) | 0.25 ns | 0.2427 ns, 7.3 ps margin | release-2.0 |
+| a buffer at every switching port, routed (sign-off and own) | every port | 222 of 222 | release-2.0 |
+| soft-symbol rate, full load (18 users of four fingers at SF 64) | 1,080 ksps at three lanes | 1,080.1 ksps | release-2.0 |
+| testbench, twelve runs on the RTL and two watcher runs | BENCH PASS | 16 of 16 | release-2.0 |
+| testbench on the synthesized and the final netlist, four starts each | BENCH PASS | 24 of 24 | release-2.0 |
+| coverage, lines and branches, by the main bench alone | 90% | 99.1% / 97.4% | release-2.0 |
+| mutants, all modules / control logic, by the main bench alone | 85% / 70% | 90.0% / 90.0% | release-2.0 |
 | convergence: sixteenth weight write after the hand-over (RTL assertion) | 593 cycles | 515 to 531 cycles | first-2.0 |
 | covariance unit's first pilot read after the symbol's completion (RTL assertion) | 80 cycles | 22 cycles at most | bound-1 |
-| core clock skew (sign-off's); clock pin slew at the typical corner | 0.6 ns; 150 ps | 0.391 ns; 161.9 ps at one spare (fail) | candidate-1 |
-| core skew with SRAM clock pins (own); each SRAM to its capture registers | 0.6 ns; 0.15 ns | 0.417 ns; 0.099 ns at most | candidate-1 |
-| port registers about their mean, slow corner | 0.2 ns (sign-off 0.5 ns) | 0.065 ns (own), 0.122 ns (sign-off) | candidate-1 |
-| spare flip-flops near port registers about the port registers' mean, slow | 0.2 ns | 0.063 ns | candidate-1 |
-| non-leaf clock wire on Metal4 and Metal5 at double width | 100% | 99.999% (1.3 um elsewhere; open) | candidate-1 |
-| spare cells: farthest row site from each kind | 140 um | 122.6 to 135.1 um | candidate-1 |
-| idle over full-load standard-cell power | 15% | 6.5% (7.4 / 114.1 mW) | candidate-1 |
-| power on the full-load workload, typical corner | reported | 115.1 mW | candidate-1 |
-| static IR drop per rail, sources at the chip's TopMetal2 rail crossings | 2% | 0.053% | candidate-1 |
-| DRC, the kit's main rules (590) | no marker | none | candidate-1 |
-| DRC, the kit's extra rules | no marker | running at landing | candidate-1 |
-| LVS, routing, antennas, equivalence, RTL match, crossings, record | pass | pass | candidate-1 |
-| reset: no control output unknown after the minimum reset; scan shift through every chain | pass | pass | candidate-1 |
+| core clock skew (sign-off's); clock pin slew at the typical corner | 0.6 ns; 150 ps | 0.394 ns; 125.8 ps | release-2.0 |
+| core skew with SRAM clock pins (own); each SRAM to its capture registers | 0.6 ns; 0.15 ns | 0.420 ns; 0.098 ns at most | release-2.0 |
+| port registers about their mean, slow corner | 0.2 ns (sign-off 0.5 ns) | 0.065 ns (own), 0.122 ns (sign-off) | release-2.0 |
+| spare flip-flops near port registers about the port registers' mean | 0.2 ns | 0.188 ns (slow), 0.159 ns (fast) | release-2.0 |
+| non-leaf clock wire on Metal4 and Metal5 at double width | 100% | 99.999% (1.3 um elsewhere; open) | release-2.0 |
+| spare cells: farthest row site from each kind | 140 um | 122.6 to 135.1 um | release-2.0 |
+| idle over full-load standard-cell power | 15% | 6.5% (7.4 / 114.1 mW) | release-2.0 |
+| power on the full-load workload, typical corner | reported | 115.1 mW | release-2.0 |
+| static IR drop per rail, sources at the chip's TopMetal2 rail crossings | 2% | 0.053% | release-2.0 |
+| DRC, the kit's main rules (590) | no marker | none | release-2.0 |
+| DRC, the kit's extra rules | no marker | not finished at landing (started on the release GDS) | release-2.0 |
+| LVS, routing, antennas, equivalence, RTL match, crossings, record | pass | pass | release-2.0 |
+| reset: no control output unknown after the minimum reset; scan shift through every chain | pass | pass | release-2.0 |
 | hand-off views read back; every port arc against an independent timer | pass | pass, within 9.0 ps | views-5 |
 
-Against release 1.2 (release-1.2): the die is 4,673,844 um2 against 4,949,901 um2, 1,731,422 um2 of standard cells against 1,906,165 um2 routed, 120,683 placed
-cells against 125,832, 11,225 scan flip-flops against 12,328, 115.1 mW against 126.6 mW at full load, 6.80 m of
-wire against 7.52 m, setup +0.392 ns against +0.371 ns and hold +0.131 ns against +0.138 ns (candidate-1).
+Against release 1.2 (release-1.2): the die is 4,673,844 um2 against 4,949,901 um2, 1,731,600 um2 of standard
+cells against 1,906,165 um2 routed, 120,687 placed cells against 125,832, 11,225 scan flip-flops against
+12,328, 115.1 mW against 126.6 mW at full load, 6.80 m of wire against 7.52 m, setup +0.392 ns against +0.371 ns
+and hold +0.132 ns against +0.138 ns (release-2.0).
 
 What is closed for release 2.0: the fold-in of revision 1.3 under the locked bench and cases; the area levers,
 built and measured; the specification of the changed units and its review (design review, section Review of
@@ -90,7 +91,8 @@ What is open, in `tb/pending`:
   for this check alone, after the sign-off has run in full.
 - tool: the sign-off's electrical check holds clock pins to the design's 0.5 ns, not to the constraints' 0.25 ns
   clock-path limit, so it passed a clock pin at 0.2595 ns on the first pass (extract-2). The own timing report
-  (`make timing-report`) checks clock pins against 0.25 ns and stands in; release 2.0 reads 0.2427 ns.
+  (`make timing-report`) checks clock pins against 0.25 ns and stands in; release 2.0 reads 0.2427 ns
+  (row `clock_pin_transition`).
 
 Weaknesses found and listed, not fixed:
 
