@@ -78,7 +78,7 @@ measured spread (extract-2) with repeaters and a second pass, the trunk tapers d
 (trunk-4), and spare flip-flops near port registers held to the port registers' clock bar; the own timing report
 now gives the worst data and clock transitions; the 80-cycle bound of the covariance unit's first pilot read is
 asserted in every bench run (bound-1, largest 22 cycles); the hand-off views of the release layout and their
-checks (views-5); and CI's `.ci/run` on a clean clone of commit 54a63b0 with an empty HOME, which passed in 869 s.
+checks (views-5); and CI's `.ci/run` on a clean clone of commit 6c791ec with an empty HOME, which passed in 837 s.
 
 What is open, in `tb/pending`:
 
