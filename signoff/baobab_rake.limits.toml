@@ -1,8 +1,9 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# about 32,000 cells planned; twice that here, and sign-off allows 1.5 times this setting
-cells = 64000
+# about 97,000 cells when the release 2.0 RTL is synthesized at four lanes; twice that here, and sign-off
+# allows 1.5 times this setting
+cells = 194000
 
 [limits]
 ir_drop_pct = 2.0

@@ -2381,8 +2381,8 @@ module baobab_rake_tb;
 
     // one call site for run_case: the simulator inlines each call, and a second one doubled the bench's code
     case (test_name)
-      "workload", "newfinger", "backpressure", "reconfig", "zeroweak",
-      "reset_core", "reset_both":
+      "workload", "newfinger", "backpressure", "reconfig", "reset_core",
+      "reset_both":
         case_names = '{test_name};
       // one run for both bus-reset cases, so that the frame-slip run fits the sign-off's twelve runs
       "reset_bus":
@@ -2393,6 +2393,9 @@ module baobab_rake_tb;
         case_names = '{"allfingers", "copies"};
       "idle":
         case_names = '{"idle", "restart"};
+      // the frame-wrap case rides in the zeroweak run, which keeps the runs at twelve
+      "zeroweak":
+        case_names = '{"zeroweak", "framewrap"};
       "reset_sweep":
         run_sweep();
       "frame_slip":
