@@ -1,5 +1,5 @@
 module baobab_rake #(
-    parameter LANES = 3
+    parameter LANES = 4
 ) (
     input  wire        clk_core,
     input  wire        rst_core_n,
