@@ -1,6 +1,6 @@
 export DESIGN_NAME = baobab_rake
 export PLATFORM = ihp-sg13g2
-export LANES ?= 3
+export LANES ?= 4
 
 # kit views
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -29,11 +29,11 @@ export TIEHI_CELL_AND_PORT = sg13g2_tiehi L_HI
 export TIELO_CELL_AND_PORT = sg13g2_tielo L_LO
 
 # floorplan
-# The outline is fixed at RTL freeze (the specification's section Release 2.0, Outline and floorplan): the core
-# holds the frozen netlist's cells, at their scan twins' area, and the eight macros at 53% in a 3:2 die, in whole
+# The outline is fixed at RTL freeze (the specification's section Release 3.0, Outline and floorplan): the core
+# holds the frozen netlist's cells, at their scan twins' area, and the nine macros at 53% in a 3:2 die, in whole
 # sites (0.48 um) and rows (3.78 um), with margins of 10 um rounded up to the routing grid (make outline).
-export DIE_AREA = 0 0 2647.68 1765.26
-export CORE_AREA = 10.08 11.34 2637.60 1753.92
+export DIE_AREA = 0 0 2784.00 1855.98
+export CORE_AREA = 10.08 11.34 2773.92 1844.64
 export CORE_UTILIZATION = 53
 export CORE_ASPECT_RATIO = 0.666667
 export PLACE_SITE = CoreSite
@@ -72,8 +72,8 @@ export SPARE_TIE = sg13g2_tielo L_LO
 export SPARE_PITCH = 120
 export SPARE_DISTANCE = 140
 export SPARE_SPAN = 100
-export SPARE_UNITS = u_sample_writer gen_lane[0].u_lane gen_lane[1].u_lane gen_lane[2].u_lane u_ftab_ctl \
-                     u_accumulator u_covariance u_power_iter u_combiner u_regs u_ahb
+export SPARE_UNITS = u_sample_writer gen_lane[0].u_lane gen_lane[1].u_lane gen_lane[2].u_lane gen_lane[3].u_lane \
+                     u_ftab_ctl u_accumulator u_covariance u_power_iter u_combiner u_regs u_ahb
 export SPARE_HCLK_UNITS = u_ahb
 
 # extraction
