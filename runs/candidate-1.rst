@@ -7,10 +7,10 @@ Its final DEF equals the development build's of the same commit (sha256 6b16aaef
 built from a copy of this layout with ``make handoff`` and checked with ``make handoff-check`` (both pass), and
 the kit's extra DRC rules were started on its GDS.
 
-The sign-off's lines::
+The sign-off's lines, without the lock check's line. The lock check was not applicable, because the clone
+lies outside the workspace that holds the locked files, so it compared nothing::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   frozen       the configuration freezes nothing
     PASS  design       14 of 14 items passed, 2 s
     PASS  size         2 of 2 items passed, 19 s

@@ -11,11 +11,11 @@ again, and there was no ``make signoff`` that ran through in one piece: the rele
 sign-off, which it contains. The hand-off views were built from a copy of the layout (views-5, section The
 release layout).
 
-The release run's lines::
+The release run's lines, without the lock check's line. The lock check was not applicable, because the clone
+lies outside the workspace that holds the locked files, so it compared nothing::
 
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  design       14 of 14 items passed, 2 s
     PASS  size         2 of 2 items passed, 23 s
     PASS  structure    7 of 7 items passed, 80 s

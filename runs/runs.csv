@@ -68,3 +68,4 @@ views-5,handoff,,,,,,,hand-off views of the closing release 2.0 layout (DEF 8bea
 closure-1,15_retouch,0.392,0.000,0.130,,0,1731450,first-2.0 failures fixed at their causes: port nets kept (0 ports without buffer) spare clusters on 100 um stretches (farthest 135.1 um) touch-up repeaters and second pass (worst data 0.3976 ns) trunk tapers widened; spare near port registers moved up its branch (0.063 ns)
 candidate-1,15_retouch,0.392,0.000,0.131,,0,1731422,first release build of edf8663 from a fresh clone: SIGNOFF FAIL 28 passed; clocks: spare_106_sdfrbp_1_0/CLK 161.9 ps against 150 ps at typical; own checks pass but trunk (1.3 um); power 115.1 mW idle ratio 6.5 %
 release-2.0,15_retouch,0.392,0.000,0.132,,0,1731600,release 2.0 from a fresh clone of 1f79f85: signoff --release SIGNOFF PASS 29 passed; own checks pass but trunk (1.3 um); power 115.1 mW idle ratio 6.5 %; views pass
+wrap-2,rtl,,,,,,,renewed bench (framewrap in the zeroweak run) at 46dc1d9: wrap constant 1201 and wrap select at 0 each fail the zeroweak run (15 of 16 bench items); B8 closed

@@ -98,13 +98,6 @@ Weaknesses found and listed, not fixed:
 
 - Surviving mutants: 6 and 92 need inputs that the interface leaves undefined (mutants-2, mutants-3, mutants-4),
   and 107 is equivalent, as `make issue-grid` proves (mutants-4). No bench additions were written for them.
-- The event line's branch for a user segment that wraps at the frame end is not reached by the locked bench, so a
-  mutant there would survive the sign-off's mutant check (design review, B8). A new run cannot land: the locked
-  testbench takes only its own test names, and the design file already has the sign-off's twelve runs. The
-  `framewrap` case set reaches the branch in the whole block, and `tb/additions.patch` adds it to the zeroweak run
-  once the bench's lock is renewed. On a patched copy every run passes, and two mutants of the branch fail the
-  zeroweak run that the locked bench passes (wrap-1). Its own testbench (`make test-line`) covers it at three,
-  four and five lanes.
 - The 80-cycle bound is asserted, but the bench's largest figure is 22 cycles: the derived worst case of six
   fingers ahead is never reached, and four and five lanes are not simulated (bound-1).
 - A host that disables, rewrites and enables a finger again within 37 cycles could change the configuration
