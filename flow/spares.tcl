@@ -172,8 +172,8 @@ foreach row $rows {
   }
   for {set x $x0} {$x < $x1} {incr x $step} {
     set free 1
-    foreach span $spans {
-      if {$x >= [lindex $span 0] && $x < [lindex $span 1]} {
+    foreach blocked $spans {
+      if {$x >= [lindex $blocked 0] && $x < [lindex $blocked 1]} {
         set free 0
         break
       }
