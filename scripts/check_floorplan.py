@@ -105,6 +105,13 @@ def read_def(path):
             blockages.append([int(value) / scale for value in coords])
     layout["blockages"] = blockages
 
+    regions = {}
+    if re.search(r"^REGIONS", text, re.M):
+        for name, coords in re.findall(r"^\s*- (\S+) ((?:\( -?\d+ -?\d+ \) ?)+)", section(text, "REGIONS", path), re.M):
+            values = [int(value) / scale for value in re.findall(r"-?\d+", coords)]
+            regions[name] = values[:4]
+    layout["regions"] = regions
+
     nets = {}
     for body in re.split(r"\n\s*- ", section(text, "NETS", path))[1:]:
         name = body.split()[0]
@@ -250,6 +257,38 @@ def main():
                      f"{name} has a {halo:g} um halo on its three closed edges")
         pin_edge = (box[0], box[3], box[2], box[3] + halo) if pins == "up" else (box[0], box[1] - halo, box[2], box[1])
         report.check(not any(overlaps(pin_edge, block) for block in layout["blockages"]), f"{name} keeps its pin edge free")
+    # west column, south to north: buffer 0 up, lanes 0 and 1, buffer 1 down, buffer 2 up, lanes 2 and 3, ...
+    order = [buffers[lane] for lane in sorted(buffers)]
+    bottoms = [macros_placed[name]["y"] for name in order]
+    report.check(bottoms == sorted(bottoms), f"chip buffers stacked south to north in lane order")
+    for lane, name in sorted(buffers.items()):
+        c = macros_placed[name]
+        width, height = masters[c["master"]]["size"]
+        region = layout["regions"].get(f"lane_{lane}")
+        if region is None:
+            report.check(False, f"lane {lane} has a placement region")
+            continue
+        rx0, ry0, rx1, ry1 = region
+        edge = c["y"] + height if c["orient"] == "FS" else c["y"]
+        beside = abs(ry0 - edge) < 0.01 if c["orient"] == "FS" else abs(ry1 - edge) < 0.01
+        if lane % 2 == 0 and lane + 1 in buffers:
+            partner = macros_placed[buffers[lane + 1]]
+            beside = beside and ry1 <= partner["y"] + 0.01
+        report.check(beside and rx1 <= c["x"] + width + 0.01,
+                     f"lane {lane}'s region {ry1 - ry0:.1f} um high against {name}'s pin edge")
+    if lanes >= 3:
+        gap = (macros_placed[buffers[1]]["y"] + masters[macros_placed[buffers[1]]["master"]]["size"][1],
+               macros_placed[buffers[2]]["y"])
+        writer = sorted(c["y"] for name, c in components.items() if name.startswith("u_sample_writer."))
+        middle = writer[len(writer) // 2] if writer else None
+        # the antenna pins and port registers keep to 150 um either side of the gap, and the writer with them
+        reach = 150.0
+        report.check(middle is not None and gap[0] - reach <= middle <= gap[1] + reach,
+                     f"the sample writer's middle row lies within {reach:.0f} um of the gap between the pairs "
+                     f"({middle} against {gap[0]:.1f} to {gap[1]:.1f} um)")
+    extra = sorted(name for name in layout["regions"] if name.startswith("lane_") and int(name[5:]) not in buffers)
+    report.check(not extra, f"no lane region without a lane {extra}")
+
     keepouts = [block for block in layout["blockages"]]
     intruders = [name for name, c in components.items()
                  if not masters.get(c["master"], {}).get("block") and c["master"] in masters and
