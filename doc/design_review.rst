@@ -3,13 +3,13 @@ Design review
 =============
 
 The plan was reviewed before design work by readers who had only the
-requirements and the plan. They worked concrete cases through it and
-recomputed its budgets from the kit's Liberty, LEF and datasheet files. The
-first review found nine faults, and the plan was corrected for each. A second
-review of the corrected plan, working through the arithmetic and the finger
-control, found five more cases, whose fixes are part of the specification.
-Revision 1.3 had a review of its own, given in the last section. Runs named
-``test=NAME`` are testbench runs on the case of that name.
+requirements and the plan. They worked concrete cases through it and recomputed
+its budgets from the kit's Liberty, LEF and datasheet files. The first review
+found nine faults, and the plan was corrected for each. A second review of the
+corrected plan, working through the arithmetic and the finger control, found
+five more cases, whose fixes are part of the specification. Revision 1.3 and
+releases 2.0 and 3.0 had reviews of their own, given in the later sections.
+Runs named ``test=NAME`` are testbench runs on the case of that name.
 
 First review
 ============
@@ -437,17 +437,20 @@ findings are B1 to B8. The plan was corrected for each.
      - the event line's check that no two events fall in one tick, in every
        bench run
    * - B8
-     - No run of the locked testbench has an event whose segment lies
-       before its finger's offset, so the user segment's wrap at 1,200 in
-       the event line is never reached there, and a mutant in that branch
-       would survive the mutant check.
+     - No run of the testbench as locked for release 2.0 had an event whose
+       segment lay before its finger's offset, so the user segment's wrap at
+       1,200 in the event line was never reached there, and a mutant in that
+       branch would survive the mutant check.
      - low
      - None in the design. The line has its own testbench across the frame
-       wrap at three, four and five lanes.
-     - ``make test-line``, in CI; a survivor there is listed. In the whole
-       block, the ``framewrap`` case in the ``zeroweak`` run
-       (``tb/additions.patch``, run wrap-1), which waits for the renewal of
-       the testbench's lock
+       wrap at three, four and five lanes, and the renewed testbench plays
+       the ``framewrap`` case in its ``zeroweak`` run.
+     - ``make test-line``, in CI, where a survivor is listed. In the whole
+       block, the ``framewrap`` case in the ``zeroweak`` run, which both
+       wrap-branch mutants of run wrap-1 fail at three lanes (run wrap-2).
+       The line's check finds finger 1 of segment 1 leaving with data symbol
+       6 (wrap constant 1,201) or 429 (wrap select held at 0) where it
+       arrived with 5
 
 The second reading also recomputed, and found to hold, the step-rate demand at
 three, four and five lanes against one step every four cycles, the
@@ -460,3 +463,110 @@ table's safety across the frame wrap, a core reset and samples that stop,
 that a finger's configuration cannot change while an event of it is in the
 line, the rebuilt user, symbol index and user boundary, the ``u_ftab``
 schedule, and the register counts of both units.
+
+
+Review of release 3.0
+=====================
+
+The plan of release 3.0, the four-lane derivative of release 2.0, was reviewed
+once before design work by one reader who had only the requirements and the
+plan. The reader worked the four-lane schedule, the lock plan and the budgets
+by hand and reported four faults, F1 to F4, and could show no fifth. Two of
+them, F2 and F4, are answered by the specification of release 2.0, which the
+reader did not have. The plan's wording was corrected where it misled, and
+every finding has a test or run at four lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - case
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covering test or run
+   * - F1
+     - The model and the case generator were to stay outside the lock while
+       the cases were written again for four lanes. A four-lane run that
+       disagreed with the model could then be called a model defect, the
+       model's arbitration edited to match the RTL and the case written
+       again, and at the freeze a late convergence would be locked in as
+       expected output. A shortened frame-wrap case would pass the open lock
+       as well. A mutant that rounds a lane's start offset,
+       floor(40 l / ``LANES``), up instead of down is equivalent at four
+       lanes and cannot be killed there.
+     - high
+     - The model and the case generator are locked, unchanged from release
+       2.0, before ``LANES`` changes. Only the cases are left out of the
+       lock, and they must equal what that model writes at four lanes. A
+       model defect that a four-lane run shows is listed with its failing
+       case and not fixed until the next review unlocks the model. The
+       design file keeps its twelve runs. A mutant that is equivalent at
+       four lanes alone is shown equivalent and listed, and the draw is not
+       changed.
+     - the lock check in CI (``signoff run --only lock``); the cases written
+       again by the locked model at four lanes (``make cases``); the mutant
+       check at four lanes (run bench-2)
+   * - F2
+     - A disabled finger's configuration could change under the combiner.
+       Fingers 40 to 43 are disabled after their last data symbol, a new
+       user is written into them at once, and the event line rebuilds the
+       old symbol's event from the new word about 640 cycles later.
+     - high as stated, answered by the specification
+     - None in the design. A finger is busy from its start to the second
+       segment start after its stop, and a configuration write while it is
+       busy gets ERROR (specification, sections Finger life cycle and Why
+       the rebuilt fields are the event's own). The plan now says so, and
+       the specification restates the argument in four-lane cycles (section
+       Release 3.0, Configuration under the event line), by which the line
+       has read the old word at least 1,227 cycles before a write can land.
+     - ``test=reconfig`` at four lanes: fingers 11, 19 and 47 are disabled
+       in mid-traffic, written during their drain with ERROR while busy,
+       and finger 47 takes a new user once it is idle, every symbol and
+       counter checked against the model
+   * - F3
+     - The asserted bounds did not prove the convergence deadline. For a
+       new user on fingers 92 to 95, the first covariance read within 80
+       cycles of the pilot symbol's completion, the hand-over 7 cycles later
+       and the sixteenth weight write within 593 cycles of it add up to 680
+       cycles, while the combiner reads the finger 640 cycles after its lane
+       result. Every assertion could pass while the finger's first data
+       symbol was combined without weights. The built figures (22 + 7 + 531)
+       meet the deadline, but nothing asserted it.
+     - medium
+     - A fourth simulation-only assertion checks that a new finger's
+       weight-valid flag is set before the combiner reads the weights for the
+       data symbol that completes with its first pilot symbol, and records the
+       smallest margin. The specification derives that margin as 82 cycles at
+       four lanes (section Release 3.0, Bounds and the convergence deadline).
+     - the fourth assertion in every bench run (run bound-2);
+       ``test=copies``, whose first four-finger user sits on fingers 92 to
+       95 at four lanes
+   * - F4
+     - A new finger that waited for a free convergence copy would form h from
+       a pilot symbol already overwritten in ``u_acc_cch``. With twelve new
+       fingers at one boundary, fingers 8 to 11 would take copies about 800
+       cycles later and read y after the finger's next first-segment write.
+     - medium as stated, answered by the specification
+     - None in the design. A finger that finds no free copy at its hand-over
+       stays invalid and tries again at its next pilot symbol
+       (specification, section Tracking and convergence). The plan's
+       sentence that further new fingers wait for a free copy was
+       corrected.
+     - ``test=allfingers`` at four lanes, every finger enabled at once,
+       checked symbol by symbol against the model
+
+The review also checked, and found to hold, lane results every 10 cycles and
+continuous across the segment boundary, the port loads of the chip buffers,
+the accumulators and the covariance, weight and finger table memories at four
+lanes, six of every ten issue slots free after tracking with four copies
+stepping within 35 cycles, 1,440 ksps with the output FIFO receiving one
+symbol every 40 cycles, the macro area of 1,123,234 um2, an outline of about
+5.0 to 5.1 mm2 at 3:2, the west column with four buffers, two channels of
+about 500 um and lane regions at about 37%, a middle column of about 1,130 um,
+and lane results that reach the accumulator at the south-east corner from the
+north-west channel within the derated period with repeaters. Its estimate of
+the standard-cell area from release 2.0's routed outline, about 1,576,000 um2
+at four lanes, lay 3% above the plan's. The outline is drawn from the
+synthesis, which gave 1,567,177 um2 at the scan twins' area (specification,
+section Release 3.0, Outline and floorplan).

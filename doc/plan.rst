@@ -11,8 +11,9 @@ each user into 16-bit I/Q soft symbols for the decoder. It is built in IHP
 SG13G2 with the kit's single-port SRAMs and runs at 30 clock cycles a chip.
 
 The parameter ``LANES`` (3 to 5) sets the size. Each lane serves 24 fingers, so
-the block has ``NF`` = 24 ``LANES`` fingers. The block is built with three
-lanes, which gives 72 fingers and eight SRAM macros. A finger number is seven
+the block has ``NF`` = 24 ``LANES`` fingers. Release 3.0 is built with four
+lanes, which gives 96 fingers and nine SRAM macros, and releases 1.0 to 2.0
+were built with three (72 fingers, eight macros). A finger number is seven
 bits wide everywhere. The ports and registers are specified in the baobab-rake
 interface document. This document gives the function, the arithmetic and the
 physical plan.
@@ -592,9 +593,9 @@ Sizes and margins
 Lanes
 -----
 
-``LANES`` was set after the first synthesis of the complete block to the value
-whose cell count lies nearest the planned 32,000 cells. The counts below
-include the SRAM macros.
+``LANES`` was first set after the first synthesis of the complete block, to
+the value whose cell count lay nearest the planned 32,000 cells. The counts
+below include the SRAM macros.
 
 .. list-table:: First synthesis at each lane count
    :header-rows: 1
@@ -621,15 +622,20 @@ include the SRAM macros.
      - 114,445
      - 3,003,967
 
-Three lanes give the count nearest 32,000, so the block is built with
-``LANES`` = 3. It has 72 fingers in three lanes of 24 and eight macros: three
-512x64 chip buffers and the five memories of the back end. All three counts lie
-far above the planned 32,000 cells.
+Three lanes gave the count nearest 32,000, and releases 1.0 to 2.0 were built
+with ``LANES`` = 3, which gives 72 fingers in three lanes of 24 and eight
+macros (three 512x64 chip buffers and the five memories of the back end). All
+three counts lie about three times above the planned 32,000 cells. Release
+3.0 is built with ``LANES`` = 4, the planned size, because a sector that serves
+24 users of four fingers needs 96 fingers (section Release 3.0). It has four
+chip buffers and nine macros.
 
-The throughput goal is 360 ksps of soft symbols a lane, so the goal for the
-three lanes built is 1,080 ksps. That is the full load of 18 users of four
-fingers at SF 64, each giving 40 symbols a slot (720 symbols in 2,560 chips at
-3.84 Mchip/s). The sign-off's limits give the goal in this three-lane form.
+The throughput goal is 360 ksps of soft symbols a lane. At three lanes that is
+1,080 ksps, the full load of 18 users of four fingers at SF 64, each giving 40
+symbols a slot (720 symbols in 2,560 chips at 3.84 Mchip/s). At four lanes it
+is 1,440 ksps from 24 such users (960 symbols a slot). The sign-off's limits
+hold the three-lane goal until the RTL freeze of release 3.0, where it is
+restated for four lanes.
 
 Chip buffer
 -----------
@@ -733,13 +739,15 @@ segment period in that segment.
      - 384
      - 480
 
-At the built three lanes each chip buffer is busy in 832 and ``u_cov`` in 576
-of the 960 cycles, and every other port in at most 448. A convergence adds two
-``u_wgt`` writes, at most four every two segments, and the bus uses ``u_ftab``
-in the cycles the lanes and the combiner leave (section Combiner event line).
-The covariance pipeline is still built for five lanes, where a pilot segment
-fills the ``u_cov`` port with one finger every eight cycles, so it never stalls
-and overlaps one finger's writes with the next finger's reads.
+At three lanes each chip buffer is busy in 832 and ``u_cov`` in 576 of the 960
+cycles, and every other port in at most 448. A convergence adds two ``u_wgt``
+writes, at most four every two segments, and the bus uses ``u_ftab`` in the
+cycles the lanes and the combiner leave (section Release 2.0, Combiner event
+line). The covariance pipeline is still built for five lanes, where a pilot
+segment fills the ``u_cov`` port with one finger every eight cycles, so it
+never stalls and overlaps one finger's writes with the next finger's reads.
+Section Release 3.0, Lane schedule and memory ports, gives the loads at four
+lanes with their margins.
 
 Power-iteration step
 --------------------
@@ -862,11 +870,13 @@ Floorplan and clock tree
 The block is flat: one level, ``baobab_rake``, is synthesized, placed and
 signed off, and each lane is kept beside its chip buffer by a placement region.
 The outline is a 3:2 landscape rectangle at 53% starting utilization of cells
-and macros, drawn for three lanes and fixed at RTL freeze from the cell area
-then. The eight macros take 0.97 mm2, so the planned 650,000 um2 of cells gives
-about 2.14 mm by 1.43 mm (2.25 mm by 1.5 mm with the nine macros of four lanes,
-2.33 mm by 1.56 mm at five lanes). The 1.48 mm2 of cells of the first
-synthesis at three lanes would give about 2.64 mm by 1.76 mm.
+and macros, drawn for the lane count built and fixed at RTL freeze from the
+cell area then (three lanes up to release 2.0, four in release 3.0, section
+Release 3.0, Outline and floorplan). The eight macros take 0.97 mm2, so the
+planned 650,000 um2 of cells gives about 2.14 mm by 1.43 mm (2.25 mm by 1.5 mm
+with the nine macros of four lanes, 2.33 mm by 1.56 mm at five lanes). The 1.48
+mm2 of cells of the first synthesis at three lanes would give about 2.64 mm by
+1.76 mm.
 
 Release 1.2's RTL was frozen, and with it the outline: a die of 2,716.8 um by
 1,822.0 um (4,949,901 um2), whose core holds the frozen RTL's cells, counted at
@@ -970,7 +980,7 @@ on standard-cell rows: rows of points 120 um apart, points 240 um apart along
 each row, and every other row offset by 120 um. On such a lattice every point
 of the plane lies within 120 um of a lattice point in Manhattan distance. One
 more cluster stands at the middle (the median cell) of each unit: the sample
-writer, the three lanes, the finger table, the accumulator, the covariance
+writer, each lane, the finger table, the accumulator, the covariance
 unit, the power iteration, the combiner, the registers (``u_regs``) and the bus
 slave (``u_ahb``). More are added wherever a row site is still further than
 120 um and a row from every cluster, which happens beside the SRAMs, whose
@@ -1805,15 +1815,17 @@ The RTL carries simulation checks on the line, active in every testbench run:
   second word comes back before it leaves,
 * two events never fall within one tick, and the skid buffer never overflows.
 
-No run of the locked testbench has an event whose segment lies before its
-finger's offset, so none takes the branch that adds 1,200. A testbench of the
-line alone (``tb/rake_comb_delay_tb.v``, ``make test-line``) covers it at
-three, four and five lanes. It sends events at random spacings of ``TICK`` to
-3 ``TICK`` - 1 cycles over 40 segments from segment 1,190 across the frame
-wrap, with random offsets, spreading factors and users, answers the
-configuration reads two cycles after each request as the finger table does,
-takes three events in four at the output, and compares every event that
-leaves with the one it sent.
+The ``framewrap`` case of the ``zeroweak`` run has events whose segment lies
+before their finger's offset, which take the branch that adds 1,200 in the
+whole block, and both mutants of that branch in run wrap-1 fail that run at
+three lanes (run wrap-2). A testbench of the line alone
+(``tb/rake_comb_delay_tb.v``, ``make test-line``) covers the branch at three,
+four and five lanes. It sends events at random spacings of ``TICK`` to 3
+``TICK`` - 1 cycles over 40 segments from segment 1,190 across the frame wrap,
+with random offsets, spreading factors and users, answers the configuration
+reads two cycles after each request as the finger table does, takes three
+events in four at the output, and compares every event that leaves with the one
+it sent.
 
 Transition target of the touch-up
 ---------------------------------
@@ -1877,6 +1889,553 @@ project's timing report (``make timing-report``) therefore gives the worst
 data and the worst clock transition at each mode and corner against the
 constraints' two limits, with their margins, and fails over either.
 
+
+Release 3.0
+===========
+
+Release 3.0 is release 2.0 built with ``LANES`` = 4, which gives 96 fingers in
+four lanes of 24, four chip buffers and nine SRAM macros. The product serves 24
+users of four fingers in each sector, and those 96 fingers need the fourth
+lane. Releases 1.0 to 2.0 carry three lanes because the first synthesis at
+three lay nearest the cell estimate, which every accepted lane count exceeds
+about threefold (section Sizes and margins, Lanes).
+
+The RTL of release 2.0 is written for three, four and five lanes, so the
+parameter is the only planned change to it. ID then reads 0xBA0B_0104, with
+the lane count in bits [3:0] and the metal revision 1 in bits [11:8]. Any other
+change to the RTL needs a reason from a failing run, assertion or report at
+four lanes, recorded with the change. The following stay as in release 2.0:
+
+* ports, port names and port budgets, clocks, modes, resets and their minimum
+  lengths,
+* the memories' roles and word layouts (section Sizes and margins, Memories),
+* the finger life cycle, the convergence copy rule and the 16-entry output
+  FIFO,
+* the step bound (36 cycles, budget 32), the sixteenth weight write within
+  593 cycles of the hand-over and the first pilot read within 80 cycles of
+  the symbol's completion,
+* the idle-power bar, the spare-cell plan, the project's own checks and the
+  whole sign-off,
+* the eight scan chains and their ports, whose core chains take the fourth
+  lane's registers.
+
+Release 2.0 stays buildable from commit 1f79f85 (run release-2.0).
+
+.. list-table:: Release 2.0 and release 3.0
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 2.0, three lanes
+     - release 3.0, four lanes
+   * - fingers
+     - 72
+     - 96
+   * - SRAM macros
+     - eight (four 512x64, four 256x64)
+     - nine (five 512x64, four 256x64)
+   * - macro area (um2)
+     - 973,132
+     - 1,123,234
+   * - ID
+     - 0xBA0B_0103
+     - 0xBA0B_0104
+   * - spacing of lane results (cycles)
+     - 13 or 14
+     - 10
+   * - soft-symbol rate at full load (ksps)
+     - 1,080
+     - 1,440
+   * - cells and registers at synthesis
+     - 90,401 and 11,225
+     - 96,921 and 12,156
+   * - die (um)
+     - 2,647.68 by 1,765.26
+     - 2,784.00 by 1,855.98
+
+Lane schedule and memory ports
+------------------------------
+
+Finger n runs in lane n mod 4, in slot n div 4, and lane l starts its slots
+floor(40 l / 4) = 10 l cycles after lane 0. Slot s of lane l therefore starts
+10 l + 40 s = 10 n cycles after lane 0's slot 0. Each lane reports its result
+in cycle 38 of the slot, and results leave the lanes in finger order exactly
+10 cycles apart. Finger 95 reports 988 cycles after lane 0's slot 0
+and finger 0 again at 998, so the spacing holds across the segment boundary.
+
+.. list-table:: Lane start offsets at four lanes
+   :header-rows: 1
+   :widths: 10 20 30 40
+
+   * - lane
+     - start offset (cycles)
+     - fingers
+     - slot s starts (cycles after lane 0's slot 0)
+   * - 0
+     - 0
+     - 0, 4, 8, ... 92
+     - 40 s
+   * - 1
+     - 10
+     - 1, 5, 9, ... 93
+     - 10 + 40 s
+   * - 2
+     - 20
+     - 2, 6, 10, ... 94
+     - 20 + 40 s
+   * - 3
+     - 30
+     - 3, 7, 11, ... 95
+     - 30 + 40 s
+
+A slot reads 32 samples and is delayed by at most three sample writes, which
+makes at most 35 of its 40 cycles. A lane whose clock has just opened can be
+up to 15 cycles off its offset in the first slot of a starting finger, which
+completes no symbol (section Lane schedule).
+
+The worst segment period is one in which every finger completes a pilot
+symbol and a data symbol. The table gives each memory's port accesses in that
+period at four lanes.
+
+.. list-table:: Port accesses per segment period at four lanes (960 cycles)
+   :header-rows: 1
+   :widths: 16 50 12 12
+
+   * - memory
+     - accesses
+     - busy
+     - free
+   * - each ``u_cbuf``
+     - 24 fingers x 32 lane reads, 64 sample writes
+     - 832
+     - 128
+   * - ``u_acc_cch``
+     - accumulator 96 x 4, covariance unit 96 x 2, power iteration at most
+       16 (two reads for each sixteenth step)
+     - 592
+     - 368
+   * - ``u_acc_dch``
+     - accumulator 96 x 4, combiner 96 x 2
+     - 576
+     - 384
+   * - ``u_cov``, pilot segment
+     - 96 x (4 reads + 4 writes)
+     - 768
+     - 192
+   * - ``u_wgt``
+     - tracking 96 x (2 reads + 2 writes), combiner 96 x 2, convergence at
+       most 16 writes
+     - 592
+     - 368
+   * - ``u_ftab``
+     - lanes 96 x (2 reads + 1 write), combiner 96 x 1
+     - 384
+     - 576 for the bus
+
+A convergence holds its copy for at least 502 cycles after its first step,
+so each of the four copies ends at most twice in a period, and the power
+iteration reads ``u_acc_cch`` and writes ``u_wgt`` at most 16 times each for
+sixteenth steps. The covariance pipeline never stalls at four lanes, because
+its port carries one finger every eight cycles and pilot symbols come at most
+one every ten.
+
+The lanes use ``u_ftab`` in phases 1 to 3 of their slots, and their slots start
+10 cycles apart, which keeps them from meeting. The combiner reads at most once
+a tick of 10 cycles. In any 40 cycles the lanes and the combiner take at most
+12 + 4 = 16 cycles of the port, which leaves 24 for the bus. A lane waits at
+most one cycle for a combiner read and a bus access at most 4 cycles, as at
+three lanes (section Release 2.0, Combiner event line, ``u_ftab`` port
+schedule).
+
+Power iteration
+---------------
+
+The unit issues one step every four cycles, 240 issue slots in a segment
+period, alternately tracking slots (phase 7 of the issue grid) and convergence
+slots (phase 3). In the worst pilot segment the lanes complete a pilot symbol
+every 10 cycles. Because the covariance unit launches one finger every eight
+cycles, no pilot symbol waits behind another, and its hand-overs come 8 or 16
+cycles apart on its eight-cycle grid. Each hand-over sets the issue grid so
+that its tracking step issues in the next cycle, and a tracking step takes 7 +
+1 + 24 = 32 cycles from the first covariance read, 4 fewer than the
+requirement's 36.
+
+.. list-table:: Issue slots in the worst pilot segment at four lanes
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - slots
+     - in 40 cycles
+     - in 960 cycles
+   * - issue slots
+     - 10
+     - 240
+   * - tracking slots
+     - 5
+     - 120
+   * - tracking steps (one per hand-over)
+     - 4 at most
+     - 96
+   * - convergence slots
+     - 5
+     - 120
+   * - slots free after tracking
+     - 6
+     - 144
+
+The four copies take the convergence slots in turn, and each copy has a slot
+every 32 cycles, against the bound of 35. The demand at four lanes is 0.100
+tracking steps a cycle, of 0.125 in tracking slots, and 4 / 35 = 0.114
+convergence steps a cycle at the bound, of 0.125 in convergence slots. In
+all it is 0.214 of the 0.250 steps a cycle that the pipeline issues.
+
+.. list-table:: Convergence time at four lanes from the hand-over
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - part
+     - bound (cycles)
+     - built (cycles)
+   * - hand-over to the first step's issue
+     - 35
+     - 5 to 29
+   * - steps 2 to 16, issue to issue
+     - 15 x 35
+     - 15 x 32
+   * - sixteenth step, issue to the last weight write
+     - 24
+     - 22
+   * - total
+     - 584 (593 asserted)
+     - 531 at most
+
+A sixteenth step requests the two words of y from ``u_acc_cch`` in cycles
+i + 5 to i + 12. Within each 10 cycles after a lane result r the accumulator
+uses r + 1, r + 2, r + 4 and r + 5 and the covariance unit r + 8 and r + 9,
+which leaves four cycles in ten free, and every window of eight cycles holds
+at least two of them. Both words are therefore granted by i + 12, as the RTL
+check requires.
+
+Combiner event line
+-------------------
+
+At four lanes the line ticks every ``TICK`` = floor(40 / 4) = 10 cycles and
+has ``STAGES`` = ceil(638 / 10) + 1 = 65 stages. Lane results come exactly 10
+cycles apart. Events therefore arrive at most one a tick, and the combiner
+reads ``u_ftab`` at most once a tick.
+
+.. list-table:: Event line at four lanes
+   :header-rows: 1
+   :widths: 52 48
+
+   * - figure
+     - value
+   * - cycles in the line, from the report to leaving
+     - (65 - 1) x 10 + 1 = 641 to 65 x 10 = 650
+   * - configuration word usable, after the move into the last stage
+     - 4 cycles
+   * - event leaves, after that move
+     - 10 cycles, so 6 cycles to spare
+   * - line registers, 8 bits a stage
+     - 520
+   * - tick, segment table, request, configuration fields, user boundary
+       and skid buffer
+     - 180
+   * - all registers (release 1.3's line of 25 bits a stage: 1,755)
+     - 700
+
+Bounds and the convergence deadline
+-----------------------------------
+
+Let C be the cycle in which ``u_acc_cch`` takes the write of a pilot
+symbol's second word and F the first ``u_cov`` read of the same finger after
+it. From C the covariance unit has the symbol in its queue by C + 2, reads
+both words of y in C + 3 and C + 4, which the accumulator leaves free at four
+lanes, and holds them ready by C + 6. The finger is launched in the next
+phase 0 of the covariance grid, 7 to 14 cycles after C, and F follows 8
+cycles after the launch. With no pilot symbol ahead of it at four
+lanes, F - C is 15 to 22 cycles.
+
+The data symbol that completes with a new finger's first pilot symbol comes
+in the same lane result. The accumulator reports it to the event line at
+C + 1, the line holds it for 641 cycles or more, and the combiner checks the
+finger's weight-valid flag for it no earlier than C + 642.
+
+.. list-table:: Bounds at four lanes
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - bound
+     - asserted
+     - derived worst case
+     - margin (cycles)
+   * - tracking step, first covariance read to the last weight write
+     - 32 (36 required)
+     - 32
+     - 4 to the requirement
+   * - first ``u_cov`` read after the symbol's completion (F - C)
+     - 80
+     - 22
+     - 58
+   * - sixteenth weight write after the hand-over
+     - 593
+     - 531
+     - 62
+   * - new finger's weight-valid flag after C
+     - before the combiner's check, C + 642 at the earliest
+     - 22 + 7 + 531 = 560
+     - 82
+
+The first three bounds together allow 80 + 7 + 593 = 680 cycles from C to
+the weights of a new finger, 38 cycles past the combiner's check. They do
+not prove by themselves that a new finger contributes to its first data
+symbol. A fourth simulation-only assertion closes that gap. For every
+convergence that starts from a new finger's first pilot symbol and meets no
+zero norm, the finger's weight-valid flag must be set before the combiner
+reads the weights for the data symbol that completed with that pilot symbol,
+and the smallest margin of a run is recorded. The bounds also keep the
+sixteenth step's read of y ahead of the finger's next first-segment write at
+C + 960. The read comes by F + 528 as built, C + 550 at four lanes, and by
+C + 670 at the asserted bounds.
+
+The copies case places its first four-finger user on fingers 92 to 95, the
+last slot of every lane, whose results leave the lanes last in the segment.
+Three of them converge on the user's first pilot symbol and the fourth waits
+for its next one under the copy rule.
+
+Configuration under the event line
+----------------------------------
+
+The event line reads an event's configuration word from ``u_ftab`` shortly
+before the event leaves, more than 630 cycles after it arrives, and the word
+must still be the one that the lane used. A finger is busy from its start
+until the second segment start after its stop, and a configuration write
+while it is busy gets ERROR (section Finger life cycle). Let b be the first
+cycle of the slot that produced the event. The lane read the word at about
+b - 37 and the event reaches the line at b + 44. At four lanes the event
+spends at most 650 cycles in the line, which puts the line's read by b + 694.
+The finger is active from b + 2, it stops no earlier than the lane's next
+visit at b + 960, and it stays busy at least 961 cycles after the stop. No
+write lands from b + 2 to b + 1,921, which covers the line's read with 1,227
+cycles to spare. The writes that could land before b + 2 are those of section
+Why the rebuilt fields are the event's own, and they do not depend on the lane
+count.
+
+.. list-table:: Finger n stopped after its last slot in period k
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - event
+     - cycle after lane 0's slot 0 of period k
+     - finger 43
+   * - the finger's last slot starts (b)
+     - 10 n
+     - 430
+   * - event reaches the line
+     - b + 44
+     - 474
+   * - line reads the configuration word, at the latest
+     - b + 694
+     - 1,124
+   * - the lane's next visit finds ``en_req`` clear and stops the finger
+     - b + 960
+     - 1,390
+   * - busy falls at the segment start of period k + 3
+     - about 2,880
+     - about 2,880
+   * - busy after the stop
+     - 1,920 - 10 n, 970 to 1,920
+     - 1,490
+
+A host that disables fingers 40 to 43 after their last data symbol and
+writes a new user into them at once therefore gets ERROR until the segment
+start of period k + 3, more than 1,700 cycles after the line has read the old
+word. The reconfig case runs this at four lanes with fingers 11, 19 and 47.
+
+Throughput
+----------
+
+At full load 24 users of four fingers run at SF 64. Each user gives 40
+symbols in a 2,560-chip slot, 960 symbols a slot in all, which at
+3.84 Mchip/s is 1,440 ksps, 360 ksps a lane. In a segment in which every
+user completes a data symbol, a user's four fingers reach the combiner within
+40 cycles, and the output FIFO receives one symbol every 40 cycles.
+
+Outline and floorplan
+---------------------
+
+The outline is drawn from the first synthesis at four lanes (``make synth`` and
+``make outline`` at commit f9d8970) by the rule of section Release 2.0, Outline
+and floorplan. Every flip-flop counts at its scan twin's area and the macros at
+their own, the cells and macros fill 53% of the core in a 3:2 die, and the core
+is a whole number of sites of 0.48 um and rows of 3.78 um, with margins of
+10.08 um and 11.34 um. The flow's settings give the die and core as these
+numbers.
+
+.. list-table:: Outline at four lanes
+   :header-rows: 1
+   :widths: 52 48
+
+   * - figure
+     - value
+   * - synthesized cells and registers
+     - 96,921 and 12,156
+   * - standard cells as synthesized
+     - 1,390,731 um2
+   * - standard cells at their scan twins' area
+     - 1,567,177 um2
+   * - macros (five 512x64, four 256x64)
+     - 1,123,234 um2
+   * - core
+     - 5,758 sites by 485 rows, 2,763.84 um by 1,833.30 um
+   * - utilization of the core
+     - 53.10%
+   * - die
+     - 2,784.00 um by 1,855.98 um, 5,167,048 um2
+   * - against release 2.0 (4,673,844 um2)
+     - 10.6% more
+
+The estimate before synthesis was about 5.1 mm2, from about 1,530,000 um2
+of standard cells.
+
+The floorplan keeps the columns of section Floorplan and clock tree, and the
+scripts place every macro from the core box and the instance names. The
+west column holds the four chip buffers as two facing pairs, each with the
+channel of two lanes between its pin edges. The east column keeps its five
+macros in release 2.0's order, moved by the new core height.
+
+.. list-table:: Macro places on the release 3.0 die (lower left corner, um)
+   :header-rows: 1
+   :widths: 30 16 18 18 18
+
+   * - macro
+     - orientation
+     - pins
+     - x
+     - y
+   * - ``u_cbuf[0]``
+     - MX
+     - up
+     - 49.92
+     - 11.34
+   * - ``u_cbuf[1]``
+     - R0
+     - down
+     - 49.92
+     - 718.20
+   * - ``u_cbuf[2]``
+     - MX
+     - up
+     - 49.92
+     - 933.66
+   * - ``u_cbuf[3]``
+     - R0
+     - down
+     - 49.92
+     - 1,640.52
+   * - ``u_acc_dch``
+     - MX
+     - up
+     - 1,989.12
+     - 11.34
+   * - ``u_acc_cch``
+     - R0
+     - down
+     - 1,989.12
+     - 502.74
+   * - ``u_cov``
+     - MX
+     - up
+     - 1,989.12
+     - 646.38
+   * - ``u_wgt``
+     - R0
+     - down
+     - 1,989.12
+     - 1,209.60
+   * - ``u_ftab``
+     - MX
+     - up
+     - 1,989.12
+     - 1,353.24
+
+A 512x64 macro is 784.48 um by 191.34 um and a 256x64 macro 784.48 um by
+118.78 um. The four chip buffers take 765.4 um of the column's height. Each
+lane channel is then 515.5 um high and each lane region 257.8 um, against
+378.7 um and 387.0 um in release 2.0.
+
+.. list-table:: Channels and regions at four lanes (um)
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - channel or region
+     - x
+     - y
+   * - lane 0 region
+     - 10.1 to 834.4
+     - 202.7 to 460.4
+   * - lane 1 region
+     - 10.1 to 834.4
+     - 460.4 to 718.2
+   * - sample writer's gap, at the west edge between the pairs
+     - from 10.1
+     - 909.5 to 933.7
+   * - lane 2 region
+     - 10.1 to 834.4
+     - 1,125.0 to 1,382.8
+   * - lane 3 region
+     - 10.1 to 834.4
+     - 1,382.8 to 1,640.5
+   * - middle column, outside the halos
+     - about 844 to 1,979
+     - whole core height
+   * - accumulator channel
+     - 1,989.1 to 2,773.9
+     - 130.1 to 502.7
+   * - covariance and combiner channel, with the ``sym_`` pins at its east end
+     - 1,989.1 to 2,773.9
+     - 837.7 to 1,209.6
+   * - covariance update region, in that channel
+     - 1,989.1 to 2,773.9
+     - 837.7 to 1,068.3
+   * - register and finger table channel, under the AHB pins
+     - 1,989.1 to 2,773.9
+     - 1,472.0 to 1,844.6
+
+Each lane region is 824.3 um by 257.8 um and holds about 4,170 to 4,200
+cells. At an estimated 72,000 um2 of cells a lane at their scan twins' area,
+a region is about 34% full. The middle column is about
+1,135 um wide outside the halos, 1,154.7 um between the macro edges against
+1,018.4 um in release 2.0. The east channels are about 372 um high.
+
+.. list-table:: Pins at four lanes
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - side
+     - pins
+     - ports
+   * - west
+     - 66
+     - ``ant_valid``, ``ant_frame``, ``ant_sample[63:0]``, centred on
+       the sample writer's gap
+   * - east
+     - 51
+     - the ``sym_`` ports, at the east end of the covariance and combiner
+       channel
+   * - north
+     - 88
+     - the AHB-Lite ports, over the register and finger table channel
+   * - south
+     - 20
+     - ``clk_core``, ``rst_core_n``, ``scan_en``, ``scan_mode``,
+       ``scan_in[7:0]``, ``scan_out[7:0]``
+
+The pins keep their layers and shapes, and each interface is placed inside
+the window that the floorplan takes from the macros (integration notes,
+section Pins).
+
+
 Verification
 ============
 
@@ -1895,7 +2454,8 @@ compares every soft symbol and counter with the case files.
    * - run
      - purpose
    * - ``workload``
-     - full load, 72 fingers, measures ``soft_symbol_ksps`` over whole slots
+     - full load, every finger (96 at four lanes), measures
+       ``soft_symbol_ksps`` over whole slots
        against the goal under Lanes, and gives the activity for power
    * - ``idle``
      - samples without fingers, the idle power activity; then, after both
@@ -1918,10 +2478,11 @@ compares every soft symbol and counter with the case files.
      - full-scale input at SF 256 and look-backs 0 and 383
    * - ``zeroweak``
      - zero pilot, failed antenna and a weak finger; then, after both
-       resets and once the testbench is renewed, the ``framewrap`` case:
+       resets, the ``framewrap`` case:
        two users start in the last ten segments of a frame, so every event
        of theirs in the next frame has its segment before its finger's
-       offset and takes the wrap of section Combiner event line
+       offset and takes the wrap of section Release 2.0, Combiner event
+       line
    * - ``reset_core``, ``reset_bus``
      - each reset at its minimum length in mid-traffic, with a transfer in
        flight and one in the first cycle after the release; ``reset_bus``
@@ -1938,13 +2499,11 @@ asynchronously), and that a disabled finger has cleared BUSY and VALID five
 segments after the write that disabled it.
 
 The sign-off takes twelve runs at most, so the ``reset_both`` case runs inside
-the ``reset_bus`` run, and the ``framewrap`` case is to run inside the
-``zeroweak`` run. Its case set is written with the others, but the locked
-testbench does not know its name, so the change that adds it
-(``tb/additions.patch``) waits for the renewal of the lock. The case needs
-1,220 segments, because a finger starts only at its user's frame start and the
-segment index wraps only after a whole frame. The ``zeroweak`` run then takes
-about 1.29 million cycles, fewer than the ``frame_slip`` run.
+the ``reset_bus`` run and the ``framewrap`` case inside the ``zeroweak`` run.
+The ``framewrap`` case needs 1,220 segments, because a finger starts only at
+its user's frame start and the segment index wraps only after a whole frame.
+The ``zeroweak`` run then takes about 1.29 million cycles, fewer than the
+``frame_slip`` run.
 
 The ``set_with_clear`` case
 needs the cycle in which a STATUS write clears the bit, which only the
