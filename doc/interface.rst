@@ -216,7 +216,7 @@ Registers are 32-bit words at byte addresses ``haddr[11:0]``.
    * - 0x000
      - ID
      - RO
-     - 0xBA0B_0000 + ``LANES`` on 1.2, 0xBA0B_0100 + ``LANES`` on 1.3
+     - 0xBA0B_0000 + ``LANES`` on 1.2, 0xBA0B_0100 + ``LANES`` from 1.3 on
      - [11:8] metal revision, [3:0] ``LANES``
    * - 0x004
      - CTRL
@@ -282,8 +282,11 @@ Registers are 32-bit words at byte addresses ``haddr[11:0]``.
 
 The table covers release 1.2 and revision 1.3, which differ only in ID and
 STATUS. ID bits [11:8] give the metal revision, 0 on release 1.2 and 1 on
-revision 1.3. As built, ``LANES`` is 3, so ID reads 0xBA0B_0003 on release 1.2
-and 0xBA0B_0103 on revision 1.3, and ``NF`` is 72. STATUS bits [31:3] read 0,
+revision 1.3 and on releases 2.0 and 3.0, which keep revision 1.3's registers.
+Releases 1.2 to 2.0 are built with ``LANES`` = 3, so ID reads 0xBA0B_0003 on
+release 1.2 and 0xBA0B_0103 on revision 1.3 and release 2.0, with ``NF`` = 72.
+Release 3.0 is built with ``LANES`` = 4, so ID reads 0xBA0B_0104 and ``NF`` is
+96. STATUS bits [31:3] read 0,
 and so does bit 2 on release 1.2. CTRL bits outside its two fields read 0. A
 forget shift of 0 reads back as 0 and acts as 1 (lambda = 1 - 2^-m). The
 out_shift scales the soft symbols, and its reset value of 16 suits a lightly
