@@ -94,10 +94,15 @@ if {[dict size $drivers]} {
         puts "touch-up: $name from $master to $bigger"
         continue
       }
-      if {![llength $loads]} {
-        error "touch-up: $name ($master) has no larger size and no load over the target"
-      }
       set output [get_pins -of_objects $cell -filter "direction == output"]
+      # Only the driver's own pin read over the target (an sg13g2_and2_2 on the four-lane die), so the repeater
+      # takes every load of its net.
+      if {![llength $loads]} {
+        set loads [get_full_name [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]]
+      }
+      if {![llength $loads]} {
+        error "touch-up: $name ($master) has no larger size and drives no load"
+      }
       lassign [pin_centre [get_full_name $output]] x y
       set sum_x 0.0
       set sum_y 0.0
