@@ -489,9 +489,15 @@ module baobab_rake #(
     reg [NF-1:0] late;
     reg [NF-1:0] first_read;
     reg [31:0] largest;
+    integer largest_finger;
+    integer pilot_checks;
     integer f;
 
-    initial largest = 32'd0;
+    initial begin
+        largest = 32'd0;
+        largest_finger = 0;
+        pilot_checks = 0;
+    end
 
     always @* begin
         late = {NF{1'b0}};
@@ -525,9 +531,11 @@ module baobab_rake #(
             if (late[f])
                 $error("pilot read bound: finger %0d not read from u_cov within %0d cycles of its symbol's completion at cycle %0d",
                        f, PILOT_READ_BOUND, completed[f]);
+            if (first_read[f])
+                pilot_checks = pilot_checks + 1;
             if (first_read[f] && bound_cycle - completed[f] > largest) begin
                 largest = bound_cycle - completed[f];
-                $display("pilot read bound: largest F - C = %0d cycles (finger %0d)", largest, f);
+                largest_finger = f;
             end
         end
 `endif
@@ -645,6 +653,131 @@ module baobab_rake #(
         .invalid_inc   (invalid_inc),
         .drop_inc      (drop_inc)
     );
+
+`ifndef SYNTHESIS
+    // weight valid margin
+    // a new finger whose hand-over took a convergence copy must have its weight-valid flag set when the combiner
+    // loads the data symbol that completed with that pilot symbol. a finger that found no free copy, had a zero y or
+    // norm, or was cleared meanwhile, converges on a later pilot symbol, so this one is not judged. events are taken
+    // only in cycles in which their unit's gated clock has an edge.
+    reg [31:0] margin_cycle;
+    reg [NF-1:0] pilot_data;
+    reg [NF-1:0] owed;
+    reg [NF-1:0] flag_seen;
+    reg [31:0] flag_set [0:NF-1];
+    integer margin;
+    integer margin_smallest;
+    integer margin_finger;
+    integer margin_checks;
+    integer without_copy;
+    integer given_up;
+    integer n;
+
+    wire [6:0] load_finger = u_combiner.pending_finger;
+    wire pilot_load = comb_clk_en & u_combiner.fetch_load & pilot_data[load_finger];
+    wire [6:0] end_finger = u_power_iter.stage_finger[5];
+    wire zero_end = back_clk_en & u_power_iter.end_release & u_power_iter.stage_zero[5];
+    wire copy_taken = back_clk_en & u_power_iter.take;
+    wire no_copy = back_clk_en & u_power_iter.converge_start & ~u_power_iter.take_any;
+    wire cleared = back_clk_en & fin_clear;
+
+    initial begin
+        margin_cycle = 32'd0;
+        margin_smallest = 0;
+        margin_finger = 0;
+        margin_checks = 0;
+        without_copy = 0;
+        given_up = 0;
+    end
+
+    // cycle of each flag's setting
+    always @(posedge clk_core) begin
+        margin_cycle <= margin_cycle + 32'd1;
+        flag_seen <= wvalid;
+        for (n = 0; n < NF; n = n + 1)
+            if (wvalid[n] && !flag_seen[n])
+                flag_set[n] <= margin_cycle;
+    end
+
+    always @(posedge clk_core or negedge core_rst_n)
+        if (!core_rst_n) begin
+            pilot_data <= {NF{1'b0}};
+            owed <= {NF{1'b0}};
+        end else begin
+            if (back_clk_en && pil_valid && dat_valid)
+                pilot_data[pil_finger] <= 1'b1;
+
+            if (cleared && owed[fin_clear_finger]) begin
+                owed[fin_clear_finger] <= 1'b0;
+                given_up = given_up + 1;
+            end
+            if (zero_end && owed[end_finger]) begin
+                owed[end_finger] <= 1'b0;
+                given_up = given_up + 1;
+            end
+            if (no_copy)
+                without_copy = without_copy + 1;
+            if (copy_taken && u_power_iter.y_zero)
+                given_up = given_up + 1;
+            if (copy_taken && !u_power_iter.y_zero)
+                owed[cov_finger] <= 1'b1;
+
+            // the load samples the flag, and the u_wgt reads follow it
+            if (pilot_load) begin
+                pilot_data[load_finger] <= 1'b0;
+                owed[load_finger] <= 1'b0;
+            end
+            if (pilot_load && owed[load_finger] && !wvalid[load_finger])
+                $error("weight valid margin: finger %0d has no valid weights when the combiner loads the data symbol of its converged pilot symbol",
+                       load_finger);
+            if (pilot_load && owed[load_finger] && wvalid[load_finger]) begin
+                margin = margin_cycle - flag_set[load_finger];
+                if (margin_checks == 0 || margin < margin_smallest) begin
+                    margin_smallest = margin;
+                    margin_finger = load_finger;
+                end
+                margin_checks = margin_checks + 1;
+            end
+        end
+
+    // bound figures
+    // the figures are printed after 1,000 cycles without a check, so the last lines of a run hold its totals. a print
+    // at the end of the run would follow BENCH PASS, which must be the run's last line.
+    integer checks_now;
+    integer checks_last;
+    integer checks_printed;
+    integer quiet;
+
+    initial begin
+        checks_last = 0;
+        checks_printed = 0;
+        quiet = 0;
+    end
+
+    always @(posedge clk_core) begin
+        checks_now = u_power_iter.step_checks + u_power_iter.converge_checks + pilot_checks + margin_checks;
+        if (checks_now != checks_last)
+            quiet = 0;
+        else if (quiet < 1000)
+            quiet = quiet + 1;
+        checks_last = checks_now;
+        if (quiet == 1000 && checks_now != checks_printed) begin
+            $display("step bound: largest %0d cycles (limit %0d), %0d checks",
+                     u_power_iter.step_largest, u_power_iter.STEP_LATENCY_BOUND, u_power_iter.step_checks);
+            $display("convergence bound: largest %0d cycles (limit %0d), %0d checks",
+                     u_power_iter.converge_largest, u_power_iter.CONVERGE_BOUND, u_power_iter.converge_checks);
+            $display("pilot read bound: largest %0d cycles (finger %0d, limit %0d), %0d checks",
+                     largest, largest_finger, PILOT_READ_BOUND, pilot_checks);
+            if (margin_checks == 0)
+                $display("weight valid margin: smallest none, 0 checks, %0d without a free copy, %0d given up",
+                         without_copy, given_up);
+            else
+                $display("weight valid margin: smallest %0d cycles (finger %0d), %0d checks, %0d without a free copy, %0d given up",
+                         margin_smallest, margin_finger, margin_checks, without_copy, given_up);
+            checks_printed = checks_now;
+        end
+    end
+`endif
 
     // registers and bus crossing
     wire        bus_req;

@@ -923,13 +923,43 @@ end
 // weight write, so 600 cycles from the first covariance read
 reg [15:0] copy_handover [0:3];
 
+// the time is taken at 16 bits, because at the bound's 32 bits a
+// convergence across the counter's wrap would fail
+wire [15:0] converge_time = cycle_count - copy_handover[stage_copy[5]];
+
 always @(posedge clk)
     if (take)
         copy_handover[take_copy] <= cycle_count;
 
 always @(posedge clk)
     if (end_release && !stage_zero[5])
-        assert (cycle_count - copy_handover[stage_copy[5]] <= CONVERGE_BOUND);
+        assert (converge_time <= CONVERGE_BOUND);
+
+// figures of both bounds, printed by the top
+integer step_largest;
+integer step_checks;
+integer converge_largest;
+integer converge_checks;
+
+initial begin
+    step_largest = 0;
+    step_checks = 0;
+    converge_largest = 0;
+    converge_checks = 0;
+end
+
+always @(posedge clk) begin
+    if (end_cycle && !stage_converge[5] && !stage_zero[5]) begin
+        step_checks = step_checks + 1;
+        if (step_age + HANDOVER_DELAY > step_largest)
+            step_largest = step_age + HANDOVER_DELAY;
+    end
+    if (end_release && !stage_zero[5]) begin
+        converge_checks = converge_checks + 1;
+        if (converge_time > converge_largest)
+            converge_largest = converge_time;
+    end
+end
 
 // y read again for a sixteenth step
 // its words must be granted by the end of stage 2 and equal the y handed over
