@@ -261,7 +261,8 @@ def main():
     order = [buffers[lane] for lane in sorted(buffers)]
     bottoms = [macros_placed[name]["y"] for name in order]
     report.check(bottoms == sorted(bottoms), f"chip buffers stacked south to north in lane order")
-    for lane, name in sorted(buffers.items()):
+    # the clock tree stage takes the regions out, so a routed layout has none
+    for lane, name in sorted(buffers.items()) if not args.routed else []:
         c = macros_placed[name]
         width, height = masters[c["master"]]["size"]
         region = layout["regions"].get(f"lane_{lane}")
