@@ -141,7 +141,9 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement
 
-# via stacks over the trunk pins
+# trunk wire kept clear of the grid's via pads, then via stacks over the trunk pins
+source [file join [file dirname [info script]] trunk_clearance.tcl]
+add_grid_pad_clearance $block
 source [file join [file dirname [info script]] trunk_stacks.tcl]
 set trunk_nets {}
 foreach net [$block getNets] {

@@ -150,6 +150,8 @@ if {[dict size $drivers]} {
 
 # the router's tapers on the trunk drawn again at the rule's width, once the last routing is done
 if {$pass eq "retouch"} {
+  source [file join [file dirname [info script]] trunk_clearance.tcl]
+  remove_grid_pad_clearance [ord::get_db_block]
   source [file join [file dirname [info script]] trunk_tapers.tcl]
   widen_trunk_tapers [ord::get_db_block] $report_dir
 }

@@ -176,7 +176,15 @@ proc place_trunk_stacks {block nets} {
           if {$layer in {Metal4 Metal5}} {
             set gap [expr {2 * $gap}]
           }
-          if {[obstacle_near $layer [pad_box $name $layer $x $y] $gap [$net getName]]} {
+          set box [pad_box $name $layer $x $y]
+          # the trunk wire leaves a Metal5 top at the rule's width, so its edges, not the pad's, keep the gap
+          if {$layer eq "Metal5"} {
+            set half [expr {[[$trunk_rule getLayerRule [$tech findLayer Metal5]] getWidth] / 2}]
+            lassign $box bx0 by0 bx1 by1
+            set box [list [expr {min($bx0, $x - $half)}] [expr {min($by0, $y - $half)}] \
+              [expr {max($bx1, $x + $half)}] [expr {max($by1, $y + $half)}]]
+          }
+          if {[obstacle_near $layer $box $gap [$net getName]]} {
             set blocked 1
           }
         }

@@ -24,10 +24,10 @@ $(4).odb: $(STAMPS)/$(1).sum
 endef
 
 $(eval $(call backend_stage,11_cts,flow/cts.tcl,$(FLOW)/10_detail.odb,$(FLOW)/11_cts,flow/stitch.tcl flow/trunk_rule.tcl flow/spare_branches.tcl))
-$(eval $(call backend_stage,12_route,flow/route.tcl,$(FLOW)/11_cts.odb,$(FLOW)/12_route,flow/trunk_stacks.tcl))
+$(eval $(call backend_stage,12_route,flow/route.tcl,$(FLOW)/11_cts.odb,$(FLOW)/12_route,flow/trunk_stacks.tcl flow/trunk_clearance.tcl))
 $(eval $(call backend_stage,13_eco,flow/eco.tcl,$(FLOW)/12_route.odb,$(FLOW)/13_eco,$(FLOW)/12_route.slow.spef flow/clock_balance.tcl flow/trunk_rule.tcl flow/trunk_stacks.tcl))
 $(eval $(call backend_stage,14_touchup,flow/touchup.tcl,$(FLOW)/13_eco.odb,$(FLOW)/14_touchup,$(FLOW)/13_eco.slow.spef flow/clock_balance.tcl flow/trunk_rule.tcl flow/trunk_stacks.tcl))
-$(eval $(call backend_stage,15_retouch,flow/touchup.tcl,$(FLOW)/14_touchup.odb,$(FINAL),$(FLOW)/14_touchup.slow.spef flow/clock_balance.tcl flow/trunk_rule.tcl flow/trunk_stacks.tcl flow/trunk_tapers.tcl))
+$(eval $(call backend_stage,15_retouch,flow/touchup.tcl,$(FLOW)/14_touchup.odb,$(FINAL),$(FLOW)/14_touchup.slow.spef flow/clock_balance.tcl flow/trunk_rule.tcl flow/trunk_stacks.tcl flow/trunk_tapers.tcl flow/trunk_clearance.tcl))
 
 # extraction at every corner, from a routed checkpoint
 # The ECO and touch-up rounds decide on the extraction that the own checks and sign-off read, from the routed
