@@ -24,6 +24,15 @@ $(STAMPS)/%.sum: FORCE
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# A stage that ends checks its own stamp and those of every step before it against the files, and removes its
+# outputs if one no longer holds. An input changed while make runs would otherwise leave a layout built on
+# checkpoints of another version of the flow, as when the touch-up script changed between its two passes.
+# $(call chain_check,OUTPUT_PREFIX,OWN_STAMP)
+STAMP_CHAIN := $(STAMPS)/synth.sum
+chain_check = sha256sum --check --quiet --ignore-missing $(STAMP_CHAIN) $(2) || \
+  { echo "$(notdir $(1)): files of its chain differ from their stamps, so its outputs are removed" >&2; \
+    rm -f $(1).*; exit 1; }
+
 # synthesis
 synth: $(NETLIST)
 $(STAMPS)/synth.sum: $(RTL_FILES) $(SETUP) $(SYNTH_SCRIPT) tools/tools.mk design.json
@@ -56,6 +65,8 @@ $(FLOW)/$(1).odb: $(STAMPS)/$(1).sum
 	@mkdir -p $(LOGS)
 	STAGE_INPUT=$(3) STAGE_OUTPUT=$(FLOW)/$(1) $(PNR) $(PNR_FLAGS) -log $(LOGS)/$(1).log $(2)
 	$(LOG_CHECK) $(LOGS)/$(1).log
+	@$(call chain_check,$(FLOW)/$(1),$(STAMPS)/$(1).sum)
+STAMP_CHAIN += $(STAMPS)/$(1).sum
 endef
 
 $(eval $(call layout_stage,2_floorplan,flow/floorplan.tcl,$(NETLIST)))

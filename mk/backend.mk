@@ -21,23 +21,45 @@ $(4).odb: $(STAMPS)/$(1).sum
 	@mkdir -p $(LOGS) $(REPORTS) $$(@D)
 	STAGE_INPUT=$(3) STAGE_OUTPUT=$(4) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
 	  $(PINNED) $(PNR) $(PNR_FLAGS) -log $(LOGS)/$(1).log $(2)
+	@$(call chain_check,$(4),$(STAMPS)/$(1).sum)
+STAMP_CHAIN += $(STAMPS)/$(1).sum
 endef
-
-$(eval $(call backend_stage,11_cts,flow/cts.tcl,$(FLOW)/10_detail.odb,$(FLOW)/11_cts,flow/stitch.tcl flow/trunk_rule.tcl flow/spare_branches.tcl))
-$(eval $(call backend_stage,12_route,flow/route.tcl,$(FLOW)/11_cts.odb,$(FLOW)/12_route,flow/trunk_stacks.tcl flow/trunk_clearance.tcl))
-$(eval $(call backend_stage,13_eco,flow/eco.tcl,$(FLOW)/12_route.odb,$(FLOW)/13_eco,$(FLOW)/12_route.slow.spef flow/clock_balance.tcl flow/trunk_rule.tcl flow/trunk_stacks.tcl))
-$(eval $(call backend_stage,14_touchup,flow/touchup.tcl,$(FLOW)/13_eco.odb,$(FLOW)/14_touchup,$(FLOW)/13_eco.slow.spef flow/clock_balance.tcl flow/trunk_rule.tcl flow/trunk_stacks.tcl))
-$(eval $(call backend_stage,15_retouch,flow/touchup.tcl,$(FLOW)/14_touchup.odb,$(FINAL),$(FLOW)/14_touchup.slow.spef flow/clock_balance.tcl flow/trunk_rule.tcl flow/trunk_stacks.tcl flow/trunk_tapers.tcl flow/trunk_clearance.tcl))
 
 # extraction at every corner, from a routed checkpoint
 # The ECO and touch-up rounds decide on the extraction that the own checks and sign-off read, from the routed
 # DEF in openroad: the layout tool's own put one SRAM clock 0.09 ns late and its capture registers were
 # delayed past the 0.15 ns window.
-$(FLOW)/%.slow.spef: $(FLOW)/%.odb flow/handoff/parasitics.tcl flow/handoff/kit_lefs.tcl flow/corner_spef.tcl $(BACKEND_INPUTS)
-	FINAL_DEF=$(FLOW)/$*.def CORNERS="slow typ fast" SPEF_PREFIX=$(FLOW)/$* \
-	  $(PINNED) openroad -no_init -no_splash -exit -threads 4 -log $(LOGS)/$*_extract.log flow/handoff/parasitics.tcl
+# An extraction is redone when the digest of its DEF or scripts changes, as a stage is. It removes the old files
+# first and, once done, writes the digests of the DEF and of its SPEF files, which the stages after it check.
+# Judged by file times, the SPEF of an older layout, touched after a stopped run, passed for that of the next one,
+# and the touch-up's second pass on it found other drivers than a clean build.
+# $(1) checkpoint name
+define extraction
+$(STAMPS)/$(1)_extract.sum: $(FLOW)/$(1).def flow/handoff/parasitics.tcl flow/handoff/kit_lefs.tcl flow/corner_spef.tcl \
+  $(BACKEND_INPUTS)
+$(FLOW)/$(1).slow.spef $(FLOW)/$(1).typ.spef $(FLOW)/$(1).fast.spef &: $(STAMPS)/$(1)_extract.sum
+	rm -f $(FLOW)/$(1).*.spef $(FLOW)/$(1).spef.sum
+	FINAL_DEF=$(FLOW)/$(1).def CORNERS="slow typ fast" SPEF_PREFIX=$(FLOW)/$(1) \
+	  $(PINNED) openroad -no_init -no_splash -exit -threads 4 -log $(LOGS)/$(1)_extract.log flow/handoff/parasitics.tcl
+	sha256sum $(FLOW)/$(1).def $(FLOW)/$(1).*.spef > $(FLOW)/$(1).spef.sum
+STAMP_CHAIN += $(STAMPS)/$(1)_extract.sum $(FLOW)/$(1).spef.sum
+endef
+$(FLOW)/%.def: $(FLOW)/%.odb ;
+
 $(FLOW)/final/%.slow.spef: $(FLOW)/final/%.odb flow/extract.tcl flow/corner_spef.tcl $(BACKEND_INPUTS)
 	STAGE_INPUT=$< LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(PINNED) $(PNR) $(PNR_FLAGS) -log $(LOGS)/final_extract.log flow/extract.tcl
+
+# the corners that the ECO and touch-up rounds time
+spefs = $(FLOW)/$(1).slow.spef $(FLOW)/$(1).fast.spef
+
+$(eval $(call backend_stage,11_cts,flow/cts.tcl,$(FLOW)/10_detail.odb,$(FLOW)/11_cts,flow/stitch.tcl flow/trunk_rule.tcl flow/spare_branches.tcl))
+$(eval $(call backend_stage,12_route,flow/route.tcl,$(FLOW)/11_cts.odb,$(FLOW)/12_route,flow/trunk_stacks.tcl flow/trunk_clearance.tcl))
+$(eval $(call extraction,12_route))
+$(eval $(call backend_stage,13_eco,flow/eco.tcl,$(FLOW)/12_route.odb,$(FLOW)/13_eco,$(call spefs,12_route) flow/clock_balance.tcl flow/trunk_rule.tcl flow/trunk_stacks.tcl))
+$(eval $(call extraction,13_eco))
+$(eval $(call backend_stage,14_touchup,flow/touchup.tcl,$(FLOW)/13_eco.odb,$(FLOW)/14_touchup,$(call spefs,13_eco) flow/clock_balance.tcl flow/trunk_rule.tcl flow/trunk_stacks.tcl))
+$(eval $(call extraction,14_touchup))
+$(eval $(call backend_stage,15_retouch,flow/touchup.tcl,$(FLOW)/14_touchup.odb,$(FINAL),$(call spefs,14_touchup) flow/clock_balance.tcl flow/trunk_rule.tcl flow/trunk_stacks.tcl flow/trunk_tapers.tcl flow/trunk_clearance.tcl))
 
 cts: $(FLOW)/11_cts.odb
 route: $(FLOW)/12_route.odb
