@@ -73,3 +73,4 @@ place-3.0,10_detail,0.096,0.000,-0.694,0 crowded gcells (trial),,1817056,four-la
 bound-2,rtl,,,,,,,weight valid margin at 40b3277: smallest 83 cycles in all 14 bench runs at four lanes against a derived 82; step 30 (limit 32) convergence 531 (593) and pilot read 22 (80) each at its derived worst; flag set 90 cycles late fires and 80 late passes with 5; synthesized netlist identical to f9d8970's (sha256 7ddd4eff)
 bench-2,rtl,,,,,,,bench coverage and mutants at four lanes at f9d8970: bench 16 of 16 at 1440.1 ksps; lines 99.2 branches 97.6; mutants 90.0/85.0 (own bench 83.3/85.0 against 85 at a release; survivors 5 23 26 93 102 107: 5 and 107 equivalent and 93 without a legal input); drain case in tb/additions.patch catches 23 26 102 (own bench 90.0/90.0 on a patched copy); against three lanes no run compares fewer soft symbols or makes fewer assertion checks and reconfig makes one register read fewer
 first-3.0,15_retouch,0.473,0.000,0.143,21 congested gcells at global route,0,1880027,first full pass at four lanes (232f2e5): SIGNOFF FAIL 26 passed; antenna 5 nets; electrical 22 pins over 0.5 ns; goals die 5167048 um2 against release 2.0's; record of release 2.0; own checks: data transition 1.07 ns and trunk 99.79 % (271.1 um) fail; power 125.9 mW idle ratio 7.0 %
+resume-1,15_retouch,,,,,0,,resumed and clean builds of 0d4725b give final DEF 35325ffd as 2216ef8; on 46dc1d9 a stopped extraction and touched SPEF files left e746421e (second pass on 2 drivers for 3) and a script changed between the passes 6d8a28c7; stages now check their chain of stamps
