@@ -74,3 +74,4 @@ bound-2,rtl,,,,,,,weight valid margin at 40b3277: smallest 83 cycles in all 14 b
 bench-2,rtl,,,,,,,bench coverage and mutants at four lanes at f9d8970: bench 16 of 16 at 1440.1 ksps; lines 99.2 branches 97.6; mutants 90.0/85.0 (own bench 83.3/85.0 against 85 at a release; survivors 5 23 26 93 102 107: 5 and 107 equivalent and 93 without a legal input); drain case in tb/additions.patch catches 23 26 102 (own bench 90.0/90.0 on a patched copy); against three lanes no run compares fewer soft symbols or makes fewer assertion checks and reconfig makes one register read fewer
 first-3.0,15_retouch,0.473,0.000,0.143,21 congested gcells at global route,0,1880027,first full pass at four lanes (232f2e5): SIGNOFF FAIL 26 passed; antenna 5 nets; electrical 22 pins over 0.5 ns; goals die 5167048 um2 against release 2.0's; record of release 2.0; own checks: data transition 1.07 ns and trunk 99.79 % (271.1 um) fail; power 125.9 mW idle ratio 7.0 %
 resume-1,15_retouch,,,,,0,,resumed and clean builds of 0d4725b give final DEF 35325ffd as 2216ef8; on 46dc1d9 a stopped extraction and touched SPEF files left e746421e (second pass on 2 drivers for 3) and a script changed between the passes 6d8a28c7; stages now check their chain of stamps
+trunk-5,15_retouch,,,,,0,,grid Metal5 via pads kept clear by 0.185 um obstructions from routing to the last touch-up (13703 on the four-lane die): Metal5 wire ends beside the straps 2 to 0; trunk 271.1 to 243.1 um off the rule; the rest lies in the congested band beside the west column; clock gate CLK pin 22.5 nm off every Metal4 track
