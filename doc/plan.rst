@@ -2171,8 +2171,8 @@ finger's weight-valid flag for it no earlier than C + 642.
      - margin (cycles)
    * - tracking step, first covariance read to the last weight write
      - 32 (36 required)
-     - 32
-     - 4 to the requirement
+     - 30 (7 to the hand-over, 1 to the issue, 22 to the write)
+     - 2 to the assertion, 6 to the requirement
    * - first ``u_cov`` read after the symbol's completion (F - C)
      - 80
      - 22
@@ -2185,6 +2185,10 @@ finger's weight-valid flag for it no earlier than C + 642.
      - before the combiner's check, C + 642 at the earliest
      - 22 + 7 + 531 = 560
      - 82
+
+In every bench run at four lanes the largest figures are 30, 22 and 531
+cycles and the smallest weight-valid margin 83 cycles (run bound-2). Each
+assertion reports its largest figure and its number of checks in every run.
 
 The first three bounds together allow 80 + 7 + 593 = 680 cycles from C to
 the weights of a new finger, 38 cycles past the combiner's check. They do
@@ -2434,6 +2438,78 @@ a region is about 34% full. The middle column is about
 The pins keep their layers and shapes, and each interface is placed inside
 the window that the floorplan takes from the macros (integration notes,
 section Pins).
+
+Placement
+---------
+
+The four-lane netlist was placed on this outline with the flow's stages from
+the floorplan to detailed placement (run place-3.0). Placed at the slow
+corner with scan flip-flops, clock gates, OCV, the end-of-life derate and
+0.26 ns of uncertainty, the design meets setup with 0.096 ns to spare, where
+about 5% of the period (0.434 ns) is allowed. The worst path lies inside the
+covariance update, as on release 2.0.
+
+Lane 3's region is the north half of the north-west channel, so its results
+cross the whole die to the accumulator registers at the south-east corner.
+The placed report times that crossing on its own. Its worst path takes
+5.413 ns, with 2.675 ns to spare.
+
+Clock trunk
+-----------
+
+The grid's via stacks, where a TopMetal1 strap meets a Metal1 rail, carry a
+Metal5 pad 0.62 um tall on the rail's track. A trunk wire two tracks from the
+rail stands 0.33 um from that pad, inside the trunk rule's 0.42 um, and the
+router narrowed its end there. The route stage therefore puts a Metal5
+routing obstruction 0.185 um round each pad before detailed routing and takes
+them out in the last touch-up pass. A minimum-width signal two tracks from
+the rail keeps 0.25 um to the obstruction, as the spacing table asks of a
+wide shape, so signals lose no track. A via stack over a trunk pin also keeps
+the trunk wire's width, not only its pad, clear of the grid at Metal5.
+
+The scan clock gate's CLK pin cannot be put under a Metal4 track. The cells'
+sites and the Metal4 tracks share the 0.48 um grid, the pin's middle lies
+22.5 nm off the nearest track at every legal place, and a via pad centred on
+the track overhangs the pin. Its stack stays at the pin's middle, off the
+track, and the taper that the router draws there remains.
+
+First full pass
+---------------
+
+The first layout at four lanes (run first-3.0) went through every stage, the
+project's own checks and the whole sign-off. It meets setup and hold in both
+modes at every corner, with +0.473 ns of setup at the slow corner and
++0.143 ns of hold at the fast one, and it passes DRC with the kit's main
+rules, LVS, IR drop (0.09%), the bench on the RTL and the netlists, coverage
+and the mutant check. The idle ratio is 7.0%. It misses the data transition
+limit on 22 pins, up to 1.07 ns, and the antenna rule on five nets, and 271 um
+of trunk wire lies off the trunk rule. These misses lie in one band beside the
+west column's east halo, between the two lane channels, where global routing
+left its congested cells. The register block's per-finger state is pulled
+there by the four lanes, and lanes 2 and 3 send their results south through
+it. They are left to the closure of release 3.0, in the floorplan and the
+flow.
+
+RTL freeze
+----------
+
+The RTL of release 3.0 is frozen at commit cf66dc6, and with it the outline of
+section Outline and floorplan: a die of 2,784.00 um by 1,855.98 um
+(5,167,048 um2), 53.1% used at the floorplan. The die-area goal and the
+soft-symbol goal of 1,440 ksps are restated from this outline and the
+four-lane cases when the limits are renewed. A later change of the RTL needs a
+reason from a sign-off report, a review or a failing test. Changes since
+release 2.0:
+
+* ``LANES`` is 4 in the top level, so ID reads 0xBA0B_0104.
+* A simulation-only assertion in the top checks that a new finger's
+  weight-valid flag is set before the combiner loads the data symbol that
+  completed with its first pilot symbol, and every bound assertion reports
+  its largest figure and its number of checks (section Bounds and the
+  convergence deadline). The convergence bound now takes its 16-bit time
+  difference at 16 bits, so that a convergence across the counter's wrap is
+  not judged late. Reason: the design review of release 3.0 (F3). The
+  synthesized netlist is unchanged (run bound-2).
 
 
 Verification
