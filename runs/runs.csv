@@ -75,3 +75,4 @@ bench-2,rtl,,,,,,,bench coverage and mutants at four lanes at f9d8970: bench 16 
 first-3.0,15_retouch,0.473,0.000,0.143,21 congested gcells at global route,0,1880027,first full pass at four lanes (232f2e5): SIGNOFF FAIL 26 passed; antenna 5 nets; electrical 22 pins over 0.5 ns; goals die 5167048 um2 against release 2.0's; record of release 2.0; own checks: data transition 1.07 ns and trunk 99.79 % (271.1 um) fail; power 125.9 mW idle ratio 7.0 %
 resume-1,15_retouch,,,,,0,,resumed and clean builds of 0d4725b give final DEF 35325ffd as 2216ef8; on 46dc1d9 a stopped extraction and touched SPEF files left e746421e (second pass on 2 drivers for 3) and a script changed between the passes 6d8a28c7; stages now check their chain of stamps
 trunk-5,15_retouch,,,,,0,,grid Metal5 via pads kept clear by 0.185 um obstructions from routing to the last touch-up (13703 on the four-lane die): Metal5 wire ends beside the straps 2 to 0; trunk 271.1 to 243.1 um off the rule; the rest lies in the congested band beside the west column; clock gate CLK pin 22.5 nm off every Metal4 track
+area-3.0,synth,,,,,,1387669,first synthesis at four lanes with every module kept: 96735 cells 12156 registers 1387669 um2 (1564116 with scan twins) against 90790 11225 1294975 at three; the fourth lane adds 60039 um2 and 527 registers
