@@ -32,7 +32,7 @@ the flow places gives 96,921 cells and 12,156 registers at four lanes (place-3.0
 
 The fourth lane adds 60,039 um2 and 527 registers, one lane's worth (a lane is 60,656 um2 at four lanes and
 60,862 um2 at three). The other units grow with the finger count: the register block by 121 registers
-(the enable, busy and valid state of 24 more fingers and their counters), the covariance unit by 144 and the
+(the per-finger state of 24 more fingers), the covariance unit by 144 and the
 combiner by 112, whose per-finger flags and event line depend on the lane count (specification, section
 Release 3.0, Combiner event line), and the finger table by two. The power
 iteration does not depend on the lane count, and its 1,534 um2 less is synthesis' variation. In all the
