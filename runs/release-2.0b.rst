@@ -75,5 +75,13 @@ The row stays, and the own timing report still stands in for it.
 Extra DRC rules
 ---------------
 
-The kit's extra rules were started on this GDS at 05:31 UTC with ``signoff run signoff/baobab_rake.toml --only
-drc -D decks=extra`` and an own ``--out``.
+The kit's extra rules ran to their end on this GDS, in the same clone, from 05:34 to 06:35 UTC, with ``signoff
+run signoff/baobab_rake.toml --only drc -D decks=extra`` and an own ``--out``::
+
+    PASS  drc          3 of 3 items passed, 3701 s
+            ran 862 KLayout rules; 0 shapes of the database are missing from the GDS; 0 cells differ
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+            note: density was not checked
+
+No rule of the 862 gave a marker. The macros' own layouts are black boxes to the deck, and density was not
+checked, because the block carries no metal fill.

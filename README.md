@@ -20,13 +20,16 @@ between them). The placed design is in doc/layout_placed.png.
 Release 3.0, part one, is done up to the RTL freeze, and the layout is not signed off. The RTL is frozen at
 commit cf66dc6 with the four-lane outline, 2,784.00 um by 1,855.98 um (5,167,048 um2, specification, section
 Release 3.0, RTL freeze). The first full pass at four lanes (run first-3.0, commit 232f2e5, the frozen RTL's
-netlist) gives **SIGNOFF FAIL**: 26 checks passed, and antenna, electrical, the die-area goal and the record failed. Its misses stand in `tb/pending` with their figures, and closing
-them is the next work.
+netlist) gives **SIGNOFF FAIL**: 26 checks passed, and antenna, electrical, the die-area goal and the record
+failed. Its misses stand in `tb/pending` with their figures, and closing them is the next work. The release 3.0
+figures below come from that pass. The trunk clearance and the stage checks of commits f986436 and 3ad126b came
+after it, and no whole sign-off has run on a layout built with them.
 
 Release 2.0 is signed off, and commit 1f79f85 builds it (run release-2.0). It was signed off again on the
 renewed testbench, which plays the frame-wrap case, from a fresh clone of commit 46dc1d9 with an empty build
 folder: one `make signoff` ran through in 73 minutes with **SIGNOFF PASS** (29 passed) and every own check passing
-but the trunk share, with the same layout (run release-2.0b). Commit 7563393 builds release 1.3.
+but the trunk share, with the same layout, and the kit's extra DRC rules ran to their end on its GDS with no marker
+(run release-2.0b). Commit 7563393 builds release 1.3.
 
 | target | limit | release 3.0, first pass | release 2.0 | run (3.0; 2.0) |
 |---|---|---|---|---|
@@ -57,7 +60,7 @@ but the trunk share, with the same layout (run release-2.0b). Commit 7563393 bui
 | idle over full-load standard-cell power | 15% | 7.0% (8.7 / 124.4 mW) | 6.5% (7.4 / 114.1 mW) | first-3.0; release-2.0b |
 | static IR drop per rail | 2% | 0.09% | 0.053% | first-3.0; release-2.0 |
 | DRC, the kit's main rules | no marker | none | none | first-3.0; release-2.0b |
-| DRC, the kit's extra rules | no marker | not run | @XDRC@ | ; release-2.0b |
+| DRC, the kit's extra rules (862) | no marker | not run | none | ; release-2.0b |
 | LVS, routing, equivalence, RTL match, crossings | pass | pass | pass | first-3.0; release-2.0b |
 | reset: no control output unknown after the minimum reset; scan shift through every chain | pass | pass | pass | first-3.0; release-2.0b |
 | CI (`.ci/run`, empty HOME) at four lanes | 20 minutes | passed in 991 s at 18ba0b8 | 837 s at 6c791ec | |
