@@ -539,9 +539,9 @@ every finding has a test or run at four lanes.
        data symbol that completes with its first pilot symbol, and records the
        smallest margin. The specification derives that margin as 82 cycles at
        four lanes (section Release 3.0, Bounds and the convergence deadline).
-     - the fourth assertion in every bench run (run bound-2);
-       ``test=copies``, whose first four-finger user sits on fingers 92 to
-       95 at four lanes
+     - the fourth assertion in every bench run (run bound-2); the copies
+       case in the allfingers run, whose first four-finger user sits on
+       fingers 92 to 95 at four lanes
    * - F4
      - A new finger that waited for a free convergence copy would form h from
        a pilot symbol already overwritten in ``u_acc_cch``. With twelve new
