@@ -14,6 +14,11 @@ below names the run that made it: release-1.2, the release's sign-off runs
 and the project's own checks on its layout, or views-2, the first comparison
 of the views with an independent timer, on release 1.0's layout.
 
+These notes cover the three-lane releases up to 2.0. Release 3.0 is built
+with four lanes (96 fingers) and nine SRAMs on a die of 2,784.00 um by
+1,855.98 um (5,167,048 um2) with the same edges, pin sides and supply layers.
+Its views, pins and timing model are given here once its layout is closed.
+
 
 Views
 =====
