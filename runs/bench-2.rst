@@ -235,4 +235,5 @@ Not run
 
 Gate-level runs, which need the four-lane netlists. The patched bench at three and five lanes: the generator
 writes the drain case at both, but neither was simulated. No formal proof was written for mutants 5 and 93. The
-run times are from a machine shared with other work, and CI's time at four lanes was not measured.
+run times are from a machine shared with other work. CI's own run at four lanes, with these mutants and
+coverage, took 991 s at commit 18ba0b8.
