@@ -64,5 +64,15 @@ That is the band where global routing left 21 congested cells on the first pass 
 its repeaters (first-3.0), so it is a matter of the floorplan's congestion there and not of the trunk rule. The
 share therefore stays in the open list with the new layout's figure.
 
-Not checked on the layout with the clearance: the sign-off, the own checks other than the trunk share, and the
+The flow of commit 4b4ceb4, which carries the clearance and the stage checks of resume-1, was then run in the
+development build from stage 11 onward (06:32 to 07:01 UTC). Its final DEF equals the branch build's byte for
+byte (sha256 436b973c), so the stage checks leave the layout as it was. Its own checks::
+
+    timing func slow: data 0.9281 ns at touchup_repeater_744896/A (margin -428.1 ps); clock 0.2279 ns (margin
+      22.1 ps); setup +0.395 ns, hold +0.324 ns
+    clock trunk: 99.82 % of the wire on Metal4 and Metal5 at double width (243.1 um elsewhere), limit 100 %
+    core skew 0.313 ns at slow, 0.136 ns at fast; port registers within 0.109 ns (slow) and 0.056 ns (fast)
+    spare flip-flops near port registers within 0.123 ns (slow), 0.050 ns (fast); floorplan check 0 failed
+
+Not checked on the layout with the clearance: the sign-off, the power, reset, scan and spare checks, and the
 effect of the obstructions on routing time.
