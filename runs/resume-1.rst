@@ -115,6 +115,19 @@ The resumed builds f3, f5 and f6 and the clean build give the final DEF of 2216e
 f1 to f4 ran in an earlier clean folder, with the fix as committed except the wording of the stage's message,
 which lies in the Makefile and in no stamp.
 
-Not run: the sign-off, the own checks, the GDS and the hand-off views of these builds. The c4 folders no longer
+At four lanes
+-------------
+
+The fix is in the main line as commit 3ad126b, with the trunk clearance of trunk-5 before it. Two builds of its
+flow were compared. The development build was resumed from the clock tree stage after the flow changed (commit
+4b4ceb4, 06:32 to 07:01 UTC). A fresh clone of commit a22d088, whose later changes are records only, was built
+from an empty build folder with ``make eco`` (07:15 to 07:46 UTC). Both give one final DEF, which the branch build
+of trunk-5, resumed in a copied folder, gave too::
+
+    436b973c5cccb250...  build/flow/final/baobab_rake.def   development build, resumed from stage 11
+    436b973c5cccb250...  build/flow/final/baobab_rake.def   fresh clone, empty build folder
+
+Not run on the three-lane builds: the sign-off, the own checks, the GDS and the hand-off views. The four-lane
+development build's sign-off and own checks are in second-3.0 and trunk-5. The c4 folders no longer
 exist, and the clean clone's logs of c323731 were not found, so its first pass is known only from its repeater
 count. ``make -t`` and outputs copied in by hand with their stamps still pass unchecked.

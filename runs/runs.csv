@@ -77,3 +77,4 @@ resume-1,15_retouch,,,,,0,,resumed and clean builds of 0d4725b give final DEF 35
 trunk-5,15_retouch,,,,,0,,grid Metal5 via pads kept clear by 0.185 um obstructions from routing to the last touch-up (13703 on the four-lane die): Metal5 wire ends beside the straps 2 to 0; trunk 271.1 to 243.1 um off the rule; the rest lies in the congested band beside the west column; clock gate CLK pin 22.5 nm off every Metal4 track
 area-3.0,synth,,,,,,1387669,first synthesis at four lanes with every module kept: 96735 cells 12156 registers 1387669 um2 (1564116 with scan twins) against 90790 11225 1294975 at three; the fourth lane adds 60039 um2 and 527 registers
 release-2.0b,15_retouch,0.392,0.000,0.132,,0,1731600,release 2.0 on the renewed bench from a fresh clone of 46dc1d9: one make signoff in 73 min SIGNOFF PASS 29 passed; own checks pass but trunk (1.3 um); final DEF 35325ffd; extra DRC rules 862 with no marker (3701 s); clock pin limit retried: tool row stays
+second-3.0,15_retouch,0.395,0.000,0.142,,0,1880976,whole sign-off on the layout of the flow of 4b4ceb4 (DEF 436b973c): SIGNOFF FAIL 26 passed; failed antenna (pending row with nothing under it) and goals (row key without its item), both rows corrected after; open electrical (18 pins over 0.5 ns worst 0.928 ns) and record; 0 antenna nets
