@@ -21,9 +21,12 @@ Release 3.0, part one, is done up to the RTL freeze, and the layout is not signe
 commit cf66dc6 with the four-lane outline, 2,784.00 um by 1,855.98 um (5,167,048 um2, specification, section
 Release 3.0, RTL freeze). The first full pass at four lanes (run first-3.0, commit 232f2e5, the frozen RTL's
 netlist) gives **SIGNOFF FAIL**: 26 checks passed, and antenna, electrical, the die-area goal and the record
-failed. Its misses stand in `tb/pending` with their figures, and closing them is the next work. The release 3.0
-figures below come from that pass. The trunk clearance and the stage checks of commits f986436 and 3ad126b came
-after it, and no whole sign-off has run on a layout built with them.
+failed. The trunk clearance and the stage checks of commits f986436 and 3ad126b came after it, and the layout
+of that flow (run second-3.0, flow of commit 4b4ceb4, final DEF 436b973c, the same from a clean build) breaks no
+antenna rule: its whole sign-off gave SIGNOFF FAIL with 26 passed, electrical and record open, and antenna and the
+goals failing on two pending rows that no longer matched, which were corrected after it. Its misses stand in
+`tb/pending` with their figures, and closing them is the next work. The release 3.0 figures below come from
+second-3.0 and the own checks of trunk-5 on that layout, and from first-3.0 where a row names it.
 
 Release 2.0 is signed off, and commit 1f79f85 builds it (run release-2.0). It was signed off again on the
 renewed testbench, which plays the frame-wrap case, from a fresh clone of commit 46dc1d9 with an empty build
@@ -31,38 +34,38 @@ folder: one `make signoff` ran through in 73 minutes with **SIGNOFF PASS** (29 p
 but the trunk share, with the same layout, and the kit's extra DRC rules ran to their end on its GDS with no marker
 (run release-2.0b). Commit 7563393 builds release 1.3.
 
-| target | limit | release 3.0, first pass | release 2.0 | run (3.0; 2.0) |
+| target | limit | release 3.0, layout of the flow of 4b4ceb4 | release 2.0 | run (3.0; 2.0) |
 |---|---|---|---|---|
-| whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 passed | SIGNOFF PASS, 29 passed | first-3.0; release-2.0b |
+| whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 26 passed (electrical and record open) | SIGNOFF PASS, 29 passed | second-3.0; release-2.0b |
 | synthesized cells, registers | 194,000 setting | 96,921, 12,156 | 90,393, 11,225 | place-3.0; area-1 |
 | die area, fixed at RTL freeze | release 2.0's 4,673,750 to 4,673,950 um2 until it is restated | 5,167,048 um2 (open) | 4,673,844 um2 | place-3.0; release-2.0 |
 | outline | 3:2 at 53% | 1.508:1, 53.1% at the floorplan, 59.3% routed | 1.508:1, 53.0%, 59.1% | first-3.0; release-2.0 |
 | placed setup slack, slow corner with scan, clock gates, OCV, derate, uncertainty | within 5% of the period | +0.096 ns | +0.117 ns | place-3.0; place-2.0 |
 | lane results from the last lane to the accumulator, placed | met | +2.675 ns | | place-3.0 |
-| setup slack, slow corner, OCV, end-of-life derate, 0.26 ns uncertainty | >= 0 in both modes | +0.473 ns (func), +2.374 ns (scan_shift) | +0.392 ns, +3.026 ns | first-3.0; release-2.0 |
-| hold slack, every corner | >= 0 in both modes | +0.143 ns (fast), +0.328 ns (slow) | +0.132 ns, +0.325 ns | first-3.0; release-2.0 |
-| worst data transition, slow corner (own report and sign-off) | 0.5 ns | 1.070 ns, 22 pins over (open) | 0.3989 ns | first-3.0; release-2.0 |
-| worst clock transition, slow corner (own report) | 0.25 ns | 0.2279 ns | 0.2427 ns | first-3.0; release-2.0 |
-| antenna rules | none broken | 5 nets over (open) | none | first-3.0; release-2.0 |
-| soft-symbol rate, full load | 1,080 ksps (1,440 at four lanes once restated) | 1,440.1 ksps | 1,080.1 ksps | first-3.0; release-2.0b |
-| testbench, twelve runs on the RTL and two watcher runs | BENCH PASS | 16 of 16 | 16 of 16 | first-3.0; release-2.0b |
-| coverage, lines and branches, by the main bench alone | 90% | 99.2% / 97.6% | 99.2% / 97.6% | first-3.0; release-2.0b |
-| mutants, all modules / control logic, by the main bench alone | 85% / 70% | 83.3% / 85.0% (open) | 90.0% / 90.0% | first-3.0; release-2.0b |
+| setup slack, slow corner, OCV, end-of-life derate, 0.26 ns uncertainty | >= 0 in both modes | +0.395 ns (worst of both modes) | +0.392 ns, +3.026 ns | second-3.0; release-2.0 |
+| hold slack, every corner | >= 0 in both modes | +0.142 ns (fast), +0.324 ns (slow) | +0.132 ns, +0.325 ns | second-3.0, trunk-5; release-2.0 |
+| worst data transition, slow corner (own report and sign-off) | 0.5 ns | 0.9281 ns, 18 pins over (open) | 0.3989 ns | trunk-5, second-3.0; release-2.0 |
+| worst clock transition, slow corner (own report) | 0.25 ns | 0.2279 ns | 0.2427 ns | trunk-5; release-2.0 |
+| antenna rules | none broken | none (5 nets on first-3.0) | none | second-3.0; release-2.0 |
+| soft-symbol rate, full load | 1,080 ksps (1,440 at four lanes once restated) | 1,440.1 ksps | 1,080.1 ksps | second-3.0; release-2.0b |
+| testbench, twelve runs on the RTL and two watcher runs; netlists | BENCH PASS | 16 of 16; 24 of 24 | 16 of 16; 24 of 24 | second-3.0; release-2.0b |
+| coverage, lines and branches, by the main bench alone | 90% | 98.7% / 97.4% | 99.2% / 97.6% | second-3.0; release-2.0b |
+| mutants, all modules / control logic, by the main bench alone | 85% / 70% | 83.3% / 85.0% (open; 90.0% / 90.0% with the waiting drain case) | 90.0% / 90.0% | second-3.0, bench-2; release-2.0b |
 | tracking step, first covariance read to last weight write (RTL assertion) | 32 cycles | 30 cycles at most | | bound-2 |
 | sixteenth weight write after the hand-over (RTL assertion) | 593 cycles | 531 cycles at most | 531 | bound-2; first-2.0 |
 | first pilot read after the symbol's completion (RTL assertion) | 80 cycles | 22 cycles at most | 22 | bound-2; bound-1 |
 | a new finger's weights valid when the combiner loads its first data symbol (RTL assertion) | before the load | 83 cycles before it at least | | bound-2 |
-| core skew (own, slow); each SRAM to its capture registers | 0.6 ns; 0.15 ns | 0.303 ns; 0.138 ns at most | 0.420 ns; 0.098 ns | first-3.0; release-2.0b |
-| port registers about their mean, slow corner (own) | 0.2 ns | 0.101 ns | 0.065 ns | first-3.0; release-2.0b |
-| spare flip-flops near port registers about that mean | 0.2 ns | 0.138 ns (slow), 0.052 ns (fast) | 0.188 ns, 0.159 ns | first-3.0; release-2.0b |
-| non-leaf clock wire on Metal4 and Metal5 at double width | 100% | 99.79% (271.1 um elsewhere; open) | 99.999% (1.3 um) | first-3.0; release-2.0b |
-| spare cells: farthest row site from each kind | 140 um | 126.7 to 137.6 um | 122.6 to 135.1 um | first-3.0; release-2.0b |
-| idle over full-load standard-cell power | 15% | 7.0% (8.7 / 124.4 mW) | 6.5% (7.4 / 114.1 mW) | first-3.0; release-2.0b |
-| static IR drop per rail | 2% | 0.09% | 0.053% | first-3.0; release-2.0 |
-| DRC, the kit's main rules | no marker | none | none | first-3.0; release-2.0b |
+| core skew (own, slow); each SRAM to its capture registers | 0.6 ns; 0.15 ns | 0.313 ns; 0.138 ns at most (first-3.0) | 0.420 ns; 0.098 ns | trunk-5, first-3.0; release-2.0b |
+| port registers about their mean, slow corner (own) | 0.2 ns | 0.109 ns | 0.065 ns | trunk-5; release-2.0b |
+| spare flip-flops near port registers about that mean | 0.2 ns | 0.123 ns (slow), 0.050 ns (fast) | 0.188 ns, 0.159 ns | trunk-5; release-2.0b |
+| non-leaf clock wire on Metal4 and Metal5 at double width | 100% | 99.82% (243.1 um elsewhere; open) | 99.999% (1.3 um) | trunk-5; release-2.0b |
+| spare cells: farthest row site from each kind | 140 um | 126.7 to 137.6 um (first-3.0) | 122.6 to 135.1 um | first-3.0; release-2.0b |
+| idle over full-load standard-cell power | 15% | 7.0% (8.7 / 124.4 mW, first-3.0) | 6.5% (7.4 / 114.1 mW) | first-3.0; release-2.0b |
+| static IR drop per rail | 2% | 0.09% | 0.053% | second-3.0; release-2.0 |
+| DRC, the kit's main rules | no marker | none | none | second-3.0; release-2.0b |
 | DRC, the kit's extra rules (862) | no marker | not run | none | ; release-2.0b |
-| LVS, routing, equivalence, RTL match, crossings | pass | pass | pass | first-3.0; release-2.0b |
-| reset: no control output unknown after the minimum reset; scan shift through every chain | pass | pass | pass | first-3.0; release-2.0b |
+| LVS, routing, equivalence, RTL match, crossings | pass | pass | pass | second-3.0; release-2.0b |
+| reset: no control output unknown after the minimum reset; scan shift through every chain | pass | pass (first-3.0) | pass | first-3.0; release-2.0b |
 | CI (`.ci/run`, empty HOME) at four lanes | 20 minutes | passed in 747 s at 50c072d (991 s at 18ba0b8) | 837 s at 6c791ec | |
 
 What is closed in release 3.0 so far: the renewed lock (the bench with the frame-wrap case, the cell setting of
@@ -83,11 +86,11 @@ What is open, in `tb/pending`:
 - The die-area goal still holds release 2.0's die. The four-lane outline of the freeze is 5,167,048 um2, and the
   goal and the 1,440 ksps soft-symbol goal are restated from it and the four-lane cases when the limits are renewed.
   The sign-off's record still holds release 2.0's figures and is taken again on the closed four-lane layout.
-- Data transition: 22 pins over 0.5 ns at slow, worst 1.07 ns, and five nets over the antenna ratio (worst 240.4
-  against 200), all in one congested band beside the west column between the lane channels, where the register
-  block's per-finger state and lanes 2 and 3's results meet (first-3.0).
-- The trunk check reads 99.79% against 100%: 271.1 um in 53 pieces on the first pass, most of it long tapers in the
-  same band. The Metal5 wire ends beside the grid are removed (trunk-5), and the scan clock gate's CLK pin lies
+- Data transition: 18 pins over 0.5 ns at slow, worst 0.928 ns (second-3.0; 22 pins and 1.07 ns, with five nets
+  over the antenna ratio, on first-3.0), all in one congested band beside the west column between the lane
+  channels, where the register block's per-finger state and lanes 2 and 3's results meet.
+- The trunk check reads 99.82% against 100%: 243.1 um, most of it long tapers in the same band (trunk-5; 271.1 um
+  on the first pass). The Metal5 wire ends beside the grid are removed, and the scan clock gate's CLK pin lies
   22.5 nm off every Metal4 track, so its taper stays. `make signoff` exits with an error for this check.
 - Mutants at the release bar: the design's own bench catches 83.3% over all modules, against 85% (control 85.0%).
   The drain case, which catches survivors 23, 26 and 102 and gives 90.0% and 90.0% on a patched copy, waits with
