@@ -2485,7 +2485,9 @@ and the mutant check. The idle ratio is 7.0%. It misses the data transition
 limit on 22 pins, up to 1.07 ns, and the antenna rule on five nets, and 271 um
 of trunk wire lies off the trunk rule. These misses lie in one band beside the
 west column's east halo, between the two lane channels, where global routing
-left its congested cells. The register block's per-finger state is pulled
+left its congested cells. With the trunk's clearance of section Clock trunk the
+layout breaks no antenna rule, and 18 pins, up to 0.93 ns, stay over the limit
+(run second-3.0). The register block's per-finger state is pulled
 there by the four lanes, and lanes 2 and 3 send their results south through
 it. They are left to the closure of release 3.0, in the floorplan and the
 flow.

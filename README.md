@@ -11,7 +11,7 @@ sections Lanes and Release 3.0).
 
 ![routed layout](doc/layout.png)
 
-The picture is the first routed layout at four lanes (run first-3.0; west: four chip buffers in two facing pairs
+The picture is the routed layout at four lanes of the flow of commit 4b4ceb4 (run second-3.0; west: four chip buffers in two facing pairs
 round the lane channels; east: the stack of accumulator, covariance, weight and finger-table SRAMs; the datapaths
 between them). The placed design is in doc/layout_placed.png.
 
