@@ -160,10 +160,11 @@ Second review
        no leading one and no defined root. A failed antenna gave exact zeros
        in one component.
      - medium
-     - The start vector is y block-scaled to 12 bits. A zero y, or a zero
-       R w at any step, is a zero norm: nothing is written, the counter
-       counts it, and the finger stays invalid and tries again at its next
-       pilot symbol. A tracking step with a zero norm keeps the old weights.
+     - The start vector is y block-scaled to 12 bits. A y whose components
+       are all 0 or -1 and that takes a copy, or a zero R w at any step, is a
+       zero norm: nothing is written, the counter counts it once, and the
+       finger stays invalid and tries again at its next pilot symbol. A
+       tracking step with a zero norm keeps the old weights.
      - ``test=zeroweak`` (two zero norms during the mute, then convergence,
        and a user whose weights on a failed antenna 0 are exactly zero)
    * - R2.3
@@ -182,8 +183,9 @@ Second review
        running convergence, and its first symbols were combined with the old
        user's weights.
      - medium
-     - A stopped finger drains until the second segment start after the stop,
-       when its back-end state is cleared and BUSY falls. Configuration writes
+     - A stopped finger drains until the second segment start after the stop.
+       Its back-end state is then cleared, and BUSY falls within ``NF`` + 3
+       cycles after that segment start. Configuration writes
        are refused while busy, and a start clears the state again.
      - ``test=reconfig`` (disable, a refused write while draining, rewrite to
        another user and look-back, enable again)
@@ -513,7 +515,7 @@ every finding has a test or run at four lanes.
        user is written into them at once, and the event line rebuilds the
        old symbol's event from the new word about 640 cycles later.
      - high as stated, answered by the specification
-     - None in the design. A finger is busy from its start to the second
+     - None in the design. A finger is busy from its start past the second
        segment start after its stop, and a configuration write while it is
        busy gets ERROR (specification, sections Finger life cycle and Why
        the rebuilt fields are the event's own). The plan now says so, and

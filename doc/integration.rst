@@ -266,8 +266,10 @@ independently.
        marking frame starts.
    * - ``hresetn``
      - ``hreadyout`` is held low while ``hresetn`` is low and for two
-       ``hclk`` cycles after it rises. A transfer presented then waits in its
-       address phase. The datapath keeps running.
+       ``hclk`` cycles after it rises. No master may start a transfer to the
+       block in that time, unless ``hready`` then follows the block's
+       ``hreadyout``. Such a transfer otherwise completes with OKAY and is not
+       performed. The datapath keeps running.
 
 In scan mode (``scan_mode`` high) both resets reach every register straight
 from their pins, so the chip's test controller drives them.

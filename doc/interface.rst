@@ -178,12 +178,11 @@ nothing.
 
 The slave holds ``hreadyout`` low while its own reset is asserted, that is
 while ``hresetn`` is low and for the two hclk cycles after it rises, in which
-the reset synchronizer releases. A transfer presented then waits in its
-address phase and is served once the slave is out of reset, so no transfer
-completes while the logic behind the port is in reset. Note that the AHB-Lite
-protocol recommends a high ``hreadyout`` during reset. A master that shares
-``hresetn`` is not affected, and a master in another reset domain sees wait
-states.
+the reset synchronizer releases. No master may start a transfer to the block
+while ``hresetn`` is low or in the two hclk cycles after it rises, unless
+``hready`` then follows the block's ``hreadyout``. Such a transfer otherwise
+completes with OKAY and is not performed. Note that the AHB-Lite protocol
+recommends a high ``hreadyout`` during reset.
 
 A transfer gets ERROR for any of these reasons:
 
@@ -273,12 +272,14 @@ Registers are 32-bit words at byte addresses ``haddr[11:0]``.
      - STATE_LO(n)
      - RO
      - kept in SRAM
-     - generator x register of finger n in [24:0]
+     - generator x register of finger n in [24:0], [31:25] read 0 once a
+       lane has written the word
    * - 0x80C + 16n
      - STATE_HI(n)
      - RO
      - kept in SRAM
-     - generator y register of finger n in [24:0]
+     - generator y register of finger n in [24:0], [31:25] read 0 once a
+       lane has written the word
 
 The table covers release 1.2 and revision 1.3, which differ only in ID and
 STATUS. ID bits [11:8] give the metal revision, 0 on release 1.2 and 1 on
@@ -340,13 +341,13 @@ The host configures a finger while it is disabled and not busy, then sets its
 ENABLE bit. The finger starts at its user's next frame start (user segment 0)
 and shows in BUSY from then on. Its weight-valid flag (VALID) is set after its
 first pilot symbol has converged. To release a finger the host clears its
-ENABLE bit. The finger stops when its lane next reaches it and stays busy until
-the second segment start after that, when its state is cleared and BUSY falls.
-Only then may its configuration be written again. A finger that is enabled
-again while it drains may start at a frame start before BUSY falls. Its
-back-end state is then cleared once more when the draining ends, which is
-harmless because its first pilot symbol completes seven segments after the
-start.
+ENABLE bit. The finger stops when its lane next reaches it and drains until
+the second segment start after that. Its state is then cleared, and BUSY and
+VALID fall within ``NF`` + 3 cycles after that segment start. Only then may
+its configuration be written again. A finger that is enabled again while it
+drains may start at a frame start before BUSY falls. Its back-end state is
+then cleared once more when the draining ends, which is harmless because its
+first pilot symbol completes seven segments after the start.
 
 The fingers of one user must have consecutive numbers and the same offset and
 spreading factor, because the combiner closes a user's symbol when the next
@@ -365,10 +366,11 @@ on the boundary, the first mark after a core reset and a mark without
 value or a core reset clears it. A bus reset alone leaves it set.
 
 When a STATUS read returns bit 2 as 1, the host clears the bit with a STATUS
-write at once, before it disables or enables any finger. Only then does it
-disable every active finger and enable each again (section Finger control). A
-second slip during that recovery sets the bit again and is seen at the next
-read. A clearing write made after the recovery would erase it instead.
+write at once, before it disables or enables any finger. It then disables
+every active finger, waits until their BUSY bits read 0, and enables each
+again (section Finger control). A second slip during that recovery sets the
+bit again and is seen at the next read. A clearing write made after the
+recovery would erase it instead.
 
 Software tells a revision 1.3 die from a release 1.2 die by ID bits [11:8].
 It must not probe with a STATUS write, which a release 1.2 die answers with
@@ -428,6 +430,9 @@ Requests that meet
        low meanwhile
    * - a new symbol and a full output FIFO
      - the new symbol is dropped and DROP_COUNT counts it
+   * - a new symbol in the cycle in which the decoder takes a symbol from the
+       full FIFO, or in the next cycle
+     - the new symbol is dropped and DROP_COUNT counts it
    * - a transfer while the core is in reset and the handshake is idle
      - ERROR at once, without waiting for the core
    * - a transfer in flight when ``rst_core_n`` asserts
@@ -438,7 +443,8 @@ Requests that meet
      - the transfer is abandoned; the core drops its acknowledge and ignores
        the request, and performs no write other than the one addressed
    * - a transfer whose address phase starts within 8 hclk cycles after
-       either reset is released
+       either reset is released, within the limit on transfers during the
+       bus reset (section Bus protocol)
      - OKAY or ERROR; every legal transfer after that window gets OKAY
 
 The testbench never places a case operation where its order is free, and

@@ -176,9 +176,10 @@ offset is the finger's configured frame offset.
 * An active finger is processed in every segment, and its generator is seeded
   again at every u = 0.
 * When the lane reaches a finger with ``en_req`` = 0 and ``active`` = 1, the
-  finger stops without a result. It stays busy (draining) until the second
-  ``seg_start`` after the stop, when its covariance, weight and convergence
-  state is cleared and ``busy`` falls.
+  finger stops without a result. It drains until the second ``seg_start``
+  after the stop. Its covariance, weight and convergence state is then
+  cleared, and BUSY and VALID fall within ``NF`` + 3 cycles after that
+  segment start.
 
 Enabling therefore takes effect at the user's next frame start, up to one frame
 (10 ms) later. A finger started before its user's frame start would begin with
@@ -191,8 +192,9 @@ A lane result reaches the accumulator at the end of its slot. A pilot symbol is
 handed to the power iteration a few cycles after the accumulator writes its
 last segment, and a tracking step ends within 32 cycles of the first covariance
 read. The combiner takes each completed data symbol 640 cycles or more after it
-arrives, which covers the 16 convergence steps of a new finger, and before the finger's next first segment can overwrite it. Soft symbols of segment k therefore leave between about 700 and
-1,700 cycles after ``seg_start`` of k.
+arrives, which covers the 16 convergence steps of a new finger, and before the
+finger's next first segment can overwrite it. Soft symbols of segment k
+therefore leave between about 700 and 2,700 cycles after ``seg_start`` of k.
 
 
 Despreading
@@ -482,20 +484,25 @@ w and h back. A zero norm writes nothing and keeps the old weights.
 which holds R, y, the finger, the step count and the hand-over segment k as its
 tag. A copy taken at segment k is free again for hand-overs of segment k + 2 and
 later, never for k or k + 1, and copies are taken in hand-over order (finger
-order within a segment). The start vector is y block-scaled to 12 bits:
+order within a segment). Tags compare segment numbers, so after a frame mark
+off the boundary a copy is free again at the first hand-over of a segment
+other than k and k + 1. The start vector is y block-scaled to 12 bits:
 w0_k = y_k << (11 - L) for L <= 11 and y_k >> (L - 11) above, with L from the
 OR over y. Sixteen dependent steps follow on C slots, the four copies in turn,
 so each copy has a C slot every 32 cycles and finishes within 576 cycles of
 the hand-over. After the sixteenth step w and h are written and the flag is
-set. A finger that finds no free copy, or whose y is all zero, or whose
-convergence meets a zero norm at any step, stays invalid and tries again at its
-next pilot symbol. An all-zero y still takes the copy for the tag rule.
+set. A finger that finds no free copy, or whose y has L = 0 (every component 0
+or -1), or whose convergence meets a zero norm at any step, stays invalid and
+tries again at its next pilot symbol. A y with L = 0 starts no convergence. If
+a copy is free, such a y takes the copy for the tag rule and counts one zero
+norm. A y that finds no free copy counts nothing.
 
-Every zero norm increments ZERO_NORM_COUNT. The weight-valid flag and any
-convergence of a finger are cleared when the finger starts and when its
-draining ends. The copy rule limits new fingers to four every two segments, so
-up to four fingers that start together (one user) converge on their first pilot
-symbol in time for their first data symbol.
+Every zero norm increments ZERO_NORM_COUNT. A convergence ends at its first
+zero norm, which counts once. The weight-valid flag and any convergence of a
+finger are cleared when the finger starts and when its draining ends. The copy
+rule limits new fingers to four every two segments, so up to four fingers that
+start together (one user) converge on their first pilot symbol in time for
+their first data symbol.
 
 
 Combining
@@ -511,8 +518,8 @@ with valid weights it reads x from ``u_acc_dch`` and w and h from ``u_wgt``:
 
 A finger without valid weights adds nothing and increments INVALID_COUNT. A
 user's symbol is closed when the next data symbol belongs to another user or
-another segment, or when the segment's data symbols end. It is emitted only if
-at least one finger contributed, as
+another segment, or when no data symbol has reached the combiner for 1,023
+cycles. It is emitted only if at least one finger contributed, as
 sym = sat16((S + 2^(out_shift-1)) >> out_shift) (sym = sat16(S) for out_shift 0)
 on I and Q, with the user number and the data symbol index. The fingers of one
 user must therefore have consecutive numbers and the same offset and spreading
@@ -813,8 +820,12 @@ cycles, enough to clear every pipeline and both sides of the handshake.
        on revision 1.3, STATUS bit 2 (``frame_slip``), and drops every symbol
        still inside the block. SRAM contents are kept,
        so configurations survive and the host may enable fingers again without
-       rewriting them. The block waits for the next ``ant_frame``. While the
-       core is in reset every bus transfer is answered ERROR.
+       rewriting them. The block waits for the next ``ant_frame``. Samples
+       before the first ``ant_frame`` after a core reset are not kept at
+       their frame index, so a finger whose first segment in that frame
+       reaches before the mark (64 o < d) gives undefined results until its
+       user's next frame start. While the core is in reset every bus transfer
+       is answered ERROR.
    * - ``hresetn``
      - resets the bus slave. The core drops its acknowledge, ignores requests
        until the bus reset has been seen to end, and keeps running, so the
@@ -1099,10 +1110,11 @@ Revision 1.3
 
 A frame mark off the frame boundary resynchronizes the segment timing, and
 every finger that is active across it gives undefined results until its
-user's next frame start, so the host has to disable those fingers and enable
-them again. Release 1.2 gives the host no sign that such a mark has arrived.
-Revision 1.3 adds a sticky status bit for it and a metal revision field in ID.
-It is made in metal alone on the base layers of release 1.2.
+user's next frame start, so the host has to disable those fingers, wait until
+their BUSY bits read 0, and enable them again. Release 1.2 gives the host no
+sign that such a mark has arrived. Revision 1.3 adds a sticky status bit for
+it and a metal revision field in ID. It is made in metal alone on the base
+layers of release 1.2.
 
 Function
 --------
@@ -1645,7 +1657,7 @@ most 44 + 663 cycles after b. The bus can write the word only while the
 finger has neither ``en_req`` nor ``busy`` set. The lane found ``en_req`` set
 when it read the word and again at b - 1, when it took the slot. From b + 2 the
 finger is active and so busy. Its stop comes no earlier than the lane's next
-visit, at b + 960, and ``busy`` lasts from the stop to the second segment
+visit, at b + 960, and ``busy`` lasts from the stop past the second segment
 start after it, at least 961 more cycles. No write lands from b + 2 to
 b + 1,921, which covers the line's read with more than 1,200 cycles to spare.
 A write from b - 1 to b + 1 would have to follow the ENABLE write that cleared
@@ -2213,7 +2225,7 @@ Configuration under the event line
 The event line reads an event's configuration word from ``u_ftab`` shortly
 before the event leaves, more than 630 cycles after it arrives, and the word
 must still be the one that the lane used. A finger is busy from its start
-until the second segment start after its stop, and a configuration write
+past the second segment start after its stop, and a configuration write
 while it is busy gets ERROR (section Finger life cycle). Let b be the first
 cycle of the slot that produced the event. The lane read the word at about
 b - 37 and the event reaches the line at b + 44. At four lanes the event
@@ -2244,17 +2256,19 @@ count.
    * - the lane's next visit finds ``en_req`` clear and stops the finger
      - b + 960
      - 1,390
-   * - busy falls at the segment start of period k + 3
+   * - busy falls, within ``NF`` + 3 cycles after the segment start of
+       period k + 3
      - about 2,880
      - about 2,880
-   * - busy after the stop
+   * - busy after the stop, at least
      - 1,920 - 10 n, 970 to 1,920
      - 1,490
 
 A host that disables fingers 40 to 43 after their last data symbol and
-writes a new user into them at once therefore gets ERROR until the segment
-start of period k + 3, more than 1,700 cycles after the line has read the old
-word. The reconfig case runs this at four lanes with fingers 11, 19 and 47.
+writes a new user into them at once therefore gets ERROR until BUSY falls
+after the segment start of period k + 3, more than 1,700 cycles after the line
+has read the old word. The reconfig case runs this at four lanes with fingers
+11, 19 and 47.
 
 Throughput
 ----------
