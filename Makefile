@@ -110,7 +110,7 @@ check: $(FLOW)/10_detail.odb
 # the test command of CI; run it as make -k test so that every step reports
 SIGNOFF_CONFIG = signoff/baobab_rake.toml
 .PHONY: test test-bench test-line test-early
-test: test-bench test-line issue-grid issue-grid-probe place equivalence test-early check
+test: test-bench test-line issue-grid issue-grid-probe reset-cone reset-cone-probe place equivalence test-early check
 test-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
@@ -144,6 +144,24 @@ issue-grid-probe:
 	  echo "the proof passed a grid that a hand-over sets to phase 6" >&2; exit 1; fi
 	grep "basecase.*Assert failed" $(PROOF)/probe/sby.log
 	grep "DONE (FAIL" $(PROOF)/probe/sby.log
+
+# every register that drives the finger table's pins through logic takes the core reset only at a clock edge
+.PHONY: reset-cone reset-cone-probe
+RESET_CONE = python3 scripts/check_reset_cone.py --lib $(SLOW_LIB_FILES) --lanes $(LANES) --macro u_ftab --reset ft_rst_n
+reset-cone:
+	$(RESET_CONE)
+
+# the same check on a copy whose lanes clear their table request with the core reset, which it must refuse
+reset-cone-probe:
+	rm -rf $(FLOW)/cone_probe
+	mkdir -p $(FLOW)/cone_probe/rtl
+	cp design.json $(FLOW)/cone_probe
+	cp $(RTL_FILES) $(FLOW)/cone_probe/rtl
+	sed -i 's/negedge ft_rst_n)/negedge rst_n)/; s/(!ft_rst_n)/(!rst_n)/' $(FLOW)/cone_probe/rtl/rake_lane.v
+	grep -q "negedge rst_n) begin" $(FLOW)/cone_probe/rtl/rake_lane.v
+	if $(RESET_CONE) --root $(FLOW)/cone_probe > $(FLOW)/cone_probe/check.log; then \
+	  echo "the check passed lanes whose table request the core reset clears" >&2; exit 1; fi
+	grep "FAIL u_ftab: gen_lane\[0\].u_lane.ft_req" $(FLOW)/cone_probe/check.log
 
 test-early: $(FLOW)/10_detail.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/10_detail.def --out build/signoff/early

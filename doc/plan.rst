@@ -153,12 +153,12 @@ cycles. The configuration and generator state of the next finger are read from
 the finger table during the current slot, and the generator state is written
 back at the end of the slot.
 
-A lane whose clock gate has just opened starts its slots from the next sample
-write, so until then its slot timing can be off these offsets by up to 15
-cycles. The gate opens only when all of the lane's fingers are idle, so the
-first slot of a starting finger is the only one affected, and it serves the
-finger's segment 0, a first segment on both channels, which completes no
-symbol.
+A lane whose clock gate has opened takes no slot until a sample write has set
+its slot timing again, at most 15 cycles later, and it drops the configuration
+and state words that it read before the gate closed. Its first slot after that
+write has no words and is skipped. The gate opens only when all of the lane's
+fingers are idle, so only a start is delayed, and a finger whose frame-start
+slot is skipped starts at its user's next frame start.
 
 Finger life cycle
 -----------------
@@ -807,6 +807,15 @@ Resets
 synchronously, each through a two-flop ``reset_sync`` in its own domain. Each
 must stay low for at least 320 ns, which covers 32 clk_core cycles and 8 hclk
 cycles, enough to clear every pipeline and both sides of the handshake.
+
+The finger table must keep its words through a core reset, and an
+asynchronous clear of its requesters could move its address, data or mask
+under a write that the macro still takes. The registers that drive its pins
+(the requests of the lanes, the combiner and the bus side, the clock enables
+that mask them and the output queue's copy of ``sym_valid``) are therefore
+cleared by ``ft_rst_n``, which asserts at the first clk_core edge after
+``rst_core_n`` and releases with it. The other memories hold samples and
+per-finger values that are written again before a result uses them.
 
 .. list-table:: Effect of each reset
    :header-rows: 1
@@ -1666,7 +1675,9 @@ least 6 cycles apart, because each crosses the two-flop synchronizers of the
 handshake four times. A write between the lane's read and b - 1 needs the host
 to clear ENABLE, write the word and set ENABLE again within 37 cycles. A
 transfer takes 10 or 11 hclk cycles (testbench sweep), so the last two of those
-transfers alone take about 46 cycles. Were it done faster, the lane would run
+transfers alone take about 46 cycles. A lane whose clock stops in that time
+drops the word it read (section Lane schedule), so a stopped clock does not
+lengthen the 37 cycles. Were the writes done faster, the lane would run
 the finger's first segment with the old word and its later segments with the
 new one, in release 1.3 as well, so the line adds no hazard of its own there.
 

@@ -38,6 +38,7 @@ module baobab_rake #(
 
     // resets and clock gate test enable
     wire core_rst_n;
+    wire ft_rst_n;
     wire bus_rst_n;
     wire test_en;
 
@@ -47,14 +48,16 @@ module baobab_rake #(
         .clk       (clk_core),
         .rst_n     (rst_core_n),
         .scan_mode (scan_mode),
-        .rst_n_out (core_rst_n)
+        .rst_n_out (core_rst_n),
+        .rst_n_edge (ft_rst_n)
     );
 
     reset_sync u_rst_bus (
         .clk       (hclk),
         .rst_n     (hresetn),
         .scan_mode (scan_mode),
-        .rst_n_out (bus_rst_n)
+        .rst_n_out (bus_rst_n),
+        .rst_n_edge ()
     );
 
     // the chains are stitched after layout
@@ -96,6 +99,7 @@ module baobab_rake #(
     wire [2:0]          forget_shift;
     wire [4:0]          out_shift;
     wire [LANES-1:0]    lane_clk_en;
+    wire [LANES-1:0]    lane_resync;
     wire                back_clk_en;
     wire                invalid_inc;
     wire                drop_inc;
@@ -163,6 +167,8 @@ module baobab_rake #(
             ) u_lane (
                 .clk           (lane_clk),
                 .rst_n         (core_rst_n),
+                .ft_rst_n      (ft_rst_n),
+                .resync        (lane_resync[l]),
                 .seg_start     (seg_start),
                 .seg_index     (seg_index),
                 .frame_seen    (frame_seen),
@@ -607,9 +613,12 @@ module baobab_rake #(
 
     // combiner
     wire comb_clk;
+    wire sym_held;
 
-    // the output queue keeps its clock while it holds a symbol, or a stopped queue would repeat its head
-    assign comb_clk_en = back_clk_en | sym_valid;
+    // The output queue keeps its clock while it holds a symbol, or a stopped queue would repeat its head.
+    // sym_held is sym_valid taking the core reset at a clock edge, because this enable also masks the
+    // combiner's finger table request.
+    assign comb_clk_en = back_clk_en | sym_held;
 
     clock_gate u_cg_comb (
         .clk     (clk_core),
@@ -623,6 +632,7 @@ module baobab_rake #(
     ) u_combiner (
         .clk           (comb_clk),
         .rst_n         (core_rst_n),
+        .ft_rst_n      (ft_rst_n),
         .out_shift     (out_shift),
         .dat_valid     (dat_valid),
         .dat_finger    (dat_finger),
@@ -646,6 +656,7 @@ module baobab_rake #(
         .wgt_rd_data   (wgt_rd_data),
         .sym_ready     (sym_ready),
         .sym_valid     (sym_valid),
+        .sym_held      (sym_held),
         .sym_i         (sym_i),
         .sym_q         (sym_q),
         .sym_user      (sym_user),
@@ -793,6 +804,7 @@ module baobab_rake #(
     ) u_regs (
         .clk              (clk_core),
         .rst_n            (core_rst_n),
+        .ft_rst_n         (ft_rst_n),
         .bus_req          (bus_req),
         .bus_reset_n      (bus_rst_n),
         .bus_addr         (bus_addr),
@@ -809,6 +821,7 @@ module baobab_rake #(
         .ft_gnt           (bus_ft_gnt),
         .ft_rvalid        (bus_ft_rvalid),
         .ft_rdata         (bus_ft_rdata),
+        .buf_we           (buf_we),
         .seg_start        (seg_start),
         .frame_seen       (frame_seen),
         .frame_slip_set   (frame_slip_set),
@@ -827,6 +840,7 @@ module baobab_rake #(
         .forget_shift     (forget_shift),
         .out_shift        (out_shift),
         .lane_clk_en      (lane_clk_en),
+        .lane_resync      (lane_resync),
         .back_clk_en      (back_clk_en)
     );
 

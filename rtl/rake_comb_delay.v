@@ -3,6 +3,7 @@ module rake_comb_delay #(
 ) (
     input clk,
     input rst_n,
+    input ft_rst_n,
     input in_valid,
     input [6:0] in_finger,
     input [6:0] in_user,
@@ -96,8 +97,9 @@ module rake_comb_delay #(
     reg [6:0] read_finger;
     wire entering_last = shift & (stage_tag[STAGES-2] != 7'd0);
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // the request drives the table's address, so it takes the reset only at a clock edge
+    always @(posedge clk or negedge ft_rst_n) begin
+        if (!ft_rst_n) begin
             ft_req <= 1'b0;
         end else begin
             ft_req <= entering_last;

@@ -1,11 +1,13 @@
 module rake_comb_sym_fifo (
     input clk,
     input rst_n,
+    input held_rst_n,
     input push,
     input [48:0] push_data,
     output full,
     input out_ready,
     output reg out_valid,
+    output reg out_held,
     output reg [48:0] out_data
 );
 
@@ -95,6 +97,16 @@ module rake_comb_sym_fifo (
             end else if (stage_take) begin
                 skid_valid <= 1'b1;
             end
+        end
+    end
+
+    // out_valid again, for the clock gate and the finger table request mask, which must not move at an
+    // asynchronous reset
+    always @(posedge clk or negedge held_rst_n) begin
+        if (!held_rst_n) begin
+            out_held <= 1'b0;
+        end else if (out_load) begin
+            out_held <= skid_valid | stage_take;
         end
     end
 

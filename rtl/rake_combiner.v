@@ -3,6 +3,7 @@ module rake_combiner #(
 ) (
     input clk,
     input rst_n,
+    input ft_rst_n,
     input [4:0] out_shift,
     input dat_valid,
     input [6:0] dat_finger,
@@ -26,6 +27,7 @@ module rake_combiner #(
     input [63:0] wgt_rd_data,
     input sym_ready,
     output sym_valid,
+    output sym_held,
     output [15:0] sym_i,
     output [15:0] sym_q,
     output [6:0] sym_user,
@@ -51,6 +53,7 @@ module rake_combiner #(
     ) u_delay (
         .clk(clk),
         .rst_n(rst_n),
+        .ft_rst_n(ft_rst_n),
         .in_valid(dat_valid),
         .in_finger(dat_finger),
         .in_user(dat_user),
@@ -517,11 +520,13 @@ module rake_combiner #(
     rake_comb_sym_fifo u_fifo (
         .clk(clk),
         .rst_n(rst_n),
+        .held_rst_n(ft_rst_n),
         .push(emit_valid),
         .push_data({emit_user, emit_sym, out_i, out_q}),
         .full(fifo_full),
         .out_ready(sym_ready),
         .out_valid(sym_valid),
+        .out_held(sym_held),
         .out_data({sym_user, sym_symbol, sym_i, sym_q})
     );
 

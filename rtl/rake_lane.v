@@ -4,6 +4,8 @@ module rake_lane #(
 ) (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         ft_rst_n,
+    input  wire         resync,
     input  wire         seg_start,
     input  wire [10:0]  seg_index,
     input  wire         frame_seen,
@@ -174,34 +176,47 @@ module rake_lane #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             seq <= SEQ_IDLE;
-            ft_req <= 1'b0;
-            ft_we <= 1'b0;
             fetch <= FETCH_NONE;
         end else begin
             if (slot_begin) begin
                 seq <= SEQ_WRITE;
-                ft_req <= processing;
-                ft_we <= 1'b1;
             end else if ((seq == SEQ_WRITE) & request_done) begin
                 seq <= SEQ_CONFIG;
-                ft_req <= enable_sample;
-                ft_we <= 1'b0;
             end else if ((seq == SEQ_CONFIG) & request_done) begin
                 seq <= SEQ_STATE;
             end else if ((seq == SEQ_STATE) & request_done) begin
                 seq <= SEQ_IDLE;
-                ft_req <= 1'b0;
             end
 
             // A fetch is taken once, and only when both answers came in its own slot, so neither a read
             // answer lost while the lane clock was stopped nor a fetch held off past the slot leaves a
-            // half-loaded or stale finger to be taken.
-            if (jump | slot_begin) begin
+            // half-loaded or stale finger to be taken. A fetch made before the clock stopped is dropped
+            // as well, since the slot it was made for has passed.
+            if (jump | slot_begin | resync) begin
                 fetch <= FETCH_NONE;
             end else if ((seq == SEQ_WRITE) & request_done) begin
                 fetch <= enable_sample ? FETCH_CONFIG : FETCH_NONE;
             end else if (ft_rvalid & ((fetch == FETCH_CONFIG) | (fetch == FETCH_STATE))) begin
                 fetch <= fetch + 2'd1;
+            end
+        end
+    end
+
+    // The table's address and data follow these enables, so they take the core reset only at a clock
+    // edge. An asynchronous clear could move the macro's address under a write that it still takes.
+    always @(posedge clk or negedge ft_rst_n) begin
+        if (!ft_rst_n) begin
+            ft_req <= 1'b0;
+            ft_we <= 1'b0;
+        end else begin
+            if (slot_begin) begin
+                ft_req <= processing;
+                ft_we <= 1'b1;
+            end else if ((seq == SEQ_WRITE) & request_done) begin
+                ft_req <= enable_sample;
+                ft_we <= 1'b0;
+            end else if ((seq == SEQ_STATE) & request_done) begin
+                ft_req <= 1'b0;
             end
         end
     end
@@ -341,7 +356,7 @@ module rake_lane #(
 
     // a finger starts at its user's frame start, and one that is not taken while active is stopped
     assign u_zero = (u == 11'd0);
-    assign take_slot = live & enable_check & (fetch == FETCH_DONE) & (active_check | u_zero);
+    assign take_slot = ~resync & live & enable_check & (fetch == FETCH_DONE) & (active_check | u_zero);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -3,6 +3,7 @@ module rake_regs #(
 ) (
     input  wire                  clk,
     input  wire                  rst_n,
+    input  wire                  ft_rst_n,
 
     input  wire                  bus_req,
     input  wire                  bus_reset_n,
@@ -22,6 +23,7 @@ module rake_regs #(
     input  wire                  ft_rvalid,
     input  wire [63:0]           ft_rdata,
 
+    input  wire                  buf_we,
     input  wire                  seg_start,
     input  wire                  frame_seen,
     input  wire                  frame_slip_set,
@@ -41,6 +43,7 @@ module rake_regs #(
     output wire [2:0]            forget_shift,
     output wire [4:0]            out_shift,
     output wire [LANES-1:0]      lane_clk_en,
+    output wire [LANES-1:0]      lane_resync,
     output wire                  back_clk_en
 );
 
@@ -198,34 +201,21 @@ module rake_regs #(
     assign load_rdata = load_table_read ? (bus_addr[2] ? ft_rdata[63:32] : ft_rdata[31:0]) : reg_rdata;
     assign load_err = load_reg & (is_table | reg_bad);
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // phase drives the finger table request, so it takes the core reset only at a clock edge
+    always @(posedge clk or negedge ft_rst_n) begin
+        if (!ft_rst_n) begin
             phase <= P_IDLE;
-            ack_q <= 1'b0;
         end else begin
             case (phase)
                 P_IDLE: begin
-                    if (ack_q) begin
-                        if (!req_seen) begin
-                            ack_q <= 1'b0;
-                        end
-                    end else if (start) begin
-                        if (is_table & ~table_bad) begin
-                            phase <= P_FT_REQ;
-                        end else begin
-                            ack_q <= 1'b1;
-                        end
+                    if (~ack_q & start & is_table & ~table_bad) begin
+                        phase <= P_FT_REQ;
                     end
                 end
 
                 P_FT_REQ: begin
                     if (ft_gnt) begin
-                        if (!bus_write) begin
-                            phase <= P_FT_READ;
-                        end else begin
-                            phase <= P_IDLE;
-                            ack_q <= bus_alive;
-                        end
+                        phase <= bus_write ? P_IDLE : P_FT_READ;
                     end else if (!bus_alive) begin
                         phase <= P_IDLE;
                     end
@@ -234,12 +224,44 @@ module rake_regs #(
                 P_FT_READ: begin
                     if (ft_rvalid) begin
                         phase <= P_IDLE;
-                        ack_q <= bus_alive;
                     end
                 end
 
                 default: begin
                     phase <= P_IDLE;
+                end
+            endcase
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ack_q <= 1'b0;
+        end else begin
+            case (phase)
+                P_IDLE: begin
+                    if (ack_q) begin
+                        if (!req_seen) begin
+                            ack_q <= 1'b0;
+                        end
+                    end else if (start & ~(is_table & ~table_bad)) begin
+                        ack_q <= 1'b1;
+                    end
+                end
+
+                P_FT_REQ: begin
+                    if (ft_gnt & bus_write) begin
+                        ack_q <= bus_alive;
+                    end
+                end
+
+                P_FT_READ: begin
+                    if (ft_rvalid) begin
+                        ack_q <= bus_alive;
+                    end
+                end
+
+                default: begin
                 end
             endcase
         end
@@ -464,12 +486,8 @@ module rake_regs #(
     // enables and the hold count are held inverted, so that their flops clear to zero.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            lane_clk_off_q <= {LANES{1'b0}};
-            back_clk_off_q <= 1'b0;
             back_hold_n <= 2'd0;
         end else begin
-            lane_clk_off_q <= ~lane_on;
-            back_clk_off_q <= ~(any_on | (back_hold_q != 2'd0));
             if (any_on) begin
                 back_hold_n <= 2'd0;
             end else if (seg_start & (back_hold_q != 2'd0)) begin
@@ -478,7 +496,32 @@ module rake_regs #(
         end
     end
 
+    // the enables also mask the gated units' finger table requests, so they take the reset at a clock edge
+    always @(posedge clk or negedge ft_rst_n) begin
+        if (!ft_rst_n) begin
+            lane_clk_off_q <= {LANES{1'b0}};
+            back_clk_off_q <= 1'b0;
+        end else begin
+            lane_clk_off_q <= ~lane_on;
+            back_clk_off_q <= ~(any_on | (back_hold_q != 2'd0));
+        end
+    end
+
     assign lane_clk_en = ~lane_clk_off_q;
     assign back_clk_en = ~back_clk_off_q;
+
+    // A lane whose clock has stopped holds the slot timing and the fetch of before the stop. It takes no
+    // slot until the first sample write that it sees has set its timing again.
+    reg [LANES-1:0] lane_resync_q;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            lane_resync_q <= {LANES{1'b0}};
+        end else begin
+            lane_resync_q <= lane_clk_off_q | (lane_resync_q & ~{LANES{buf_we}});
+        end
+    end
+
+    assign lane_resync = lane_resync_q;
 
 endmodule
