@@ -98,7 +98,9 @@ if {[dict size $drivers]} {
       # Only the driver's own pin read over the target (an sg13g2_and2_2 on the four-lane die), so the repeater
       # takes every load of its net.
       if {![llength $loads]} {
-        set loads [get_full_name [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]]
+        foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+          lappend loads [get_full_name $load]
+        }
       }
       if {![llength $loads]} {
         error "touch-up: $name ($master) has no larger size and drives no load"
