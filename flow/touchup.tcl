@@ -139,6 +139,7 @@ if {[dict size $drivers]} {
   detailed_placement
   global_connect
   global_route -end_incremental
+  repair_antennas sg13g2_antennanp -ratio_margin 10
   detailed_placement
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
@@ -147,6 +148,18 @@ if {[dict size $drivers]} {
   place_trunk_stacks [ord::get_db_block] $new_trunk
   detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
     -output_drc [file join $report_dir ${pass}_drc.rpt] {*}[tool_options detailed_route]
+
+  # the detailed wires can still break the antenna rule where they left the global routes
+  for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    detailed_placement
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement
+    detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+      -output_drc [file join $report_dir ${pass}_drc.rpt] {*}[tool_options detailed_route]
+  }
   check_antennas -report_file [file join $report_dir ${pass}_antenna.rpt]
 }
 
