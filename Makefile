@@ -114,12 +114,23 @@ test: test-bench test-line issue-grid issue-grid-probe reset-cone reset-cone-pro
 test-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-# the combiner's event line at each accepted lane count, across the frame wrap, which the locked bench does not reach
+# the combiner's event line at each accepted lane count, across the frame wrap, which the locked bench does not reach,
+# and around a frame mark off the boundary. Each probe plays one fault past the mark's exempt periods, and its run
+# must fail with the line's own message for it.
+LINE_PROBES = field:left tick:within renumber:replaced
 test-line:
 	@mkdir -p $(LOGS)
 	for count in 3 4 5; do \
 	  $(call unit_sim,rake_comb_delay_tb,LANES=$$count,tb/rake_comb_delay_tb.v rtl/rake_comb_delay.v) > $(LOGS)/line_$$count.log 2>&1 || exit 1; \
 	  tail -n 2 $(LOGS)/line_$$count.log; \
+	  for probe in $(LINE_PROBES); do \
+	    log=$(LOGS)/line_$${count}_$${probe%:*}.log; \
+	    if $(call unit_sim,rake_comb_delay_tb,LANES=$$count,tb/rake_comb_delay_tb.v rtl/rake_comb_delay.v +probe=$${probe%:*}) > $$log 2>&1; then \
+	      echo "probe $${probe%:*} at $$count lanes was not caught"; exit 1; \
+	    fi; \
+	    grep -q "rake_comb_delay: .*$${probe#*:}" $$log || { echo "probe $${probe%:*} at $$count lanes failed otherwise"; exit 1; }; \
+	    echo "probe $${probe%:*} caught"; \
+	  done; \
 	done
 
 # a pending tracking step always finds the issue grid in its tracking phase, proved from reset for any input

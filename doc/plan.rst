@@ -1830,13 +1830,35 @@ Checks
 The RTL carries simulation checks on the line, active in every testbench run:
 
 * every event that leaves carries the first flag, user, data symbol index and
-  segment it arrived with, except the events in the line when an event arrives
-  out of segment order (a frame mark off the boundary), and that event itself,
-* an arriving event does not replace the segment of its parity by the next one
-  of that parity while an event of that parity is in the line,
+  segment it arrived with,
+* an arriving event does not change the segment of its parity while an event
+  of that parity is in the line,
 * the configuration word of an event is back before the event leaves, and no
   second word comes back before it leaves,
 * two events never fall within one tick, and the skid buffer never overflows.
+
+A frame mark off the boundary is a legal input, and the checks learn of it from
+the sample writer's ``frame_slip_set``. The lanes take the new slot timing at
+the end of the mark's cycle. A slot that the move cut short still reports at
+its phase 38, with fields loaded for another finger, and reports of the old
+and the new timing can come within one tick, so that the second overwrites the
+first in stage 0. Each such report reaches the line at most 38 + 6 = 44 cycles
+after the mark. The segment numbering restarts at the ``seg_start`` 946 cycles
+after the mark. Events of the old numbering arrive until about 40 cycles after
+it and stay at most 663 cycles, so a new segment can meet them in the line
+only within about 1,650 cycles of the mark. The checks therefore exempt:
+
+* events that arrive within 44 cycles after the mark, from the field and tick
+  checks,
+* an event that overwrites another in stage 0, whose first flag was formed
+  against the lost one (the lost event is taken off the checks' own arrival
+  queue),
+* within 1,920 cycles after the mark, the events in the line whose segment
+  entry an arrival changes, instead of failing the segment check,
+* the first flag of an event that leaves after one whose user or segment was
+  not the one it arrived with.
+
+Every other event is checked, and a segment change that no mark explains fails.
 
 The ``framewrap`` case of the ``zeroweak`` run has events whose segment lies
 before their finger's offset, which take the branch that adds 1,200 in the
@@ -1848,7 +1870,12 @@ four and five lanes. It sends events at random spacings of ``TICK`` to 3
 with random offsets, spreading factors and users, answers the configuration
 reads two cycles after each request as the finger table does, takes three
 events in four at the output, and compares every event that leaves with the one
-it sent.
+it sent. It then gives a mark on a move of the line, sends an event of a cut
+slot 3 and 44 cycles after it and two events within one tick in between, and
+restarts the numbering 800 cycles later with events of that parity in the line.
+No check may fire. Three probe runs, which must each fail with their own
+check, send a wrong field or a second event within one tick 45 cycles after
+the mark, or change the segment more than 1,920 cycles after it.
 
 Transition target of the touch-up
 ---------------------------------

@@ -639,6 +639,7 @@ module baobab_rake #(
         .dat_user      (dat_user),
         .dat_sym       (dat_sym),
         .dat_seg       (dat_seg),
+        .frame_slip_set (frame_slip_set),
         .wvalid        (wvalid),
         .ft_req        (comb_ft_req),
         .ft_addr       (comb_ft_addr),

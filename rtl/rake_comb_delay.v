@@ -9,6 +9,7 @@ module rake_comb_delay #(
     input [6:0] in_user,
     input [9:0] in_sym,
     input [10:0] in_seg,
+    input frame_slip_set,
     output reg ft_req,
     output [7:0] ft_addr,
     input ft_rvalid,
@@ -194,63 +195,92 @@ module rake_comb_delay #(
 
 `ifndef SYNTHESIS
     // Each arriving event's own fields are queued here and compared with the
-    // rebuilt ones as it leaves. A frame mark off the boundary leaves the
-    // events in the line undefined, so an arrival out of segment order exempts
-    // them and itself.
+    // rebuilt ones as it leaves. A frame mark off the boundary (frame_slip_set)
+    // moves the lanes' slot timing at once. Slots cut short then report within
+    // SETTLE cycles, with fields of another finger's fetch and closer than a
+    // tick, so those arrivals are neither compared nor held to the tick. The
+    // segment numbering restarts 63 samples after the mark, and for RENUMBER
+    // cycles a changed segment entry exempts the events of its parity instead
+    // of failing.
+    localparam SETTLE = 38 + 6;
+    localparam RENUMBER = 2 * 960;
+
     reg [28:0] arrived [0:127];
+    reg [127:0] arrived_checked;
     reg [6:0] arrived_write;
     reg [6:0] arrived_read;
-    reg [7:0] exempt;
     reg [7:0] held_even;
     reg [7:0] held_odd;
     reg have_arrival;
     reg [6:0] arrival_user;
     reg [10:0] arrival_seg;
     reg configured;
+    reg last_agreed;
+    integer since_mark;
+    integer entry;
+
+    wire settling = frame_slip_set | (since_mark <= SETTLE);
+    wire renumbering = frame_slip_set | (since_mark <= RENUMBER);
+
+    // a second event within a tick takes the place of the first, in the line and here
+    wire overwrite = in_valid & (stage_tag[0] != 7'd0) & ~shift;
+    wire [6:0] last_write = arrived_write - 7'd1;
+    wire [6:0] arrival_slot = overwrite ? last_write : arrived_write;
+    wire overwritten_checked = overwrite & arrived_checked[last_write];
+    wire overwritten_odd = arrived[last_write][0];
 
     wire [7:0] remaining = {1'b0, arrived_write - arrived_read};
     wire [28:0] head = arrived[arrived_read];
     wire [28:0] rebuilt = {leaving_first, cfg_user, leaving_sym, leaving_seg};
-    wire [10:0] arrival_next = (arrival_seg == 11'd1199) ? 11'd0 : arrival_seg + 11'd1;
-    wire in_order = ~have_arrival | (in_seg == arrival_seg) | (in_seg == arrival_next);
     wire arrival_first = ~have_arrival | (in_user != arrival_user) | (in_seg != arrival_seg);
-    wire leave_checked = skid_push & (remaining != 8'd0) & (exempt == 8'd0);
+    wire arrival_checked = ~settling & ~overwrite;
+    wire leave_checked = skid_push & (remaining != 8'd0) & arrived_checked[arrived_read];
+
+    // the first flag is formed against the event before, so it is compared only
+    // when that one left with the user and segment it arrived with
+    wire [28:0] compare_mask = {last_agreed, 28'hfffffff};
+
+    // compared events of each parity in the line
     wire [7:0] left_even = {7'd0, leave_checked & ~head[0]};
     wire [7:0] left_odd = {7'd0, leave_checked & head[0]};
-    wire [7:0] came_even = {7'd0, in_valid & in_order & ~in_seg[0]};
-    wire [7:0] came_odd = {7'd0, in_valid & in_order & in_seg[0]};
-    wire [7:0] still_even = held_even - left_even;
-    wire [7:0] still_odd = held_odd - left_odd;
+    wire [7:0] lost_even = {7'd0, overwritten_checked & ~overwritten_odd};
+    wire [7:0] lost_odd = {7'd0, overwritten_checked & overwritten_odd};
+    wire [7:0] came_even = {7'd0, in_valid & arrival_checked & ~in_seg[0]};
+    wire [7:0] came_odd = {7'd0, in_valid & arrival_checked & in_seg[0]};
+    wire [7:0] still_even = held_even - left_even - lost_even;
+    wire [7:0] still_odd = held_odd - left_odd - lost_odd;
     wire [7:0] still_held = table_index ? still_odd : still_even;
+    wire replacing = in_valid & (still_held != 8'd0) & (seg_table[table_index] != in_seg);
+    wire renumbered = replacing & renumbering;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             arrived_write <= 7'd0;
             arrived_read <= 7'd0;
-            exempt <= 8'd0;
             held_even <= 8'd0;
             held_odd <= 8'd0;
             have_arrival <= 1'b0;
             configured <= 1'b0;
+            last_agreed <= 1'b1;
+            since_mark <= RENUMBER + 1;
         end else begin
+            if (frame_slip_set) begin
+                since_mark <= 1;
+            end else if (since_mark <= RENUMBER) begin
+                since_mark <= since_mark + 1;
+            end
             if (skid_push) begin
                 arrived_read <= arrived_read + 7'd1;
+                last_agreed <= (head[27:21] == cfg_user) & (head[10:0] == leaving_seg);
+            end
+            if (in_valid & ~overwrite) begin
+                arrived_write <= arrived_write + 7'd1;
             end
             if (in_valid) begin
-                arrived_write <= arrived_write + 7'd1;
                 have_arrival <= 1'b1;
             end
-            if (in_valid & ~in_order) begin
-                exempt <= remaining - {7'd0, skid_push} + 8'd1;
-                held_even <= 8'd0;
-                held_odd <= 8'd0;
-            end else begin
-                if (skid_push & (exempt != 8'd0)) begin
-                    exempt <= exempt - 8'd1;
-                end
-                held_even <= still_even + came_even;
-                held_odd <= still_odd + came_odd;
-            end
+            held_even <= ((renumbered & ~table_index) ? 8'd0 : still_even) + came_even;
+            held_odd <= ((renumbered & table_index) ? 8'd0 : still_odd) + came_odd;
             if (ft_rvalid) begin
                 configured <= 1'b1;
             end else if (skid_push) begin
@@ -260,8 +290,16 @@ module rake_comb_delay #(
     end
 
     always @(posedge clk) begin
+        if (renumbered) begin
+            for (entry = 0; entry < 128; entry = entry + 1) begin
+                if (arrived[entry][0] == table_index) begin
+                    arrived_checked[entry] <= 1'b0;
+                end
+            end
+        end
         if (in_valid) begin
-            arrived[arrived_write] <= {arrival_first, in_user, in_sym, in_seg};
+            arrived[arrival_slot] <= {arrival_first, in_user, in_sym, in_seg};
+            arrived_checked[arrival_slot] <= arrival_checked;
             arrival_user <= in_user;
             arrival_seg <= in_seg;
         end
@@ -271,12 +309,12 @@ module rake_comb_delay #(
         if (rst_n & skid_push & (remaining == 8'd0)) begin
             $error("rake_comb_delay: an event left that never arrived");
         end
-        if (rst_n & leave_checked & (head != rebuilt)) begin
+        if (rst_n & leave_checked & (((head ^ rebuilt) & compare_mask) != 29'd0)) begin
             $error("rake_comb_delay: finger %0d left as first %b user %0d sym %0d segment %0d, arrived as first %b user %0d sym %0d segment %0d",
                    stage_tag[STAGES-1] - 7'd1, leaving_first, cfg_user, leaving_sym, leaving_seg,
                    head[28], head[27:21], head[20:11], head[10:0]);
         end
-        if (rst_n & in_valid & in_order & (still_held != 8'd0) & (seg_table[table_index] != in_seg)) begin
+        if (rst_n & replacing & ~renumbering) begin
             $error("rake_comb_delay: segment %0d replaced by %0d while an event of that parity is in the line",
                    seg_table[table_index], in_seg);
         end
@@ -289,7 +327,7 @@ module rake_comb_delay #(
     end
 
     always @(posedge clk) begin
-        if (rst_n & in_valid & (stage_tag[0] != 7'd0) & ~shift) begin
+        if (rst_n & overwrite & ~settling) begin
             $error("rake_comb_delay: two events within one tick");
         end
         if (rst_n & skid_push & ~skid_pop & (skid_count == SKID)) begin

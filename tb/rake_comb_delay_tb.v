@@ -6,7 +6,11 @@ module rake_comb_delay_tb;
     parameter SEGMENTS = 40;
 
     localparam TICK = 40 / LANES;
+    localparam STAGES = (638 + TICK - 1) / TICK + 1;
     localparam FINGERS = 24 * LANES;
+
+    // last cycle after a frame mark in which arrivals go unchecked
+    localparam SETTLE = 44;
 
     reg clk = 1'b0;
     reg rst_n = 1'b0;
@@ -39,6 +43,7 @@ module rake_comb_delay_tb;
     reg [6:0] in_user = 7'd0;
     reg [9:0] in_sym = 10'd0;
     reg [10:0] in_seg = 11'd0;
+    reg frame_slip_set = 1'b0;
     reg out_take = 1'b0;
     wire out_valid;
     wire out_first;
@@ -56,6 +61,7 @@ module rake_comb_delay_tb;
         .in_user(in_user),
         .in_sym(in_sym),
         .in_seg(in_seg),
+        .frame_slip_set(frame_slip_set),
         .ft_req(ft_req),
         .ft_addr(ft_addr),
         .ft_rvalid(read_d2),
@@ -69,12 +75,20 @@ module rake_comb_delay_tb;
     );
 
     // expected events in arrival order
+    // An event whose segment entry the new numbering overwrote is undefined
+    // but for its finger, and so is the first flag of the event after it.
     reg [24:0] expected [0:1023];
+    reg expected_defined [0:1023];
+    reg expected_odd [0:1023];
+    integer expected_cycle [0:1023];
     integer expected_write = 0;
     integer expected_read = 0;
     integer failures = 0;
     integer wrapped = 0;
+    integer undefined = 0;
     integer seed = 1;
+    reg previous_defined = 1'b1;
+    reg [24:0] compare_mask;
 
     always @(posedge clk) begin
         if (rst_n & out_valid & out_take) begin
@@ -82,11 +96,19 @@ module rake_comb_delay_tb;
                 $display("FAIL: finger %0d left with no event expected", out_finger);
                 failures = failures + 1;
             end else begin
-                if ({out_finger, out_first, out_user, out_sym} !== expected[expected_read % 1024]) begin
+                if (~expected_defined[expected_read % 1024]) begin
+                    compare_mask = {7'h7f, 18'd0};
+                end else if (~previous_defined) begin
+                    compare_mask = {7'h7f, 1'b0, 17'h1ffff};
+                end else begin
+                    compare_mask = {25{1'b1}};
+                end
+                if ((({out_finger, out_first, out_user, out_sym} ^ expected[expected_read % 1024]) & compare_mask) != 25'd0) begin
                     $display("FAIL: event %0d left as finger %0d first %b user %0d sym %0d, expected %h",
                              expected_read, out_finger, out_first, out_user, out_sym, expected[expected_read % 1024]);
                     failures = failures + 1;
                 end
+                previous_defined = expected_defined[expected_read % 1024];
                 expected_read = expected_read + 1;
             end
         end
@@ -101,16 +123,129 @@ module rake_comb_delay_tb;
     integer cycle;
     integer gap;
     integer segment;
-    integer offset;
-    integer u;
-    integer spread;
-    reg [1:0] sf;
+    integer segment_cycle;
+    integer mark_cycle;
     reg have_last;
     reg [6:0] last_user;
     reg [10:0] last_seg;
-    reg first;
+    reg [8*8:1] probe;
+
+    function integer spread;
+        input [1:0] sf;
+        begin
+            spread = (sf == 2'd0) ? 2 : (sf == 2'd1) ? 4 : 8;
+        end
+    endfunction
+
+    // next cycle, with the inputs idle unless an event is sent in it
+    task advance;
+        begin
+            @(negedge clk);
+            in_valid = 1'b0;
+            frame_slip_set = 1'b0;
+            cycle = cycle + 1;
+            segment_cycle = segment_cycle + 1;
+        end
+    endtask
+
+    // An event of the current segment arrives in this cycle. Its data symbol
+    // index is formed with the spreading factor sent_sf, and the line forms it
+    // again from the finger's own. A lost event is overwritten in stage 0 by
+    // the next one and never leaves.
+    task send;
+        input integer finger;
+        input [1:0] sent_sf;
+        input lost;
+        reg [1:0] sf;
+        integer u;
+        reg [9:0] sym;
+        reg first;
+        begin
+            sf = config_word[finger][25:24];
+            u = (segment - config_word[finger][42:32] + 1200) % 1200;
+            sym = u / spread(sf);
+            in_valid = 1'b1;
+            in_finger = finger;
+            in_user = config_word[finger][62:56];
+            in_seg = segment;
+            in_sym = u / spread(sent_sf);
+            if (segment < config_word[finger][42:32]) begin
+                wrapped = wrapped + 1;
+            end
+            if (!lost) begin
+                first = ~have_last | (in_user != last_user) | (in_seg != last_seg);
+                have_last = 1'b1;
+                last_user = in_user;
+                last_seg = in_seg;
+                expected[expected_write % 1024] = {in_finger, first, in_user, sym};
+                expected_defined[expected_write % 1024] = 1'b1;
+                expected_odd[expected_write % 1024] = segment[0];
+                expected_cycle[expected_write % 1024] = cycle;
+                expected_write = expected_write + 1;
+            end
+        end
+    endtask
+
+    // events at random spacings of TICK to 3 TICK - 1 cycles, one segment every 960 cycles if counting
+    task traffic;
+        input integer cycles;
+        input counting;
+        integer k;
+        begin
+            for (k = 0; k < cycles; k = k + 1) begin
+                advance;
+                if (counting & (segment_cycle >= 960)) begin
+                    segment = (segment + 1) % 1200;
+                    segment_cycle = 0;
+                end
+                if (gap == 0) begin
+                    n = $unsigned($random(seed)) % FINGERS;
+                    send(n, config_word[n][25:24], 1'b0);
+                    gap = TICK - 1 + $unsigned($random(seed)) % (2 * TICK);
+                end else begin
+                    gap = gap - 1;
+                end
+            end
+        end
+    endtask
+
+    // a finger whose data symbol index differs under another spreading factor, as a slot cut short reports it
+    task send_cut;
+        integer u;
+        reg [1:0] other_sf;
+        reg found;
+        begin
+            found = 1'b0;
+            while (!found) begin
+                n = $unsigned($random(seed)) % FINGERS;
+                other_sf = (config_word[n][25:24] == 2'd2) ? 2'd0 : config_word[n][25:24] + 2'd1;
+                u = (segment - config_word[n][42:32] + 1200) % 1200;
+                found = (u / spread(config_word[n][25:24]) != u / spread(other_sf));
+            end
+            send(n, other_sf, 1'b0);
+        end
+    endtask
+
+    // restart the numbering; the events of the new segment's parity still in the line become undefined
+    task renumber;
+        input integer new_segment;
+        integer k;
+        begin
+            segment = new_segment;
+            segment_cycle = 0;
+            for (k = expected_read; k < expected_write; k = k + 1) begin
+                if ((expected_odd[k % 1024] == segment[0]) & (cycle - expected_cycle[k % 1024] < STAGES * TICK)) begin
+                    expected_defined[k % 1024] = 1'b0;
+                    undefined = undefined + 1;
+                end
+            end
+        end
+    endtask
 
     initial begin
+        if (!$value$plusargs("probe=%s", probe)) begin
+            probe = "none";
+        end
         for (n = 0; n < 128; n = n + 1) begin
             config_word[n] = 64'd0;
             config_word[n][25:24] = $unsigned($random(seed)) % 3;
@@ -127,41 +262,65 @@ module rake_comb_delay_tb;
         // segments from 1,190 on cross the frame wrap, where half of the offsets lie ahead of the segment
         segment = 1190;
         cycle = 0;
+        segment_cycle = 0;
         gap = 0;
-        while (cycle < SEGMENTS * 960) begin
-            @(negedge clk);
-            in_valid = 1'b0;
-            if (gap == 0) begin
-                in_finger = $unsigned($random(seed)) % FINGERS;
-                sf = config_word[in_finger][25:24];
-                offset = config_word[in_finger][42:32];
-                in_user = config_word[in_finger][62:56];
-                in_seg = segment;
-                u = (segment - offset + 1200) % 1200;
-                spread = (sf == 2'd0) ? 2 : (sf == 2'd1) ? 4 : 8;
-                in_sym = u / spread;
-                if (segment < offset) begin
-                    wrapped = wrapped + 1;
-                end
-                first = ~have_last | (in_user != last_user) | (in_seg != last_seg);
-                have_last = 1'b1;
-                last_user = in_user;
-                last_seg = in_seg;
-                expected[expected_write % 1024] = {in_finger, first, in_user, in_sym};
-                expected_write = expected_write + 1;
-                in_valid = 1'b1;
-                gap = TICK - 1 + $unsigned($random(seed)) % (2 * TICK);
-            end else begin
-                gap = gap - 1;
-            end
-            cycle = cycle + 1;
-            if (cycle % 960 == 0) begin
-                segment = (segment + 1) % 1200;
-            end
-        end
-        in_valid = 1'b0;
+        traffic(SEGMENTS * 960, 1'b1);
 
-        repeat (800) @(negedge clk);
+        // a frame mark off the boundary in a segment that has events in the line, placed on a move of the line
+        traffic(600, 1'b0);
+        repeat (TICK) advance;
+        while (dut.shift !== 1'b1) begin
+            advance;
+        end
+        frame_slip_set = 1'b1;
+        mark_cycle = cycle;
+
+        // within the exempt period: a slot cut short, and two events within one tick
+        while (cycle < mark_cycle + 3) begin
+            advance;
+        end
+        send_cut;
+        while (cycle < mark_cycle + TICK + 1) begin
+            advance;
+        end
+        n = $unsigned($random(seed)) % FINGERS;
+        send(n, config_word[n][25:24], 1'b1);
+        advance;
+        n = $unsigned($random(seed)) % FINGERS;
+        send(n, config_word[n][25:24], 1'b0);
+        while (cycle < mark_cycle + SETTLE) begin
+            advance;
+        end
+        if (probe == "tick") begin
+            n = $unsigned($random(seed)) % FINGERS;
+            send(n, config_word[n][25:24], 1'b1);
+        end else if (probe != "field") begin
+            send_cut;
+        end
+
+        // first cycle past it
+        advance;
+        if (probe == "field") begin
+            send_cut;
+        end
+        if (probe == "tick") begin
+            n = $unsigned($random(seed)) % FINGERS;
+            send(n, config_word[n][25:24], 1'b0);
+        end
+        gap = TICK - 1;
+
+        // the new numbering starts while events of the same parity are in the line
+        traffic(800, 1'b0);
+        renumber(0);
+        traffic(4 * 960 + 480, 1'b1);
+
+        // a change of segment with no mark for more than two periods
+        if (probe == "renumber") begin
+            renumber((segment + 2) % 1200);
+            traffic(960, 1'b0);
+        end
+
+        repeat (800) advance;
         if (expected_read != expected_write) begin
             $display("FAIL: %0d events arrived, %0d left", expected_write, expected_read);
             failures = failures + 1;
@@ -170,7 +329,12 @@ module rake_comb_delay_tb;
             $display("FAIL: no event had its segment ahead of its offset");
             failures = failures + 1;
         end
-        $display("event line at %0d lanes: %0d events, %0d with the segment before the offset, %0d failures", LANES, expected_write, wrapped, failures);
+        if (undefined == 0) begin
+            $display("FAIL: the new numbering found no event of its parity in the line");
+            failures = failures + 1;
+        end
+        $display("event line at %0d lanes: %0d events, %0d with the segment before the offset, %0d undefined after the mark, %0d failures",
+                 LANES, expected_write, wrapped, undefined, failures);
         if (failures != 0) begin
             $fatal(1, "event line test failed");
         end
