@@ -110,7 +110,7 @@ check: $(FLOW)/10_detail.odb
 # the test command of CI; run it as make -k test so that every step reports
 SIGNOFF_CONFIG = signoff/baobab_rake.toml
 .PHONY: test test-bench test-line test-early
-test: test-bench test-line issue-grid issue-grid-probe reset-cone reset-cone-probe place equivalence test-early check
+test: test-bench test-directed test-line issue-grid issue-grid-probe reset-cone reset-cone-probe place equivalence test-early check
 test-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
@@ -131,6 +131,20 @@ test-line:
 	    grep -q "rake_comb_delay: .*$${probe#*:}" $$log || { echo "probe $${probe%:*} at $$count lanes failed otherwise"; exit 1; }; \
 	    echo "probe $${probe%:*} caught"; \
 	  done; \
+	done
+
+# the directed runs: a lane clock stopped while a finger waits for its slot, frame marks off the boundary with users
+# running, and core resets under the lanes' state write-back with a watcher on the finger table macro
+DIRECTED_RUNS = rewrite toggle offmark reset_write
+.PHONY: test-directed
+test-directed:
+	@mkdir -p $(LOGS)
+	for run in $(DIRECTED_RUNS); do \
+	  log=$(LOGS)/directed_$$run.log; \
+	  $(call netlist_sim,rake_directed_tb,$(RTL_FILES) tb/rake_directed_tb.sv tb/ftab_pin_watch.sv,+test=$$run) \
+	    > $$log 2>&1 || { tail -n 5 $$log; exit 1; }; \
+	  grep -q "^BENCH PASS" $$log || { tail -n 5 $$log; exit 1; }; \
+	  echo "directed $$run: BENCH PASS"; \
 	done
 
 # a pending tracking step always finds the issue grid in its tracking phase, proved from reset for any input

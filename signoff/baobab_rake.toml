@@ -20,6 +20,15 @@ files = ["tb/baobab_rake_tb.sv", "tb/clock_gate_watch.sv", "tb/frame_slip_watch.
 timescale = "1ns/1ps"
 plusargs = ["+test=idle +gate_watch", "+test=frame_slip +slip_watch"]
 
+# directed runs around a lane clock that stops while a finger waits for its slot, frame marks off the boundary with
+# users running, and core resets under the lanes' state write-back, the last with a watcher bound on the finger
+# table macro
+[[extra_bench]]
+top = "rake_directed_tb"
+files = ["tb/rake_directed_tb.sv", "tb/ftab_pin_watch.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=rewrite", "+test=toggle", "+test=offmark", "+test=reset_write"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -71,7 +80,7 @@ reason = "scan chains are stitched after the first global placement"
 scheme = "reset"
 from = ["rst_core_n", "hresetn"]
 modes = ["func"]
-reason = "each reset asserts asynchronously and is released through its own two-flop synchronizer"
+reason = "each reset asserts asynchronously and is released through its own two-flop synchronizer; the registers that drive the finger table macro, whose words survive a core reset, are cleared by ft_rst_n, which asserts at a clk_core edge, so an assertion never moves that memory's address, data or mask under its enables; the other memories hold samples and per-finger values that are written again before a result uses them"
 
 [[crossing]]
 scheme = "synchroniser"
