@@ -47,38 +47,16 @@ proc fan_out {net} {
   list $loads $buffers
 }
 
-# the cell that drives a pin, seen through buffers
-proc source_of {iterm} {
-  while {1} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-      return ""
-    }
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver [$other getInst]
-      }
-    }
-    if {$driver eq "" || ![is_buffer $driver]} {
-      return $driver
-    }
-    foreach input [$driver getITerms] {
-      if {[$input isInputSignal]} {
-        set iterm $input
-      }
-    }
-  }
-}
-
 # register clear pins, by the timer
 set clear_pins [dict create]
 foreach pin [all_registers -async_pins] {
   dict set clear_pins [sta::sta_to_db_pin $pin] 1
 }
 
-# A reset port clears its synchronizer directly, and the cell that reads both the port and the synchronizer's
-# output (the scan-mode select) drives the rest of the design.
+# A reset port clears its synchronizer directly, and each cell that reads the port and drives clear pins (a
+# scan-mode select) drives a reset of the rest of the design. The core reset has two: its plain reset, and the
+# one that asserts at a clock edge for the finger table's requesters, which repair had strung into a chain of
+# 40 small buffers across the die.
 set resets {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
@@ -94,22 +72,26 @@ foreach bterm [$block getBTerms] {
   foreach load $loads {
     set inst [$load getInst]
     if {[[$inst getMaster] isSequential]} continue
-    foreach input [$inst getITerms] {
-      if {$input ne $load && [$input isInputSignal] && [source_of $input] in $synchronizer} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal]} {
-            lappend roots [$output getNet]
-          }
-        }
+    foreach output [$inst getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      set clears 0
+      foreach reached [lindex [fan_out [$output getNet]] 0] {
+        incr clears [dict exists $clear_pins $reached]
+      }
+      if {$clears} {
+        lappend roots [list $clears [$output getNet]]
       }
     }
   }
-  set roots [lsort -unique $roots]
-  if {[llength $roots] != 1} {
-    error "reset tree: [$bterm getName] clears [llength $synchronizer] registers but has [llength $roots]\
-      scan-mode selects"
+  if {![llength $roots]} {
+    error "reset tree: [$bterm getName] clears [llength $synchronizer] registers but has no scan-mode select"
   }
-  lappend resets [$bterm getName] [lindex $roots 0]
+  # the widest tree keeps the port's name
+  set index 0
+  foreach root [lsort -integer -decreasing -index 0 $roots] {
+    lappend resets [expr {$index ? "[$bterm getName]_$index" : [$bterm getName]}] [lindex $root 1]
+    incr index
+  }
 }
 if {![llength $resets]} {
   error "reset tree: no port clears a synchronizer"

@@ -75,8 +75,13 @@ proc pin_centre {name} {
     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-puts "touch-up: $pass pass, [dict size $drivers] drivers of nets over $limit ns"
-if {[dict size $drivers]} {
+# Setup is repaired here too, on the extracted wires. The ECO round repairs it on global-route estimates, and its
+# rerouting round the congested band beside the west column took the first layout of the mended RTL from
+# +0.381 ns to -0.390 ns, which nothing after it repaired.
+set setup [sta::worst_slack_cmd max]
+puts [format "touch-up: %s pass, %d drivers of nets over %s ns, setup %.3f ns" $pass [dict size $drivers] $limit \
+  [expr {$setup * 1e9}]]
+if {[dict size $drivers] || $setup < 0.1e-9} {
   remove_fillers
   set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
   global_route -start_incremental
@@ -123,6 +128,9 @@ if {[dict size $drivers]} {
     }
     set drivers [slow_drivers $repeated]
     puts "touch-up: round $round leaves [dict size $drivers] drivers of nets over $limit ns"
+  }
+  if {$setup < 0.1e-9} {
+    repair_timing -setup -setup_margin 0.1 {*}[tool_options repair_setup]
   }
   if {[dict size $drivers] && $pass eq "retouch"} {
     error "touch-up: [dict size $drivers] drivers still over $limit ns: [dict keys $drivers]"
