@@ -250,8 +250,9 @@ Resets
 ``rst_core_n`` and ``hresetn`` are active low, assert asynchronously and are
 released inside the block through a two-flop synchronizer in their own
 domain. Each must be held low for at least 320 ns, which covers 32
-``clk_core`` cycles and 8 ``hclk`` cycles. The two may be asserted
-independently.
+``clk_core`` cycles and 8 ``hclk`` cycles, with both clocks running, because
+the finger table's requesters take ``rst_core_n`` at a ``clk_core`` edge. The
+two may be asserted independently.
 
 .. list-table::
    :header-rows: 1

@@ -814,8 +814,11 @@ under a write that the macro still takes. The registers that drive its pins
 (the requests of the lanes, the combiner and the bus side, the clock enables
 that mask them and the output queue's copy of ``sym_valid``) are therefore
 cleared by ``ft_rst_n``, which asserts at the first clk_core edge after
-``rst_core_n`` and releases with it. The other memories hold samples and
-per-finger values that are written again before a result uses them.
+``rst_core_n`` and releases with it. It is the OR of the synchronizer's output
+and a copy of it one cycle later, which never move in opposite directions at
+one edge because the output stays low for at least two cycles, so the OR does
+not pulse. The other memories hold samples and per-finger values that are
+written again before a result uses them.
 
 .. list-table:: Effect of each reset
    :header-rows: 1
