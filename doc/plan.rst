@@ -2568,6 +2568,21 @@ release 2.0:
   not judged late. Reason: the design review of release 3.0 (F3). The
   synthesized netlist is unchanged (run bound-2).
 
+Changes since the freeze, each with a directed run that failed before it
+(run mend-1):
+
+* A lane whose clock gate has opened takes no slot and drops its fetch until a
+  sample write has set its slot timing (section Lane schedule). Reason: the
+  directed runs ``rewrite`` and ``toggle``, in which a finger started with a
+  stale word or on a slot cut short.
+* The registers that drive the finger table's pins take the core reset at a
+  clock edge (section Resets). Reason: the directed run ``reset_write``, whose
+  watcher saw the macro's address move between clock edges as its enables
+  fell.
+* The event line's simulation checks exempt the periods that a frame mark off
+  the boundary disturbs (section Combiner event line, Checks). Reason: the
+  directed run ``offmark``. The synthesized netlist is unchanged by this one.
+
 
 Verification
 ============
