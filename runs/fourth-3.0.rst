@@ -117,3 +117,15 @@ modes, for example ``func.fast: hsize[2] hold rise against hclk: view -0.2270, s
 tolerance of 10 ps). The same check passed on the views of third-3.0's layout (8.4 ps at most).
 
 Not run on this layout: the kit's extra DRC rules, and the clock-pin limit retry, which third-3.0 holds.
+
+With the pending list of commit 4b3ea2b, which adds the slack item, ``--only slack,electrical,goals,record`` (own
+output folder, 20:02 to 20:05 UTC) gives::
+
+    OPEN  electrical   13 of 19 items passed, 177 s
+    OPEN  slack        38 of 39 items passed, 177 s
+    ERROR goals        0 of 2 items passed, 0 s
+    OPEN  record       3 of 4 items passed, 0 s
+
+The goals need the figures of the bench and placement checks, which that run left out; their row is unchanged
+since second-3.0, where ``--only placement,bench,goals`` read OPEN. The whole sign-off was not repeated with the
+new list.

@@ -32,7 +32,8 @@ own buffer tree and repairs setup in the touch-up, and its layout (run fourth-3.
 **SIGNOFF FAIL**: 25 checks passed, setup failed at the slow corner by 0.258 ns on two endpoints, and
 electrical (107 pins over the data transition limit), the die-area goal and the record are open. The figures
 below come from fourth-3.0 and its own checks, on a checkout of commit b9a9729, whose later commits change
-documents, records, the tools' notes and the pending list only.
+documents, records, the tools' notes and the pending list only. With that list, which adds the slack item, the
+slack, electrical and record checks read OPEN (fourth-3.0).
 
 Release 2.0 is signed off, and commit 1f79f85 builds it (run release-2.0). It was signed off again on the
 renewed testbench, which plays the frame-wrap case, from a fresh clone of commit 46dc1d9 with an empty build
