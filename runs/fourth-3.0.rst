@@ -8,11 +8,10 @@ BACKEND_CPUS=0-3``, 18:05 to 19:19 UTC for the layout). The whole sign-off ran o
 commit b9a9729, whose later commits change documents and tools' notes only, with its own output folder (19:25 to
 19:58 UTC, with the own checks and the hand-off views running beside it). Final DEF sha256 1c8ef72c.
 
-The sign-off's lines::
+The sign-off's lines (the lock check had nothing to compare, since the checkout lay outside the workspace)::
 
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  design       14 of 14 items passed, 3 s
     PASS  size         2 of 2 items passed, 49 s
     PASS  structure    7 of 7 items passed, 176 s
