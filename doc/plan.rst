@@ -156,9 +156,9 @@ back at the end of the slot.
 A lane whose clock gate has opened takes no slot until a sample write has set
 its slot timing again, at most 15 cycles later, and it drops the configuration
 and state words that it read before the gate closed. Its first slot after that
-write has no words and is skipped. The gate opens only when all of the lane's
-fingers are idle, so only a start is delayed, and a finger whose frame-start
-slot is skipped starts at its user's next frame start.
+write has no words and is skipped. The gate is closed only while every finger
+of the lane is idle, so only a start is delayed, and a finger whose
+frame-start slot is skipped starts at its user's next frame start.
 
 Finger life cycle
 -----------------
