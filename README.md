@@ -75,7 +75,7 @@ but the trunk share, with the same layout, and the kit's extra DRC rules ran to 
 | DRC, the kit's extra rules (862) | no marker | not run | none | ; release-2.0b |
 | LVS, routing, equivalence, RTL match, crossings | pass | pass | pass | fourth-3.0; release-2.0b |
 | reset: no control output unknown after the minimum reset; scan shift through every chain | pass | pass | pass | fourth-3.0; release-2.0b |
-| CI (`.ci/run`, empty HOME) at four lanes | 20 minutes | passed in 1,138 s at b9a9729, with a sign-off and the hand-off views running beside it | 837 s at 6c791ec | |
+| CI (`.ci/run`, empty HOME) at four lanes | 20 minutes | passed in 894 s at 871abf2 (1,138 s at b9a9729 with a sign-off and the hand-off views running beside it); later commits change documents only | 837 s at 6c791ec | |
 
 What is closed in release 3.0 so far: the renewed lock (the bench with the frame-wrap case, the cell setting of
 194,000), with design review B8 closed by run wrap-2; `LANES` = 4 and the cases written again for four lanes by
