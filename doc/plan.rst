@@ -486,7 +486,8 @@ tag. A copy taken at segment k is free again for hand-overs of segment k + 2 and
 later, never for k or k + 1, and copies are taken in hand-over order (finger
 order within a segment). Tags compare segment numbers, so after a frame mark
 off the boundary a copy is free again at the first hand-over of a segment
-other than k and k + 1. The start vector is y block-scaled to 12 bits:
+other than k and k + 1. Every tag is also dropped after 2,880 cycles without
+any hand-over. The start vector is y block-scaled to 12 bits:
 w0_k = y_k << (11 - L) for L <= 11 and y_k >> (L - 11) above, with L from the
 OR over y. Sixteen dependent steps follow on C slots, the four copies in turn,
 so each copy has a C slot every 32 cycles and finishes within 576 cycles of
