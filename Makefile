@@ -133,9 +133,12 @@ test-line:
 	  done; \
 	done
 
-# the directed runs: a lane clock stopped while a finger waits for its slot, frame marks off the boundary with users
-# running, and core resets under the lanes' state write-back with a watcher on the finger table macro
-DIRECTED_RUNS = rewrite toggle offmark reset_write
+# the directed runs: a lane clock stopped while a finger waits for its slot or as it takes it, frame marks off the
+# boundary with users running or converging, and core resets under the lanes' state write-back with a watcher on
+# the finger table macro. Each probe of markconv spoils one step of a convergence after its marks, which no mark
+# disturbs, and the run must fail with that step's check's own message.
+DIRECTED_RUNS = rewrite toggle release offmark reset_write markconv
+MARKCONV_PROBES = handover:sixteenth.step.y fetch:sixteenth.step.fetch pilot:pilot.read.bound
 .PHONY: test-directed
 test-directed:
 	@mkdir -p $(LOGS)
@@ -145,6 +148,13 @@ test-directed:
 	    > $$log 2>&1 || { tail -n 5 $$log; exit 1; }; \
 	  grep -q "^BENCH PASS" $$log || { tail -n 5 $$log; exit 1; }; \
 	  echo "directed $$run: BENCH PASS"; \
+	done
+	for probe in $(MARKCONV_PROBES); do \
+	  log=$(LOGS)/directed_markconv_$${probe%:*}.log; \
+	  if $(call netlist_sim,rake_directed_tb,$(RTL_FILES) tb/rake_directed_tb.sv tb/ftab_pin_watch.sv,+test=markconv +probe=$${probe%:*}) \
+	    > $$log 2>&1; then echo "probe $${probe%:*} of markconv was not caught"; exit 1; fi; \
+	  grep -q "$${probe#*:}" $$log || { echo "probe $${probe%:*} of markconv failed otherwise"; exit 1; }; \
+	  echo "probe $${probe%:*} caught"; \
 	done
 
 # a pending tracking step always finds the issue grid in its tracking phase, proved from reset for any input

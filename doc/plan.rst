@@ -157,8 +157,11 @@ A lane whose clock gate has opened takes no slot until a sample write has set
 its slot timing again, at most 15 cycles later, and it drops the configuration
 and state words that it read before the gate closed. Its first slot after that
 write has no words and is skipped. The gate is closed only while every finger
-of the lane is idle, so only a start is delayed, and a finger whose
-frame-start slot is skipped starts at its user's next frame start.
+of the lane is idle and the enable bit that the lane read for its coming slot
+is clear. That read stays until the next slot's read, after a finger started
+in the slot counts as busy, so the gate never closes inside a slot that the
+lane serves. Only a start is delayed, and a finger whose frame-start slot is
+skipped starts at its user's next frame start.
 
 Finger life cycle
 -----------------
@@ -1422,7 +1425,10 @@ most six fingers (three queued and three fetched) are ahead of it and each
 takes one eight-cycle launch. An assertion in the RTL checks this bound in
 every testbench run, for every completed pilot symbol, with C taken at the
 write of the symbol's second ``u_acc_cch`` word and F at the first ``u_cov``
-read of the same finger after it. The largest F - C seen is 22 cycles, in
+read of the same finger after it. Symbols completed within 44 cycles after a
+frame mark off the boundary are left out, because the slots that the mark
+cuts short report closer together than the accumulator's stages and a
+completion can carry another report's finger. The largest F - C seen is 22 cycles, in
 the allfingers run among others. The figures spread from 15 to 22 cycles,
 which is the wait for the eight-cycle launch grid, so at three lanes no pilot
 symbol waited behind another. The sixteenth step reads y by F + 7 + 29 +
@@ -1462,7 +1468,11 @@ An assertion in the RTL checks in every testbench run that the second weight
 word of the sixteenth step is written within 593 cycles of the hand-over that
 took the copy, that is within 600 cycles of F. Two more check every
 sixteenth step: both its words are granted by i + 12, and its buffer equals
-the y of the hand-over. The combiner reads a new finger's weights for the data
+the y of the hand-over. The buffer check leaves out a convergence that is busy
+at a frame mark off the boundary or takes its copy within 131 cycles after it
+(44 cycles for the last report of a cut slot, 80 to the pilot read and 7 to
+the hand-over), because the lanes can then serve its finger again under the
+old segment index and replace its y, and its results are undefined. The combiner reads a new finger's weights for the data
 symbol that completed with its first pilot symbol about 642 cycles after C,
 so F - C must stay below 42 cycles for that symbol to count. As built, F
 comes within 80 cycles of C and the weights within 538 cycles of F, 24 cycles
@@ -2583,6 +2593,15 @@ Changes since the freeze, each with a directed run that failed before it
 * The event line's simulation checks exempt the periods that a frame mark off
   the boundary disturbs (section Combiner event line, Checks). Reason: the
   directed run ``offmark``. The synthesized netlist is unchanged by this one.
+* A lane's clock gate also stays open while the enable bit that the lane read
+  for its coming slot is set (section Lane schedule). Reason: the directed
+  run ``release``, in which a finger whose ENABLE bit was cleared and set again
+  across the start of its frame-start slot ran that slot with a lost clock
+  edge and gave wrong first-segment sums.
+* The power iteration's y check and the pilot read bound leave out the
+  convergences and pilot symbols that a frame mark off the boundary disturbs
+  (section Power iteration). Reason: the directed run
+  ``markconv``. The synthesized netlist is unchanged by this one.
 
 
 Verification

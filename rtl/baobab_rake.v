@@ -107,6 +107,7 @@ module baobab_rake #(
 
     // lane signals
     wire [LANES-1:0]     act_set;
+    wire [LANES-1:0]     slot_claim;
     wire [LANES-1:0]     act_clr;
     wire [LANES*7-1:0]   act_finger;
     wire [LANES-1:0]     lane_ft_req;
@@ -186,6 +187,7 @@ module baobab_rake #(
                 .act_set       (act_set[l]),
                 .act_clr       (act_clr[l]),
                 .act_finger    (act_finger[l*7 +: 7]),
+                .slot_claim    (slot_claim[l]),
                 .ft_req        (lane_ft_req[l]),
                 .ft_we         (lane_ft_we[l]),
                 .ft_addr       (lane_ft_addr[l*8 +: 8]),
@@ -488,6 +490,11 @@ module baobab_rake #(
     // segment overwrites y at C + 960.
     localparam PILOT_READ_BOUND = 80;
 
+    // A frame mark off the boundary (frame_slip_set) moves the lanes' slot timing. Slots that it cuts short report
+    // up to 38 + 6 = 44 cycles after it, closer together than the accumulator's five stages, so a symbol completed
+    // in that window can carry another report's finger and is not checked.
+    localparam MARK_SETTLE = 38 + 6;
+
     reg [31:0] bound_cycle;
     reg [31:0] word_written [0:NF-1];
     reg [31:0] completed [0:NF-1];
@@ -497,7 +504,10 @@ module baobab_rake #(
     reg [31:0] largest;
     integer largest_finger;
     integer pilot_checks;
+    integer since_mark;
     integer f;
+
+    wire settling = frame_slip_set | (since_mark <= MARK_SETTLE);
 
     initial begin
         largest = 32'd0;
@@ -518,17 +528,22 @@ module baobab_rake #(
         if (!core_rst_n) begin
             bound_cycle <= 32'd0;
             pending <= {NF{1'b0}};
+            since_mark <= MARK_SETTLE + 1;
         end else begin
             bound_cycle <= bound_cycle + 32'd1;
             pending <= pending & ~first_read & ~late;
-            if (pil_valid)
+            if (pil_valid && !settling)
                 pending[pil_finger] <= 1'b1;
+            if (frame_slip_set)
+                since_mark <= 1;
+            else if (since_mark <= MARK_SETTLE)
+                since_mark <= since_mark + 1;
         end
 
     always @(posedge cov_clk) begin
         if (cch_men && cch_wen && cch_addr[0])
             word_written[cch_addr[7:1]] <= bound_cycle;
-        if (pil_valid)
+        if (pil_valid && !settling)
             completed[pil_finger] <= word_written[pil_finger];
     end
 
@@ -580,6 +595,7 @@ module baobab_rake #(
         .cov_y            (cov_y),
         .fin_clear        (fin_clear),
         .fin_clear_finger (fin_clear_finger),
+        .frame_slip_set   (frame_slip_set),
         .ram_men          (wgt_men),
         .ram_wen          (wgt_wen),
         .ram_ren          (wgt_ren),
@@ -829,6 +845,7 @@ module baobab_rake #(
         .act_set          (act_set),
         .act_clr          (act_clr),
         .act_finger       (act_finger),
+        .slot_claim       (slot_claim),
         .wvalid           (wvalid),
         .invalid_inc      (invalid_inc),
         .drop_inc         (drop_inc),

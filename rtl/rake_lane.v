@@ -26,6 +26,7 @@ module rake_lane #(
     output reg          act_set,
     output reg          act_clr,
     output wire [6:0]   act_finger,
+    output wire         slot_claim,
 
     output reg          ft_req,
     output reg          ft_we,
@@ -295,6 +296,10 @@ module rake_lane #(
             active_check <= active_wide[next_slot];
         end
     end
+
+    // the lane may start the slot's finger from its enable read at slot_prepare; the register block keeps
+    // the lane clock on while this holds, until the finger counts as busy
+    assign slot_claim = enable_check;
 
     // pilot pattern, bit j of row s is DPCCH symbol j of slot s
     function [5:0] pilot_row;

@@ -11,6 +11,7 @@ module rake_power_iter #(
     input [127:0] cov_y,
     input fin_clear,
     input [6:0] fin_clear_finger,
+    input frame_slip_set,
     output ram_men,
     output ram_wen,
     output ram_ren,
@@ -970,11 +971,44 @@ always @(posedge clk)
     if (take)
         handed_y[take_copy] <= cov_y;
 
+// exemptions after a frame mark off the boundary
+// the mark moves the lanes' slot timing. slots that it cuts short report up
+// to 38 + 6 = 44 cycles after it, closer together than the u_acc_cch
+// schedule allows, and a lane can serve a finger again under the old segment
+// index, which replaces a y completed before the mark. a symbol is read within
+// 80 cycles of its completion and handed over 7 cycles later, so the y check
+// skips a convergence busy at the mark or taken within 44 + 80 + 7 cycles
+// after it.
+localparam MARK_WINDOW = 38 + 6 + 80 + 7;
+
+integer since_mark;
+reg [3:0] copy_disturbed;
+wire mark_recent = frame_slip_set | (since_mark <= MARK_WINDOW);
+
+always @(posedge clk or negedge rst_n)
+    if (!rst_n)
+        since_mark <= MARK_WINDOW + 1;
+    else if (frame_slip_set)
+        since_mark <= 1;
+    else if (since_mark <= MARK_WINDOW)
+        since_mark <= since_mark + 1;
+
+always @(posedge clk)
+    for (c = 0; c < 4; c = c + 1)
+        if (take && take_copy == c[1:0])
+            copy_disturbed[c] <= mark_recent;
+        else if (frame_slip_set && copy_busy[c])
+            copy_disturbed[c] <= 1'b1;
+
 always @(posedge clk) begin
     if (fetch_end)
-        assert (!fetch_request || (acc_rd_gnt && fetch_word));
-    if (end_release && !stage_zero[5])
-        assert (last_y[stage_entry[5]] == handed_y[stage_copy[5]]);
+        assert (!fetch_request || (acc_rd_gnt && fetch_word))
+            else $error("sixteenth step fetch: the y words of finger %0d were not granted by the end of stage 2",
+                        fetch_finger);
+    if (end_release && !stage_zero[5] && !copy_disturbed[stage_copy[5]])
+        assert (last_y[stage_entry[5]] == handed_y[stage_copy[5]])
+            else $error("sixteenth step y: finger %0d read again a y other than the one handed over",
+                        stage_finger[5]);
 end
 `endif
 

@@ -30,6 +30,7 @@ module rake_regs #(
     input  wire [LANES-1:0]      act_set,
     input  wire [LANES-1:0]      act_clr,
     input  wire [LANES*7-1:0]    act_finger,
+    input  wire [LANES-1:0]      slot_claim,
     input  wire [24*LANES-1:0]   wvalid,
     input  wire                  invalid_inc,
     input  wire                  drop_inc,
@@ -476,7 +477,7 @@ module rake_regs #(
             for (s = 0; s < 24; s = s + 1) begin : gen_slot
                 assign slot_on[s] = finger_on[l + LANES * s];
             end
-            assign lane_on[l] = |slot_on;
+            assign lane_on[l] = (|slot_on) | slot_claim[l];
         end
     endgenerate
 

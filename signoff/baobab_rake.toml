@@ -20,14 +20,14 @@ files = ["tb/baobab_rake_tb.sv", "tb/clock_gate_watch.sv", "tb/frame_slip_watch.
 timescale = "1ns/1ps"
 plusargs = ["+test=idle +gate_watch", "+test=frame_slip +slip_watch"]
 
-# directed runs around a lane clock that stops while a finger waits for its slot, frame marks off the boundary with
-# users running, and core resets under the lanes' state write-back, the last with a watcher bound on the finger
-# table macro
+# directed runs around a lane clock that stops while a finger waits for its slot or as it takes it, frame marks off
+# the boundary with users running or converging, and core resets under the lanes' state write-back, the last with a
+# watcher bound on the finger table macro
 [[extra_bench]]
 top = "rake_directed_tb"
 files = ["tb/rake_directed_tb.sv", "tb/ftab_pin_watch.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=rewrite", "+test=toggle", "+test=offmark", "+test=reset_write"]
+plusargs = ["+test=rewrite", "+test=toggle", "+test=release", "+test=offmark", "+test=reset_write", "+test=markconv"]
 
 [[mode]]
 name = "func"

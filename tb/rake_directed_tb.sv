@@ -413,6 +413,19 @@ module rake_directed_tb;
     id = enqueue(1'b1, enable_address(finger), enable_word(finger), address_edge);
   endtask
 
+  // Both fingers get the word, then the finger's ENABLE clear lands near the given cycle and its set 27 cycles
+  // later, a few more than back to back at the bus speed.
+  task automatic arm_and_toggle(input int finger, input int reference, input logic [63:0] word, input longint landing,
+                                input int number, output int clear_id, output int set_id);
+    arm_pair(finger, word, reference, word);
+    queue_clear(finger, landing, number, clear_id);
+    enabled[finger] = 1'b1;
+    set_id = enqueue(1'b1, enable_address(finger), enable_word(finger),
+                     address_edge_for(land_cycle(planned_at[clear_id]) + 27));
+    await(clear_id);
+    await(set_id);
+  endtask
+
   // rewrite: disable, write a new configuration and enable again around the slot of a waiting finger
   sweep_t rewrite_sweep;
 
@@ -511,15 +524,8 @@ module rake_directed_tb;
     offset = next_offset(finger, 300);
     if (offset + 4 >= FRAME_SEGMENTS) fail("the sweep does not fit one frame");
     word = {config_high(offset, random_below(384), random_below(128)), config_low(24'(random_word()), random_below(3))};
-    arm_pair(finger, word, reference, word);
-
-    // the set lands 27 cycles after the clear, a few more than back to back at the bus speed
     slot_at = slot_begin(finger, offset);
-    queue_clear(finger, slot_at + aim, number, writes[0]);
-    enabled[finger] = 1'b1;
-    writes[1] = enqueue(1'b1, enable_address(finger), enable_word(finger),
-                        address_edge_for(land_cycle(planned_at[writes[0]]) + 27));
-    foreach (writes[k]) await(writes[k]);
+    arm_and_toggle(finger, reference, word, slot_at + aim, number, writes[0], writes[1]);
 
     trial = $sformatf("toggle trial %0d (finger %0d, ENABLE clear at %s and set at %s, b = cycle %0d, offset %0d)",
                       number, finger, aim_text(land_cycle(taken_at[writes[0]]) - slot_at),
@@ -549,6 +555,157 @@ module rake_directed_tb;
 
     report_sweep("toggle", toggle_sweep, "s started at this frame start and matched the reference, . left for the next");
     if (count_of(toggle_sweep, "s") == 0) fail("no trial started the finger, so no state was compared");
+  endtask
+
+  // release: clear and set the ENABLE bit of a waiting finger across the start of its slot, and hold the finger's
+  // segment sums to those of a reference with the same configuration word
+  localparam int RELEASE_SEGMENTS = 2;
+
+  typedef struct {
+    int segment;
+    logic [127:0] cch;
+    logic [127:0] dch;
+  } result_t;
+
+  result_t results[int][$];
+  bit recording = 1'b0;
+
+  function automatic void record_result(input logic [6:0] finger, input logic [10:0] segment, input logic [127:0] cch,
+                                        input logic [127:0] dch);
+    result_t item;
+    item.segment = int'(segment);
+    item.cch = cch;
+    item.dch = dch;
+    results[int'(finger)].push_back(item);
+  endfunction
+
+  // Lanes 0 and 1 exist at every lane count, so the run places its fingers there. Each lane is sampled on its own
+  // gated clock, as a stopped clock holds res_valid.
+  always @(posedge dut.gen_lane[0].lane_clk) begin
+    if (recording && dut.gen_lane[0].u_lane.res_valid === 1'b1)
+      record_result(dut.gen_lane[0].u_lane.res_finger, dut.gen_lane[0].u_lane.res_seg, dut.gen_lane[0].u_lane.res_cch,
+                    dut.gen_lane[0].u_lane.res_dch);
+  end
+
+  always @(posedge dut.gen_lane[1].lane_clk) begin
+    if (recording && dut.gen_lane[1].u_lane.res_valid === 1'b1)
+      record_result(dut.gen_lane[1].u_lane.res_finger, dut.gen_lane[1].u_lane.res_seg, dut.gen_lane[1].u_lane.res_cch,
+                    dut.gen_lane[1].u_lane.res_dch);
+  end
+
+  function automatic int result_index(input int finger, input int segment);
+    result_t list[$];
+    int found;
+    found = -1;
+    if (results.exists(finger)) list = results[finger];
+    foreach (list[k]) if (found < 0 && list[k].segment == segment) found = k;
+    return found;
+  endfunction
+
+  // the first four differing words are named, the rest only counted
+  function automatic void add_differences(inout string text, inout int count, input string channel,
+                                          input logic [127:0] own, input logic [127:0] expected);
+    for (int word = 0; word < 8; word++) begin
+      if (own[16 * word +: 16] !== expected[16 * word +: 16]) begin
+        if (count < 4)
+          text = {text, count == 0 ? "" : ", ", $sformatf("%s antenna %0d %s %04h against %04h", channel, word / 2,
+                                                          word % 2 ? "Q" : "I", own[16 * word +: 16],
+                                                          expected[16 * word +: 16])};
+        count++;
+      end
+    end
+  endfunction
+
+  sweep_t release_sweep;
+  bit release_landed[longint];
+
+  task automatic release_trial(input int finger, input int reference, input int aim, input int number);
+    int offset;
+    logic [63:0] word;
+    longint slot_at;
+    longint landing;
+    int writes[2];
+    int ran;
+    int total;
+    int own;
+    int expected;
+    int count;
+    string differences;
+    string trial;
+
+    trial = $sformatf("before release trial %0d", number);
+    wait_idle(finger, trial);
+    wait_idle(reference, trial);
+
+    // the first offset at which the clear can land exactly at b + aim
+    offset = next_offset(finger, 300);
+    while (offset < FRAME_SEGMENTS &&
+           land_cycle(address_edge_for(slot_begin(finger, offset) + aim)) != slot_begin(finger, offset) + aim)
+      offset++;
+    if (offset + RELEASE_SEGMENTS >= FRAME_SEGMENTS) fail("the sweep does not fit one frame");
+    word = {config_high(offset, random_below(384), random_below(128)), config_low(24'(random_word()), random_below(3))};
+    results.delete();
+    recording = 1'b1;
+    slot_at = slot_begin(finger, offset);
+    arm_and_toggle(finger, reference, word, slot_at + aim, number, writes[0], writes[1]);
+
+    landing = land_cycle(taken_at[writes[0]]) - slot_at;
+    trial = $sformatf("release trial %0d (finger %0d, ENABLE clear at %s and set at %s, b = cycle %0d, offset %0d)",
+                      number, finger, aim_text(landing), aim_text(land_cycle(taken_at[writes[1]]) - slot_at), slot_at,
+                      offset);
+    if (refused[writes[0]] || refused[writes[1]]) fail($sformatf("%s: an ENABLE write got ERROR", trial));
+
+    wait_cycle(later(slot_begin(finger, offset + RELEASE_SEGMENTS - 1),
+                     slot_begin(reference, offset + RELEASE_SEGMENTS - 1)) + 120);
+    recording = 1'b0;
+
+    // the reference runs every segment, and the finger either every one from its frame start or none
+    ran = 0;
+    for (int segment = offset; segment < offset + RELEASE_SEGMENTS; segment++) begin
+      if (result_index(reference, segment) < 0)
+        fail($sformatf("%s: reference finger %0d gave no result for segment %0d", trial, reference, segment));
+      if (result_index(finger, segment) >= 0) ran++;
+    end
+    total = results.exists(finger) ? results[finger].size() : 0;
+    if (total != ran)
+      fail($sformatf("%s: finger %0d gave %0d results, %0d of them for distinct segments from %0d to %0d", trial,
+                     finger, total, ran, offset, offset + RELEASE_SEGMENTS - 1));
+    if (ran != 0 && ran != RELEASE_SEGMENTS)
+      fail($sformatf("%s: finger %0d gave results for %0d of segments %0d to %0d", trial, finger, ran, offset,
+                     offset + RELEASE_SEGMENTS - 1));
+
+    for (int segment = offset; ran != 0 && segment < offset + RELEASE_SEGMENTS; segment++) begin
+      own = result_index(finger, segment);
+      expected = result_index(reference, segment);
+      differences = "";
+      count = 0;
+      add_differences(differences, count, "DPCCH", results[finger][own].cch, results[reference][expected].cch);
+      add_differences(differences, count, "DPDCH", results[finger][own].dch, results[reference][expected].dch);
+      if (count > 4) differences = {differences, ", ..."};
+      if (count != 0)
+        fail($sformatf("%s: in segment %0d the sums of finger %0d differ from reference finger %0d's in %0d words: %s",
+                       trial, segment, finger, reference, count, differences));
+    end
+
+    note_trial(release_sweep, landing, ran != 0 ? "s" : ".");
+    release_landed[landing] = 1'b1;
+    disable_pair(finger, reference);
+  endtask
+
+  task automatic run_release();
+    int finger;
+    int reference;
+    finger = 5 * lanes + 1;
+    reference = 5 * lanes;
+    $display("release: finger %0d alone in lane %0d, reference %0d in lane %0d", finger, finger % lanes, reference,
+             reference % lanes);
+    start_stream();
+    for (int aim = -12; aim <= 12; aim++) release_trial(finger, reference, aim, aim + 12);
+
+    report_sweep("release", release_sweep, "s started at this frame start with the reference's sums, . left for the next");
+    if (count_of(release_sweep, "s") == 0) fail("no trial started the finger, so no sums were compared");
+    for (longint landing = -8; landing <= 8; landing++)
+      if (!release_landed.exists(landing)) fail($sformatf("no clear landed at %s", aim_text(landing)));
   endtask
 
   // offmark: frame marks off the boundary with three users running
@@ -717,6 +874,145 @@ module rake_directed_tb;
     if (pin_watchers == 0) fail("no watcher was bound onto the finger table macro");
   endtask
 
+  // markconv: a frame mark off the boundary while one user's fingers converge
+  localparam int CONVERGE_OFFSET = 10;
+  localparam int MARK_USER = 30;
+  int frame_base = 0;
+
+  // The host reads STATUS this many cycles after the mark, once the lanes have served again the slots that the
+  // mark took back. Their sums replace the y that the fingers converge on.
+  localparam int HOST_DELAY = 320;
+
+  // core edge after which sample k of segment j of the frame that starts at frame_base is driven
+  function automatic longint frame_cycle(input int segment, input int sample);
+    return sample_cycle(frame_base + SEGMENT_SAMPLES * segment + sample);
+  endfunction
+
+  task automatic read_words(input logic [11:0] base, output logic [127:0] bits);
+    logic [31:0] word;
+    bits = '0;
+    for (int k = 0; k * 32 < finger_count; k++) begin
+      bus_read(base + 12'(4 * k), word);
+      bits[32 * k +: 32] = word;
+    end
+  endtask
+
+  // one finger in the given slot of every lane, all of one user, enabled before the user's frame start
+  task automatic start_user(input int slot, input string trial);
+    logic [23:0] code;
+    int sf;
+    code = 24'(random_word());
+    sf = random_below(3);
+    for (int lane = 0; lane < lanes; lane++) begin
+      configure(slot * lanes + lane, config_low(code, sf), config_high(CONVERGE_OFFSET, random_below(384), MARK_USER));
+      enabled[slot * lanes + lane] = 1'b1;
+    end
+    enable_all();
+    if (cycle > frame_cycle(CONVERGE_OFFSET, 63) - 100) fail($sformatf("%s: the fingers were enabled too late", trial));
+  endtask
+
+  // the host's recovery: clear STATUS, disable the fingers and wait for BUSY to fall. A finger stops at its next
+  // slot and drains to the second segment start after it, so BUSY falls within three segment periods and NF + 3
+  // cycles of the disabling write.
+  task automatic recover(input int slot, input string trial);
+    logic [127:0] busy_bits;
+    logic [31:0] status;
+    longint landed;
+    longint bound;
+    bus_read(12'h008, status);
+    if (!status[2]) fail($sformatf("%s: STATUS reads %08h after the mark, frame_slip clear", trial, status));
+    bus_write(12'h008, 32'd0);
+    for (int lane = 0; lane < lanes; lane++) enabled[slot * lanes + lane] = 1'b0;
+    enable_all();
+    landed = cycle;
+    bound = landed + 3 * SEGMENT_CYCLES + finger_count + 3;
+    forever begin
+      longint asked;
+      asked = cycle;
+      read_words(12'h030, busy_bits);
+      if (busy_bits == '0) break;
+      if (asked > bound)
+        fail($sformatf("%s: BUSY reads %0h %0d cycles after the disabling write", trial, busy_bits, asked - landed));
+      wait_cycle(cycle + 100);
+    end
+    $display("%s: BUSY read 0 %0d cycles after the mark", trial, cycle - frame_cycle(0, 0));
+    bus_read(12'h008, status);
+    if (status[2:0] != 3'b001) fail($sformatf("%s: STATUS reads %08h after the recovery", trial, status));
+  endtask
+
+  task automatic markconv_trial(input int slot, input int delay, input int number);
+    int mark;
+    string trial;
+    trial = $sformatf("markconv trial %0d (slot %0d, mark %0d samples after segment %0d)", number, slot, delay,
+                      CONVERGE_OFFSET + 7);
+    start_user(slot, trial);
+
+    // the mark comes while the fingers converge on the user's first pilot symbol
+    mark = frame_base + SEGMENT_SAMPLES * (CONVERGE_OFFSET + 8) + delay - 1;
+    mark_plan.push_back(mark);
+    wait (samples_sent > mark);
+    frame_base = mark;
+    wait_cycle(frame_cycle(0, 0) + HOST_DELAY);
+    recover(slot, trial);
+  endtask
+
+  logic [127:0] probe_y;
+
+  // A probe spoils one step of the convergences after the marks, which no mark disturbs, so that the check of
+  // that step must fail. It inverts the y handed over, holds off the u_acc_cch grants of the sixteenth step's
+  // fetch, or holds off the covariance unit's y fetch for 100 cycles from the first pilot symbol's completion.
+  task automatic play_probe(input string probe);
+    case (probe)
+      "handover": begin
+        @(negedge clk_core iff dut.u_power_iter.take === 1'b1);
+        probe_y = ~dut.cov_y;
+        force dut.cov_y = probe_y;
+        @(posedge clk_core);
+        #1.0 release dut.cov_y;
+      end
+      "fetch": begin
+        @(negedge clk_core iff dut.u_power_iter.fetch_begin === 1'b1);
+        force dut.iter_rd_gnt = 1'b0;
+        repeat (12) @(posedge clk_core);
+        #1.0 release dut.iter_rd_gnt;
+      end
+      "pilot": begin
+        @(negedge clk_core iff dut.pil_valid === 1'b1);
+        force dut.cov_rd_gnt = 1'b0;
+        repeat (100) @(posedge clk_core);
+        #1.0 release dut.cov_rd_gnt;
+      end
+      default: fail($sformatf("unknown probe '%s'", probe));
+    endcase
+    $display("markconv: probe %s played at cycle %0d", probe, cycle);
+  endtask
+
+  task automatic run_markconv();
+    logic [127:0] valid_bits;
+    logic [127:0] wanted;
+    string probe;
+    int number;
+    $display("markconv: user %0d on one slot of each of %0d lanes, offset %0d", MARK_USER, lanes, CONVERGE_OFFSET);
+    frame_base = 0;
+    start_stream();
+    number = 0;
+    for (int slot = 1; slot <= 6; slot++)
+      for (int delay = 26; delay <= 30; delay += 2) begin
+        markconv_trial(slot, delay, number);
+        number++;
+      end
+
+    // no mark: every finger converges, at the latest on the user's second pilot symbol
+    start_user(3, "markconv without a mark");
+    if ($value$plusargs("probe=%s", probe)) fork play_probe(probe); join_none
+    wait_cycle(frame_cycle(CONVERGE_OFFSET + 8 * 2 + 2, 0));
+    read_words(12'h040, valid_bits);
+    wanted = '0;
+    for (int lane = 0; lane < lanes; lane++) wanted[3 * lanes + lane] = 1'b1;
+    if (valid_bits != wanted) fail($sformatf("markconv without a mark: VALID reads %0h, %0h wanted", valid_bits, wanted));
+    $display("markconv: %0d marks, then every finger converged without one", number);
+  endtask
+
   // main
   initial begin
     real limit_ns;
@@ -747,8 +1043,10 @@ module rake_directed_tb;
     case (test_name)
       "rewrite": limit_ns = 9.0e6;
       "toggle": limit_ns = 7.0e6;
+      "release": limit_ns = 3.0e6;
       "offmark": limit_ns = 1.5e6;
       "reset_write": limit_ns = 3.0e6;
+      "markconv": limit_ns = 5.0e6;
       default: limit_ns = 1.0e5;
     endcase
 
@@ -788,8 +1086,10 @@ module rake_directed_tb;
     case (test_name)
       "rewrite": run_rewrite();
       "toggle": run_toggle();
+      "release": run_release();
       "offmark": run_offmark();
       "reset_write": run_reset_write();
+      "markconv": run_markconv();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
 

@@ -127,12 +127,13 @@ Weaknesses found and listed, not fixed:
   within 37 cycles, could change the configuration word under the event line. The last two of those transfers
   alone take about 46 cycles, and a lane whose clock stops drops the word it read, so it cannot happen at the
   bus's speed, but it is not proved.
-- Two simulation checks besides the event line's also fire after a legal frame mark off the boundary: the power
-  iteration's check that the sixteenth step's y equals the y handed over, in 47 of 384 sweep runs at three and four
-  lanes, and once the pilot-read bound assertion (mend-1). Both concern fingers whose results the interface leaves
-  undefined then, so the checks are wrong there; they are not mended.
-- The directed runs compare generator states and symbol indices, not soft-symbol values, and a toggle that defers
-  a start to the next frame is not followed there. The finger table watcher assumes zero-delay simulation (mend-1).
+- The directed runs compare generator states, symbol indices and first-segment sums, not soft-symbol values, and
+  a trial that defers a start to the next frame is not followed there. The finger table watcher assumes
+  zero-delay simulation (mend-1, mend-2).
+- The power iteration's y check and the pilot read bound leave out 131 and 44 cycles after a frame mark off the
+  boundary. Both windows are derived from the 80-cycle pilot read bound and the 44 cycles in which cut slots
+  report, and must follow them if those change. They count on the gated back-end clock, which misses a mark only
+  while no finger is enabled or busy (mend-2).
 - With the timer's defaults no path from the edge-asserted reset's register through the clear pins reaches the
   finger table macro, so those paths are timed only to the clear pins (recovery). With preset and clear arcs on,
   in an own session on fourth-3.0's layout at slow, the macro's enables settle 0.43 ns (REN) to 0.90 ns (MEN)
