@@ -973,8 +973,9 @@ NWell spacing (NW.b1) needs from the SRAMs' NWell, 0.23 um past their edges.
 After routing, an ECO round on the extracted wires repairs slew against
 0.3 ns, setup with 0.3 ns and hold with 0.1 ns of margin, and balances each
 SRAM against its capture registers and the port registers about their mean;
-a last touch-up gives the driver of any net whose edge still reads over 0.4 ns
-the next size up.
+three touch-up passes then give the driver of any net whose edge still reads
+over 0.4 ns the next size up. The ECO round and the first two passes route
+the whole design again, and the last pass routes only what it changes.
 
 The clock enters at the south edge of the middle column. Above the leaf level
 clock nets run on Metal4 and Metal5 only, at twice minimum width and spacing,
@@ -1894,9 +1895,9 @@ the mark, or change the segment more than 1,920 cycles after it.
 Transition target of the touch-up
 ---------------------------------
 
-The touch-up round gives the next size up to the driver of every net whose
-transition reads over its target on the flow's extraction of the ECO round's
-layout, and then places and routes again what that moves. Sign-off reads the
+The touch-up's last pass gives the next size up to the driver of every net
+whose transition reads over its target on the flow's extraction of the pass
+before, and then places and routes again what that moves. Sign-off reads the
 routed result. A net that the touch-up leaves under the target therefore
 reads in sign-off at most the target times the spread, which is the largest
 ratio of sign-off's transition to the touch-up's last reading of the same
@@ -1941,12 +1942,15 @@ stays over it. On the first full pass ``load_slew36247`` reached
 touch-up therefore gives the slow loads of such a driver a repeater
 (``sg13g2_buf_8``) halfway between the driver and the loads, and judges that
 net no more in the session. The layout part of the spread comes from the
-touch-up's own routing, so the touch-up runs twice: the second pass judges
-the first pass's result on its own extraction, and stops with an error if
-any driver is still over the target after four rounds. The spread must be
-measured again with
-``scripts/slew_spread.tcl`` and ``scripts/slew_spread.py`` whenever the
-touch-up's placement or routing changes.
+touch-up's own routing, so the touch-up runs three times, each pass judging
+the result of the one before on its own extraction. The first two route the
+whole design again, as the ECO round does, which keeps the nets out of the
+detours that an incremental route takes round the congested band beside the
+west column. The last routes incrementally, as the spread was measured, and
+stops with an error if any driver is still over the target after four
+rounds. The spread must be measured again with
+``scripts/slew_spread.tcl`` and ``scripts/slew_spread.py`` whenever the last
+pass's placement or routing changes.
 
 Sign-off holds every pin, clock pins too, to the design's 0.5 ns. The
 project's timing report (``make timing-report``) therefore gives the worst

@@ -42,8 +42,20 @@ proc delay_clock_pins {pins stem cell} {
       set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
       set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
+    # spare flip-flops are dont_touch against repair, not against this buffer
+    set kept {}
+    foreach pin $members {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {[$inst isDoNotTouch]} {
+        lappend kept $inst
+        $inst setDoNotTouch 0
+      }
+    }
     insert_buffer -buffer_cell $cell -load_pins $members -location [list $x $y] \
       -buffer_name ${stem}_$index -net_name ${stem}_${index}_net
+    foreach inst $kept {
+      $inst setDoNotTouch 1
+    }
     incr index
   }
   return $index

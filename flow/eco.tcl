@@ -6,7 +6,7 @@ foreach corner {slow fast} {
 }
 report_stage eco_in
 
-# One round on extracted wires: repair, place the changed cells and reroute what they touched. A routed design
+# One round on extracted wires: repair, place the changed cells and route the design again. A routed design
 # with margin passes unchanged. Hold keeps 0.1 ns here, because sign-off times the fast corner on minimum
 # RC, which these parasitics of the nominal rules do not show (0.022 ns here read -0.034 ns there).
 # Setup keeps 0.3 ns: inside the round the changed nets are timed on global-route estimates, and on final-3 the
@@ -31,7 +31,7 @@ if {$setup < 0.3e-9 || $hold < 0.1e-9 || $slow_edges > 0} {
   # the trunk and needs its rule.
   # Their wires were drawn for a leaf net, at the default width on any layer, so they are routed again.
   source [file join [file dirname [info script]] trunk_rule.tcl]
-  set new_trunk [retrunk [ord::get_db_block]]
+  retrunk [ord::get_db_block]
   set_clock_uncertainty -hold 0.1 $sram_clock_pins
   repair_design
   repair_timing -setup -setup_margin 0.3 {*}[tool_options repair_setup]
@@ -44,15 +44,8 @@ if {$setup < 0.3e-9 || $hold < 0.1e-9 || $slow_edges > 0} {
   detailed_placement
   global_connect
   global_route -end_incremental
-  repair_antennas sg13g2_antennanp -ratio_margin 10
-  detailed_placement
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
-  check_placement
-  source [file join [file dirname [info script]] trunk_stacks.tcl]
-  place_trunk_stacks [ord::get_db_block] $new_trunk
-  detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
-    -output_drc [file join $report_dir eco_drc.rpt] {*}[tool_options detailed_route]
+
+  route_again eco
   check_antennas -report_file [file join $report_dir eco_antenna.rpt]
 }
 

@@ -99,14 +99,7 @@ puts "route: $moved constant inputs on $ties tie cells, [llength [lsort -unique 
 global_connect
 detailed_placement
 
-# Signals use Metal2 to Metal5, pins reach down to Metal1. Clock nets above the leaf level keep to the trunk
-# layers, and TopMetal2 is left to the chip.
-set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.2
-set_global_routing_layer_adjustment Metal4 0.1
-set_global_routing_layer_adjustment Metal5 0.1
-
+layer_adjustments
 global_route -congestion_report_file [file join $report_dir route_congestion.rpt] {*}[tool_options global_route]
 estimate_parasitics -global_routing
 report_stage global_route
@@ -145,13 +138,7 @@ check_placement
 source [file join [file dirname [info script]] trunk_clearance.tcl]
 add_grid_pad_clearance $block
 source [file join [file dirname [info script]] trunk_stacks.tcl]
-set trunk_nets {}
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL" && [[$net getNonDefaultRule] getName] eq "clock_trunk"} {
-    lappend trunk_nets $net
-  }
-}
-place_trunk_stacks $block $trunk_nets
+place_trunk_stacks $block [trunk_nets $block]
 
 
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \

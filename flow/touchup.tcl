@@ -5,15 +5,16 @@ foreach corner {slow fast} {
   read_spef -corner $corner [file rootname $::env(STAGE_INPUT)].$corner.spef
 }
 
-# Two passes: the second judges again on the extraction of the first's result, because the first pass routes
-# again what it changes, and the new routes can read over the target where the old ones did not.
-set pass [expr {[file rootname [file tail $::env(STAGE_INPUT)]] eq "13_eco" ? "touchup" : "retouch"}]
+# Three passes, each on the extraction of the one before, because new routes can read over the target where the
+# old ones did not. The first two route the whole design again. The last routes only what it changes, so that
+# the wires it judged stay as they were.
+set passes [dict create 13_eco touchup 14_touchup retouch 15_retouch finish]
+set pass [dict get $passes [file rootname [file tail $::env(STAGE_INPUT)]]]
 report_stage ${pass}_in
 
-# A last round on the ECO round's extracted wires, against a target derived in the specification (section
-# Release 2.0, Transition target of the touch-up). The driver of each net that reads over 0.4 ns gets the next
-# size up, for up to three sizes, while the wires stay as they are; only what that moves is placed and routed
-# again. A design with no such net passes unchanged.
+# A round on the extracted wires, against a target derived in the specification (section Release 2.0,
+# Transition target of the touch-up). The driver of each net that reads over 0.4 ns gets the next size up, for
+# up to three sizes. A design with no such net and with setup margin passes unchanged.
 set limit 0.4
 set_max_transition $limit [current_design]
 proc slow_drivers {skip} {
@@ -94,8 +95,13 @@ if {[dict size $drivers] || $setup < 0.1e-9} {
       set cell [get_cells $name]
       set master [get_property $cell ref_name]
       set bigger [next_size $master]
+      # the reset trees are dont_touch against repair, which strung them into chains, not against this step
+      set inst [sta::sta_to_db_inst $cell]
+      set kept [$inst isDoNotTouch]
       if {$bigger ne ""} {
+        $inst setDoNotTouch 0
         replace_cell $cell $bigger
+        $inst setDoNotTouch $kept
         puts "touch-up: $name from $master to $bigger"
         continue
       }
@@ -120,8 +126,24 @@ if {[dict size $drivers] || $setup < 0.1e-9} {
       }
       set at [list [expr {($x + $sum_x / [llength $loads]) / 2}] [expr {($y + $sum_y / [llength $loads]) / 2}]]
       set stem ${pass}_repeater_[llength $repeated]
+      set net [sta::sta_to_db_net [get_nets -of_objects $output]]
+      set objects [list $inst $net]
+      foreach load $loads {
+        lappend objects [sta::sta_to_db_inst [get_cells -of_objects [get_pins $load]]]
+      }
+      set marks [lmap object $objects {$object isDoNotTouch}]
+      foreach object $objects {
+        $object setDoNotTouch 0
+      }
       insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $loads] -location $at \
         -buffer_name $stem -net_name ${stem}_net
+      foreach object $objects mark $marks {
+        $object setDoNotTouch $mark
+      }
+      set new_net [get_nets -of_objects [get_pins [lindex $loads 0]]]
+      set repeater [get_cells -of_objects [get_pins -of_objects $new_net -filter "direction == output"]]
+      [sta::sta_to_db_inst $repeater] setDoNotTouch $kept
+      [sta::sta_to_db_net $new_net] setDoNotTouch $kept
       lappend repeated $name
       puts [format "touch-up: %s (%s) has no larger size; repeater %s at (%.1f, %.1f) for %d loads" \
         $name $master $stem {*}$at [llength $loads]]
@@ -132,10 +154,10 @@ if {[dict size $drivers] || $setup < 0.1e-9} {
   if {$setup < 0.1e-9} {
     repair_timing -setup -setup_margin 0.1 {*}[tool_options repair_setup]
   }
-  if {[dict size $drivers] && $pass eq "retouch"} {
+  if {[dict size $drivers] && $pass eq "finish"} {
     error "touch-up: [dict size $drivers] drivers still over $limit ns: [dict keys $drivers]"
   } elseif {[dict size $drivers]} {
-    puts "touch-up: [dict size $drivers] drivers still over $limit ns, for the second pass: [dict keys $drivers]"
+    puts "touch-up: [dict size $drivers] drivers still over $limit ns, for the next pass: [dict keys $drivers]"
   }
 
   # A tree buffer that grew moves every sink below it: one on the lane 2 chip buffer's branch put that SRAM
@@ -147,15 +169,11 @@ if {[dict size $drivers] || $setup < 0.1e-9} {
   detailed_placement
   global_connect
   global_route -end_incremental
-  repair_antennas sg13g2_antennanp -ratio_margin 10
-  detailed_placement
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
-  check_placement
-  source [file join [file dirname [info script]] trunk_stacks.tcl]
-  place_trunk_stacks [ord::get_db_block] $new_trunk
-  detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
-    -output_drc [file join $report_dir ${pass}_drc.rpt] {*}[tool_options detailed_route]
+  if {$pass eq "finish"} {
+    route_detail $pass $new_trunk
+  } else {
+    route_again $pass
+  }
 
   # the detailed wires can still break the antenna rule where they left the global routes
   for {set round 1} {$round <= 3 && [check_antennas]} {incr round} {
@@ -172,7 +190,7 @@ if {[dict size $drivers] || $setup < 0.1e-9} {
 }
 
 # the router's tapers on the trunk drawn again at the rule's width, once the last routing is done
-if {$pass eq "retouch"} {
+if {$pass eq "finish"} {
   source [file join [file dirname [info script]] trunk_clearance.tcl]
   remove_grid_pad_clearance [ord::get_db_block]
   source [file join [file dirname [info script]] trunk_tapers.tcl]

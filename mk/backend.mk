@@ -13,7 +13,7 @@ CELL_GDS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 .PHONY: cts route extract eco gds layout-picture backend-checks timing-report clock-trunk clock-skew \
         utilization power-ratio reset-x scan-shift spares spares-probe
 
-# clock tree, routing, the ECO round and the two touch-up passes, each from the checkpoint before it
+# clock tree, routing, the ECO round and the three touch-up passes, each from the checkpoint before it
 # $(1) name, $(2) script, $(3) input checkpoint, $(4) output prefix, $(5) more inputs
 define backend_stage
 $(STAMPS)/$(1).sum: $(3) $(2) $(BACKEND_INPUTS) $(5)
@@ -59,7 +59,9 @@ $(eval $(call backend_stage,13_eco,flow/eco.tcl,$(FLOW)/12_route.odb,$(FLOW)/13_
 $(eval $(call extraction,13_eco))
 $(eval $(call backend_stage,14_touchup,flow/touchup.tcl,$(FLOW)/13_eco.odb,$(FLOW)/14_touchup,$(call spefs,13_eco) flow/clock_balance.tcl flow/trunk_rule.tcl flow/trunk_stacks.tcl))
 $(eval $(call extraction,14_touchup))
-$(eval $(call backend_stage,15_retouch,flow/touchup.tcl,$(FLOW)/14_touchup.odb,$(FINAL),$(call spefs,14_touchup) flow/clock_balance.tcl flow/trunk_rule.tcl flow/trunk_stacks.tcl flow/trunk_tapers.tcl flow/trunk_clearance.tcl))
+$(eval $(call backend_stage,15_retouch,flow/touchup.tcl,$(FLOW)/14_touchup.odb,$(FLOW)/15_retouch,$(call spefs,14_touchup) flow/clock_balance.tcl flow/trunk_rule.tcl flow/trunk_stacks.tcl))
+$(eval $(call extraction,15_retouch))
+$(eval $(call backend_stage,16_finish,flow/touchup.tcl,$(FLOW)/15_retouch.odb,$(FINAL),$(call spefs,15_retouch) flow/clock_balance.tcl flow/trunk_rule.tcl flow/trunk_stacks.tcl flow/trunk_tapers.tcl flow/trunk_clearance.tcl))
 
 cts: $(FLOW)/11_cts.odb
 route: $(FLOW)/12_route.odb
