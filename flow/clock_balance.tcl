@@ -177,7 +177,9 @@ proc clock_balance {cell} {
     }
   }
 
-  # A late port register cannot be delayed back, so the leaf buffer that clocks it is made one size stronger.
+  # A late port register cannot be delayed back, so the leaf buffer that clocks it is made one size stronger. A
+  # leaf already at the largest size has its own driver made stronger: where a long trunk runs to a leaf on the
+  # west edge, its delay is mostly that of the driver into the trunk and the grown leaves' inputs.
   set drivers [dict create]
   foreach pin $pins value $values {
     if {$value > $mean + 0.12} {
@@ -185,10 +187,20 @@ proc clock_balance {cell} {
       dict set drivers [get_full_name [get_cells -of_objects $driver]] $value
     }
   }
+  set grown {}
   dict for {name value} $drivers {
     set master [get_property [get_cells $name] ref_name]
+    if {$master eq "sg13g2_buf_16"} {
+      set input [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+      set upper [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+      if {[llength $upper] != 1} continue
+      set name [get_full_name [get_cells -of_objects $upper]]
+      set master [get_property [get_cells $name] ref_name]
+      if {$name in $grown} continue
+    }
     if {[regexp {^sg13g2_buf_(1|2|4|8)$} $master -> size]} {
       replace_cell [get_cells $name] sg13g2_buf_[expr {2 * $size}]
+      lappend grown $name
       incr moved
       puts [format "clock balance: port register clock at %.3f ns against a mean of %.3f ns: %s from %s to sg13g2_buf_%d" \
         $value $mean $name $master [expr {2 * $size}]]
