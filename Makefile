@@ -144,14 +144,14 @@ test-directed:
 	@mkdir -p $(LOGS)
 	for run in $(DIRECTED_RUNS); do \
 	  log=$(LOGS)/directed_$$run.log; \
-	  $(call netlist_sim,rake_directed_tb,$(RTL_FILES) tb/rake_directed_tb.sv tb/ftab_pin_watch.sv,+test=$$run) \
+	  $(call netlist_sim,rake_directed_tb,$(RTL_FILES) tb/rake_directed_tb.sv tb/ftab_pin_watch.sv tb/acc_write_watch.sv,+test=$$run) \
 	    > $$log 2>&1 || { tail -n 5 $$log; exit 1; }; \
 	  grep -q "^BENCH PASS" $$log || { tail -n 5 $$log; exit 1; }; \
 	  echo "directed $$run: BENCH PASS"; \
 	done
 	for probe in $(MARKCONV_PROBES); do \
 	  log=$(LOGS)/directed_markconv_$${probe%:*}.log; \
-	  if $(call netlist_sim,rake_directed_tb,$(RTL_FILES) tb/rake_directed_tb.sv tb/ftab_pin_watch.sv,+test=markconv +probe=$${probe%:*}) \
+	  if $(call netlist_sim,rake_directed_tb,$(RTL_FILES) tb/rake_directed_tb.sv tb/ftab_pin_watch.sv tb/acc_write_watch.sv,+test=markconv +probe=$${probe%:*}) \
 	    > $$log 2>&1; then echo "probe $${probe%:*} of markconv was not caught"; exit 1; fi; \
 	  grep -q "$${probe#*:}" $$log || { echo "probe $${probe%:*} of markconv failed otherwise"; exit 1; }; \
 	  echo "probe $${probe%:*} caught"; \

@@ -18,22 +18,25 @@ register block the enable bit that it read (``slot_claim``), and the gate stays 
 renewed at the next ``slot_prepare``, after the started finger counts as busy.
 
 The run ``release`` clears and sets the ENABLE bit of a finger alone in its lane, the clear landing in one-cycle
-steps from b-12 to b+12 (b the first cycle of the frame-start slot), and holds the finger's lane results to those
-of a reference finger with the same configuration word in another lane. On the old RTL it stops at trial 12::
+steps from b-12 to b+12 (b the first cycle of the frame-start slot), and holds the finger's writes to the two
+accumulator memories, its segment sums from the first segment on, to those of a reference finger with the same
+configuration word in another lane. A watcher bound on the memories' macro hands it the writes, so the run
+builds on the flattened models of the sign-off's mutant check too. On the old RTL it stops at trial 13::
 
-    BENCH FAIL release: release trial 12 (finger 21, ENABLE clear at b+0 and set at b+27, b = cycle 75174,
-    offset 77): in segment 77 the sums of finger 21 differ from reference finger 20's in 16 words: DPCCH
-    antenna 0 I ffe7 against 001c, DPCCH antenna 0 Q ffe1 against ffe2, ...
+    BENCH FAIL release: release trial 13 (finger 21, ENABLE clear at b+1 and set at b+27, b = cycle 79974,
+    offset 82): write 0 of finger 21 to the DPCCH accumulator is word 0 ffba008700edffea, reference finger
+    20's word 0 ffc3008e012effc4
 
-at four lanes, and at the same trial at three (16 words) and five (15 words). With the failures counted, trials
-12 and 13 (clear at b+0 and b+1) fail at every lane count, and only the first segment is wrong. On the new RTL::
+at four lanes, and at the same trial at three and five. A first version of the run compared the lanes' result
+ports through the RTL hierarchy and stopped at trial 12 (clear at b+0), where the finger's accumulator writes
+equal the reference's; that version did not build on the flattened models. On the new RTL::
 
     release: 25 trials, the first write landing from b-12 to b+12
-    release: outcome by trial (s started at this frame start with the reference's sums, . left for the next):
+    release: outcome by trial (s started at this frame start with the reference's writes, . left for the next):
     ............sssssssssssss
 
 The 12 trials that clear the bit before the lane's read leave the finger for its next frame start, which the
-interface allows. Those trials check only that the finger gives no results at this frame start.
+interface allows. Those trials check only that the finger writes nothing at this frame start.
 
 The power iteration's checks after a frame mark off the boundary
 ----------------------------------------------------------------
@@ -69,7 +72,7 @@ Results
 ==================================================  =========================  =========================
 run                                                 RTL of 8680e07             this change
 ==================================================  =========================  =========================
-``release`` at 3 / 4 / 5 lanes                      fails trial 12             BENCH PASS
+``release`` at 3 / 4 / 5 lanes                      fails trial 13             BENCH PASS
 ``markconv`` at 3 / 4 / 5 lanes                     30 / 30 / 31 y checks      BENCH PASS
                                                     fire, exit 1
 rewrite, toggle, offmark, reset_write, 3 / 4 / 5    BENCH PASS                 BENCH PASS

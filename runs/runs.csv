@@ -81,4 +81,4 @@ second-3.0,15_retouch,0.395,0.000,0.142,,0,1880976,whole sign-off on the layout 
 mend-1,rtl,,,,,,,lane restart after a stopped clock (resync flag per lane) and the finger table's requesters on ft_rst_n (asserts at a clock edge) in 70c8ae9; event line checks exempt the periods a mark off the boundary disturbs in 8680e07; directed runs rewrite toggle offmark reset_write fail on 9caee4c and pass at 3 4 5 lanes; reset cone 13 groups on core_rst_n to 0; locked bench 16 of 16
 third-3.0,15_retouch,-0.352,-0.518,0.145,,0,1896955,first layout of the mended RTL (flow 812b0ee; DEF 8850c5b8): SIGNOFF FAIL 25 passed; failed slack (lane 1 results to the accumulator after the ECO round's reroute took setup from +0.381 to -0.390); open electrical (74 pins over 0.5 ns worst 1.447 ns) goals record; ft_rst_n strung into 40 buffers by repair; clock pin limit at 0.20 ns retried: tool row stays
 fourth-3.0,15_retouch,-0.258,-0.301,0.142,,0,1898980,mended RTL on the flow of 55625cd (reset tree for ft_rst_n; setup repair in the touch-up; DEF 1c8ef72c): SIGNOFF FAIL 25 passed; failed slack (2 endpoints from lane 3 results to the accumulator after the second touch-up's reroute); open electrical (107 pins over 0.5 ns worst 1.530 ns, 97 in the band beside the west column) goals record; lane 2 SRAM capture spread 0.177 ns; hand-off views read back, 12 hsize hold arcs 14.5 ps off the independent timer
-mend-2,rtl,,,,,,,lane gate held open while the lane's enable read for its coming slot is set (slot_claim) and the power iteration's y check and the pilot read bound exempt what a frame mark off the boundary disturbs; directed runs release (fails trial 12 at 3 4 5 lanes) and markconv (30 30 31 y checks fire) fail on 8680e07 and pass with the other four at 3 4 5 lanes; markconv probes handover fetch pilot caught
+mend-2,rtl,,,,,,,lane gate held open while the lane's enable read for its coming slot is set (slot_claim) and the power iteration's y check and the pilot read bound exempt what a frame mark off the boundary disturbs; directed runs release (fails trial 13 at 3 4 5 lanes) and markconv (30 30 31 y checks fire) fail on 8680e07 and pass with the other four at 3 4 5 lanes; markconv probes handover fetch pilot caught

@@ -25,7 +25,7 @@ plusargs = ["+test=idle +gate_watch", "+test=frame_slip +slip_watch"]
 # watcher bound on the finger table macro
 [[extra_bench]]
 top = "rake_directed_tb"
-files = ["tb/rake_directed_tb.sv", "tb/ftab_pin_watch.sv"]
+files = ["tb/rake_directed_tb.sv", "tb/ftab_pin_watch.sv", "tb/acc_write_watch.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=rewrite", "+test=toggle", "+test=release", "+test=offmark", "+test=reset_write", "+test=markconv"]
 

@@ -558,62 +558,21 @@ module rake_directed_tb;
   endtask
 
   // release: clear and set the ENABLE bit of a waiting finger across the start of its slot, and hold the finger's
-  // segment sums to those of a reference with the same configuration word
+  // accumulator writes, its segment sums from the first segment on, to those of a reference with the same
+  // configuration word
   localparam int RELEASE_SEGMENTS = 2;
 
-  typedef struct {
-    int segment;
-    logic [127:0] cch;
-    logic [127:0] dch;
-  } result_t;
-
-  result_t results[int][$];
+  // Filled by the accumulator watcher, which sees the memories' pins in the RTL and in flattened models alike:
+  // each write of the DPCCH (0) and DPDCH (1) memory, keyed by memory and finger, as {word, data}.
+  logic [64:0] acc_writes[int][$];
   bit recording = 1'b0;
 
-  function automatic void record_result(input logic [6:0] finger, input logic [10:0] segment, input logic [127:0] cch,
-                                        input logic [127:0] dch);
-    result_t item;
-    item.segment = int'(segment);
-    item.cch = cch;
-    item.dch = dch;
-    results[int'(finger)].push_back(item);
+  function automatic void note_write(input int memory, input logic [7:0] address, input logic [63:0] data);
+    if (recording) acc_writes[128 * memory + int'(address[7:1])].push_back({address[0], data});
   endfunction
 
-  // Lanes 0 and 1 exist at every lane count, so the run places its fingers there. Each lane is sampled on its own
-  // gated clock, as a stopped clock holds res_valid.
-  always @(posedge dut.gen_lane[0].lane_clk) begin
-    if (recording && dut.gen_lane[0].u_lane.res_valid === 1'b1)
-      record_result(dut.gen_lane[0].u_lane.res_finger, dut.gen_lane[0].u_lane.res_seg, dut.gen_lane[0].u_lane.res_cch,
-                    dut.gen_lane[0].u_lane.res_dch);
-  end
-
-  always @(posedge dut.gen_lane[1].lane_clk) begin
-    if (recording && dut.gen_lane[1].u_lane.res_valid === 1'b1)
-      record_result(dut.gen_lane[1].u_lane.res_finger, dut.gen_lane[1].u_lane.res_seg, dut.gen_lane[1].u_lane.res_cch,
-                    dut.gen_lane[1].u_lane.res_dch);
-  end
-
-  function automatic int result_index(input int finger, input int segment);
-    result_t list[$];
-    int found;
-    found = -1;
-    if (results.exists(finger)) list = results[finger];
-    foreach (list[k]) if (found < 0 && list[k].segment == segment) found = k;
-    return found;
-  endfunction
-
-  // the first four differing words are named, the rest only counted
-  function automatic void add_differences(inout string text, inout int count, input string channel,
-                                          input logic [127:0] own, input logic [127:0] expected);
-    for (int word = 0; word < 8; word++) begin
-      if (own[16 * word +: 16] !== expected[16 * word +: 16]) begin
-        if (count < 4)
-          text = {text, count == 0 ? "" : ", ", $sformatf("%s antenna %0d %s %04h against %04h", channel, word / 2,
-                                                          word % 2 ? "Q" : "I", own[16 * word +: 16],
-                                                          expected[16 * word +: 16])};
-        count++;
-      end
-    end
+  function automatic int writes_of(input int memory, input int finger);
+    return acc_writes.exists(128 * memory + finger) ? acc_writes[128 * memory + finger].size() : 0;
   endfunction
 
   sweep_t release_sweep;
@@ -625,12 +584,9 @@ module rake_directed_tb;
     longint slot_at;
     longint landing;
     int writes[2];
-    int ran;
-    int total;
-    int own;
-    int expected;
-    int count;
-    string differences;
+    bit ran;
+    logic [64:0] own;
+    logic [64:0] expected;
     string trial;
 
     trial = $sformatf("before release trial %0d", number);
@@ -644,7 +600,7 @@ module rake_directed_tb;
       offset++;
     if (offset + RELEASE_SEGMENTS >= FRAME_SEGMENTS) fail("the sweep does not fit one frame");
     word = {config_high(offset, random_below(384), random_below(128)), config_low(24'(random_word()), random_below(3))};
-    results.delete();
+    acc_writes.delete();
     recording = 1'b1;
     slot_at = slot_begin(finger, offset);
     arm_and_toggle(finger, reference, word, slot_at + aim, number, writes[0], writes[1]);
@@ -659,35 +615,28 @@ module rake_directed_tb;
                      slot_begin(reference, offset + RELEASE_SEGMENTS - 1)) + 120);
     recording = 1'b0;
 
-    // the reference runs every segment, and the finger either every one from its frame start or none
-    ran = 0;
-    for (int segment = offset; segment < offset + RELEASE_SEGMENTS; segment++) begin
-      if (result_index(reference, segment) < 0)
-        fail($sformatf("%s: reference finger %0d gave no result for segment %0d", trial, reference, segment));
-      if (result_index(finger, segment) >= 0) ran++;
-    end
-    total = results.exists(finger) ? results[finger].size() : 0;
-    if (total != ran)
-      fail($sformatf("%s: finger %0d gave %0d results, %0d of them for distinct segments from %0d to %0d", trial,
-                     finger, total, ran, offset, offset + RELEASE_SEGMENTS - 1));
-    if (ran != 0 && ran != RELEASE_SEGMENTS)
-      fail($sformatf("%s: finger %0d gave results for %0d of segments %0d to %0d", trial, finger, ran, offset,
-                     offset + RELEASE_SEGMENTS - 1));
-
-    for (int segment = offset; ran != 0 && segment < offset + RELEASE_SEGMENTS; segment++) begin
-      own = result_index(finger, segment);
-      expected = result_index(reference, segment);
-      differences = "";
-      count = 0;
-      add_differences(differences, count, "DPCCH", results[finger][own].cch, results[reference][expected].cch);
-      add_differences(differences, count, "DPDCH", results[finger][own].dch, results[reference][expected].dch);
-      if (count > 4) differences = {differences, ", ..."};
-      if (count != 0)
-        fail($sformatf("%s: in segment %0d the sums of finger %0d differ from reference finger %0d's in %0d words: %s",
-                       trial, segment, finger, reference, count, differences));
+    // The reference writes two words of each memory in every segment, and the finger either writes what the
+    // reference writes, in the same order, or nothing.
+    for (int memory = 0; memory < 2; memory++)
+      if (writes_of(memory, reference) < 2 * RELEASE_SEGMENTS)
+        fail($sformatf("%s: reference finger %0d wrote %0d words of the %s accumulator, fewer than %0d", trial, reference,
+                       writes_of(memory, reference), memory ? "DPDCH" : "DPCCH", 2 * RELEASE_SEGMENTS));
+    ran = writes_of(0, finger) != 0 || writes_of(1, finger) != 0;
+    for (int memory = 0; ran && memory < 2; memory++) begin
+      if (writes_of(memory, finger) != writes_of(memory, reference))
+        fail($sformatf("%s: finger %0d wrote %0d words of the %s accumulator, reference finger %0d %0d", trial, finger,
+                       writes_of(memory, finger), memory ? "DPDCH" : "DPCCH", reference, writes_of(memory, reference)));
+      for (int k = 0; k < writes_of(memory, finger); k++) begin
+        own = acc_writes[128 * memory + finger][k];
+        expected = acc_writes[128 * memory + reference][k];
+        if (own !== expected)
+          fail($sformatf("%s: write %0d of finger %0d to the %s accumulator is word %0d %016h, reference finger %0d's word %0d %016h",
+                         trial, k, finger, memory ? "DPDCH" : "DPCCH", own[64], own[63:0], reference, expected[64],
+                         expected[63:0]));
+      end
     end
 
-    note_trial(release_sweep, landing, ran != 0 ? "s" : ".");
+    note_trial(release_sweep, landing, ran ? "s" : ".");
     release_landed[landing] = 1'b1;
     disable_pair(finger, reference);
   endtask
@@ -702,7 +651,7 @@ module rake_directed_tb;
     start_stream();
     for (int aim = -12; aim <= 12; aim++) release_trial(finger, reference, aim, aim + 12);
 
-    report_sweep("release", release_sweep, "s started at this frame start with the reference's sums, . left for the next");
+    report_sweep("release", release_sweep, "s started at this frame start with the reference's writes, . left for the next");
     if (count_of(release_sweep, "s") == 0) fail("no trial started the finger, so no sums were compared");
     for (longint landing = -8; landing <= 8; landing++)
       if (!release_landed.exists(landing)) fail($sformatf("no clear landed at %s", aim_text(landing)));

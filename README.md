@@ -127,9 +127,9 @@ Weaknesses found and listed, not fixed:
   within 37 cycles, could change the configuration word under the event line. The last two of those transfers
   alone take about 46 cycles, and a lane whose clock stops drops the word it read, so it cannot happen at the
   bus's speed, but it is not proved.
-- The directed runs compare generator states, symbol indices and first-segment sums, not soft-symbol values, and
-  a trial that defers a start to the next frame is not followed there. The finger table watcher assumes
-  zero-delay simulation (mend-1, mend-2).
+- The directed runs compare generator states, symbol indices and the accumulator's segment sums, not soft-symbol
+  values, and a trial that defers a start to the next frame is not followed there. The finger table and
+  accumulator watchers assume zero-delay simulation (mend-1, mend-2).
 - The power iteration's y check and the pilot read bound leave out 131 and 44 cycles after a frame mark off the
   boundary. Both windows are derived from the 80-cycle pilot read bound and the 44 cycles in which cut slots
   report, and must follow them if those change. They count on the gated back-end clock, which misses a mark only
