@@ -151,7 +151,8 @@ test-directed:
 	done
 	for probe in $(MARKCONV_PROBES); do \
 	  log=$(LOGS)/directed_markconv_$${probe%:*}.log; \
-	  if $(call netlist_sim,rake_directed_tb,$(RTL_FILES) tb/rake_directed_tb.sv tb/ftab_pin_watch.sv tb/acc_write_watch.sv,+test=markconv +probe=$${probe%:*}) \
+	  if $(call netlist_sim,rake_directed_tb markconv_probe,$(RTL_FILES) tb/rake_directed_tb.sv tb/ftab_pin_watch.sv \
+	    tb/acc_write_watch.sv tb/markconv_probe.sv,+test=markconv +probe=$${probe%:*}) \
 	    > $$log 2>&1; then echo "probe $${probe%:*} of markconv was not caught"; exit 1; fi; \
 	  grep -q "$${probe#*:}" $$log || { echo "probe $${probe%:*} of markconv failed otherwise"; exit 1; }; \
 	  echo "probe $${probe%:*} caught"; \

@@ -905,36 +905,11 @@ module rake_directed_tb;
     recover(slot, trial);
   endtask
 
-  logic [127:0] probe_y;
-
-  // A probe spoils one step of the convergences after the marks, which no mark disturbs, so that the check of
-  // that step must fail. It inverts the y handed over, holds off the u_acc_cch grants of the sixteenth step's
-  // fetch, or holds off the covariance unit's y fetch for 100 cycles from the first pilot symbol's completion.
-  task automatic play_probe(input string probe);
-    case (probe)
-      "handover": begin
-        @(negedge clk_core iff dut.u_power_iter.take === 1'b1);
-        probe_y = ~dut.cov_y;
-        force dut.cov_y = probe_y;
-        @(posedge clk_core);
-        #1.0 release dut.cov_y;
-      end
-      "fetch": begin
-        @(negedge clk_core iff dut.u_power_iter.fetch_begin === 1'b1);
-        force dut.iter_rd_gnt = 1'b0;
-        repeat (12) @(posedge clk_core);
-        #1.0 release dut.iter_rd_gnt;
-      end
-      "pilot": begin
-        @(negedge clk_core iff dut.pil_valid === 1'b1);
-        force dut.cov_rd_gnt = 1'b0;
-        repeat (100) @(posedge clk_core);
-        #1.0 release dut.cov_rd_gnt;
-      end
-      default: fail($sformatf("unknown probe '%s'", probe));
-    endcase
-    $display("markconv: probe %s played at cycle %0d", probe, cycle);
-  endtask
+  // The probes of markconv live in a module of their own, compiled only for the probe runs, because they reach
+  // into the RTL's hierarchy, which flattened models do not keep. The bench names the probe and starts it.
+  event probe_start;
+  string probe_name = "";
+  bit probe_ready = 1'b0;
 
   task automatic run_markconv();
     logic [127:0] valid_bits;
@@ -953,7 +928,11 @@ module rake_directed_tb;
 
     // no mark: every finger converges, at the latest on the user's second pilot symbol
     start_user(3, "markconv without a mark");
-    if ($value$plusargs("probe=%s", probe)) fork play_probe(probe); join_none
+    if ($value$plusargs("probe=%s", probe)) begin
+      if (!probe_ready) fail($sformatf("probe '%s' asked for, but the probe module is not in the build", probe));
+      probe_name = probe;
+      -> probe_start;
+    end
     wait_cycle(frame_cycle(CONVERGE_OFFSET + 8 * 2 + 2, 0));
     read_words(12'h040, valid_bits);
     wanted = '0;
