@@ -82,3 +82,4 @@ mend-1,rtl,,,,,,,lane restart after a stopped clock (resync flag per lane) and t
 third-3.0,15_retouch,-0.352,-0.518,0.145,,0,1896955,first layout of the mended RTL (flow 812b0ee; DEF 8850c5b8): SIGNOFF FAIL 25 passed; failed slack (lane 1 results to the accumulator after the ECO round's reroute took setup from +0.381 to -0.390); open electrical (74 pins over 0.5 ns worst 1.447 ns) goals record; ft_rst_n strung into 40 buffers by repair; clock pin limit at 0.20 ns retried: tool row stays
 fourth-3.0,15_retouch,-0.258,-0.301,0.142,,0,1898980,mended RTL on the flow of 55625cd (reset tree for ft_rst_n; setup repair in the touch-up; DEF 1c8ef72c): SIGNOFF FAIL 25 passed; failed slack (2 endpoints from lane 3 results to the accumulator after the second touch-up's reroute); open electrical (107 pins over 0.5 ns worst 1.530 ns, 97 in the band beside the west column) goals record; lane 2 SRAM capture spread 0.177 ns; hand-off views read back, 12 hsize hold arcs 14.5 ps off the independent timer
 mend-2,rtl,,,,,,,lane gate held open while the lane's enable read for its coming slot is set (slot_claim) and the power iteration's y check and the pilot read bound exempt what a frame mark off the boundary disturbs; directed runs release (fails trial 13 at 3 4 5 lanes) and markconv (30 30 31 y checks fire) fail on 8680e07 and pass with the other four at 3 4 5 lanes; markconv probes handover fetch pilot caught
+fifth-3.0,16_finish,0.434,0.000,0.102,,0,1889193,mended RTL of 0bd74c8 on the flow of 86808ae (full reroute after the ECO round and two touch-up passes, third incremental pass, stronger driver for a late port-register leaf; DEF 56af8b3c): SIGNOFF OPEN 27 passed, goals and record open; no pin over 0.5 ns; trunk 2.4 um off the rule; SRAM capture 0.125 ns; port registers 0.180 ns (sign-off port skew 0.307 ns); spares 140.5 um at one site; hand-off views read back, 36 hsize hold arcs up to 35.6 ps off the independent timer; layout of 78adad2 (DEF 082a5dcd) gave 26 passed with the mutant check stopped by the directed bench

@@ -11,29 +11,31 @@ sections Lanes and Release 3.0).
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed layout at four lanes of the flow of commit 55625cd (run fourth-3.0; west: four chip
+The picture is the routed layout at four lanes of the flow of commit 86808ae (run fifth-3.0; west: four chip
 buffers in two facing pairs round the lane channels; east: the stack of accumulator, covariance, weight and
 finger-table SRAMs; the datapaths between them). The placed design is in doc/layout_placed.png.
 
 ## Status
 
-Release 3.0 is not signed off. The RTL frozen at commit cf66dc6 (specification, section Release 3.0, RTL freeze)
-had three faults, which were mended in one change, each with a directed testbench run that fails before the mend
-(offmark at four lanes, the others at three, four and five) and passes after it at all three (run mend-1): a
-lane whose clock gate reopened could take a slot with the schedule and the finger fetched before the stop; the
-event line's simulation checks fired on a legal frame mark off the boundary; and a core reset could move the
-finger table's address and data under a lane's write. The RTL of release 3.0 is now that of commit 8680e07, with the four-lane outline of the freeze, 2,784.00 um
-by 1,855.98 um (5,167,048 um2).
+Release 3.0 is not signed off: the whole sign-off of its layout reads **SIGNOFF OPEN** (27 passed), with the die-area goal
+and the record open until the limits are renewed from the four-lane outline. The RTL frozen at commit cf66dc6
+(specification, section Release 3.0, RTL freeze) had five faults, mended in two rounds, each with a directed
+testbench run that fails before its mend and passes after it at three, four and five lanes (runs mend-1 and
+mend-2): a lane whose clock gate reopened could take a slot with the schedule and the finger fetched before the
+stop; the event line's simulation checks fired on a legal frame mark off the boundary; a core reset could move
+the finger table's address and data under a lane's write; a lane's clock could stop inside the frame-start slot
+of a finger whose ENABLE bit was cleared as the slot began, which gave wrong segment sums; and the power
+iteration's y check and the pilot read bound fired after a legal frame mark off the boundary. The RTL of
+release 3.0 is now that of commit 0bd74c8, with the four-lane outline of the freeze, 2,784.00 um by 1,855.98 um
+(5,167,048 um2).
 
-The layout follows the mended RTL. Its first run (third-3.0, flow of commit 812b0ee) missed setup by 0.352 ns,
-because the ECO round's rerouting in the congested band beside the west column lengthened lane 1's path to the
-accumulator and nothing after it repaired setup. The flow of commit 55625cd gives the new edge-asserted reset its
-own buffer tree and repairs setup in the touch-up, and its layout (run fourth-3.0, final DEF 1c8ef72c) gives
-**SIGNOFF FAIL**: 25 checks passed, setup failed at the slow corner by 0.258 ns on two endpoints, and
-electrical (107 pins over the data transition limit), the die-area goal and the record are open. The figures
-below come from fourth-3.0 and its own checks, on a checkout of commit b9a9729, whose later commits change
-documents, records, the tools' notes and the pending list only. With that list, which adds the slack item, the
-slack, electrical and record checks read OPEN (fourth-3.0).
+The layout of the mended RTL missed setup on fourth-3.0, because the ECO round and the touch-up rerouted their
+changes incrementally round the congested band beside the west column, and the last pass's own routing was not
+judged. The flow of commit 78adad2 routes the whole design again after the ECO round and the first two touch-up
+passes and adds a third pass that routes only its own changes, and commit 86808ae strengthens the driver of a
+late port-register leaf. Its layout (run fifth-3.0, final DEF 56af8b3c) meets setup by 0.434 ns at the slow
+corner with no pin over the transition limit, and the figures below come from it and its own checks, on a
+checkout of commit be972f2, whose later commits change documents, the pending list and records only.
 
 Release 2.0 is signed off, and commit 1f79f85 builds it (run release-2.0). It was signed off again on the
 renewed testbench, which plays the frame-wrap case, from a fresh clone of commit 46dc1d9 with an empty build
@@ -41,41 +43,41 @@ folder: one `make signoff` ran through in 73 minutes with **SIGNOFF PASS** (29 p
 but the trunk share, with the same layout, and the kit's extra DRC rules ran to their end on its GDS with no marker
 (run release-2.0b). Commit 7563393 builds release 1.3.
 
-| target | limit | release 3.0, layout of the flow of 55625cd | release 2.0 | run (3.0; 2.0) |
+| target | limit | release 3.0, layout of the flow of 86808ae | release 2.0 | run (3.0; 2.0) |
 |---|---|---|---|---|
-| whole sign-off | SIGNOFF PASS | SIGNOFF FAIL, 25 passed (slack failed; electrical, goals and record open) | SIGNOFF PASS, 29 passed | fourth-3.0; release-2.0b |
-| synthesized cells, registers | 194,000 setting | 96,923, 12,162 | 90,393, 11,225 | fourth-3.0; area-1 |
-| die area, fixed at RTL freeze | release 2.0's 4,673,750 to 4,673,950 um2 until it is restated | 5,167,048 um2 (open) | 4,673,844 um2 | fourth-3.0; release-2.0 |
-| outline | 3:2 at 53% | 1.508:1, 53.1% at the floorplan, 59.6% routed | 1.508:1, 53.0%, 59.1% | fourth-3.0; release-2.0 |
+| whole sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 passed (goals and record open) | SIGNOFF PASS, 29 passed | fifth-3.0; release-2.0b |
+| synthesized cells, registers | 194,000 setting | 96,729, 12,162 | 90,393, 11,225 | fifth-3.0; area-1 |
+| die area, fixed at RTL freeze | release 2.0's 4,673,750 to 4,673,950 um2 until it is restated | 5,167,048 um2 (open) | 4,673,844 um2 | fifth-3.0; release-2.0 |
+| outline | 3:2 at 53% | 1.508:1, 53.1% at the floorplan, 59.5% routed | 1.508:1, 53.0%, 59.1% | fifth-3.0; release-2.0 |
 | placed setup slack, slow corner with scan, clock gates, OCV, derate, uncertainty | within 5% of the period | +0.096 ns (frozen RTL) | +0.117 ns | place-3.0; place-2.0 |
 | lane results from the last lane to the accumulator, placed | met | +2.675 ns (frozen RTL) | | place-3.0 |
-| setup slack, slow corner, OCV, end-of-life derate, 0.26 ns uncertainty | >= 0 in both modes | -0.258 ns at func slow, 2 endpoints (open); +1.910 ns scan_shift | +0.392 ns, +3.026 ns | fourth-3.0; release-2.0 |
-| hold slack, every corner | >= 0 in both modes | +0.142 ns (fast), +0.362 ns (slow) | +0.132 ns, +0.325 ns | fourth-3.0; release-2.0 |
-| worst data transition, slow corner (own report and sign-off) | 0.5 ns | 1.5302 ns, 107 pins over (open) | 0.3989 ns | fourth-3.0; release-2.0 |
-| worst clock transition, slow corner (own report) | 0.25 ns | 0.2452 ns | 0.2427 ns | fourth-3.0; release-2.0 |
-| antenna rules | none broken | none | none | fourth-3.0; release-2.0 |
-| soft-symbol rate, full load | 1,080 ksps (1,440 at four lanes once restated) | 1,440.1 ksps | 1,080.1 ksps | fourth-3.0; release-2.0b |
-| testbench, twelve runs on the RTL and two watcher runs; netlists | BENCH PASS | 16 of 16; 24 of 24 | 16 of 16; 24 of 24 | fourth-3.0; release-2.0b |
-| directed runs of the three mended faults (RTL, simulator) | BENCH PASS | 4 of 4 at three, four and five lanes | | mend-1 |
-| coverage, lines and branches, by the main bench alone | 90% | 98.4% / 96.9% | 99.2% / 97.6% | fourth-3.0; release-2.0b |
-| mutants, all modules / control logic, by the main bench alone | 85% / 70% | 80.0% / 85.0% (open; 90.0% / 85.0% with every bench) | 90.0% / 90.0% | fourth-3.0; release-2.0b |
+| setup slack, slow corner, OCV, end-of-life derate, 0.26 ns uncertainty | >= 0 in both modes | +0.434 ns at func slow; +1.982 ns scan_shift | +0.392 ns, +3.026 ns | fifth-3.0; release-2.0 |
+| hold slack, every corner | >= 0 in both modes | +0.102 ns (fast, sign-off), +0.182 ns (slow, own) | +0.132 ns, +0.325 ns | fifth-3.0; release-2.0 |
+| worst data transition, slow corner (own report and sign-off) | 0.5 ns | 0.3977 ns, no pin over | 0.3989 ns | fifth-3.0; release-2.0 |
+| worst clock transition, slow corner (own report) | 0.25 ns | 0.2315 ns | 0.2427 ns | fifth-3.0; release-2.0 |
+| antenna rules | none broken | none | none | fifth-3.0; release-2.0 |
+| soft-symbol rate, full load | 1,080 ksps (1,440 at four lanes once restated) | 1,440.1 ksps | 1,080.1 ksps | fifth-3.0; release-2.0b |
+| testbench, twelve runs on the RTL and two watcher runs; netlists | BENCH PASS | 16 of 16; 24 of 24 | 16 of 16; 24 of 24 | fifth-3.0; release-2.0b |
+| directed runs of the mended faults (RTL, simulator) | BENCH PASS | 6 of 6 at three, four and five lanes | | mend-1, mend-2 |
+| coverage, lines and branches, by the main bench alone | 90% | 98.5% / 97.2% | 99.2% / 97.6% | fifth-3.0; release-2.0b |
+| mutants, all modules / control logic, by the main bench alone | 85% / 70% | 80.0% / 85.0% (open; 90.0% / 85.0% with every bench) | 90.0% / 90.0% | fifth-3.0; release-2.0b |
 | tracking step, first covariance read to last weight write (RTL assertion) | 32 cycles | 30 cycles at most | | third-3.0 |
 | sixteenth weight write after the hand-over (RTL assertion) | 593 cycles | 531 cycles at most | 531 | third-3.0; first-2.0 |
 | first pilot read after the symbol's completion (RTL assertion) | 80 cycles | 22 cycles at most | 22 | third-3.0; bound-1 |
 | a new finger's weights valid when the combiner loads its first data symbol (RTL assertion) | before the load | 83 cycles before it at least | | third-3.0 |
 | registers at the finger table's pins cleared only by the edge-asserted reset (own check) | all | 25 of 25 groups | | mend-1 |
-| core skew (own, slow); each SRAM to its capture registers | 0.6 ns; 0.15 ns | 0.468 ns; 0.177 ns at lane 2's chip buffer (open), the others within 0.099 ns | 0.420 ns; 0.098 ns | fourth-3.0; release-2.0b |
-| port registers about their mean, slow corner (own) | 0.2 ns | 0.099 ns | 0.065 ns | fourth-3.0; release-2.0b |
-| spare flip-flops near port registers about that mean | 0.2 ns | 0.125 ns (slow), 0.081 ns (fast) | 0.188 ns, 0.159 ns | fourth-3.0; release-2.0b |
-| non-leaf clock wire on Metal4 and Metal5 at double width | 100% | 99.23% (1,073.2 um elsewhere; open) | 99.999% (1.3 um) | fourth-3.0; release-2.0b |
-| spare cells: farthest row site from each kind | 140 um | 126.6 to 137.5 um | 122.6 to 135.1 um | fourth-3.0; release-2.0b |
-| idle over full-load standard-cell power | 15% | 7.1% (8.9 / 125.1 mW) | 6.5% (7.4 / 114.1 mW) | fourth-3.0; release-2.0b |
-| static IR drop per rail | 2% | 0.07% | 0.053% | fourth-3.0; release-2.0 |
-| DRC, the kit's main rules | no marker | none | none | fourth-3.0; release-2.0b |
+| core skew (own, slow); each SRAM to its capture registers | 0.6 ns; 0.15 ns | 0.480 ns; 0.125 ns at most (lane 0's chip buffer) | 0.420 ns; 0.098 ns | fifth-3.0; release-2.0b |
+| port registers about their mean, slow corner (own) | 0.2 ns | 0.180 ns (0.307 ns port skew in the sign-off) | 0.065 ns | fifth-3.0; release-2.0b |
+| spare flip-flops near port registers about that mean | 0.2 ns | 0.180 ns (slow), 0.107 ns (fast) | 0.188 ns, 0.159 ns | fifth-3.0; release-2.0b |
+| non-leaf clock wire on Metal4 and Metal5 at double width | 100% | 100.00% (2.4 um elsewhere; open) | 99.999% (1.3 um) | fifth-3.0; release-2.0b |
+| spare cells: farthest row site from each kind | 140 um | 126.7 to 140.5 um (open: one sg13g2_buf_8 site) | 122.6 to 135.1 um | fifth-3.0; release-2.0b |
+| idle over full-load standard-cell power | 15% | 7.3% (9.1 / 125.1 mW) | 6.5% (7.4 / 114.1 mW) | fifth-3.0; release-2.0b |
+| static IR drop per rail | 2% | 0.12% | 0.053% | fifth-3.0; release-2.0 |
+| DRC, the kit's main rules | no marker | none | none | fifth-3.0; release-2.0b |
 | DRC, the kit's extra rules (862) | no marker | not run | none | ; release-2.0b |
-| LVS, routing, equivalence, RTL match, crossings | pass | pass | pass | fourth-3.0; release-2.0b |
-| reset: no control output unknown after the minimum reset; scan shift through every chain | pass | pass | pass | fourth-3.0; release-2.0b |
-| CI (`.ci/run`, empty HOME) at four lanes | 20 minutes | passed in 894 s at 871abf2 (1,138 s at b9a9729 with a sign-off and the hand-off views running beside it); later commits change documents only | 837 s at 6c791ec | |
+| LVS, routing, equivalence, RTL match, crossings | pass | pass | pass | fifth-3.0; release-2.0b |
+| reset: no control output unknown after the minimum reset; scan shift through every chain | pass | pass | pass | fifth-3.0; release-2.0b |
+| CI (`.ci/run`, empty HOME) at four lanes | 20 minutes | passed in 1,149 s at be972f2, with the reports and the hand-off views of fifth-3.0 running beside it; later commits change documents and records only | 837 s at 6c791ec | |
 
 What is closed in release 3.0 so far: the renewed lock (the bench with the frame-wrap case, the cell setting of
 194,000), with design review B8 closed by run wrap-2; `LANES` = 4 and the cases written again for four lanes by
@@ -85,39 +87,45 @@ figure in every run (bound-2); the four-lane outline and the nine-macro floorpla
 holding the lane regions (place-3.0); the trunk kept clear of the grid's via pads (trunk-5); content-based
 extraction and a check of the stamp chain at every stage (resume-1); the three faults of the frozen RTL, each with
 a directed run that fails before the mend, and the structural check that only the edge-asserted reset clears the
-registers at the finger table's pins (mend-1); antenna repair in the touch-up passes, and a reset tree for every
-scan-mode select (third-3.0, fourth-3.0); and the hand-off views of the layout of fourth-3.0, each read back
-by its consumer.
+registers at the finger table's pins (mend-1); the lane gate held open while a lane holds a start, and the power
+iteration's checks across a frame mark, each with a directed run that fails before the mend (mend-2); antenna
+repair in the touch-up passes, and a reset tree for every scan-mode select (third-3.0, fourth-3.0); setup, hold
+and transition at every corner in both modes, with the design routed again after the ECO round and the first
+two touch-up passes (fifth-3.0); and the hand-off views of the layout of fifth-3.0, each read back by its
+consumer.
 
 What is open, in `tb/pending`:
 
-- Setup at the slow corner: -0.258 ns on two endpoints, the accumulator's operands from lane 3's results
-  (fourth-3.0; -0.352 ns on third-3.0). Setup was positive at the input of both touch-up passes, and the second
-  pass's own rerouting in the congested band beside the west column took the last 0.29 ns.
-- Data transition: 107 pins over 0.5 ns at slow, worst 1.530 ns, 97 of them in the band beside the west column
-  (x 800 to 1,000 um, y 600 to 1,250 um), mostly inputs of the touch-up's repeaters and of repair buffers. The
-  touch-up judges the wires before its own rerouting, and nothing judges them after it.
-- One SRAM's capture registers: lane 2's chip buffer at 0.177 ns against 0.15 ns (own check).
-- The trunk check reads 99.23% against 100% (1,073.2 um elsewhere). The scan clock gate's CLK pin lies 22.5 nm
-  off every Metal4 track, so its taper stays. `make signoff` exits with an error for this and the other own checks
-  above.
+- The trunk check reads 100.00% to two decimals with 2.4 um elsewhere, against 100%. The scan clock gate's CLK pin
+  lies 22.5 nm off every Metal4 track, so its taper stays. `make signoff` exits with an error for this and the
+  other own checks below.
+- Spare cells: one row site beside the west column, at (845.0, 742.8) um, lies 140.5 um from the nearest spare
+  `sg13g2_buf_8`, against 140 um (fifth-3.0; 137.5 um at most on fourth-3.0). The spares keep their places from
+  the detailed placement of this netlist on.
 - The die-area goal still holds release 2.0's die. The four-lane outline of the freeze is 5,167,048 um2, and the
   goal and the 1,440 ksps soft-symbol goal are restated from it and the four-lane cases when the limits are renewed.
   The sign-off's record still holds release 2.0's figures and is taken again on the closed four-lane layout.
 - Mutants at the release bar: in the draw of the mended RTL the design's own bench catches 80.0% over all modules,
-  against 85% (control 85.0%), and all benches together 90.0%. The survivors that the check names are 5, 23 and
+  against 85% (control 85.0%), and all benches together 90.0% (fifth-3.0; 83.3% by the own bench in the frozen
+  RTL's draw). The survivors that the check names are 5, 23 and
   26 (all) and 93, 102 and 107 (control). The drain case, which caught 23, 26 and 102 on a patched copy of the
   frozen RTL, waits with its case files in `tb/additions.patch` for the renewal of the locked bench (bench-2).
   Survivors 5 and 107 are equivalent, and 93 needs an input that the interface leaves undefined.
-- Hand-off views: on the layout of fourth-3.0 the check of every port arc against an independent timer fails on
-  12 hold arcs of `hsize[0]` to `hsize[2]` at typical and fast, up to 14.6 ps apart against 10 ps (the views of
-  third-3.0's layout passed it, 8.4 ps at most). The integration notes were not brought to the four-lane die.
+- Hand-off views: on the layout of fifth-3.0 every view reads back, and the check of every port arc against an
+  independent timer fails on the 36 hold arcs of `hsize[0]` to `hsize[2]` in both modes at every corner, up to
+  35.6 ps apart against 10 ps, each with the view asking the longer hold (12 arcs and 14.6 ps on fourth-3.0; the
+  views of third-3.0's layout passed it, 8.4 ps at most). The cause was not found. The integration notes were not
+  brought to the four-lane die.
 - Release 2.0's area target: 7.5% against 12% (area-1), not worked further.
 - tool: the sign-off's electrical check holds clock pins to the design's 0.5 ns, not to the constraints' 0.25 ns
-  clock-path limit. Tried again with sign-off 1.6d on the layout of third-3.0 with the clock-path limit lowered to
-  0.20 ns, it counted the same 74 pins as at 0.25 ns while a clock pin read 0.2476 ns. The own timing report
-  (`make timing-report`) checks clock pins against 0.25 ns and stands in (row `clock_pin_transition`;
-  fourth-3.0 reads 0.2452 ns).
+  clock-path limit. Tried again with sign-off 1.6d on the layout of 78adad2 with the clock-path limit lowered to
+  0.20 ns, it passed every pin while the own report read 0.2243 ns at `clkbuf_3_2__f__001287_/A` (fifth-3.0). The
+  own timing report (`make timing-report`) checks clock pins against 0.25 ns and stands in (row
+  `clock_pin_transition`; fifth-3.0 reads 0.2315 ns).
+- Figures that meet their bars or have none but read worse than on the frozen RTL's layout (second-3.0): the port
+  registers' spread (0.180 ns against 0.109 ns) and the sign-off's port skew (0.307 ns against 0.092 ns), from two
+  leaves of antenna-port registers on the west edge that the tree hangs below a buffer 300 um away; the clock
+  skew (0.446 ns against 0.291 ns) and the hold margin (+0.102 ns against +0.142 ns).
 
 Weaknesses found and listed, not fixed:
 
@@ -146,7 +154,9 @@ Weaknesses found and listed, not fixed:
 
 Checks skipped or not run, with the reason:
 
-- The kit's extra DRC rules were not run on the four-lane layout, which is not closed.
+- The kit's extra DRC rules were not run on the four-lane layout.
+- The touch-up's transition spread was not measured again with `scripts/slew_spread.tcl` on fifth-3.0. Its last
+  pass routes incrementally as when the spread was measured, and the sign-off reads no pin over 0.5 ns.
 - Magic's full DRC rules could not run at this size: on release 1.1's GDS the sign-off's run ended in its
   time-out after 120 minutes, and on release 1.2's it was stopped by hand after 62 minutes.
 - The kit's density rules were not checked, because the block carries no metal fill; fill belongs to the chip.
@@ -183,7 +193,8 @@ folder outside the checkout first.
     make area           # synthesis with every module kept, for each unit's area (scripts/area_table.py)
     make outline        # the die and core that the synthesized netlist asks for, at 53% and 3:2
     make test-line      # the combiner's event line alone at three, four and five lanes, with its three probes
-    make test-directed  # the directed runs of the lane restart, frame marks off the boundary and core resets
+    make test-directed  # the directed runs of the lane restart and release, frame marks off the boundary with
+                        # users running and converging (with three probes), and core resets
     make reset-cone     # the registers at the finger table's pins, through logic, against the edge-asserted reset
     make reset-cone-probe  # the same check on a copy whose lanes use the plain core reset, which it must refuse
     make issue-grid     # the proof that a pending tracking step finds the issue grid in its phase
