@@ -158,8 +158,13 @@ an independent timer failed on 36 arcs, the hold arcs of ``hsize[0]`` to ``hsize
 corner, for example ``func.slow: hsize[0] hold rise against hclk: view -0.3362, sta -0.3718``,
 up to 35.6 ps apart against a tolerance of 10 ps (12 arcs and 14.6 ps on fourth-3.0, 8.4 ps at most
 on third-3.0). In every one the view asks the longer hold of the two. Every other port arc agrees within the
-tolerance. The cause was not found: the ``hsize`` bits reach the bus slave's address and state registers through
-the same decode as ``htrans`` and ``haddr``, whose arcs agree.
+tolerance. On the same netlist, SPEF and constraints, with the path from ``hsize[0]`` to
+``u_ahb.addr_q[0]`` reported in both timers at slow, the two agree to 0.1 ps up to the ``sg13g2_a22oi_1`` gate
+``_084697_``, which the layout tool's timer, whose model the view is, times at 0.1227 ns with an output slew of
+0.0656 ns and the independent timer at 0.1518 ns and 0.0812 ns, with the same load and input slew. The 29 ps of
+that gate and the 6 ps of the inverter behind it make the difference; why the two timers read that gate's arc
+apart was not found. A model written by openroad instead gave scalar hold values 0.13 ns away from both, so it
+was not taken.
 
 The layout of 78adad2
 ---------------------

@@ -114,8 +114,8 @@ What is open, in `tb/pending`:
 - Hand-off views: on the layout of fifth-3.0 every view reads back, and the check of every port arc against an
   independent timer fails on the 36 hold arcs of `hsize[0]` to `hsize[2]` in both modes at every corner, up to
   35.6 ps apart against 10 ps, each with the view asking the longer hold (12 arcs and 14.6 ps on fourth-3.0; the
-  views of third-3.0's layout passed it, 8.4 ps at most). The cause was not found. The integration notes were not
-  brought to the four-lane die.
+  views of third-3.0's layout passed it, 8.4 ps at most). The two timers read one `sg13g2_a22oi_1` gate on that
+  path 29 ps apart (fifth-3.0), for a reason not found. The integration notes were not brought to the four-lane die.
 - Release 2.0's area target: 7.5% against 12% (area-1), not worked further.
 - tool: the sign-off's electrical check holds clock pins to the design's 0.5 ns, not to the constraints' 0.25 ns
   clock-path limit. Tried again with sign-off 1.6d on the layout of 78adad2 with the clock-path limit lowered to
