@@ -38,6 +38,17 @@ proc reset_of {pin} {
       lappend ports [get_full_name $start]
     }
   }
+  # A register whose clear is tied off, such as the second stage of the edge-asserted reset, belongs to the
+  # reset of the registers that feed its data pin.
+  if {![llength $ports]} {
+    set data [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "name == D"]
+    foreach start [get_fanin -to $data -flat -startpoints_only] {
+      if {![$start is_top_level_port] && [get_full_name $start] ne [get_full_name $pin]} {
+        lappend ports [reset_of $start]
+      }
+    }
+    set ports [lsort -unique $ports]
+  }
   if {[llength $ports] != 1} {
     error "[get_full_name $pin] starts a reset path, but its own clear comes from [llength $ports] ports"
   }
