@@ -210,7 +210,8 @@ def reset(args):
                     if check not in checks:
                         fail(f"no {check} line for {port} from {source} in {mode} at {corner}")
                     figures.append(checks[check][0] or "-")
-                count = checks["recovery"][1]
+                # a tied-clear stage of a reset times removal only
+                count = checks["recovery"][1] or checks["removal"][1] or "-"
                 missed = any(figure != "-" and float(figure) < 0 for figure in figures)
                 source = re.sub(r"\$.*$", "", source)
                 rows.append(f"{mode:<11} {corner:<6} {port:<11} {source:<24} {clock:<9} {figures[0]:>9} "
