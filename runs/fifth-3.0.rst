@@ -118,6 +118,10 @@ beside the west column, where the lanes' fences end. That miss is listed (row ``
 were not broken down; the scan clock gate's CLK pin lies 22.5 nm off every Metal4 track, so its taper stays (row
 ``clock_trunk``).
 
+The deliverable reports were written too. The reset report first stopped on the edge-asserted reset's
+tied-clear stage, whose clear comes from no port; with the report's scripts of commits b8296d0 and ba43fd2 it
+lists 14 groups, every one met, that stage with removal only (+1.154 ns at slow over 17 endpoints).
+
 The clock-pin row (``clock_pin_transition``) was tried again on the layout of 78adad2 with the clock-path limit
 lowered to 0.20 ns in a scratch checkout (``--only electrical``, own output folder): the electrical check passed
 every pin while the own report reads 0.2243 ns at ``clkbuf_3_2__f__001287_/A``, so the row stays.
