@@ -5,8 +5,8 @@ The RTL of commit 0bd74c8 (mend-2) was laid out once, from synthesis to routing 
 and from the ECO round on with that of commit 86808ae, which changes only the clock balance of the ECO round and
 the touch-up passes. The synthesized
 netlist is sha256 d6f0c1c5, the final DEF 56af8b3c. The whole sign-off ran on that layout from a checkout of
-commit be972f2, whose later commits change documents, the pending list and records only, with its own
-output folder.
+commit be972f2, whose later commits change documents, the pending list, records and the reset report's scripts
+only, with its own output folder.
 
 Cause and fix
 -------------

@@ -35,7 +35,8 @@ judged. The flow of commit 78adad2 routes the whole design again after the ECO r
 passes and adds a third pass that routes only its own changes, and commit 86808ae strengthens the driver of a
 late port-register leaf. Its layout (run fifth-3.0, final DEF 56af8b3c) meets setup by 0.434 ns at the slow
 corner with no pin over the transition limit, and the figures below come from it and its own checks, on a
-checkout of commit be972f2, whose later commits change documents, the pending list and records only.
+checkout of commit be972f2, whose later commits change documents, the pending list, records and the reset
+report's scripts only.
 
 Release 2.0 is signed off, and commit 1f79f85 builds it (run release-2.0). It was signed off again on the
 renewed testbench, which plays the frame-wrap case, from a fresh clone of commit 46dc1d9 with an empty build
@@ -77,7 +78,7 @@ but the trunk share, with the same layout, and the kit's extra DRC rules ran to 
 | DRC, the kit's extra rules (862) | no marker | not run | none | ; release-2.0b |
 | LVS, routing, equivalence, RTL match, crossings | pass | pass | pass | fifth-3.0; release-2.0b |
 | reset: no control output unknown after the minimum reset; scan shift through every chain | pass | pass | pass | fifth-3.0; release-2.0b |
-| CI (`.ci/run`, empty HOME) at four lanes | 20 minutes | passed in 1,149 s at be972f2, with the reports and the hand-off views of fifth-3.0 running beside it; later commits change documents and records only | 837 s at 6c791ec | |
+| CI (`.ci/run`, empty HOME) at four lanes | 20 minutes | passed in 1,149 s at be972f2, with the reports and the hand-off views of fifth-3.0 running beside it; later commits change documents, records, the pending list and the reset report's scripts, which CI does not run | 837 s at 6c791ec | |
 
 What is closed in release 3.0 so far: the renewed lock (the bench with the frame-wrap case, the cell setting of
 194,000), with design review B8 closed by run wrap-2; `LANES` = 4 and the cases written again for four lanes by
