@@ -197,9 +197,12 @@ Each was judged at the stage named and left out of the flow:
   mean, lane 2's chip buffer 0.255 ns before its capture registers. Tried at the tree stage it found no late
   leaf on the placement estimates, and in the third pass alone it gave 0.391 ns.
 
+The kit's extra DRC rules ran on the layout (``--only drc -D decks=extra``, own output folder) and passed with no
+marker in 4,352 s, the SRAMs read as black boxes and density not checked.
+
 Not run
 -------
 
-The kit's extra DRC rules; the touch-up's transition spread, which the specification asks to be measured
-again when the last pass's routing changes: the last pass routes incrementally as before, and its measurement
-with ``scripts/slew_spread.tcl`` was not repeated.
+The touch-up's transition spread, which the specification asks to be measured again when the last pass's
+routing changes: the last pass routes incrementally as before, and its measurement with
+``scripts/slew_spread.tcl`` was not repeated.

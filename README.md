@@ -75,7 +75,7 @@ but the trunk share, with the same layout, and the kit's extra DRC rules ran to 
 | idle over full-load standard-cell power | 15% | 7.3% (9.1 / 125.1 mW) | 6.5% (7.4 / 114.1 mW) | fifth-3.0; release-2.0b |
 | static IR drop per rail | 2% | 0.12% | 0.053% | fifth-3.0; release-2.0 |
 | DRC, the kit's main rules | no marker | none | none | fifth-3.0; release-2.0b |
-| DRC, the kit's extra rules (862) | no marker | not run | none | ; release-2.0b |
+| DRC, the kit's extra rules (862) | no marker | none | none | fifth-3.0; release-2.0b |
 | LVS, routing, equivalence, RTL match, crossings | pass | pass | pass | fifth-3.0; release-2.0b |
 | reset: no control output unknown after the minimum reset; scan shift through every chain | pass | pass | pass | fifth-3.0; release-2.0b |
 | CI (`.ci/run`, empty HOME) at four lanes | 20 minutes | passed in 1,149 s at be972f2, with the reports and the hand-off views of fifth-3.0 running beside it; later commits change documents, records, the pending list and the reset report's scripts, which CI does not run | 837 s at 6c791ec | |
@@ -155,7 +155,6 @@ Weaknesses found and listed, not fixed:
 
 Checks skipped or not run, with the reason:
 
-- The kit's extra DRC rules were not run on the four-lane layout.
 - The touch-up's transition spread was not measured again with `scripts/slew_spread.tcl` on fifth-3.0. Its last
   pass routes incrementally as when the spread was measured, and the sign-off reads no pin over 0.5 ns.
 - Magic's full DRC rules could not run at this size: on release 1.1's GDS the sign-off's run ended in its
