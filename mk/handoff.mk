@@ -1,10 +1,12 @@
+include tools/handoff.mk
+
 HANDOFF_LAYOUT ?= $(FINAL)
 HANDOFF = build/handoff
 HANDOFF_WORK = $(FLOW)/handoff
 HANDOFF_VIEW = $(HANDOFF)/$(DESIGN_NAME)
 HANDOFF_MODES = func scan_shift
 HANDOFF_CORNERS = slow typ fast
-HANDOFF_SESSION = FINAL_ODB=$(HANDOFF_LAYOUT).odb $(PINNED) $(PNR) $(PNR_FLAGS)
+HANDOFF_SESSION = FINAL_ODB=$(HANDOFF_LAYOUT).odb VIEW_HOOKS=$(VIEW_HOOKS) $(PINNED) $(PNR) $(PNR_FLAGS)
 HANDOFF_VIEWS = $(HANDOFF_VIEW).gds $(HANDOFF_VIEW).lef $(HANDOFF_VIEW).v $(HANDOFF_VIEW).pg.v \
                 $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(corner))) \
                 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
@@ -47,7 +49,7 @@ $(HANDOFF_VIEW).v $(HANDOFF_VIEW).pg.v &: $(HANDOFF_LAYOUT).odb flow/handoff/net
 # $(1) mode, $(2) corner
 define handoff_timing
 $(HANDOFF_VIEW).$(1).$(2).sdc: $(HANDOFF_LAYOUT).odb $(call handoff_spef,$(2)) $(SETUP) \
-    flow/handoff/constraints.tcl flow/handoff/figures.tcl flow/handoff/corner.tcl
+    flow/handoff/constraints.tcl flow/handoff/figures.tcl flow/handoff/corner.tcl $(VIEW_HOOKS)
 	@mkdir -p $$(@D) $(HANDOFF_WORK)/logs
 	MODE=$(1) CORNER=$(2) MODE_SDC=constraints/$(1).sdc SPEF=$(call handoff_spef,$(2)) SDC_OUTPUT=$$@ \
 	  FIGURES=$(HANDOFF_WORK)/flow.$(1).$(2).txt \
@@ -58,7 +60,7 @@ $(HANDOFF_WORK)/model.$(1).$(2).sdc: $(HANDOFF_VIEW).$(1).$(2).sdc flow/handoff/
 	python3 flow/handoff/sdc_filter.py --drop set_driving_cell $$< $$@
 
 $(HANDOFF_WORK)/model.$(1).$(2).lib: $(HANDOFF_WORK)/model.$(1).$(2).sdc $(HANDOFF_LAYOUT).odb $(call handoff_spef,$(2)) \
-    flow/handoff/model.tcl flow/handoff/corner.tcl
+    flow/handoff/model.tcl flow/handoff/corner.tcl $(VIEW_HOOKS)
 	MODE=$(1) CORNER=$(2) MODEL_SDC=$$< SPEF=$(call handoff_spef,$(2)) MODEL_OUTPUT=$$@ \
 	  $(HANDOFF_SESSION) -log $(HANDOFF_WORK)/logs/model.$(1).$(2).log flow/handoff/model.tcl
 	$(LOG_CHECK) $(HANDOFF_WORK)/logs/model.$(1).$(2).log
@@ -69,7 +71,7 @@ $(HANDOFF_WORK)/grid.$(1).$(2).txt: $(HANDOFF_WORK)/model.$(1).$(2).lib flow/han
 	python3 flow/handoff/output_arcs.py grid $$< $$@
 
 $(HANDOFF_WORK)/timed.$(1).$(2).txt: $(HANDOFF_WORK)/grid.$(1).$(2).txt $(HANDOFF_WORK)/model.$(1).$(2).sdc $(HANDOFF_LAYOUT).odb \
-    $(call handoff_spef,$(2)) flow/handoff/output_arcs.tcl flow/handoff/corner.tcl
+    $(call handoff_spef,$(2)) flow/handoff/output_arcs.tcl flow/handoff/corner.tcl $(VIEW_HOOKS)
 	MODE=$(1) CORNER=$(2) MODEL_SDC=$(HANDOFF_WORK)/model.$(1).$(2).sdc SPEF=$(call handoff_spef,$(2)) GRID=$$< TIMED_OUTPUT=$$@ \
 	  $(HANDOFF_SESSION) -log $(HANDOFF_WORK)/logs/outputs.$(1).$(2).log flow/handoff/output_arcs.tcl
 	$(LOG_CHECK) $(HANDOFF_WORK)/logs/outputs.$(1).$(2).log
@@ -81,10 +83,11 @@ endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_timing,$(mode),$(corner)))))
 
 # each view read back by its consumer
-$(HANDOFF_WORK)/readback.pass: $(HANDOFF_VIEWS) $(HANDOFF_LAYOUT).def $(wildcard flow/handoff/*.tcl flow/handoff/*.py flow/handoff/*.sh) $(LOG_CHECK)
+$(HANDOFF_WORK)/readback.pass: $(HANDOFF_VIEWS) $(HANDOFF_LAYOUT).def $(wildcard flow/handoff/*.tcl flow/handoff/*.py flow/handoff/*.sh) $(LOG_CHECK) \
+    $(VIEW_HOOKS)
 	@rm -f $@
 	HANDOFF=$(HANDOFF) WORK=$(HANDOFF_WORK) MODES="$(HANDOFF_MODES)" CORNERS="$(HANDOFF_CORNERS)" FINAL_DEF=$(HANDOFF_LAYOUT).def \
-	  LAYER_MAP=$(dir $(KLAYOUT_TECH))sg13g2.map PNR="$(PINNED) $(PNR) $(PNR_FLAGS)" KLAYOUT="$(PINNED) klayout" LOG_CHECK=$(LOG_CHECK) \
+	  LAYER_MAP=$(dir $(KLAYOUT_TECH))sg13g2.map PNR="VIEW_HOOKS=$(VIEW_HOOKS) $(PINNED) $(PNR) $(PNR_FLAGS)" KLAYOUT="$(PINNED) klayout" LOG_CHECK=$(LOG_CHECK) \
 	  flow/handoff/readback.sh
 	touch $@
 

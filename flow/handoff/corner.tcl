@@ -6,3 +6,8 @@ if {![dict exists $libs $corner]} {
 foreach lib $::env([dict get $libs $corner]) {
   read_liberty $lib
 }
+
+# settings that only the layout tool knows, for its sessions
+if {[info exists ::env(VIEW_HOOKS)] && $::env(VIEW_HOOKS) ne ""} {
+  source $::env(VIEW_HOOKS)
+}
