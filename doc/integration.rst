@@ -67,7 +67,9 @@ the block's clock pins and include its clock insertion delay. Every arc
 carries the derates of the block's SDC at its corner: the setup, hold and
 reset arcs as the model writer takes them from the timer, and the
 clock-to-output arcs timed again with the derates at every table point,
-because the model writer leaves those underated. The block's instance must
+because the model writer leaves those underated. Each input of a gate is
+timed alone, as the cell tables give it, with no credit for inputs that
+switch together (views-6). The block's instance must
 therefore take no cell derate from the chip (see Long-life set-up), and the
 clock uncertainty must be added by the chip's own constraints. The resets are
 bounded by 8.68 ns from their source, as in the block's SDC, and not by the

@@ -83,3 +83,6 @@ third-3.0,15_retouch,-0.352,-0.518,0.145,,0,1896955,first layout of the mended R
 fourth-3.0,15_retouch,-0.258,-0.301,0.142,,0,1898980,mended RTL on the flow of 55625cd (reset tree for ft_rst_n; setup repair in the touch-up; DEF 1c8ef72c): SIGNOFF FAIL 25 passed; failed slack (2 endpoints from lane 3 results to the accumulator after the second touch-up's reroute); open electrical (107 pins over 0.5 ns worst 1.530 ns, 97 in the band beside the west column) goals record; lane 2 SRAM capture spread 0.177 ns; hand-off views read back, 12 hsize hold arcs 14.5 ps off the independent timer
 mend-2,rtl,,,,,,,lane gate held open while the lane's enable read for its coming slot is set (slot_claim) and the power iteration's y check and the pilot read bound exempt what a frame mark off the boundary disturbs; directed runs release (fails trial 13 at 3 4 5 lanes) and markconv (30 30 31 y checks fire) fail on 8680e07 and pass with the other four at 3 4 5 lanes; markconv probes handover fetch pilot caught
 fifth-3.0,16_finish,0.434,0.000,0.102,,0,1889193,mended RTL of 0bd74c8 on the flow of 86808ae (full reroute after the ECO round and two touch-up passes, third incremental pass, stronger driver for a late port-register leaf; DEF 56af8b3c): SIGNOFF OPEN 27 passed, goals and record open; no pin over 0.5 ns; trunk 2.4 um off the rule; SRAM capture 0.125 ns; port registers 0.180 ns (sign-off port skew 0.307 ns); spares 140.5 um at one site; hand-off views read back, 36 hsize hold arcs up to 35.6 ps off the independent timer; layout of 78adad2 (DEF 082a5dcd) gave 26 passed with the mutant check stopped by the directed bench
+views-6,handoff,0.434,0.000,0.102,,,,hand-off views of fifth-3.0 (DEF 56af8b3c) with each gate input timed alone in the layout tool's hand-off sessions (commits eb603ee 40117c5): every view reads back; every port arc within 3.9 ps of the independent timer in both modes at three corners (36 hsize hold arcs up to 35.6 ps before)
+balance-1a,16_finish,0.380,0.000,0.149,,,,not kept: SRAM clock delay cells taken out before capture registers are delayed and hold repaired to 0.12 ns after each touch-up pass's clock balance (DEF 0a1e9a1e): port skew 0.719 ns over 0.5; clock skew 0.946 ns; clock pin 0.2698 ns over 0.25 (own)
+balance-1b,16_finish,0.459,0.000,0.148,,,,not kept: as balance-1a with hold repaired in the last pass only (DEF 85f8df15): port skew 0.425 ns; clock skew 0.820 ns

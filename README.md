@@ -35,8 +35,9 @@ judged. The flow of commit 78adad2 routes the whole design again after the ECO r
 passes and adds a third pass that routes only its own changes, and commit 86808ae strengthens the driver of a
 late port-register leaf. Its layout (run fifth-3.0, final DEF 56af8b3c) meets setup by 0.434 ns at the slow
 corner with no pin over the transition limit, and the figures below come from it and its own checks, on a
-checkout of commit be972f2, whose later commits change documents, the pending list, records and the reset
-report's scripts only.
+checkout of commit be972f2, whose later commits change documents, the pending list, records, the reset
+report's scripts and the hand-off sessions only; the hand-off views' figures come from the scripts of commit
+40117c5 on the same layout (views-6).
 
 Release 2.0 is signed off, and commit 1f79f85 builds it (run release-2.0). It was signed off again on the
 renewed testbench, which plays the frame-wrap case, from a fresh clone of commit 46dc1d9 with an empty build
@@ -77,6 +78,7 @@ but the trunk share, with the same layout, and the kit's extra DRC rules ran to 
 | DRC, the kit's main rules | no marker | none | none | fifth-3.0; release-2.0b |
 | DRC, the kit's extra rules (862) | no marker | none | none | fifth-3.0; release-2.0b |
 | LVS, routing, equivalence, RTL match, crossings | pass | pass | pass | fifth-3.0; release-2.0b |
+| hand-off views: every port arc against an independent timer, both modes, three corners | 10 ps | 3.9 ps at most over 5,256 arcs | 9.0 ps | views-6; views-5 |
 | reset: no control output unknown after the minimum reset; scan shift through every chain | pass | pass | pass | fifth-3.0; release-2.0b |
 | CI (`.ci/run`, empty HOME) at four lanes | 20 minutes | passed in 1,149 s at be972f2, with the reports and the hand-off views of fifth-3.0 running beside it; later commits change documents, records, the pending list and the reset report's scripts, which CI does not run | 837 s at 6c791ec | |
 
@@ -93,7 +95,8 @@ iteration's checks across a frame mark, each with a directed run that fails befo
 repair in the touch-up passes, and a reset tree for every scan-mode select (third-3.0, fourth-3.0); setup, hold
 and transition at every corner in both modes, with the design routed again after the ECO round and the first
 two touch-up passes (fifth-3.0); and the hand-off views of the layout of fifth-3.0, each read back by its
-consumer.
+consumer and every port arc within 3.9 ps of an independent timer, with each input of a gate timed alone in the
+layout tool's hand-off sessions (views-6).
 
 What is open, in `tb/pending`:
 
@@ -112,21 +115,24 @@ What is open, in `tb/pending`:
   26 (all) and 93, 102 and 107 (control). The drain case, which caught 23, 26 and 102 on a patched copy of the
   frozen RTL, waits with its case files in `tb/additions.patch` for the renewal of the locked bench (bench-2).
   Survivors 5 and 107 are equivalent, and 93 needs an input that the interface leaves undefined.
-- Hand-off views: on the layout of fifth-3.0 every view reads back, and the check of every port arc against an
-  independent timer fails on the 36 hold arcs of `hsize[0]` to `hsize[2]` in both modes at every corner, up to
-  35.6 ps apart against 10 ps, each with the view asking the longer hold (12 arcs and 14.6 ps on fourth-3.0; the
-  views of third-3.0's layout passed it, 8.4 ps at most). The two timers read one `sg13g2_a22oi_1` gate on that
-  path 29 ps apart (fifth-3.0), for a reason not found. The integration notes were not brought to the four-lane die.
+- The integration notes were not brought to the four-lane die.
 - Release 2.0's area target: 7.5% against 12% (area-1), not worked further.
 - tool: the sign-off's electrical check holds clock pins to the design's 0.5 ns, not to the constraints' 0.25 ns
-  clock-path limit. Tried again with sign-off 1.6d on the layout of 78adad2 with the clock-path limit lowered to
-  0.20 ns, it passed every pin while the own report read 0.2243 ns at `clkbuf_3_2__f__001287_/A` (fifth-3.0). The
+  clock-path limit. Tried again with sign-off 1.6d on the layouts of 78adad2 and of fifth-3.0 with the clock-path
+  limit lowered to 0.20 ns, it passed every pin while the own report read 0.2243 ns and 0.2315 ns at
+  `clkbuf_3_2__f__001287_/A` (fifth-3.0, views-6). The
   own timing report (`make timing-report`) checks clock pins against 0.25 ns and stands in (row
   `clock_pin_transition`; fifth-3.0 reads 0.2315 ns).
 - Figures that meet their bars or have none but read worse than on the frozen RTL's layout (second-3.0): the port
-  registers' spread (0.180 ns against 0.109 ns) and the sign-off's port skew (0.307 ns against 0.092 ns), from two
-  leaves of antenna-port registers on the west edge that the tree hangs below a buffer 300 um away; the clock
-  skew (0.446 ns against 0.291 ns) and the hold margin (+0.102 ns against +0.142 ns).
+  registers' spread (0.180 ns against 0.109 ns), from two leaves of antenna-port registers on the west edge that
+  the tree hangs below a buffer 300 um away; the sign-off's port skew (0.307 ns against 0.092 ns), whose latest
+  register is one of lane 0's SRAM capture registers, which the clock balance delayed after their SRAM's clock;
+  the clock skew (0.446 ns against 0.291 ns) and the hold margin (+0.102 ns against +0.142 ns), at two
+  antenna-port registers that the last clock balance delayed. Two layouts that took SRAM clock delay cells out
+  before delaying capture registers, and repaired hold after the touch-up's clock balance, reached +0.148 ns of
+  hold or more, but a port skew of 0.719 ns and 0.425 ns and a clock skew of 0.946 ns and 0.820 ns, and were not
+  kept: every touch-up pass routes the clock nets again, so the port registers' clock arrivals move from pass to
+  pass (balance-1).
 
 Weaknesses found and listed, not fixed:
 
