@@ -86,3 +86,6 @@ fifth-3.0,16_finish,0.434,0.000,0.102,,0,1889193,mended RTL of 0bd74c8 on the fl
 views-6,handoff,0.434,0.000,0.102,,,,hand-off views of fifth-3.0 (DEF 56af8b3c) with each gate input timed alone in the layout tool's hand-off sessions (commits eb603ee 40117c5): every view reads back; every port arc within 3.9 ps of the independent timer in both modes at three corners (36 hsize hold arcs up to 35.6 ps before)
 balance-1a,16_finish,0.380,0.000,0.149,,,,not kept: SRAM clock delay cells taken out before capture registers are delayed and hold repaired to 0.12 ns after each touch-up pass's clock balance (DEF 0a1e9a1e): port skew 0.719 ns over 0.5; clock skew 0.946 ns; clock pin 0.2698 ns over 0.25 (own)
 balance-1b,16_finish,0.459,0.000,0.148,,,,not kept: as balance-1a with hold repaired in the last pass only (DEF 85f8df15): port skew 0.425 ns; clock skew 0.820 ns
+balance-1c,15_retouch,,,,,,,not kept and stopped in the second touch-up pass: clock wires kept through the ECO round's and the passes' full reroutes; lane 2's SRAM clock left on the routed checkpoint's wire read 2.516 then 2.845 ns and the port registers 0.356 then 0.629 ns about their mean
+balance-1d,16_finish,0.412,0.000,0.132,,,,not kept: every clock net that a touch-up pass leaves alone keeps its wire through the first two passes' full reroutes (DEF 904c7948): port registers within 0.091 ns of their mean; 127 slow drivers at the last pass; data pin 0.832 ns and clock pin 0.3045 ns over their limits at slow
+balance-1e,16_finish,0.376,0.000,0.098,,,,not kept: only the trunk nets keep their wires through the first two passes' full reroutes (DEF fb0053cf): port skew 0.249 ns; clock skew 0.436 ns; 67 slow drivers at the last pass; rebuffer5761/A 0.727 ns over 0.5 at slow

@@ -61,7 +61,7 @@ but the trunk share, with the same layout, and the kit's extra DRC rules ran to 
 | soft-symbol rate, full load | 1,080 ksps (1,440 at four lanes once restated) | 1,440.1 ksps | 1,080.1 ksps | fifth-3.0; release-2.0b |
 | testbench, twelve runs on the RTL and two watcher runs; netlists | BENCH PASS | 16 of 16; 24 of 24 | 16 of 16; 24 of 24 | fifth-3.0; release-2.0b |
 | directed runs of the mended faults (RTL, simulator) | BENCH PASS | 6 of 6 at three, four and five lanes | | mend-1, mend-2 |
-| coverage, lines and branches, by the main bench alone | 90% | 98.5% / 97.2% | 99.2% / 97.6% | fifth-3.0; release-2.0b |
+| coverage, lines and branches, by the main bench alone | 90% | 98.3% / 96.8% (98.5% / 97.2% with every bench) | 99.2% / 97.6% | fifth-3.0; release-2.0b |
 | mutants, all modules / control logic, by the main bench alone | 85% / 70% | 80.0% / 85.0% (open; 90.0% / 85.0% with every bench) | 90.0% / 90.0% | fifth-3.0; release-2.0b |
 | tracking step, first covariance read to last weight write (RTL assertion) | 32 cycles | 30 cycles at most | | third-3.0 |
 | sixteenth weight write after the hand-over (RTL assertion) | 593 cycles | 531 cycles at most | 531 | third-3.0; first-2.0 |
@@ -132,7 +132,10 @@ What is open, in `tb/pending`:
   before delaying capture registers, and repaired hold after the touch-up's clock balance, reached +0.148 ns of
   hold or more, but a port skew of 0.719 ns and 0.425 ns and a clock skew of 0.946 ns and 0.820 ns, and were not
   kept: every touch-up pass routes the clock nets again, so the port registers' clock arrivals move from pass to
-  pass (balance-1).
+  pass. Three layouts that kept clock wires through the full reroutes (one stopped in its second pass) held
+  the balance in the touch-up (with the trunk nets alone kept: port skew 0.249 ns, clock skew 0.436 ns), but
+  the signals, routed round those wires, left the last pass's incremental route a pin over the 0.5 ns
+  transition limit, and they were not kept either (balance-1).
 
 Weaknesses found and listed, not fixed:
 
