@@ -80,7 +80,7 @@ but the trunk share, with the same layout, and the kit's extra DRC rules ran to 
 | LVS, routing, equivalence, RTL match, crossings | pass | pass | pass | fifth-3.0; release-2.0b |
 | hand-off views: every port arc against an independent timer, both modes, three corners | 10 ps | 3.9 ps at most over 5,256 arcs | 9.0 ps | views-6; views-5 |
 | reset: no control output unknown after the minimum reset; scan shift through every chain | pass | pass | pass | fifth-3.0; release-2.0b |
-| CI (`.ci/run`, empty HOME) at four lanes | 20 minutes | passed in 1,149 s at be972f2, with the reports and the hand-off views of fifth-3.0 running beside it; later commits change documents, records, the pending list and the reset report's scripts, which CI does not run | 837 s at 6c791ec | |
+| CI (`.ci/run`, empty HOME) at four lanes | 20 minutes | passed in 1,066 s with two steps at a time, on the tree of the commit that sets it (1,377 s one at a time at 0405e9e); later commits change the README only | 837 s at 6c791ec | |
 
 What is closed in release 3.0 so far: the renewed lock (the bench with the frame-wrap case, the cell setting of
 194,000), with design review B8 closed by run wrap-2; `LANES` = 4 and the cases written again for four lanes by
@@ -194,10 +194,10 @@ The project needs the installed `signoff` command (the sign-off), the four tools
 `tools/README.rst`, OpenROAD and KLayout, and the IHP SG13G2 kit under `$PDK_ROOT`. Make `build/` a link to a
 folder outside the checkout first.
 
-    make -k test        # the test command of CI: lock, design, bench, coverage and mutants, the directed runs,
+    make -k -j 2 test   # the test command of CI: lock, design, bench, coverage and mutants, the directed runs,
                         # the event line's own bench, the issue-grid proof and its probe, the reset-cone check
                         # and its probe, the flow through placement, equivalence, the early sign-off and
-                        # the floorplan check
+                        # the floorplan check, two at a time, so that the rest runs beside the mutant check
     make place report   # synthesis and layout through detailed placement, with placed timing
     make area           # synthesis with every module kept, for each unit's area (scripts/area_table.py)
     make outline        # the die and core that the synthesized netlist asks for, at 53% and 3:2
