@@ -36,8 +36,8 @@ passes and adds a third pass that routes only its own changes, and commit 86808a
 late port-register leaf. Its layout (run fifth-3.0, final DEF 56af8b3c) meets setup by 0.434 ns at the slow
 corner with no pin over the transition limit, and the figures below come from it and its own checks, on a
 checkout of commit be972f2, whose later commits change documents, the pending list, records, the reset
-report's scripts and the hand-off sessions only; the hand-off views' figures come from the scripts of commit
-40117c5 on the same layout (views-6).
+report's scripts, the hand-off sessions and CI's test command only; the hand-off views' figures come from the
+scripts of commit 40117c5 on the same layout (views-6).
 
 Release 2.0 is signed off, and commit 1f79f85 builds it (run release-2.0). It was signed off again on the
 renewed testbench, which plays the frame-wrap case, from a fresh clone of commit 46dc1d9 with an empty build
