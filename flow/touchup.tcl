@@ -164,6 +164,16 @@ if {[dict size $drivers] || $setup < 0.1e-9} {
   # 0.17 ns ahead of its capture registers. The balance of the ECO round is done again on the resized tree.
   source [file join [file dirname [info script]] clock_balance.tcl]
   clock_balance sg13g2_buf_4
+  # The last pass's balance comes after every hold repair: on fifth-3.0 its delay buffer on the two earliest port
+  # registers left their input paths at +0.102 ns in the sign-off, against +0.142 ns on the frozen RTL's layout.
+  # That pass, whose routes stay, repairs hold again, to 0.12 ns, since the two timers part by a few hundredths on
+  # single paths either way (+0.104 ns in the sign-off where that pass's input read +0.070 ns on fifth-3.0).
+  if {$pass eq "finish"} {
+    set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ RM_IHPSG13_*"] -filter "name == A_CLK"]
+    set_clock_uncertainty -hold 0.1 $sram_clock_pins
+    repair_timing -hold -hold_margin 0.12 {*}[tool_options repair_hold]
+    set_clock_uncertainty -hold 0.05 $sram_clock_pins
+  }
   source [file join [file dirname [info script]] trunk_rule.tcl]
   set new_trunk [retrunk [ord::get_db_block]]
   detailed_placement
