@@ -5,8 +5,8 @@ fifth-3.0 met setup and transition but read worse than the frozen RTL's layout (
 that meet their bars: the sign-off's port skew (0.307 ns against 0.092 ns), the clock skew (0.446 ns against
 0.291 ns) and the hold margin (+0.102 ns against +0.142 ns). Five layouts of the same netlist tried to win them
 back: two that moved SRAM clock delay cells and repaired hold after the clock balance (A and B), and three that
-kept clock wires through the full reroutes. None was kept; the flow stays at commit 86808ae and the release's
-layout at fifth-3.0.
+kept clock wires through the full reroutes. None was kept. Of what they showed, the flow took up only the hold
+repair after the last pass's clock balance, alone (commit e04a407, run sixth-3.0).
 
 Causes read on fifth-3.0
 ------------------------
@@ -111,4 +111,4 @@ electrical check; setup read +0.376 ns and hold +0.098 ns. It was not kept.
 
 In all three forms the signals, rerouted round wires that stay, come out of the second pass with two to three
 times fifth-3.0's slow drivers, and the last pass's incremental route over the band beside the west column then
-leaves one net or more over the limit, as it did on fourth-3.0. The flow stays at commit 86808ae.
+leaves one net or more over the limit, as it did on fourth-3.0. None of these changes was taken up.

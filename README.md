@@ -11,7 +11,7 @@ sections Lanes and Release 3.0).
 
 ![routed layout](doc/layout.png)
 
-The picture is the routed layout at four lanes of the flow of commit 86808ae (run fifth-3.0; west: four chip
+The picture is the routed layout at four lanes of the flow of commit e04a407 (run sixth-3.0; west: four chip
 buffers in two facing pairs round the lane channels; east: the stack of accumulator, covariance, weight and
 finger-table SRAMs; the datapaths between them). The placed design is in doc/layout_placed.png.
 
@@ -33,11 +33,12 @@ The layout of the mended RTL missed setup on fourth-3.0, because the ECO round a
 changes incrementally round the congested band beside the west column, and the last pass's own routing was not
 judged. The flow of commit 78adad2 routes the whole design again after the ECO round and the first two touch-up
 passes and adds a third pass that routes only its own changes, and commit 86808ae strengthens the driver of a
-late port-register leaf. Its layout (run fifth-3.0, final DEF 56af8b3c) meets setup by 0.434 ns at the slow
-corner with no pin over the transition limit, and the figures below come from it and its own checks, on a
-checkout of commit be972f2, whose later commits change documents, the pending list, records, the reset
-report's scripts, the hand-off sessions and CI's test command only; the hand-off views' figures come from the
-scripts of commit 40117c5 on the same layout (views-6).
+late port-register leaf. Its layout (run fifth-3.0, final DEF 56af8b3c) met setup by 0.434 ns at the slow
+corner with no pin over the transition limit. Commit e04a407 has the last touch-up pass repair hold again after
+its clock balance, which had left two antenna-port registers at +0.102 ns; its layout (run sixth-3.0, final DEF
+edeb3d01) keeps fifth-3.0's setup and transitions and holds +0.148 ns. The figures below come from that layout,
+its whole sign-off, its own checks and its hand-off views, all from clean checkouts of commit e04a407, whose
+later commits change documents and records only.
 
 Release 2.0 is signed off, and commit 1f79f85 builds it (run release-2.0). It was signed off again on the
 renewed testbench, which plays the frame-wrap case, from a fresh clone of commit 46dc1d9 with an empty build
@@ -45,41 +46,41 @@ folder: one `make signoff` ran through in 73 minutes with **SIGNOFF PASS** (29 p
 but the trunk share, with the same layout, and the kit's extra DRC rules ran to their end on its GDS with no marker
 (run release-2.0b). Commit 7563393 builds release 1.3.
 
-| target | limit | release 3.0, layout of the flow of 86808ae | release 2.0 | run (3.0; 2.0) |
+| target | limit | release 3.0, layout of the flow of e04a407 | release 2.0 | run (3.0; 2.0) |
 |---|---|---|---|---|
-| whole sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 passed (goals and record open) | SIGNOFF PASS, 29 passed | fifth-3.0; release-2.0b |
-| synthesized cells, registers | 194,000 setting | 96,729, 12,162 | 90,393, 11,225 | fifth-3.0; area-1 |
-| die area, fixed at RTL freeze | release 2.0's 4,673,750 to 4,673,950 um2 until it is restated | 5,167,048 um2 (open) | 4,673,844 um2 | fifth-3.0; release-2.0 |
-| outline | 3:2 at 53% | 1.508:1, 53.1% at the floorplan, 59.5% routed | 1.508:1, 53.0%, 59.1% | fifth-3.0; release-2.0 |
+| whole sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 passed (goals and record open) | SIGNOFF PASS, 29 passed | sixth-3.0; release-2.0b |
+| synthesized cells, registers | 194,000 setting | 96,729, 12,162 | 90,393, 11,225 | sixth-3.0; area-1 |
+| die area, fixed at RTL freeze | release 2.0's 4,673,750 to 4,673,950 um2 until it is restated | 5,167,048 um2 (open) | 4,673,844 um2 | sixth-3.0; release-2.0 |
+| outline | 3:2 at 53% | 1.508:1, 53.1% at the floorplan, 59.6% routed | 1.508:1, 53.0%, 59.1% | sixth-3.0; release-2.0 |
 | placed setup slack, slow corner with scan, clock gates, OCV, derate, uncertainty | within 5% of the period | +0.096 ns (frozen RTL) | +0.117 ns | place-3.0; place-2.0 |
 | lane results from the last lane to the accumulator, placed | met | +2.675 ns (frozen RTL) | | place-3.0 |
-| setup slack, slow corner, OCV, end-of-life derate, 0.26 ns uncertainty | >= 0 in both modes | +0.434 ns at func slow; +1.982 ns scan_shift | +0.392 ns, +3.026 ns | fifth-3.0; release-2.0 |
-| hold slack, every corner | >= 0 in both modes | +0.102 ns (fast, sign-off), +0.182 ns (slow, own) | +0.132 ns, +0.325 ns | fifth-3.0; release-2.0 |
-| worst data transition, slow corner (own report and sign-off) | 0.5 ns | 0.3977 ns, no pin over | 0.3989 ns | fifth-3.0; release-2.0 |
-| worst clock transition, slow corner (own report) | 0.25 ns | 0.2315 ns | 0.2427 ns | fifth-3.0; release-2.0 |
-| antenna rules | none broken | none | none | fifth-3.0; release-2.0 |
-| soft-symbol rate, full load | 1,080 ksps (1,440 at four lanes once restated) | 1,440.1 ksps | 1,080.1 ksps | fifth-3.0; release-2.0b |
-| testbench, twelve runs on the RTL and two watcher runs; netlists | BENCH PASS | 16 of 16; 24 of 24 | 16 of 16; 24 of 24 | fifth-3.0; release-2.0b |
+| setup slack, slow corner, OCV, end-of-life derate, 0.26 ns uncertainty | >= 0 in both modes | +0.434 ns at func slow; +1.973 ns scan_shift | +0.392 ns, +3.026 ns | sixth-3.0; release-2.0 |
+| hold slack, every corner | >= 0 in both modes | +0.148 ns (fast, sign-off), +0.407 ns (slow, own) | +0.132 ns, +0.325 ns | sixth-3.0; release-2.0 |
+| worst data transition, slow corner (own report and sign-off) | 0.5 ns | 0.3968 ns, no pin over | 0.3989 ns | sixth-3.0; release-2.0 |
+| worst clock transition, slow corner (own report) | 0.25 ns | 0.2316 ns | 0.2427 ns | sixth-3.0; release-2.0 |
+| antenna rules | none broken | none | none | sixth-3.0; release-2.0 |
+| soft-symbol rate, full load | 1,080 ksps (1,440 at four lanes once restated) | 1,440.1 ksps | 1,080.1 ksps | sixth-3.0; release-2.0b |
+| testbench, twelve runs on the RTL and two watcher runs; netlists | BENCH PASS | 16 of 16; 24 of 24 | 16 of 16; 24 of 24 | sixth-3.0; release-2.0b |
 | directed runs of the mended faults (RTL, simulator) | BENCH PASS | 6 of 6 at three, four and five lanes | | mend-1, mend-2 |
-| coverage, lines and branches, by the main bench alone | 90% | 98.3% / 96.8% (98.5% / 97.2% with every bench) | 99.2% / 97.6% | fifth-3.0; release-2.0b |
-| mutants, all modules / control logic, by the main bench alone | 85% / 70% | 80.0% / 85.0% (open; 90.0% / 85.0% with every bench) | 90.0% / 90.0% | fifth-3.0; release-2.0b |
+| coverage, lines and branches, by the main bench alone | 90% | 98.3% / 96.8% (98.5% / 97.2% with every bench) | 99.2% / 97.6% | sixth-3.0; release-2.0b |
+| mutants, all modules / control logic, by the main bench alone | 85% / 70% | 80.0% / 85.0% (open; 90.0% / 85.0% with every bench) | 90.0% / 90.0% | sixth-3.0; release-2.0b |
 | tracking step, first covariance read to last weight write (RTL assertion) | 32 cycles | 30 cycles at most | | third-3.0 |
 | sixteenth weight write after the hand-over (RTL assertion) | 593 cycles | 531 cycles at most | 531 | third-3.0; first-2.0 |
 | first pilot read after the symbol's completion (RTL assertion) | 80 cycles | 22 cycles at most | 22 | third-3.0; bound-1 |
 | a new finger's weights valid when the combiner loads its first data symbol (RTL assertion) | before the load | 83 cycles before it at least | | third-3.0 |
 | registers at the finger table's pins cleared only by the edge-asserted reset (own check) | all | 25 of 25 groups | | mend-1 |
-| core skew (own, slow); each SRAM to its capture registers | 0.6 ns; 0.15 ns | 0.480 ns; 0.125 ns at most (lane 0's chip buffer) | 0.420 ns; 0.098 ns | fifth-3.0; release-2.0b |
-| port registers about their mean, slow corner (own) | 0.2 ns | 0.180 ns (0.307 ns port skew in the sign-off) | 0.065 ns | fifth-3.0; release-2.0b |
-| spare flip-flops near port registers about that mean | 0.2 ns | 0.180 ns (slow), 0.107 ns (fast) | 0.188 ns, 0.159 ns | fifth-3.0; release-2.0b |
-| non-leaf clock wire on Metal4 and Metal5 at double width | 100% | 100.00% (2.4 um elsewhere; open) | 99.999% (1.3 um) | fifth-3.0; release-2.0b |
-| spare cells: farthest row site from each kind | 140 um | 126.7 to 140.5 um (open: one sg13g2_buf_8 site) | 122.6 to 135.1 um | fifth-3.0; release-2.0b |
-| idle over full-load standard-cell power | 15% | 7.3% (9.1 / 125.1 mW) | 6.5% (7.4 / 114.1 mW) | fifth-3.0; release-2.0b |
-| static IR drop per rail | 2% | 0.12% | 0.053% | fifth-3.0; release-2.0 |
-| DRC, the kit's main rules | no marker | none | none | fifth-3.0; release-2.0b |
-| DRC, the kit's extra rules (862) | no marker | none | none | fifth-3.0; release-2.0b |
-| LVS, routing, equivalence, RTL match, crossings | pass | pass | pass | fifth-3.0; release-2.0b |
-| hand-off views: every port arc against an independent timer, both modes, three corners | 10 ps | 3.9 ps at most over 5,256 arcs | 9.0 ps | views-6; views-5 |
-| reset: no control output unknown after the minimum reset; scan shift through every chain | pass | pass | pass | fifth-3.0; release-2.0b |
+| core skew (own, slow); each SRAM to its capture registers | 0.6 ns; 0.15 ns | 0.480 ns; 0.124 ns at most (lane 0's chip buffer) | 0.420 ns; 0.098 ns | sixth-3.0; release-2.0b |
+| port registers about their mean, slow corner (own) | 0.2 ns | 0.180 ns (0.307 ns port skew in the sign-off) | 0.065 ns | sixth-3.0; release-2.0b |
+| spare flip-flops near port registers about that mean | 0.2 ns | 0.180 ns (slow), 0.107 ns (fast) | 0.188 ns, 0.159 ns | sixth-3.0; release-2.0b |
+| non-leaf clock wire on Metal4 and Metal5 at double width | 100% | 100.00% (2.4 um elsewhere; open) | 99.999% (1.3 um) | sixth-3.0; release-2.0b |
+| spare cells: farthest row site from each kind | 140 um | 126.7 to 140.5 um (open: one sg13g2_buf_8 site) | 122.6 to 135.1 um | sixth-3.0; release-2.0b |
+| idle over full-load standard-cell power | 15% | 7.3% (9.1 / 125.2 mW) | 6.5% (7.4 / 114.1 mW) | sixth-3.0; release-2.0b |
+| static IR drop per rail | 2% | 0.12% | 0.053% | sixth-3.0; release-2.0 |
+| DRC, the kit's main rules | no marker | none | none | sixth-3.0; release-2.0b |
+| DRC, the kit's extra rules (862) | no marker | not run to its end on sixth-3.0; none on fifth-3.0 | none | fifth-3.0; release-2.0b |
+| LVS, routing, equivalence, RTL match, crossings | pass | pass | pass | sixth-3.0; release-2.0b |
+| hand-off views: every port arc against an independent timer, both modes, three corners | 10 ps | 3.9 ps at most over 5,256 arcs | 9.0 ps | sixth-3.0, views-6; views-5 |
+| reset: no control output unknown after the minimum reset; scan shift through every chain | pass | pass | pass | sixth-3.0; release-2.0b |
 | CI (`.ci/run`, empty HOME) at four lanes | 20 minutes | passed in 1,066 s with two steps at a time at cdde056, whose tree ran but for this row (1,377 s one at a time at 0405e9e); later commits change the README only | 837 s at 6c791ec | |
 
 What is closed in release 3.0 so far: the renewed lock (the bench with the frame-wrap case, the cell setting of
@@ -94,9 +95,10 @@ registers at the finger table's pins (mend-1); the lane gate held open while a l
 iteration's checks across a frame mark, each with a directed run that fails before the mend (mend-2); antenna
 repair in the touch-up passes, and a reset tree for every scan-mode select (third-3.0, fourth-3.0); setup, hold
 and transition at every corner in both modes, with the design routed again after the ECO round and the first
-two touch-up passes (fifth-3.0); and the hand-off views of the layout of fifth-3.0, each read back by its
-consumer and every port arc within 3.9 ps of an independent timer, with each input of a gate timed alone in the
-layout tool's hand-off sessions (views-6).
+two touch-up passes (fifth-3.0), and hold repaired after the last clock balance (sixth-3.0); and the hand-off
+views of the layout of sixth-3.0, each read back by its consumer and every port arc within 3.9 ps of an
+independent timer, with each input of a gate timed alone in the layout tool's hand-off sessions (views-6,
+sixth-3.0).
 
 What is open, in `tb/pending`:
 
@@ -104,13 +106,13 @@ What is open, in `tb/pending`:
   lies 22.5 nm off every Metal4 track, so its taper stays. `make signoff` exits with an error for this and the
   other own checks below.
 - Spare cells: one row site beside the west column, at (845.0, 742.8) um, lies 140.5 um from the nearest spare
-  `sg13g2_buf_8`, against 140 um (fifth-3.0; 137.5 um at most on fourth-3.0). The spares keep their places from
+  `sg13g2_buf_8`, against 140 um (sixth-3.0, as on fifth-3.0; 137.5 um at most on fourth-3.0). The spares keep their places from
   the detailed placement of this netlist on.
 - The die-area goal still holds release 2.0's die. The four-lane outline of the freeze is 5,167,048 um2, and the
   goal and the 1,440 ksps soft-symbol goal are restated from it and the four-lane cases when the limits are renewed.
   The sign-off's record still holds release 2.0's figures and is taken again on the closed four-lane layout.
 - Mutants at the release bar: in the draw of the mended RTL the design's own bench catches 80.0% over all modules,
-  against 85% (control 85.0%), and all benches together 90.0% (fifth-3.0; 83.3% by the own bench in the frozen
+  against 85% (control 85.0%), and all benches together 90.0% (sixth-3.0; 83.3% by the own bench in the frozen
   RTL's draw). The survivors that the check names are 5, 23 and
   26 (all) and 93, 102 and 107 (control). The drain case, which caught 23, 26 and 102 on a patched copy of the
   frozen RTL, waits with its case files in `tb/additions.patch` for the renewal of the locked bench (bench-2).
@@ -123,19 +125,19 @@ What is open, in `tb/pending`:
   `clkbuf_3_2__f__001287_/A` (fifth-3.0, views-6). The
   own timing report (`make timing-report`) checks clock pins against 0.25 ns and stands in (row
   `clock_pin_transition`; fifth-3.0 reads 0.2315 ns).
-- Figures that meet their bars or have none but read worse than on the frozen RTL's layout (second-3.0): the port
-  registers' spread (0.180 ns against 0.109 ns), from two leaves of antenna-port registers on the west edge that
-  the tree hangs below a buffer 300 um away; the sign-off's port skew (0.307 ns against 0.092 ns), whose latest
-  register is one of lane 0's SRAM capture registers, which the clock balance delayed after their SRAM's clock;
-  the clock skew (0.446 ns against 0.291 ns) and the hold margin (+0.102 ns against +0.142 ns), at two
-  antenna-port registers that the last clock balance delayed. Two layouts that took SRAM clock delay cells out
-  before delaying capture registers, and repaired hold after the touch-up's clock balance, reached +0.148 ns of
-  hold or more, but a port skew of 0.719 ns and 0.425 ns and a clock skew of 0.946 ns and 0.820 ns, and were not
-  kept: every touch-up pass routes the clock nets again, so the port registers' clock arrivals move from pass to
-  pass. Three layouts that kept clock wires through the full reroutes (one stopped in its second pass) held
-  the balance in the touch-up (with the trunk nets alone kept: port skew 0.249 ns, clock skew 0.436 ns), but
-  the signals, routed round those wires, left the last pass's incremental route a pin over the 0.5 ns
-  transition limit, and they were not kept either (balance-1).
+- Figures that meet their bars or have none but read worse than on the frozen RTL's layout (second-3.0), on
+  sixth-3.0 as on fifth-3.0: the port registers' spread (0.180 ns against 0.109 ns), from two leaves of
+  antenna-port registers on the west edge that the tree hangs below a buffer 300 um away; the sign-off's port
+  skew (0.307 ns against 0.092 ns), whose latest register is one of lane 0's SRAM capture registers, which the
+  clock balance delayed after their SRAM's clock; and the clock skew (0.447 ns against 0.291 ns). Two layouts
+  that took SRAM clock delay cells out before delaying capture registers reached a port skew of 0.719 ns and
+  0.425 ns and a clock skew of 0.946 ns and 0.820 ns: every touch-up pass routes the clock nets again, so the
+  port registers' clock arrivals move from pass to pass. Three layouts that kept clock wires through the full
+  reroutes (one stopped in its second pass) held the balance in the touch-up (with the trunk nets alone kept:
+  port skew 0.249 ns, clock skew 0.436 ns), but the signals, routed round those wires, left the last pass's
+  incremental route a pin over the 0.5 ns transition limit. None was kept (balance-1).
+- The kit's extra DRC rules were not run to their end on sixth-3.0's layout (sixth-3.0); they passed on
+  fifth-3.0's, which differs by the last pass's 1,203 hold buffers and their wires.
 
 Weaknesses found and listed, not fixed:
 
