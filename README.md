@@ -106,8 +106,8 @@ What is open, in `tb/pending`:
   lies 22.5 nm off every Metal4 track, so its taper stays. `make signoff` exits with an error for this and the
   other own checks below.
 - Spare cells: one row site beside the west column, at (845.0, 742.8) um, lies 140.5 um from the nearest spare
-  `sg13g2_buf_8`, against 140 um (sixth-3.0, as on fifth-3.0; 137.5 um at most on fourth-3.0). The spares keep their places from
-  the detailed placement of this netlist on.
+  `sg13g2_buf_8`, against 140 um (sixth-3.0, as on fifth-3.0; 137.5 um at most on fourth-3.0). The spares keep
+  their places from the detailed placement of this netlist on.
 - The die-area goal still holds release 2.0's die. The four-lane outline of the freeze is 5,167,048 um2, and the
   goal and the 1,440 ksps soft-symbol goal are restated from it and the four-lane cases when the limits are renewed.
   The sign-off's record still holds release 2.0's figures and is taken again on the closed four-lane layout.
@@ -122,9 +122,8 @@ What is open, in `tb/pending`:
 - tool: the sign-off's electrical check holds clock pins to the design's 0.5 ns, not to the constraints' 0.25 ns
   clock-path limit. Tried again with sign-off 1.6d on the layouts of 78adad2 and of fifth-3.0 with the clock-path
   limit lowered to 0.20 ns, it passed every pin while the own report read 0.2243 ns and 0.2315 ns at
-  `clkbuf_3_2__f__001287_/A` (fifth-3.0, views-6). The
-  own timing report (`make timing-report`) checks clock pins against 0.25 ns and stands in (row
-  `clock_pin_transition`; fifth-3.0 reads 0.2315 ns).
+  `clkbuf_3_2__f__001287_/A` (fifth-3.0, views-6). The own timing report (`make timing-report`) checks clock
+  pins against 0.25 ns and stands in (row `clock_pin_transition`; sixth-3.0 reads 0.2316 ns).
 - Figures that meet their bars or have none but read worse than on the frozen RTL's layout (second-3.0), on
   sixth-3.0 as on fifth-3.0: the port registers' spread (0.180 ns against 0.109 ns), from two leaves of
   antenna-port registers on the west edge that the tree hangs below a buffer 300 um away; the sign-off's port
