@@ -24,7 +24,6 @@ Sign-off
 
 The sign-off's lines (the lock check had nothing to compare, since the checkout lay outside the workspace)::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  design       14 of 14 items passed, 2 s

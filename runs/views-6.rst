@@ -16,10 +16,10 @@ complement, both from the bus inputs, ``hsize[0]`` among them (their start point
 timer). Its ``A1`` arc, reported by each timer's delay calculator, has the same table value in both (0.1452 ns
 falling at an input slew of 0.1570 ns); on the path the layout tool read 0.1089 ns with an output slew of
 0.0656 ns and the independent timer 0.1379 ns and 0.0812 ns, with the early derate. The layout tool's own help
-names the setting: it times the inputs of a gate that carry one signal as switching together unless
-``set_joint_inputs 0`` is given. With that setting its path equals the independent timer's (output slew
-0.0812 ns, slack 0.9444 ns against 0.9442 ns without derates); the layout tool's timing model is written by that
-timer, so the views carried the faster early delay into the hold arcs.
+names a setting for this: by default it times the inputs of a gate that carry one signal as switching
+together (``tools/README.rst`` names the setting). With it turned off, its path equals the independent timer's
+(output slew 0.0812 ns, slack 0.9444 ns against 0.9442 ns without derates); the layout tool's timing model is
+written by that timer, so the views carried the faster early delay into the hold arcs.
 
 Change
 ------
