@@ -975,7 +975,10 @@ After routing, an ECO round on the extracted wires repairs slew against
 SRAM against its capture registers and the port registers about their mean;
 three touch-up passes then give the driver of any net whose edge still reads
 over 0.4 ns the next size up. The ECO round and the first two passes route
-the whole design again, and the last pass routes only what it changes.
+the whole design again, and the last pass routes only what it changes. Each
+pass balances the clock again; the last repairs hold to 0.12 ns after its
+balance, which delays the earliest port registers after every other hold
+repair.
 
 The clock enters at the south edge of the middle column. Above the leaf level
 clock nets run on Metal4 and Metal5 only, at twice minimum width and spacing,
