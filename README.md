@@ -81,7 +81,7 @@ but the trunk share, with the same layout, and the kit's extra DRC rules ran to 
 | LVS, routing, equivalence, RTL match, crossings | pass | pass | pass | sixth-3.0; release-2.0b |
 | hand-off views: every port arc against an independent timer, both modes, three corners | 10 ps | 3.9 ps at most over 5,256 arcs | 9.0 ps | sixth-3.0, views-6; views-5 |
 | reset: no control output unknown after the minimum reset; scan shift through every chain | pass | pass | pass | sixth-3.0; release-2.0b |
-| CI (`.ci/run`, empty HOME) at four lanes | 20 minutes | passed in 838 s at 5116489 with two steps at a time (1,377 s one at a time at 0405e9e); later commits change the README and run records only | 837 s at 6c791ec | |
+| CI (`.ci/run`, empty HOME) at four lanes | 20 minutes | passed in 838 s at 5116489 with two steps at a time (1,377 s one at a time at 0405e9e); later commits change documents and run records only | 837 s at 6c791ec | |
 
 What is closed in release 3.0 so far: the renewed lock (the bench with the frame-wrap case, the cell setting of
 194,000), with design review B8 closed by run wrap-2; `LANES` = 4 and the cases written again for four lanes by
