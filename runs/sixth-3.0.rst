@@ -68,9 +68,10 @@ control logic with every bench, and 80.0% and 85.0% by the design's own bench al
 98.3% and 96.8% by the own bench alone.
 
 The kit's extra DRC rules (``--only drc -D decks=extra``, own output folder) were not run to their end on this
-layout: a first run beside the others stopped with exit 2 and no verdict line, and a second, started alone at
-08:04 UTC, had not ended when this record was written. They passed on fifth-3.0, whose layout differs from this
-one by the last pass's 1,203 hold buffers and their wires.
+layout. A first run, started beside the others at 07:16 UTC, was taken for stopped while it still ran (its log
+had no verdict yet), and its output folder was removed under it; it was then ended. A second, started at 08:04
+UTC on the same core as the first, had not ended when this record was written. They passed on fifth-3.0,
+whose layout differs from this one by the last pass's 1,203 hold buffers and their wires.
 
 Own checks
 ----------
