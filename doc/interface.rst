@@ -144,12 +144,14 @@ block (STATUS.frame_seen). Each later ``ant_frame`` restarts the sample index
 at 0, and otherwise the index wraps after 76,800 samples by itself, so a frame
 mark every 76,800 samples changes nothing. A frame mark off that boundary
 resynchronizes the segment timing. Every finger that is active across such a
-mark keeps its code phase and partial sums, so its results are undefined until
-its user's next frame start, and the host disables every finger (or resets the
-core) before it moves the frame timing on purpose. On revision 1.3 a mark off
-the boundary also sets STATUS bit 2 (section Frame slip). A mark without
-``ant_valid`` is ignored. Samples must arrive exactly every 15 cycles. Any
-other spacing gives undefined results but never locks the block up.
+mark gives undefined results until its user's next frame start, and the host
+disables every finger (or resets the core) before it moves the frame timing on
+purpose. The mark can also stop one active finger in each lane although its
+ENABLE bit stays set. Such a finger drains as if released and starts again at
+its user's next frame start. On revision 1.3 a mark off the boundary also sets
+STATUS bit 2 (section Frame slip). A mark without ``ant_valid`` is ignored.
+Samples must arrive exactly every 15 cycles. Any other spacing gives undefined
+results but never locks the block up.
 
 
 Soft-symbol output
