@@ -2648,7 +2648,11 @@ compares every soft symbol and counter with the case files.
    * - ``backpressure``
      - decoder back-pressure and output overflow
    * - ``reconfig``
-     - disable, drain, rewrite and enable again, refused writes
+     - disable, drain, rewrite and enable again, refused writes; then the
+       ``drain`` case: at full load the enable words are cleared one at a
+       time with refused configuration writes in each drain, one finger runs
+       on alone for three pilot symbols and is then rewritten to a new user,
+       whose first pilot must give R = y y^H afresh
    * - ``limits``
      - full-scale input at SF 256 and look-backs 0 and 383
    * - ``zeroweak``
@@ -2674,7 +2678,8 @@ asynchronously), and that a disabled finger has cleared BUSY and VALID five
 segments after the write that disabled it.
 
 The sign-off takes twelve runs at most, so the ``reset_both`` case runs inside
-the ``reset_bus`` run and the ``framewrap`` case inside the ``zeroweak`` run.
+the ``reset_bus`` run, the ``drain`` case inside the ``reconfig`` run and the
+``framewrap`` case inside the ``zeroweak`` run.
 The ``framewrap`` case needs 1,220 segments, because a finger starts only at
 its user's frame start and the segment index wraps only after a whole frame.
 The ``zeroweak`` run then takes about 1.29 million cycles, fewer than the

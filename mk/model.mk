@@ -2,7 +2,7 @@ MODEL_DIR := model
 CASE_DIR := tests/cases
 CASE_STAMP := build/model/cases.stamp
 CASE_LANES := build/model/cases.lanes
-CASE_NAMES := workload idle newfinger allfingers backpressure reconfig limits zeroweak reset_core reset_bus reset_both restart copies longrun framewrap
+CASE_NAMES := workload idle newfinger allfingers backpressure reconfig limits zeroweak reset_core reset_bus reset_both restart copies longrun framewrap drain
 MODEL_SOURCES := $(wildcard $(MODEL_DIR)/*.py)
 
 # LANES left unset gives the model's own default

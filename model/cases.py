@@ -11,8 +11,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import casefiles
 import channel
 import prng
-from receiver import (FINGERS_PER_LANE, FRAME_SEGMENTS, LANES, OP_RESET_BOTH, OP_RESET_BUS,
-                      OP_RESET_CORE, OP_WRITE, OP_WRITE_ERROR, SEGMENT_SAMPLES, SEPARATOR, Receiver)
+from receiver import (DECISION_WINDOW, FINGERS_PER_LANE, FRAME_SEGMENTS, LANES, OP_BAND, OP_RESET_BOTH,
+                      OP_RESET_BUS, OP_RESET_CORE, OP_WRITE, OP_WRITE_ERROR, SAMPLE_CYCLES, SEGMENT_SAMPLES,
+                      SEPARATOR, SLOT_CYCLES, Receiver)
 from transmitter import Path, User
 
 BUS_SPACING = 5
@@ -621,6 +622,122 @@ def framewrap():
     return case
 
 
+def pilot_segment(user, k):
+    u = k - user.offset
+    return u >= 0 and u % 8 == 7 and (u % 80) // 8 < 6
+
+
+def decisions(index, n):
+    for k in range(index // SEGMENT_SAMPLES - 2, index // SEGMENT_SAMPLES + 2):
+        start = SAMPLE_CYCLES * segment_end(k) + 3
+        yield k, start + 1 + (SLOT_CYCLES * (n % lanes)) // lanes + SLOT_CYCLES * (n // lanes)
+
+
+def quiet_index(first, fingers):
+    # first sample index from which a write to these fingers' enable bits meets none of their decisions
+    index = first
+    while True:
+        time = SAMPLE_CYCLES * index - 1
+        if not any(time - OP_BAND <= when + DECISION_WINDOW[1] and when + DECISION_WINDOW[0] <= time + OP_BAND
+                   for n in fingers for _, when in decisions(index, n)):
+            return index
+        index += 1
+
+
+def stop_segments(index, fingers):
+    # segments in which fingers disabled by a write at this index stop
+    time = SAMPLE_CYCLES * index - 1
+    return {min(k for k, when in decisions(index, n) if when > time) for n in fingers}
+
+
+def drain():
+    users_total = full_load_users()
+    # the restart case restarts finger 0, so this one takes a finger far from it at every lane count
+    lone = 69
+    case = Case("drain", [
+        f"Full load at {lanes_word()} lanes as in the workload case, {users_total} users of four fingers at SF 64. Once",
+        "every finger is valid, the enable words are cleared one at a time, three segments apart, and in each",
+        "drain's second segment the configuration of the last finger of every user in that word is written",
+        f"(ERROR, the finger is still busy). Finger {lone} alone stays enabled until the covariance unit has seen",
+        "three of its pilot symbols after the last one of any other finger. It is then disabled, drained,",
+        f"rewritten to user {users_total} at another look-back and enabled again before that user's frame start.",
+        "Its first pilot symbol after the restart must give R = y y^H, not an update of its old user's R.",
+    ], length=0)
+    case.epoch(0)
+    users = standard_users(case, users_total, first_offset(users_total), 2, 80)
+    owner = users[lone // 4]
+    index = case.write(8, CTRL, 0x000A_0004)
+    index = case.configure_users(index, 0, users)
+    case.enable_words(index + 10, range(finger_count()))
+
+    # the enable words one at a time, and a write into each drain's second segment
+    stop_writes = {}
+    last_pilot = 0
+    segment = users[-1].offset + 10
+    for word in range((finger_count() + 31) // 32):
+        fingers = [n for n in range(32 * word, min(32 * word + 32, finger_count())) if n != lone]
+        index = quiet_index(segment_end(segment) + 8, fingers)
+        bits = 1 << (lone % 32) if lone // 32 == word else 0
+        case.write(index, ENABLE + 4 * word, bits)
+        stop_writes[word] = index
+        stops = stop_segments(index, fingers)
+        if len(stops) != 1:
+            raise AssertionError(f"drain: fingers of ENABLE_{word} stop in segments {sorted(stops)}")
+        stop = stops.pop()
+        last_pilot = max([last_pilot] + [k for n in fingers for k in range(stop) if pilot_segment(users[n // 4], k)])
+        index = segment_end(stop + 1) + 6
+        for n in fingers:
+            if n % 4 == 3:
+                index = case.write(index, cfg_address(n, 1), config_high(users[n // 4], 200), expect="ERROR")
+        segment += 3
+
+    # the lone finger's three pilot symbols, then its restart on a new user
+    pilots = [k for k in range(last_pilot + 1, last_pilot + 200) if pilot_segment(owner, k)][:3]
+    index = quiet_index(segment_end(pilots[-1] + 1) + 8, [lone])
+    case.write(index, ENABLE + 4 * (lone // 32), 0)
+    index = segment_end(min(stop_segments(index, [lone])) + 1) + 6
+    index = case.write(index, cfg_address(lone, 0), config_low(owner), expect="ERROR")
+    index = case.write(index, cfg_address(lone, 1), config_high(owner, 100), expect="ERROR")
+    # rewritten once the bench's drain check has seen the finger idle
+    restart_segment = index // SEGMENT_SAMPLES + 6
+    lookback = owner.finger_lookbacks[lone % 4]
+    lookback = lookback + 41 if lookback + 41 <= 383 else lookback - 41
+    new_user = case.user(users_total, restart_segment + 4, [lookback], [80])
+    index = case.configure(segment_end(restart_segment), lone, new_user, new_user.finger_lookbacks[0])
+    case.write(quiet_index(index, [lone]), ENABLE + 4 * (lone // 32), 1 << (lone % 32))
+    case.length = SEGMENT_SAMPLES * (new_user.offset + 48)
+
+    def describe(model):
+        stops = {n: k for kind, n, k in model.history if kind == "stop" and n != lone}
+        idle = {n: k for kind, n, k in model.history if kind == "idle" and n != lone}
+        events = [(kind, k) for kind, n, k in model.history if n == lone]
+        starts = [k for kind, k in events if kind == "start"]
+        valid = [k for kind, k in events if kind == "valid"]
+        stop = [k for kind, k in events if kind == "stop"]
+        if len(stops) != finger_count() - 1 or len(idle) != finger_count() - 1:
+            raise AssertionError(f"drain: {len(stops)} fingers stopped and {len(idle)} drained")
+        last_pilot = max(k for n, k_stop in stops.items() for k in range(k_stop)
+                         if pilot_segment(users[n // 4], k))
+        alone = [k for k in range(last_pilot + 1, stop[0]) if pilot_segment(owner, k)]
+        if len(starts) != 2 or len(valid) != 2 or len(stop) != 1 or len(alone) < 3:
+            raise AssertionError(f"drain: finger {lone} history {events}, {len(alone)} pilot symbols alone")
+        lines = []
+        for word, write in stop_writes.items():
+            fingers = [n for n in stops if n // 32 == word]
+            stopped = sorted({stops[n] for n in fingers})
+            drained = sorted({idle[n] for n in fingers})
+            but = f" but {lone}" if lone // 32 == word else ""
+            lines.append(f"ENABLE_{word} is cleared before sample {write}: fingers {fingers[0]} to {fingers[-1]}{but} stop "
+                         f"in segment {', '.join(map(str, stopped))} and drain by segment {', '.join(map(str, drained))}.")
+        lines.append(f"Finger {lone} completes pilot symbols alone in segments {', '.join(str(k) for k in alone)}, "
+                     f"stops in segment {stop[0]},")
+        lines.append(f"starts again at segment {starts[1]} (user {users_total}'s frame start) and is valid again from "
+                     f"segment {valid[1]}.")
+        return lines
+    case.describe = describe
+    return case
+
+
 def reset_traffic(case):
     users = standard_users(case, 8, 12, 2, 120)
     users[0].paths.append(Path(300, users[0].paths[0].gains))
@@ -723,6 +840,7 @@ CASES = {
     "copies": copies,
     "longrun": longrun,
     "framewrap": framewrap,
+    "drain": drain,
 }
 
 

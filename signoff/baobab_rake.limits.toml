@@ -75,14 +75,14 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
 
-# sustained soft-symbol rate of the full-load workload at three lanes: 18 users of four fingers at SF 64,
+# sustained soft-symbol rate of the full-load workload at four lanes: 24 users of four fingers at SF 64,
 # 60 ksps each (360 ksps a lane)
 [[goal]]
 figure = "bench_soft_symbol_ksps"
-min = 1080
+min = 1440
 
-# outline fixed at the release 2.0 RTL freeze: 2,647.68 um by 1,765.26 um, 3:2 at 53% starting utilization
+# outline fixed at the release 3.0 RTL freeze: 2,784.00 um by 1,855.98 um, 3:2 at 53% starting utilization
 [[goal]]
 figure = "die_area_um2"
-min = 4673750
-max = 4673950
+min = 5166950
+max = 5167150

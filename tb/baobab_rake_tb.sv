@@ -2381,9 +2381,11 @@ module baobab_rake_tb;
 
     // one call site for run_case: the simulator inlines each call, and a second one doubled the bench's code
     case (test_name)
-      "workload", "newfinger", "backpressure", "reconfig", "reset_core",
-      "reset_both":
+      "workload", "newfinger", "backpressure", "reset_core", "reset_both":
         case_names = '{test_name};
+      // the drain case rides in the reconfig run, which keeps the runs at twelve
+      "reconfig":
+        case_names = '{"reconfig", "drain"};
       // one run for both bus-reset cases, so that the frame-slip run fits the sign-off's twelve runs
       "reset_bus":
         case_names = '{"reset_bus", "reset_both"};
