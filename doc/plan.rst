@@ -645,8 +645,7 @@ The throughput goal is 360 ksps of soft symbols a lane. At three lanes that is
 1,080 ksps, the full load of 18 users of four fingers at SF 64, each giving 40
 symbols a slot (720 symbols in 2,560 chips at 3.84 Mchip/s). At four lanes it
 is 1,440 ksps from 24 such users (960 symbols a slot). The sign-off's limits
-hold the three-lane goal until the RTL freeze of release 3.0, where it is
-restated for four lanes.
+hold the four-lane goal from the RTL freeze of release 3.0 on.
 
 Chip buffer
 -----------
@@ -2570,9 +2569,9 @@ RTL freeze
 
 The RTL of release 3.0 is frozen at commit cf66dc6, and with it the outline of
 section Outline and floorplan: a die of 2,784.00 um by 1,855.98 um
-(5,167,048 um2), 53.1% used at the floorplan. The die-area goal and the
-soft-symbol goal of 1,440 ksps are restated from this outline and the
-four-lane cases when the limits are renewed. A later change of the RTL needs a
+(5,167,048 um2), 53.1% used at the floorplan. The sign-off's limits restate
+the die-area goal from this outline (5,166,950 to 5,167,150 um2) and the
+soft-symbol goal of 1,440 ksps from the four-lane cases. A later change of the RTL needs a
 reason from a sign-off report, a review or a failing test. Changes since
 release 2.0:
 

@@ -90,3 +90,4 @@ balance-1c,15_retouch,,,,,,,not kept and stopped in the second touch-up pass: cl
 balance-1d,16_finish,0.412,0.000,0.132,,,,not kept: every clock net that a touch-up pass leaves alone keeps its wire through the first two passes' full reroutes (DEF 904c7948): port registers within 0.091 ns of their mean; 127 slow drivers at the last pass; data pin 0.832 ns and clock pin 0.3045 ns over their limits at slow
 balance-1e,16_finish,0.376,0.000,0.098,,,,not kept: only the trunk nets keep their wires through the first two passes' full reroutes (DEF fb0053cf): port skew 0.249 ns; clock skew 0.436 ns; 67 slow drivers at the last pass; rebuffer5761/A 0.727 ns over 0.5 at slow
 sixth-3.0,16_finish,0.434,0.000,0.148,,0,1897920,mended RTL of 0bd74c8 on the flow of e04a407 (hold repaired to 0.12 ns after the last touch-up pass's clock balance; 1203 hold buffers; DEF edeb3d01): SIGNOFF OPEN 27 passed, goals and record open; no pin over 0.5 ns; trunk 2.4 um off the rule; SRAM capture 0.124 ns; port registers 0.180 ns (sign-off port skew 0.307 ns, clock skew 0.447 ns); spares 140.5 um at one site; hand-off views read back and within 3.9 ps of the independent timer; kit's extra DRC rules not run to their end
+signoff-8,16_finish,0.434,0.000,0.148,,0,1897920,whole sign-off of sixth-3.0 against the renewed lock (drain case in the reconfig run; goals restated from the four-lane outline): SIGNOFF PASS 28 passed with --record at 5700e9c then SIGNOFF PASS 29 passed against the record at 3fc6b0d; mutants own bench 86.7/90.0 (every bench 96.7/90.0; drain case catches 23 26 102); coverage 98.3/96.8 own (98.5/97.2 every bench); clock-pin row tried again at 0.20 ns: passed against 0.5 ns while own report reads 0.2316 ns

@@ -17,17 +17,20 @@ finger-table SRAMs; the datapaths between them). The placed design is in doc/lay
 
 ## Status
 
-Release 3.0 is not signed off: the whole sign-off of its layout reads **SIGNOFF OPEN** (27 passed), with the die-area goal
-and the record open until the limits are renewed from the four-lane outline. The RTL frozen at commit cf66dc6
-(specification, section Release 3.0, RTL freeze) had five faults, mended in two rounds, each with a directed
-testbench run that fails before its mend and passes after it at three, four and five lanes (runs mend-1 and
-mend-2): a lane whose clock gate reopened could take a slot with the schedule and the finger fetched before the
-stop; the event line's simulation checks fired on a legal frame mark off the boundary; a core reset could move
-the finger table's address and data under a lane's write; a lane's clock could stop inside the frame-start slot
-of a finger whose ENABLE bit was cleared as the slot began, which gave wrong segment sums; and the power
-iteration's y check and the pilot read bound fired after a legal frame mark off the boundary. The RTL of
-release 3.0 is now that of commit 0bd74c8, with the four-lane outline of the freeze, 2,784.00 um by 1,855.98 um
-(5,167,048 um2).
+The whole sign-off of release 3.0's layout (sixth-3.0) reads **SIGNOFF PASS** (29 passed, with the goals and the
+record) against the renewed lock, whose bench plays the drain case and whose goals are restated from the four-lane
+outline (run signoff-8). Release 3.0 is still not signed off as the requirements define it: two of the project's
+own checks on the routed design, the clock trunk's share and the spare cells' reach, miss their targets (listed
+below), and that sign-off read the layout's build folder rather than a `make signoff` from a clean checkout. The
+RTL frozen at commit cf66dc6 (specification, section Release 3.0, RTL freeze) had five faults, mended in two
+rounds, each with a directed testbench run that fails before its mend and passes after it at three, four and five
+lanes (runs mend-1 and mend-2): a lane whose clock gate reopened could take a slot with the schedule and the
+finger fetched before the stop; the event line's simulation checks fired on a legal frame mark off the boundary; a
+core reset could move the finger table's address and data under a lane's write; a lane's clock could stop inside
+the frame-start slot of a finger whose ENABLE bit was cleared as the slot began, which gave wrong segment sums;
+and the power iteration's y check and the pilot read bound fired after a legal frame mark off the boundary. The
+RTL of release 3.0 is now that of commit 0bd74c8, with the four-lane outline of the freeze, 2,784.00 um by
+1,855.98 um (5,167,048 um2).
 
 The layout of the mended RTL missed setup on fourth-3.0, because the ECO round and the touch-up rerouted their
 changes incrementally round the congested band beside the west column, and the last pass's own routing was not
@@ -36,9 +39,10 @@ passes and adds a third pass that routes only its own changes, and commit 86808a
 late port-register leaf. Its layout (run fifth-3.0, final DEF 56af8b3c) met setup by 0.434 ns at the slow
 corner with no pin over the transition limit. Commit e04a407 has the last touch-up pass repair hold again after
 its clock balance, which had left two antenna-port registers at +0.102 ns; its layout (run sixth-3.0, final DEF
-edeb3d01) keeps fifth-3.0's setup and transitions and holds +0.148 ns. The figures below come from that layout,
-its whole sign-off, its own checks and its hand-off views, all from clean checkouts of commit e04a407, whose
-later commits change documents and records only.
+edeb3d01) keeps fifth-3.0's setup and transitions and holds +0.148 ns. The figures below come from that layout:
+its own checks and hand-off views from clean checkouts of commit e04a407, and its whole sign-off against the
+renewed lock from clean checkouts of commit 5700e9c (with `--record`) and of commit 3fc6b0d (against the record),
+whose later commits change documents and records only.
 
 Release 2.0 is signed off, and commit 1f79f85 builds it (run release-2.0). It was signed off again on the
 renewed testbench, which plays the frame-wrap case, from a fresh clone of commit 46dc1d9 with an empty build
@@ -48,9 +52,9 @@ but the trunk share, with the same layout, and the kit's extra DRC rules ran to 
 
 | target | limit | release 3.0, layout of the flow of e04a407 | release 2.0 | run (3.0; 2.0) |
 |---|---|---|---|---|
-| whole sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 passed (goals and record open) | SIGNOFF PASS, 29 passed | sixth-3.0; release-2.0b |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 29 passed | signoff-8; release-2.0b |
 | synthesized cells, registers | 194,000 setting | 96,729, 12,162 | 90,393, 11,225 | sixth-3.0; area-1 |
-| die area, fixed at RTL freeze | release 2.0's 4,673,750 to 4,673,950 um2 until it is restated | 5,167,048 um2 (open) | 4,673,844 um2 | sixth-3.0; release-2.0 |
+| die area, fixed at RTL freeze | 5,166,950 to 5,167,150 um2 (release 2.0: 4,673,750 to 4,673,950) | 5,167,048 um2 | 4,673,844 um2 | signoff-8; release-2.0 |
 | outline | 3:2 at 53% | 1.508:1, 53.1% at the floorplan, 59.6% routed | 1.508:1, 53.0%, 59.1% | sixth-3.0; release-2.0 |
 | placed setup slack, slow corner with scan, clock gates, OCV, derate, uncertainty | within 5% of the period | +0.096 ns (frozen RTL) | +0.117 ns | place-3.0; place-2.0 |
 | lane results from the last lane to the accumulator, placed | met | +2.675 ns (frozen RTL) | | place-3.0 |
@@ -59,11 +63,11 @@ but the trunk share, with the same layout, and the kit's extra DRC rules ran to 
 | worst data transition, slow corner (own report and sign-off) | 0.5 ns | 0.3968 ns, no pin over | 0.3989 ns | sixth-3.0; release-2.0 |
 | worst clock transition, slow corner (own report) | 0.25 ns | 0.2316 ns | 0.2427 ns | sixth-3.0; release-2.0 |
 | antenna rules | none broken | none | none | sixth-3.0; release-2.0 |
-| soft-symbol rate, full load | 1,080 ksps (1,440 at four lanes once restated) | 1,440.1 ksps | 1,080.1 ksps | sixth-3.0; release-2.0b |
-| testbench, twelve runs on the RTL and two watcher runs; netlists | BENCH PASS | 16 of 16; 24 of 24 | 16 of 16; 24 of 24 | sixth-3.0; release-2.0b |
+| soft-symbol rate, full load | 1,440 ksps (release 2.0: 1,080) | 1,440.1 ksps | 1,080.1 ksps | signoff-8; release-2.0b |
+| testbench, twelve runs on the RTL and two watcher runs; netlists | BENCH PASS | 16 of 16; 24 of 24 | 16 of 16; 24 of 24 | signoff-8; release-2.0b |
 | directed runs of the mended faults (RTL, simulator) | BENCH PASS | 6 of 6 at three, four and five lanes | | mend-1, mend-2 |
-| coverage, lines and branches, by the main bench alone | 90% | 98.3% / 96.8% (98.5% / 97.2% with every bench) | 99.2% / 97.6% | sixth-3.0; release-2.0b |
-| mutants, all modules / control logic, by the main bench alone | 85% / 70% | 80.0% / 85.0% (open; 90.0% / 85.0% with every bench) | 90.0% / 90.0% | sixth-3.0; release-2.0b |
+| coverage, lines and branches, by the main bench alone | 90% | 98.3% / 96.8% (98.5% / 97.2% with every bench) | 99.2% / 97.6% | signoff-8; release-2.0b |
+| mutants, all modules / control logic, by the main bench alone | 85% / 70% | 86.7% / 90.0% (96.7% / 90.0% with every bench) | 90.0% / 90.0% | signoff-8; release-2.0b |
 | tracking step, first covariance read to last weight write (RTL assertion) | 32 cycles | 30 cycles at most | | third-3.0 |
 | sixteenth weight write after the hand-over (RTL assertion) | 593 cycles | 531 cycles at most | 531 | third-3.0; first-2.0 |
 | first pilot read after the symbol's completion (RTL assertion) | 80 cycles | 22 cycles at most | 22 | third-3.0; bound-1 |
@@ -77,66 +81,55 @@ but the trunk share, with the same layout, and the kit's extra DRC rules ran to 
 | idle over full-load standard-cell power | 15% | 7.3% (9.1 / 125.2 mW) | 6.5% (7.4 / 114.1 mW) | sixth-3.0; release-2.0b |
 | static IR drop per rail | 2% | 0.12% | 0.053% | sixth-3.0; release-2.0 |
 | DRC, the kit's main rules | no marker | none | none | sixth-3.0; release-2.0b |
-| DRC, the kit's extra rules (862) | no marker | not run to its end on sixth-3.0; none on fifth-3.0 | none | fifth-3.0; release-2.0b |
+| DRC, the kit's extra rules (862) | no marker | none | none | signoff-8; release-2.0b |
 | LVS, routing, equivalence, RTL match, crossings | pass | pass | pass | sixth-3.0; release-2.0b |
 | hand-off views: every port arc against an independent timer, both modes, three corners | 10 ps | 3.9 ps at most over 5,256 arcs | 9.0 ps | sixth-3.0, views-6; views-5 |
 | reset: no control output unknown after the minimum reset; scan shift through every chain | pass | pass | pass | sixth-3.0; release-2.0b |
-| CI (`.ci/run`, empty HOME) at four lanes | 20 minutes | passed in 838 s at 5116489 with two steps at a time (1,377 s one at a time at 0405e9e); later commits change documents and run records only | 837 s at 6c791ec | |
+| CI (`.ci/run`, empty HOME) at four lanes | 20 minutes | passed in 799 s at 3fc6b0d with two steps at a time (1,377 s one at a time at 0405e9e); later commits change documents and run records only | 837 s at 6c791ec | signoff-8 |
 
 What is closed in release 3.0 so far: the renewed lock (the bench with the frame-wrap case, the cell setting of
-194,000), with design review B8 closed by run wrap-2; `LANES` = 4 and the cases written again for four lanes by
-the locked model, with every bench run passing and the workload at 1,440.1 ksps; the specification's four-lane
-figures and the review of release 3.0 (design review, F1 to F4); the bound assertions, each reporting its
-figure in every run (bound-2); the four-lane outline and the nine-macro floorplan, with the floorplan check
-holding the lane regions (place-3.0); the trunk kept clear of the grid's via pads (trunk-5); content-based
-extraction and a check of the stamp chain at every stage (resume-1); the three faults of the frozen RTL, each with
-a directed run that fails before the mend, and the structural check that only the edge-asserted reset clears the
-registers at the finger table's pins (mend-1); the lane gate held open while a lane holds a start, and the power
-iteration's checks across a frame mark, each with a directed run that fails before the mend (mend-2); antenna
-repair in the touch-up passes, and a reset tree for every scan-mode select (third-3.0, fourth-3.0); setup, hold
-and transition at every corner in both modes, with the design routed again after the ECO round and the first
-two touch-up passes (fifth-3.0), and hold repaired after the last clock balance (sixth-3.0); and the hand-off
-views of the layout of sixth-3.0, each read back by its consumer and every port arc within 3.9 ps of an
-independent timer, with each input of a gate timed alone in the layout tool's hand-off sessions (views-6,
-sixth-3.0).
+194,000), with design review B8 closed by run wrap-2; the lock renewed again with the drain case in the bench's
+reconfig run and the goals restated from the four-lane outline, so that the design's own bench catches the mutants
+at the release bar and the goals and the sign-off's record, taken again, pass (signoff-8); `LANES` = 4 and the
+cases written again for four lanes by the locked model, with every bench run passing and the workload at 1,440.1
+ksps; the specification's four-lane figures and the review of release 3.0 (design review, F1 to F4); the bound
+assertions, each reporting its figure in every run (bound-2); the four-lane outline and the nine-macro floorplan,
+with the floorplan check holding the lane regions (place-3.0); the trunk kept clear of the grid's via pads
+(trunk-5); content-based extraction and a check of the stamp chain at every stage (resume-1); the three faults of
+the frozen RTL, each with a directed run that fails before the mend, and the structural check that only the
+edge-asserted reset clears the registers at the finger table's pins (mend-1); the lane gate held open while a lane
+holds a start, and the power iteration's checks across a frame mark, each with a directed run that fails before
+the mend (mend-2); antenna repair in the touch-up passes, and a reset tree for every scan-mode select (third-3.0,
+fourth-3.0); setup, hold and transition at every corner in both modes, with the design routed again after the ECO
+round and the first two touch-up passes (fifth-3.0), and hold repaired after the last clock balance (sixth-3.0);
+and the hand-off views of the layout of sixth-3.0, each read back by its consumer and every port arc within 3.9 ps
+of an independent timer, with each input of a gate timed alone in the layout tool's hand-off sessions (views-6,
+sixth-3.0); and the kit's extra DRC rules on that layout, with no marker (signoff-8).
 
-What is open, in `tb/pending`:
+What is open (the first four under their rows in `tb/pending`):
 
 - The trunk check reads 100.00% to two decimals with 2.4 um elsewhere, against 100%. The scan clock gate's CLK pin
   lies 22.5 nm off every Metal4 track, so its taper stays. `make signoff` exits with an error for this and the
-  other own checks below.
+  spare check after the sign-off has run (row `clock_trunk`).
 - Spare cells: one row site beside the west column, at (845.0, 742.8) um, lies 140.5 um from the nearest spare
   `sg13g2_buf_8`, against 140 um (sixth-3.0, as on fifth-3.0; 137.5 um at most on fourth-3.0). The spares keep
-  their places from the detailed placement of this netlist on.
-- The die-area goal still holds release 2.0's die. The four-lane outline of the freeze is 5,167,048 um2, and the
-  goal and the 1,440 ksps soft-symbol goal are restated from it and the four-lane cases when the limits are renewed.
-  The sign-off's record still holds release 2.0's figures and is taken again on the closed four-lane layout.
-- Mutants at the release bar: in the draw of the mended RTL the design's own bench catches 80.0% over all modules,
-  against 85% (control 85.0%), and all benches together 90.0% (sixth-3.0; 83.3% by the own bench in the frozen
-  RTL's draw). The survivors that the check names are 5, 23 and
-  26 (all) and 93, 102 and 107 (control). The drain case, which caught 23, 26 and 102 on a patched copy of the
-  frozen RTL, waits with its case files in `tb/additions.patch` for the renewal of the locked bench (bench-2).
-  Survivors 5 and 107 are equivalent, and 93 needs an input that the interface leaves undefined.
-- The integration notes were not brought to the four-lane die.
-- Release 2.0's area target: 7.5% against 12% (area-1), not worked further.
+  their places from the detailed placement of this netlist on (row `spare_reach`).
+- Release 2.0's area target: 7.5% against 12% (area-1), not worked further (row `area_recovery`).
 - tool: the sign-off's electrical check holds clock pins to the design's 0.5 ns, not to the constraints' 0.25 ns
-  clock-path limit. Tried again with sign-off 1.6d on the layouts of 78adad2 and of fifth-3.0 with the clock-path
-  limit lowered to 0.20 ns, it passed every pin while the own report read 0.2243 ns and 0.2315 ns at
-  `clkbuf_3_2__f__001287_/A` (fifth-3.0, views-6). The own timing report (`make timing-report`) checks clock
-  pins against 0.25 ns and stands in (row `clock_pin_transition`; sixth-3.0 reads 0.2316 ns).
-- Figures that meet their bars or have none but read worse than on the frozen RTL's layout (second-3.0), on
-  sixth-3.0 as on fifth-3.0: the port registers' spread (0.180 ns against 0.109 ns), from two leaves of
-  antenna-port registers on the west edge that the tree hangs below a buffer 300 um away; the sign-off's port
-  skew (0.307 ns against 0.092 ns), whose latest register is one of lane 0's SRAM capture registers, which the
-  clock balance delayed after their SRAM's clock; and the clock skew (0.447 ns against 0.291 ns). Two layouts
-  that took SRAM clock delay cells out before delaying capture registers reached a port skew of 0.719 ns and
-  0.425 ns and a clock skew of 0.946 ns and 0.820 ns: every touch-up pass routes the clock nets again, so the
-  port registers' clock arrivals move from pass to pass. Three layouts that kept clock wires through the full
-  reroutes (one stopped in its second pass) held the balance in the touch-up (with the trunk nets alone kept:
-  port skew 0.249 ns, clock skew 0.436 ns), but the signals, routed round those wires, left the last pass's
-  incremental route a pin over the 0.5 ns transition limit. None was kept (balance-1).
-- The kit's extra DRC rules were not run to their end on sixth-3.0's layout (sixth-3.0); they passed on
-  fifth-3.0's, which differs by the last pass's 1,203 hold buffers and their wires.
+  clock-path limit. Tried again with sign-off 1.6d on the layouts of 78adad2, fifth-3.0 and sixth-3.0 with the
+  clock-path limit lowered to 0.20 ns, it passed every pin while the own report read 0.2243 ns, 0.2315 ns and
+  0.2316 ns at `clkbuf_3_2__f__001287_/A` (fifth-3.0, views-6, signoff-8). The own timing report
+  (`make timing-report`) checks clock pins against 0.25 ns and stands in (row `clock_pin_transition`; sixth-3.0
+  reads 0.2316 ns).
+- The integration notes were not brought to the four-lane die.
+
+Figures that meet their bars but read worse than on the frozen RTL's layout (second-3.0), on sixth-3.0 as on
+fifth-3.0, with no more work planned for them: the port registers' spread (0.180 ns against 0.109 ns), from two
+leaves of antenna-port registers on the west edge that the tree hangs below a buffer 300 um away; the sign-off's
+port skew (0.307 ns against 0.092 ns), whose latest register is one of lane 0's SRAM capture registers, which the
+clock balance delayed after their SRAM's clock; and the clock skew (0.447 ns against 0.291 ns). Every touch-up
+pass routes the clock nets again, so the port registers' clock arrivals move from pass to pass; the layouts tried
+to hold them are in balance-1.
 
 Weaknesses found and listed, not fixed:
 
@@ -160,6 +153,9 @@ Weaknesses found and listed, not fixed:
   held (mend-1).
 - The touch-up's stage checks catch checkpoints of two runs and a SPEF of another layout, but not outputs that are
   copied in by hand together with their stamps, or `make -t` (resume-1).
+- The mutant check's survivors: 5 and 107 are equivalent to the design, and 93 needs an input that the interface
+  leaves undefined (bench-2); 11, 17 and 18 are caught by the gate watcher's and the directed runs but not by the
+  design's own bench (signoff-8).
 - The weight-valid assertion never meets a finger that is cleared or hits a zero norm during a judged
   convergence, so two of its branches are not exercised (bound-2).
 
